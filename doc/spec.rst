@@ -1,0 +1,370 @@
+.. ===========================================================================
+.. spec.rst : Meaford-AME block specification
+.. ===========================================================================
+
+#############################
+Meaford-AME block specification
+#############################
+
+1. Design
+=========
+
+Meaford-AME refines the affine control points of one coding unit (CU) at a
+time for an 8K VVC encoder. A descriptor gives the CU size, two 4-parameter
+control-point vectors per reference list and a uni or bi flag. The block
+takes one 96x64-sample reference window per list and the CU's original
+samples, predicts the CU from the current control points, measures the
+residual, accumulates gradient-residual correlations and updates the control
+points by one Gauss-Newton step. It runs up to three iterations and returns
+the control points of the iteration with the lowest SATD, with that SATD.
+
+The block is one flat ASAP7 level, top module ``ame_top``, with nine SRAM
+macros and about 50,000 standard cells. The core clock ``clk`` runs at
+1.125 GHz (889 ps) and the APB clock ``pclk`` at 100 MHz, asynchronous to
+it. Ports, formats and registers are specified in the interface
+specification (``doc/interface.rst``). The encoder carries eight instances.
+
+2. Throughput and clock
+=======================
+
+8K60 is 7680 x 4320 x 60 = 1.99 Gpixel/s, or 249 Mpixel/s for each of eight
+instances. A 32x32 bi CU with three iterations must therefore take at most
+1024 x 1.125 GHz / 249 Mpixel/s = 4,626 cycles. The table gives the budget
+of one such CU in cycles.
+
+==========================================================  ======
+Step                                                        Cycles
+==========================================================  ======
+Reference fill, 1,024 words at one a cycle                   1,024
+Three iterations of 64 subblocks at 18 cycles                3,456
+Last fill word to first reference read                           6
+Two gaps between iterations, 57 cycles each                    114
+Last SATD and result, overlapped with the next fill              0
+Total, against 4,626                                         4,600
+==========================================================  ======
+
+A gap runs from the last reference read of one iteration to the first of the
+next: 33 cycles to the last accumulate (SRAM read, three fetch stages, four
+interpolator stages, two stages of bi-prediction, record write, record read,
+16 pixels and five correlation stages) and at most 24 more through the
+update and the first subblock vector. The requirement bounds the second part
+at 40 cycles. The original fill runs beside the reference fill. The next
+CU's reference fill starts in the cycle after the current CU's last
+reference read, and its original fill after the current CU's last residual.
+
+The testbench reports ``FIGURE cu_cycles N``, the mean interval between
+results over at least eight back-to-back 32x32 bi CUs with three
+iterations, with the fill ports always valid and the result port always
+ready.
+
+3. Number formats
+=================
+
+Samples are 10-bit unsigned. Vectors are signed 1/16-sample offsets. All
+right shifts in this section are arithmetic (rounding toward minus
+infinity), ``clip(lo, hi, v)`` limits ``v`` to ``[lo, hi]``, and ``sat10``
+is ``clip(-512, 511, v)``. These rules make the result bit-exact against the
+reference model (``model/ame_model.py``).
+
+3.1 Window and subblocks
+------------------------
+
+A CU is W wide and H high, each 16 or 32. It is split into 4x4 subblocks
+``(i, j)``, ``i`` in ``0 .. W/4-1`` across and ``j`` in ``0 .. H/4-1`` down,
+processed in raster order (index ``n = j * W/4 + i``). Each list's window
+is 96 samples wide and 64 high. A zero vector places the CU's top-left
+sample at window position ``(X0, Y0) = ((96 - W) / 2, (64 - H) / 2)``, which
+is (32, 16) for 32x32 and (40, 24) for 16x16, because the reference cache
+centres every window on the CU.
+
+3.2 Subblock vectors
+--------------------
+
+The control points of one list are ``(mv0x, mv0y)`` at the CU's top-left
+corner and ``(mv1x, mv1y)`` at its top-right corner, 12-bit signed. With
+``L = log2(W)``, the subblock vector at the centre ``(xc, yc) = (4i + 2,
+4j + 2)`` follows the 4-parameter affine rule of Versatile Video Coding
+(ITU-T H.266), derivation process for motion vector arrays from affine
+control point motion vectors, with this rounding::
+
+    dhx = (mv1x - mv0x) << (7 - L)
+    dhy = (mv1y - mv0y) << (7 - L)
+    mvx = ((mv0x << 7) + dhx * xc - dhy * yc + 64) >> 7
+    mvy = ((mv0y << 7) + dhy * xc + dhx * yc + 64) >> 7
+
+The vector is then placed in the window and clamped so that the 9x9 sample
+fetch stays inside it::
+
+    px = clip(32, 1424, (X0 + 4i) * 16 + mvx)
+    py = clip(32,  912, (Y0 + 4j) * 16 + mvy)
+    ix = px >> 4          fx = px & 15
+    iy = py >> 4          fy = py & 15
+
+3.3 Interpolation
+-----------------
+
+The filter is the 6-tap luma filter for affine motion of ITU-T H.266,
+luma sample interpolation filtering process, for 4x4 subblocks. Its
+coefficients ``f[p][t]`` for the fractional position ``p`` apply to the
+samples at offsets ``t - 2``, ``t`` in ``0 .. 5``.
+
+===  =======================  ===  =======================
+p    f[p][0 .. 5]             p    f[p][0 .. 5]
+===  =======================  ===  =======================
+0    0, 0, 64, 0, 0, 0        8    3, -11, 40, 40, -11, 3
+1    1, -3, 63, 4, -2, 1      9    3, -10, 34, 45, -11, 3
+2    1, -5, 62, 8, -3, 1      10   3, -10, 31, 47, -9, 2
+3    2, -8, 60, 13, -4, 1     11   2, -8, 26, 52, -11, 3
+4    3, -10, 58, 17, -5, 1    12   1, -5, 17, 58, -10, 3
+5    3, -11, 52, 26, -8, 2    13   1, -4, 13, 60, -8, 2
+6    2, -9, 47, 31, -10, 3    14   1, -3, 8, 62, -5, 1
+7    3, -11, 45, 34, -10, 3   15   1, -2, 4, 63, -3, 1
+===  =======================  ===  =======================
+
+For one list and one subblock the fetch reads nine rows ``r`` in ``0 .. 8``,
+window row ``iy - 2 + r``, and aligns the nine samples ``s[r][0 .. 8]`` at
+window columns ``ix - 2 .. ix + 6``. The two filter passes give the
+prediction ``P[x][y]``, ``x`` and ``y`` in ``0 .. 3``, at 14-bit
+intermediate precision::
+
+    h[r][x] = (sum over t of f[fx][t] * s[r][x + t]) >> 2
+    P[x][y] = (sum over t of f[fy][t] * h[y + t][x]) >> 6
+
+The coefficient sums bound ``h`` to [-5627, 21994] and ``P`` to
+[-15122, 31488], so both are held in 16 bits signed.
+
+3.4 Gradients
+-------------
+
+Gradients are central differences on a 6x6 array ``E`` made of the
+prediction and a ring of integer reference samples, in the manner of the
+prediction refinement with optical flow process of ITU-T H.266. The ring
+takes the aligned sample at the integer part of the position::
+
+    E[x][y]  = P[x][y]                x, y in 0 .. 3
+    E[-1][y] = s[y + 2][1] << 4       E[4][y] = s[y + 2][6] << 4
+    E[x][-1] = s[1][x + 2] << 4       E[x][4] = s[6][x + 2] << 4
+
+    gx[x][y] = sat10((E[x + 1][y] - E[x - 1][y]) >> 5)
+    gy[x][y] = sat10((E[x][y + 1] - E[x][y - 1]) >> 5)
+
+A gradient is about the sample slope per pixel. Filter overshoot on a
+pattern of 0 and 1023 takes a difference past 511 before saturation, so the
+saturation is part of the function, not a guard.
+
+3.5 Prediction and residual
+---------------------------
+
+With ``P0`` and ``P1`` the two lists' predictions and ``o`` the original
+sample, the prediction and residual of a pixel are::
+
+    uni:  pred = clip(0, 1023, (P0 + 8) >> 4)
+    bi:   pred = clip(0, 1023, (P0 + P1 + 16) >> 5)
+    res  = o - pred                              11 bits signed
+
+Bi-prediction uses equal weights. In uni mode list 1 is not fetched and its
+gradients are taken as 0.
+
+3.6 Correlation
+---------------
+
+For every pixel at CU column ``u`` and row ``v`` the positions from the CU
+centre are ``x = u - W/2`` and ``y = v - H/2``, both in [-16, 15]. For each
+list in use the four terms of the 4-parameter model and their sums over the
+CU are::
+
+    t0 = gx     t1 = gy     t2 = gx * x + gy * y     t3 = gy * x - gx * y
+    C[k] = sum of t[k] * res        (signed, 40 bits)
+    E[k] = sum of t[k] * t[k]       (unsigned, 40 bits)
+
+``|t2|`` and ``|t3|`` are at most 16,384, so ``E[2]`` and ``E[3]`` stay below
+2^38 over 1,024 pixels and no accumulator can overflow. In uni mode the
+list-1 accumulators take every second pixel of list 0 and the two halves are
+added before the update, which gives the same sums.
+
+3.7 Control-point update
+------------------------
+
+Each list in use gets one diagonal Gauss-Newton step. With ``b = 1`` in bi
+mode and 0 in uni mode, ``L = log2(W)``, the energy threshold ``T``
+(register ``THRESHOLD``) and::
+
+    q(num, den) = 0                                  if den <= T
+                = sign(num) * min(127, |num| / den)  otherwise, truncated
+
+the steps, in 1/16 sample, are::
+
+    s0 = q(C[0] << (4 + b), E[0])          translation, x
+    s1 = q(C[1] << (4 + b), E[1])          translation, y
+    sa = q(C[2] << (4 + b + L), E[2])      change of mv1x - mv0x
+    sb = q(C[3] << (4 + b + L), E[3])      change of mv1y - mv0y
+
+The translation steps act at the CU centre, so they are moved to the top-left
+corner with ``k = 1 + log2(W) - log2(H)`` (0, 1 or 2)::
+
+    d0x = s0 - (sa >> 1) + (sb >> k)
+    d0y = s1 - (sb >> 1) - (sa >> k)
+    mv0x' = clip(-2048, 2047, mv0x + d0x)
+    mv0y' = clip(-2048, 2047, mv0y + d0y)
+    mv1x' = clip(-2048, 2047, mv1x + d0x + sa)
+    mv1y' = clip(-2048, 2047, mv1y + d0y + sb)
+
+The factor ``2^b`` allows for each list carrying half of the bi-prediction.
+A flat or striped CU gives an energy at or below the threshold, so its step
+is 0 and never a quotient of zeros. The subblock clamp of section 3.2 keeps
+every fetch inside the window, whatever the control points.
+
+3.8 SATD and iterations
+-----------------------
+
+Each subblock's 4x4 residual ``R`` is transformed by the unnormalised
+Hadamard matrix ``Hd`` (rows ``1 1 1 1``, ``1 -1 1 -1``, ``1 1 -1 -1``,
+``1 -1 -1 1``)::
+
+    satd_sb = (sum of |Hd * R * Hd'| + 1) >> 1
+    SATD    = sum of satd_sb over the CU          at most 8,380,416, 24 bits
+
+Iteration 0 uses the descriptor's control points, and iteration ``m + 1``
+those that the update of iteration ``m`` gives. The block runs
+``N = max(1, ITERATIONS)`` iterations, with ``ITERATIONS`` sampled when the
+CU's first iteration starts. The update after the last iteration is not
+computed. The result carries the control points of the iteration with the
+lowest SATD, the earlier one on a tie, with that SATD and iteration index.
+
+4. Architecture
+===============
+
+4.1 Units
+---------
+
+The block has six units. The table gives the modules, their pipeline stages
+and the first synthesis estimate at four interpolator columns.
+
+==========================  ========================================  ======
+Unit                        Modules                                   Stages
+==========================  ========================================  ======
+1 Window fill and fetch     ``ame_fetch``                             3
+2 Subblock vectors          ``ame_sbvec``                             2
+3 Interpolator              ``ame_interp``, ``ame_interp_column``     4
+4 Bi-prediction             ``ame_bipred``                            2
+5 Correlation and update    ``ame_corr``, ``ame_update``              5
+6 SATD, sequencer, APB      ``ame_satd``, ``ame_seq``, ``ame_apb``    3
+Wrappers                    ``ame_sram_256x128``, ``ame_sram_256x64``,
+                            ``ame_clock_gate``, ``ame_sync``,
+                            ``ame_reset_sync``
+==========================  ========================================  ======
+
+A subblock is processed one list at a time, list 0 first, and a list takes
+nine cycles: one reference row a cycle from both banks of the list. The
+fetch aligns nine samples, the four horizontal filter columns produce four
+intermediate samples a row, and each vertical column keeps a six-row shift
+register and produces one output row a cycle from the sixth row on.
+Coefficient and phase selects are registered in every column, so no select
+fans out beyond one column. Unit 4 holds list 0's sixteen predictions and
+gradients until list 1 arrives, forms the prediction and residual against
+the original row, and packs one record word per output row. The gradients
+of rows 2 and 3 complete in the same cycle, so a one-word buffer keeps the
+record store to one write a cycle. Unit 6 transforms each residual subblock
+as it leaves unit 4.
+
+Unit 5 reads a subblock's four record words once all four are written,
+takes one pixel a cycle in bi mode (two in uni mode), and forms the
+products over two stages in carry-save form ahead of 40-bit accumulators
+that close in one cycle. The update divides by restoring steps, one
+quotient bit a cycle with early saturation, in eight parallel dividers.
+
+``INTERP_WIDTH`` (4 or 2) sets the number of interpolator columns. At 2 an
+iteration takes 36 cycles a subblock, about 8,050 cycles for a 32x32 bi CU,
+which misses the throughput limit, so the delivered design uses 4. The first
+synthesis counts both widths with the same settings, as a record of area.
+
+4.2 Memories
+------------
+
+All nine macros are single-port, so a read and a write never share a cycle
+on one macro. The table gives their roles.
+
+=================================================  =======  =====================================
+Instances                                          Macro    Content
+=================================================  =======  =====================================
+``u_ref_l0_even``, ``u_ref_l0_odd``,               256x128  two windows, 8 words a row, even and
+``u_ref_l1_even``, ``u_ref_l1_odd``                         odd words in separate banks
+``u_rec_a_lo``, ``u_rec_a_hi``,                    256x128  records, a 256-bit word a pair, side
+``u_rec_b_lo``, ``u_rec_b_hi``                              = parity of the subblock index
+``u_org``                                          256x64   the original, a 4-sample row a word
+=================================================  =======  =====================================
+
+A reference word ``w`` of window row ``y`` is stored in bank ``w & 1`` at
+address ``4y + (w >> 1)``. A record word of subblock ``n``, row ``v``, is
+stored on side ``n & 1`` at address ``4 (n >> 1) + v``; pixel ``x`` of the
+row takes bits ``61x + 60 .. 61x`` of the 256-bit pair, as listed below. An
+original word of subblock ``n``, row ``v``, is stored at address ``4n + v``.
+
+=========  =============================
+Bits       Field of one pixel's record
+=========  =============================
+9:0        pred
+20:10      res
+30:21      gx, list 0
+40:31      gy, list 0
+50:41      gx, list 1
+60:51      gy, list 1
+=========  =============================
+
+The kit's behavioural SRAM model ORs write data into the array, so the
+project keeps its own model of each macro (``rtl/models``). The macros have
+a typical view only, so every figure that rests on their timing is an
+estimate, and sign-off derates them by 10%.
+
+5. Clocks, resets and test
+==========================
+
+``clk`` runs at 889 ps and ``pclk`` at 10 ns, asynchronous to each other.
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run
+at 10 ns with ``scan_en`` and ``test_mode`` at 1. Setup uncertainty is
+27 ps and hold 8 ps for every clock in both modes.
+
+Each clock domain has a reset synchronizer (``ame_reset_sync``), asserted
+asynchronously and released synchronously. All other flops take a
+synchronous reset or none, because the kit's scan flops have no
+asynchronous reset. Every ready and valid output is its register ANDed with
+the synchronized reset, so it falls as the reset asserts. Every clock-gate
+enable is forced on while its domain is in reset, so gated flops take their
+reset.
+
+Configuration crosses from ``pclk`` to ``clk`` by a toggle request and
+acknowledge through two-flop synchronizers (``ame_sync``). The APB side
+loads a holding register from the current registers whenever the previous
+transfer has been acknowledged, and toggles the request. The core copies the
+holding register on each request and toggles the acknowledge. The holding
+register is stable from request to acknowledge, so the data needs no
+synchronizer. Status (result and error counts) crosses back the same way.
+Every crossing path and both asynchronous resets carry a ``set_max_delay``
+of one core period without clock latency, with their hold checks removed.
+
+Full scan uses 16 chains of about 360 flops built from the kit's scan flop,
+with the ``pclk`` flops in chains of their own. Clock gates are the kit's
+ICG behind ``ame_clock_gate``, with the test enable driven by ``scan_en``.
+In ``test_mode`` the reset synchronizers are bypassed, so the resets are
+driven from their ports.
+
+6. Power
+========
+
+Clock gates sit per pipeline stage, per list and per interpolator column,
+each enable from a register one cycle ahead, because an enable must arrive
+early at 889 ps. At least 90% of flops are behind a gate. Operand isolation
+holds the inputs of the filter columns, the correlation products and the
+SATD adders at their last value while the unit is idle, by register-driven
+masks ahead of the unit's first stage, as in the register-driven masking of
+"A Runtime-Reconfigurable Operand Masking Technique for Energy-Efficient
+Approximate Processor Architectures", section III-B. The masks act only on
+idle units, and no result bit is dropped. The same paper, section IV-D,
+shows flops dominating a deep pipeline's switching power, which is why the
+clock gates, not the isolation, carry the idle target.
+
+Idle standard-cell power must be at most 15% and partial load (uni 16x16
+CUs at half the descriptor rate) at most 50% of full load. The testbench's
+idle, partial-load and sustained runs give the activity for the three power
+reports on the routed netlist. The cells are LVT, with SLVT allowed up to
+28% of cells.
