@@ -120,7 +120,7 @@ Bits       Field
 83:72      list 1 mv1x
 95:84      list 1 mv1y
 119:96     SATD of the best iteration
-121:120    iterations run, 0 to 3
+121:120    iterations run: max(1, ITERATIONS), or 0 for a CU in error
 123:122    index of the best iteration, 0 to 2
 124        error: a fill stream's length disagreed with its last flag
 125        bi flag, as in the descriptor

@@ -136,17 +136,17 @@ The coefficient sums bound ``h`` to [-5627, 21994] and ``P`` to
 3.4 Gradients
 -------------
 
-Gradients are central differences on a 6x6 array ``E`` made of the
+Gradients are central differences on a 6x6 array ``Q`` made of the
 prediction and a ring of integer reference samples, in the manner of the
 prediction refinement with optical flow process of ITU-T H.266. The ring
 takes the aligned sample at the integer part of the position::
 
-    E[x][y]  = P[x][y]                x, y in 0 .. 3
-    E[-1][y] = s[y + 2][1] << 4       E[4][y] = s[y + 2][6] << 4
-    E[x][-1] = s[1][x + 2] << 4       E[x][4] = s[6][x + 2] << 4
+    Q[x][y]  = P[x][y]                x, y in 0 .. 3
+    Q[-1][y] = s[y + 2][1] << 4       Q[4][y] = s[y + 2][6] << 4
+    Q[x][-1] = s[1][x + 2] << 4       Q[x][4] = s[6][x + 2] << 4
 
-    gx[x][y] = sat10((E[x + 1][y] - E[x - 1][y]) >> 5)
-    gy[x][y] = sat10((E[x][y + 1] - E[x][y - 1]) >> 5)
+    gx[x][y] = sat10((Q[x + 1][y] - Q[x - 1][y]) >> 5)
+    gy[x][y] = sat10((Q[x][y + 1] - Q[x][y - 1]) >> 5)
 
 A gradient is about the sample slope per pixel. Filter overshoot on a
 pattern of 0 and 1023 takes a difference past 511 before saturation, so the
@@ -179,8 +179,9 @@ CU are::
 
 ``|t2|`` and ``|t3|`` are at most 16,384, so ``E[2]`` and ``E[3]`` stay below
 2^38 over 1,024 pixels and no accumulator can overflow. In uni mode the
-list-1 accumulators take every second pixel of list 0 and the two halves are
-added before the update, which gives the same sums.
+list-1 accumulators take the pixels of odd ``u`` and the list-0 accumulators
+those of even ``u``, and the two halves are added before the update, which
+gives the same sums.
 
 3.7 Control-point update
 ------------------------
@@ -210,8 +211,12 @@ corner with ``k = 1 + log2(W) - log2(H)`` (0, 1 or 2)::
     mv1y' = clip(-2048, 2047, mv1y + d0y + sb)
 
 The factor ``2^b`` allows for each list carrying half of the bi-prediction.
-A flat or striped CU gives an energy at or below the threshold, so its step
-is 0 and never a quotient of zeros. The subblock clamp of section 3.2 keeps
+It assumes that the other list is already right, so when both lists carry the
+same error the two steps together overshoot, and the next iteration swings
+back. The choice of the lowest SATD keeps the better iteration. A flat CU
+gives energies at or below the threshold, so its steps are 0 and never a
+quotient of zeros, and a striped CU does so for the component along its
+stripes. The subblock clamp of section 3.2 keeps
 every fetch inside the window, whatever the control points.
 
 3.8 SATD and iterations
@@ -222,7 +227,7 @@ Hadamard matrix ``Hd`` (rows ``1 1 1 1``, ``1 -1 1 -1``, ``1 1 -1 -1``,
 ``1 -1 -1 1``)::
 
     satd_sb = (sum of |Hd * R * Hd'| + 1) >> 1
-    SATD    = sum of satd_sb over the CU          at most 8,380,416, 24 bits
+    SATD    = sum of satd_sb over the CU          at most 2,095,104
 
 Iteration 0 uses the descriptor's control points, and iteration ``m + 1``
 those that the update of iteration ``m`` gives. The block runs

@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ===========================================================================
+
+######################
+Design review findings
+######################
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix taken into
+the specification and the test or run that covers it. Bench runs are named by
+their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 0/1023 sample pattern at phase (8, 8) drives a central difference
+       past 511, and 11-bit gradients would need 264 bits a record word,
+       more than the 256-bit pair.
+     - high
+     - Gradients saturate to [-512, 511] in the RTL and the model, the
+       residual is 11 bits and a pixel record 61 bits.
+     - ``content`` (worst-case pattern, bit-exact against the model)
+   * - R2
+     - A core reset after reference word 300 of a bi CU leaves the rest of
+       the stream to be taken as the next window, and an unframed original
+       stream slips by the words in flight.
+     - high
+     - ``rst_n`` is shared with the CU scheduler, reference cache and mode
+       decision, so streams are abandoned on both sides. Both fills carry a
+       last flag, every stream is counted against its descriptor, and a
+       mismatch returns an error result and counts in ``ERROR_COUNT``.
+     - ``core_reset``, ``fill_errors``
+   * - R3
+     - The sizing rule could pick two interpolator columns for a count near
+       50,000 cells and leave the throughput near 8,050 cycles against
+       4,626.
+     - high
+     - The delivered width is fixed at 4. Both widths are synthesized with
+       the same settings as an area record only.
+     - First synthesis at both widths, in ``runs/``
+   * - R4
+     - Eight 18-bit vector components with position, size and flag need about
+       170 bits, past the 128-bit ports.
+     - medium
+     - Components are 12-bit signed offsets from the co-located position in
+       the window. The descriptor uses 125 bits and the result 126.
+     - ``edges`` (2047 and -2048 in every component)
+   * - R5
+     - A flat or striped CU gives 0/0 in the update, and an iterative divider
+       returns all ones, so the control points jump to the window edge.
+     - medium
+     - A step is 0 when its energy is at most ``THRESHOLD``, every step
+       saturates at 127, control points are clipped to 12 bits, subblock
+       fetches are clamped to the window, and a tie in SATD keeps the
+       earlier iteration.
+     - ``content`` (flat, striped, tiny energy), ``config`` (thresholds, ties)
+   * - R6
+     - A 15 x 12 product with its final add takes about 960 ps at SS in one
+       stage, past 889 ps.
+     - medium
+     - Products take two stages in carry-save form ahead of the 40-bit
+       accumulate, and the gap budget counts five correlation stages.
+     - Placed timing at SS on the correlation paths; ``workload``
+       (``cu_cycles``)
+   * - R7
+     - Ready outputs of synchronously reset flops stay high for a cycle after
+       the reset asserts, and gated flops whose enables reset to 0 never see
+       their reset.
+     - medium
+     - Ready and valid outputs are ANDed with the synchronized reset, and
+       every clock-gate enable is forced on in reset.
+     - ``core_reset``, ``apb_reset`` (no transfer in reset); the four-state
+       reset simulation
+   * - R8
+     - After a core reset the core's copy of the configuration returns to
+       defaults while the APB registers keep other values.
+     - medium
+     - The APB side repeats the configuration transfer continuously, the
+       core starts no iteration until a transfer has arrived after its
+       reset, and a CU samples its configuration at its first iteration.
+     - ``core_reset`` and ``apb_reset`` with non-default configurations
+   * - R9
+     - The fetch unit's flop budget left out the SRAM write and capture
+       registers, and the cell estimate left out the hold buffers on SRAM
+       inputs.
+     - medium
+     - Unit 1 is budgeted with those registers, and the outline is sized
+       from the measured cell area.
+     - First synthesis count per unit; placed cell count
+   * - R10
+     - A power landing on M7 between reserved tracks sits 0.020 um from the
+       encoder top's future wire, where the rule asks 0.072 um, and an
+       overlap check alone passes it.
+     - medium
+     - Every M7 landing is one minimum-width column of cuts on an unreserved
+       track, and the project's check measures spacing to the reserved
+       tracks.
+     - ``scripts/check_floorplan.py``, seen to fail on a wide landing
+   * - R11
+     - An APB read of the record store can meet a cycle in which unit 4 or
+       unit 5 uses that single-port side.
+     - medium
+     - The record store has no APB access.
+     - None needed: the register map holds registers alone
+   * - R12
+     - Rows 2 and 3 of a subblock complete in the same cycle, which needs two
+       record writes in one cycle, and the iteration gap was undercounted.
+     - low
+     - A one-word write buffer, and a gap budget of 33 plus 24 cycles.
+     - RTL assertion of one access a cycle on each record side;
+       ``workload`` (``cu_cycles``)
+   * - S1
+     - The width rule could trade a hard throughput target for an
+       approximate cell count, as R3.
+     - high
+     - As R3.
+     - As R3
+   * - S2
+     - A reference cache that runs ahead of the scheduler can send a whole
+       uni stream before the descriptor, which a bi count then flags as an
+       error.
+     - medium
+     - ``ref_ready`` and ``org_ready`` stay low, also after reset, until the
+       descriptor of their CU is accepted, and the next descriptor is taken
+       while the current CU iterates.
+     - ``core_reset`` (descriptor in the first cycle after), every run's
+       protocol checks
+   * - S3
+     - The zero-vector position in the window was undefined for CUs smaller
+       than 32x32, so a fixed origin displaces 16x16 predictions by 8
+       samples.
+     - medium
+     - The zero vector places the CU's top-left sample at
+       ((96 - W) / 2, (64 - H) / 2) for every size.
+     - ``sizes`` with position-coded windows
