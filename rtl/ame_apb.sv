@@ -1,0 +1,218 @@
+// ===========================================================================
+// ame_apb.sv : APB registers and clock-domain crossings
+// ===========================================================================
+
+module ame_apb (
+    input  logic        pclk,
+    input  logic        prst,
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        apb_psel,
+    input  logic        apb_penable,
+    input  logic        apb_pwrite,
+    input  logic [11:0] apb_paddr,
+    input  logic [31:0] apb_pwdata,
+    output logic [31:0] apb_prdata,
+    output logic        apb_pready,
+    output logic        apb_pslverr,
+
+    output logic        cfg_valid,
+    output logic [1:0]  cfg_iterations,
+    output logic [15:0] cfg_threshold,
+    input  logic [15:0] stat_cu_count,
+    input  logic [7:0]  stat_error_count
+);
+
+    localparam logic [31:0] ID_VALUE         = 32'h414D_4501;
+    localparam logic [1:0]  ITERATIONS_RESET = 2'd3;
+    localparam logic [15:0] THRESHOLD_RESET  = 16'h0040;
+
+    // -----------------------------------------------------------------------
+    // Register decode
+    // -----------------------------------------------------------------------
+
+    logic       access;
+    logic [9:0] index;
+    logic       select_ctrl;
+    logic       select_threshold;
+    logic       select_cu_count;
+    logic       select_error_count;
+    logic       select_id;
+    logic       mapped;
+    logic       writable;
+    logic       write_ctrl;
+    logic       write_threshold;
+
+    assign access             = apb_psel & apb_penable;
+    assign index              = apb_paddr[11:2];
+    assign select_ctrl        = (index == 10'd0);
+    assign select_threshold   = (index == 10'd1);
+    assign select_cu_count    = (index == 10'd2);
+    assign select_error_count = (index == 10'd3);
+    assign select_id          = (index == 10'd4);
+    assign mapped             = select_ctrl | select_threshold | select_cu_count | select_error_count | select_id;
+    assign writable           = select_ctrl | select_threshold;
+    assign write_ctrl         = access & apb_pwrite & select_ctrl;
+    assign write_threshold    = access & apb_pwrite & select_threshold;
+
+    // byte lanes and upper write bits are not decoded
+    logic unused_bits;
+
+    assign unused_bits = ^{apb_paddr[1:0], apb_pwdata[31:16]};
+
+    // -----------------------------------------------------------------------
+    // Registers
+    // -----------------------------------------------------------------------
+
+    logic [1:0]  iterations;
+    logic [15:0] threshold;
+    logic [15:0] cu_count_copy;
+    logic [7:0]  error_count_copy;
+
+    always_ff @(posedge pclk) begin
+        if (prst) begin
+            iterations <= ITERATIONS_RESET;
+            threshold  <= THRESHOLD_RESET;
+        end else begin
+            if (write_ctrl) begin
+                iterations <= apb_pwdata[1:0];
+            end
+            if (write_threshold) begin
+                threshold <= apb_pwdata[15:0];
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Read data and response
+    // -----------------------------------------------------------------------
+
+    logic [31:0] read_value;
+
+    always_comb begin
+        read_value = 32'd0;
+        if (select_ctrl) begin
+            read_value = {30'd0, iterations};
+        end
+        if (select_threshold) begin
+            read_value = {16'd0, threshold};
+        end
+        if (select_cu_count) begin
+            read_value = {16'd0, cu_count_copy};
+        end
+        if (select_error_count) begin
+            read_value = {24'd0, error_count_copy};
+        end
+        if (select_id) begin
+            read_value = ID_VALUE;
+        end
+    end
+
+    assign apb_prdata  = (access & ~apb_pwrite) ? read_value : 32'd0;
+    assign apb_pslverr = access & (~mapped | (apb_pwrite & ~writable));
+    // no wait states, except that an access waits while the reset releases
+    assign apb_pready  = ~prst;
+
+    // -----------------------------------------------------------------------
+    // Configuration crossing to the core
+    // -----------------------------------------------------------------------
+
+    logic        config_request;
+    logic        config_acknowledge;
+    logic        config_acknowledge_seen;
+    logic        config_request_seen;
+    logic [1:0]  hold_iterations;
+    logic [15:0] hold_threshold;
+
+    ame_sync u_config_acknowledge_sync (
+        .clk (pclk),
+        .rst (prst),
+        .d   (config_acknowledge),
+        .q   (config_acknowledge_seen)
+    );
+
+    always_ff @(posedge pclk) begin
+        if (prst) begin
+            config_request  <= 1'b0;
+            hold_iterations <= ITERATIONS_RESET;
+            hold_threshold  <= THRESHOLD_RESET;
+        end else if (config_acknowledge_seen == config_request) begin
+            config_request  <= ~config_request;
+            hold_iterations <= iterations;
+            hold_threshold  <= threshold;
+        end
+    end
+
+    ame_sync u_config_request_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (config_request),
+        .q   (config_request_seen)
+    );
+
+    // the holding register is stable from request to acknowledge
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            config_acknowledge <= 1'b0;
+            cfg_valid          <= 1'b0;
+            cfg_iterations     <= ITERATIONS_RESET;
+            cfg_threshold      <= THRESHOLD_RESET;
+        end else if (config_request_seen != config_acknowledge) begin
+            config_acknowledge <= config_request_seen;
+            cfg_valid          <= 1'b1;
+            cfg_iterations     <= hold_iterations;
+            cfg_threshold      <= hold_threshold;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Status crossing to the APB side
+    // -----------------------------------------------------------------------
+
+    logic        status_request;
+    logic        status_acknowledge;
+    logic        status_acknowledge_seen;
+    logic        status_request_seen;
+    logic [15:0] hold_cu_count;
+    logic [7:0]  hold_error_count;
+
+    ame_sync u_status_acknowledge_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (status_acknowledge),
+        .q   (status_acknowledge_seen)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            status_request   <= 1'b0;
+            hold_cu_count    <= 16'd0;
+            hold_error_count <= 8'd0;
+        end else if (status_acknowledge_seen == status_request) begin
+            status_request   <= ~status_request;
+            hold_cu_count    <= stat_cu_count;
+            hold_error_count <= stat_error_count;
+        end
+    end
+
+    ame_sync u_status_request_sync (
+        .clk (pclk),
+        .rst (prst),
+        .d   (status_request),
+        .q   (status_request_seen)
+    );
+
+    always_ff @(posedge pclk) begin
+        if (prst) begin
+            status_acknowledge <= 1'b0;
+            cu_count_copy      <= 16'd0;
+            error_count_copy   <= 8'd0;
+        end else if (status_request_seen != status_acknowledge) begin
+            status_acknowledge <= status_request_seen;
+            cu_count_copy      <= hold_cu_count;
+            error_count_copy   <= hold_error_count;
+        end
+    end
+
+endmodule

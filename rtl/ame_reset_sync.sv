@@ -1,0 +1,28 @@
+// ===========================================================================
+// ame_reset_sync.sv : reset synchronizer with test bypass
+// ===========================================================================
+
+module ame_reset_sync (
+    input  logic clk,
+    input  logic reset_n,
+    input  logic test_mode,
+    output logic rst
+);
+
+    logic meta;
+    logic held;
+
+    // asynchronous assert, synchronous release
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            meta <= 1'b1;
+            held <= 1'b1;
+        end else begin
+            meta <= 1'b0;
+            held <= meta;
+        end
+    end
+
+    assign rst = test_mode ? ~reset_n : held;
+
+endmodule
