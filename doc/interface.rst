@@ -40,7 +40,7 @@ apb_pwrite      in     1       north  APB write
 apb_paddr       in     12      north  APB byte address
 apb_pwdata      in     32      north  APB write data
 apb_prdata      out    32      north  APB read data
-apb_pready      out    1       north  APB ready, always 1
+apb_pready      out    1       north  APB ready, 1 outside reset
 apb_pslverr     out    1       north  APB error
 scan_en         in     1       north  scan shift enable
 test_mode       in     1       north  test mode, bypasses reset synchronizers
@@ -198,7 +198,9 @@ start of a CU in those cycles is free. Reads of ``CU_COUNT`` and
 4. Registers
 ============
 
-The APB slave has no wait states (``apb_pready`` is always 1). Addresses
+The APB slave has no wait states: ``apb_pready`` is 1 except while
+``presetn`` is asserted and in the two ``pclk`` cycles in which its
+synchronizer releases, where an access waits. Addresses
 are byte addresses, decoded on bits 11:2. An access to an unlisted address,
 or a write to a read-only register, completes with ``apb_pslverr`` high and
 changes nothing, and a read of it returns 0. ``apb_pslverr`` is 0 outside the

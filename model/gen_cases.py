@@ -322,6 +322,11 @@ def run_fill_errors():
     cu.org_length = 100
     run.add(cu)
     run.add(mixed_cu(rng, 32, 16, True))
+
+    cu = mixed_cu(rng, 16, 32, True, label="original last flag 3 words late")
+    cu.org_length = 16 * 32 // 4 + 3
+    run.add(cu)
+    run.add(mixed_cu(rng, 16, 16, True))
     return run
 
 
