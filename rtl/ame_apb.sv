@@ -5,6 +5,7 @@
 module ame_apb (
     input  logic        pclk,
     input  logic        prst,
+    input  logic        port_prst,
     input  logic        clk,
     input  logic        rst,
 
@@ -112,7 +113,7 @@ module ame_apb (
     assign apb_prdata  = (access & ~apb_pwrite) ? read_value : 32'd0;
     assign apb_pslverr = access & (~mapped | (apb_pwrite & ~writable));
     // no wait states, except that an access waits while the reset releases
-    assign apb_pready  = ~prst;
+    assign apb_pready  = ~port_prst;
 
     // -----------------------------------------------------------------------
     // Configuration crossing to the core

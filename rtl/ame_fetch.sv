@@ -7,6 +7,7 @@ module ame_fetch #(
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         port_rst,
     input  logic         scan_en,
 
     // reference fill
@@ -98,7 +99,7 @@ module ame_fetch #(
     assign ref_accept = ref_valid & ref_filling & !rst;
     assign ref_last   = ref_data[121];
     assign ref_store  = ref_accept & (ref_count != ref_expected);
-    assign ref_ready  = ref_filling & !rst;
+    assign ref_ready  = ref_filling & !port_rst;
 
     // Words past the expected count are taken and dropped, and the count
     // stops there, so any stream longer than expected ends in error.
@@ -603,7 +604,7 @@ module ame_fetch #(
     assign org_accept = org_valid & org_filling & !rst;
     assign org_last   = org_data[40];
     assign org_store  = org_accept & (org_count != org_expected);
-    assign org_ready  = org_filling & !rst;
+    assign org_ready  = org_filling & !port_rst;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -6,7 +6,8 @@ module ame_reset_sync (
     input  logic clk,
     input  logic reset_n,
     input  logic test_mode,
-    output logic rst
+    output logic rst,
+    output logic port_rst
 );
 
     logic meta;
@@ -24,5 +25,9 @@ module ame_reset_sync (
     end
 
     assign rst = test_mode ? ~reset_n : held;
+
+    // Ports are gated by the synchronizer alone. The bypass mux would put a
+    // combinational path from the reset pin to every ready output.
+    assign port_rst = held;
 
 endmodule

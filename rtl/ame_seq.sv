@@ -7,6 +7,7 @@ module ame_seq #(
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         port_rst,
     input  logic         scan_en,
 
     input  logic         desc_valid,
@@ -148,7 +149,7 @@ module ame_seq #(
 
     logic accept;
 
-    assign desc_ready = desc_ready_q & ~rst;
+    assign desc_ready = desc_ready_q & ~port_rst;
     assign accept     = desc_valid & desc_ready;
 
     // loads every cycle while the slot is empty, so no enable is needed
@@ -516,7 +517,7 @@ module ame_seq #(
         end
     end
 
-    assign res_valid = res_valid_q & ~rst;
+    assign res_valid = res_valid_q & ~port_rst;
 
     // -----------------------------------------------------------------------
     // Status counts

@@ -47,19 +47,23 @@ module ame_top #(
 
     logic rst;
     logic prst;
+    logic port_rst;
+    logic port_prst;
 
     ame_reset_sync u_core_reset (
         .clk       (clk),
         .reset_n   (rst_n),
         .test_mode (test_mode),
-        .rst       (rst)
+        .rst       (rst),
+        .port_rst  (port_rst)
     );
 
     ame_reset_sync u_apb_reset (
         .clk       (pclk),
         .reset_n   (presetn),
         .test_mode (test_mode),
-        .rst       (prst)
+        .rst       (prst),
+        .port_rst  (port_prst)
     );
 
     // chains are stitched after synthesis
@@ -160,6 +164,7 @@ module ame_top #(
     ) u_seq (
         .clk              (clk),
         .rst              (rst),
+        .port_rst         (port_rst),
         .scan_en          (scan_en),
         .desc_valid       (desc_valid),
         .desc_ready       (desc_ready),
@@ -200,6 +205,7 @@ module ame_top #(
     ame_apb u_apb (
         .pclk             (pclk),
         .prst             (prst),
+        .port_prst        (port_prst),
         .clk              (clk),
         .rst              (rst),
         .apb_psel         (apb_psel),
@@ -269,6 +275,7 @@ module ame_top #(
     ) u_fetch (
         .clk            (clk),
         .rst            (rst),
+        .port_rst       (port_rst),
         .scan_en        (scan_en),
         .ref_fill_start (ref_fill_start),
         .ref_fill_bi    (ref_fill_bi),
