@@ -1,0 +1,62 @@
+# ==============================================================================
+# config.mk                   Layout flow settings for ame_top
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME            = ame_top
+export DESIGN_NICKNAME        = ame_top
+export PLATFORM               = asap7
+export SDC_FILE               = constraints/ame_top_func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+export ASAP7_USE_VT           = LVT SLVT
+export CORNER                 = WC
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE  = flow/layer_rc.tcl
+
+# The platform overwrites this list, so the make call passes it on its command
+# line. DFFHQx4 has no scan twin.
+export DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# floorplan.tcl turns the first three into DIE_AREA and CORE_AREA.
+export CORE_UTILIZATION       = 53
+export CORE_ASPECT_RATIO      = 0.625
+export CORE_MARGIN            = 2.0
+export PRE_FLOORPLAN_TCL      = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL     = flow/m7_reserve.tcl
+
+# Pins are placed as a footprint, which also keeps the flow's own pin placer
+# from moving them later.
+export FOOTPRINT_TCL          = flow/pins.tcl
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# ------------------------------------------------------------------------------
+# Macros, taps and power grid
+# ------------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL    = flow/macro_place.tcl
+export MACRO_ROWS_HALO_X      = 1.0
+export MACRO_ROWS_HALO_Y      = 1.0
+export PDN_TCL                = flow/pdn.tcl
+export POST_PDN_TCL           = flow/m7_landings.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

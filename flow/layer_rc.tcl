@@ -1,0 +1,9 @@
+# ==============================================================================
+# layer_rc.tcl                Wire resistance and capacitance per layer
+# ==============================================================================
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the drop
+# analysis; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,668 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py          Placed layout against the floorplan targets
+# ==============================================================================
+"""Holds a placed DEF and the flow settings to the floorplan of ame_top.
+
+Usage: check_floorplan.py --def PLACED --floorplan-def FLOORPLAN --config CONFIG --platform DIR
+"""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+# Utilization at floorplan may differ from the target by this many points. The
+# outline is snapped to whole rows and sites and its south edge to the M4 track
+# grid (under 0.3 points), and the floorplan's own repair resizes and removes
+# cells after the outline is measured (about 0.1 points so far).
+UTILIZATION_TOLERANCE = 1.0
+ASPECT_TOLERANCE = 0.01
+
+WEST_INTERFACES = ("desc_", "ref_", "org_")
+EAST_INTERFACES = ("res_",)
+MACRO_GROUPS = ("u_ref_l0", "u_ref_l1", "u_org", "u_rec_a", "u_rec_b")
+CHANNEL_RANGE_UM = (8.0, 16.0)
+RESERVED_EVERY = 3
+
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+def read_config(path, platform):
+    """Variables of a make include, with $(PLATFORM_DIR) resolved."""
+    settings = {}
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).split("#")[0].strip()
+    for name, value in settings.items():
+        settings[name] = value.replace("$(PLATFORM_DIR)", platform)
+    return settings
+
+
+# ------------------------------------------------------------------------------
+# LEF
+# ------------------------------------------------------------------------------
+class Library:
+    def __init__(self):
+        self.sizes = {}           # master: (width, height) in um
+        self.classes = {}         # master: CLASS words
+        self.pin_faces = {}       # master: edge that holds its signal pins, unturned
+        self.layers = {}          # layer: {width, spacing table, direction}
+        self.vias = {}            # tech via: [(layer, rect um)]
+        self.sites = {}           # site: (width, height) in um
+
+    def read(self, path):
+        lines = open(path).read().splitlines()
+        index = 0
+        while index < len(lines):
+            words = lines[index].split()
+            if words[:1] == ["MACRO"] and len(words) == 2:
+                index = self._read_macro(lines, index, words[1])
+            elif words[:1] == ["LAYER"] and len(words) == 2:
+                index = self._read_layer(lines, index, words[1])
+            elif words[:1] == ["VIA"] and len(words) >= 2:
+                index = self._read_via(lines, index, words[1])
+            elif words[:1] == ["SITE"] and len(words) == 2:
+                index = self._read_site(lines, index, words[1])
+            else:
+                index += 1
+
+    def _read_macro(self, lines, index, name):
+        pins_x = []
+        width = height = 0.0
+        in_signal_pin = False
+        for index in range(index + 1, len(lines)):
+            words = lines[index].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == name:
+                break
+            if words[0] == "SIZE":
+                width, height = float(words[1]), float(words[3])
+            elif words[0] == "CLASS":
+                self.classes[name] = words[1:]
+            elif words[0] == "PIN":
+                in_signal_pin = True
+            elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                in_signal_pin = False
+            elif words[0] == "RECT" and in_signal_pin:
+                pins_x.append((float(words[1]) + float(words[3])) / 2.0)
+            elif words[0] == "OBS":
+                in_signal_pin = False
+        self.sizes[name] = (width, height)
+        if pins_x and width:
+            middle = sum(pins_x) / len(pins_x)
+            self.pin_faces[name] = "west" if middle < width / 4 else "east" if middle > 3 * width / 4 else "none"
+        return index + 1
+
+    def _read_layer(self, lines, index, name):
+        layer = {"width": None, "spacing": [], "direction": None}
+        table = False
+        for index in range(index + 1, len(lines)):
+            words = lines[index].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "END" and words[1:2] == [name]:
+                break
+            if words[0] == "WIDTH" and not table and layer["width"] is None:
+                layer["width"] = float(words[1])
+            elif words[0] == "DIRECTION":
+                layer["direction"] = words[1]
+            elif words[0] == "SPACING" and len(words) == 2 and not layer["spacing"]:
+                layer["spacing"] = [(0.0, float(words[1]))]
+            elif words[0] == "SPACINGTABLE":
+                table = True
+                layer["spacing"] = []
+            elif table and words[0] == "WIDTH":
+                layer["spacing"].append((float(words[1]), float(words[2])))
+        if name not in self.layers or self.layers[name]["width"] is None:
+            self.layers[name] = layer
+        return index + 1
+
+    def _read_site(self, lines, index, name):
+        for index in range(index + 1, len(lines)):
+            words = lines[index].replace(";", " ").split()
+            if words[:1] == ["SIZE"]:
+                self.sites[name] = (float(words[1]), float(words[3]))
+            if words[:1] == ["END"]:
+                break
+        return index + 1
+
+    def _read_via(self, lines, index, name):
+        shapes = []
+        layer = None
+        for index in range(index + 1, len(lines)):
+            words = lines[index].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "END" and words[1:2] == [name]:
+                break
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and layer:
+                shapes.append((layer, tuple(float(value) for value in words[1:5])))
+        self.vias[name] = shapes
+        return index + 1
+
+    def spacing(self, layer, width):
+        """Spacing that the layer asks between a wire of this width and a neighbour."""
+        rows = self.layers[layer]["spacing"]
+        required = rows[0][1]
+        for least_width, value in rows:
+            if width >= least_width - 1e-9:
+                required = value
+        return required
+
+
+# ------------------------------------------------------------------------------
+# DEF
+# ------------------------------------------------------------------------------
+class Layout:
+    def __init__(self, path):
+        self.dbu = 1000
+        self.die = None
+        self.rows = []            # (x1, y1, x2, y2) in um
+        self.tracks = {}          # (layer, axis): (start, count, step) in dbu
+        self.components = {}      # name: (master, x, y, orientation, status)
+        self.pins = {}            # name: [(layer, x, y)]
+        self.pin_use = {}
+        self.blockages = []       # (layer or None, rect um, kind)
+        self.vias = {}            # design via: [(layer, rect um)]
+        self.special = []         # (net, use, layer, rect um)
+        self.routed_layers = set()
+        self._read(path)
+
+    def um(self, value):
+        return float(value) / self.dbu
+
+    def _read(self, path):
+        section = None
+        statement = []
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if section is None:
+                    if words[0] == "UNITS":
+                        self.dbu = int(words[3])
+                    elif words[0] == "DIEAREA":
+                        numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                        self.die = tuple(self.um(value) for value in numbers[:4])
+                    elif words[0] == "ROW":
+                        self._read_row(words)
+                    elif words[0] == "TRACKS":
+                        self.tracks[(words[words.index("LAYER") + 1], words[1])] = (
+                            int(words[2]), int(words[4]), int(words[6]))
+                    elif words[0] in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                        section = words[0]
+                    continue
+                if words[0] == "END" and words[1:2] == [section]:
+                    if statement:
+                        self._read_statement(section, statement)
+                    section = None
+                    statement = []
+                    continue
+                if words[0] == "-" and statement:
+                    self._read_statement(section, statement)
+                    statement = []
+                statement.extend(words)
+                if section in ("COMPONENTS", "VIAS", "BLOCKAGES") and words[-1] == ";":
+                    self._read_statement(section, statement)
+                    statement = []
+
+    def _read_row(self, words):
+        x, y = int(words[3]), int(words[4])
+        count_x = int(words[7])
+        step_x = int(words[11]) if len(words) > 11 else 0
+        self.rows.append((words[2], x, y, x + count_x * step_x))
+
+    def _read_statement(self, section, words):
+        if section == "COMPONENTS":
+            self._read_component(words)
+        elif section == "PINS":
+            self._read_pin(words)
+        elif section == "VIAS":
+            self._read_design_via(words)
+        elif section == "BLOCKAGES":
+            self._read_blockage(words)
+        elif section == "SPECIALNETS":
+            self._read_special_net(words)
+        elif section == "NETS":
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                    self.routed_layers.add(words[index + 1])
+
+    def _read_component(self, words):
+        name, master = words[1], words[2]
+        for status in ("PLACED", "FIXED", "FIRM", "COVER"):
+            if status in words:
+                at = words.index(status)
+                self.components[name] = (master, self.um(words[at + 2]), self.um(words[at + 3]),
+                                         words[at + 5], status)
+                return
+        self.components[name] = (master, None, None, None, "UNPLACED")
+
+    def _read_pin(self, words):
+        name = words[1]
+        self.pin_use[name] = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        ports = []
+        layer = None
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                layer = words[index + 1]
+            elif word in ("PLACED", "FIXED", "FIRM", "COVER") and words[index + 1] == "(":
+                ports.append((layer, self.um(words[index + 2]), self.um(words[index + 3])))
+        self.pins[name] = ports
+
+    def _read_design_via(self, words):
+        name = words[1]
+        shapes = []
+        if "VIARULE" in words:
+            value = lambda key, count: [int(item) for item in words[words.index(key) + 1:words.index(key) + 1 + count]]
+            cut_w, cut_h = value("CUTSIZE", 2)
+            layers = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+            space_x, space_y = value("CUTSPACING", 2)
+            bottom_x, bottom_y, top_x, top_y = value("ENCLOSURE", 4)
+            rows, columns = value("ROWCOL", 2) if "ROWCOL" in words else (1, 1)
+            offset = value("OFFSET", 4) if "OFFSET" in words else [0, 0, 0, 0]
+            origin = value("ORIGIN", 2) if "ORIGIN" in words else [0, 0]
+            array_w = columns * cut_w + (columns - 1) * space_x
+            array_h = rows * cut_h + (rows - 1) * space_y
+            for layer, enclosure_x, enclosure_y, shift in (
+                    (layers[0], bottom_x, bottom_y, offset[0:2]), (layers[2], top_x, top_y, offset[2:4])):
+                x1 = origin[0] + shift[0] - array_w / 2 - enclosure_x
+                y1 = origin[1] + shift[1] - array_h / 2 - enclosure_y
+                shapes.append((layer, (self.um(x1), self.um(y1),
+                                       self.um(x1 + array_w + 2 * enclosure_x),
+                                       self.um(y1 + array_h + 2 * enclosure_y))))
+        else:
+            for index, word in enumerate(words):
+                if word == "RECT":
+                    numbers = [int(item) for item in words[index + 3:index + 10] if re.match(r"-?\d+$", item)]
+                    shapes.append((words[index + 1], tuple(self.um(item) for item in numbers[:4])))
+        self.vias[name] = shapes
+
+    def _read_blockage(self, words):
+        layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+        kind = "soft" if "SOFT" in words else "placement" if "PLACEMENT" in words else "routing"
+        numbers = []
+        for index, word in enumerate(words):
+            if word == "RECT":
+                numbers = [int(item) for item in words[index + 1:index + 8] if re.match(r"-?\d+$", item)]
+        if len(numbers) >= 4:
+            self.blockages.append((layer, tuple(self.um(item) for item in numbers[:4]), kind))
+
+    def _read_special_net(self, words):
+        net = words[1]
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        index = 0
+        while index < len(words):
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
+                index = self._read_special_path(net, use, words, index + 1)
+            elif words[index] == "RECT" and index + 1 < len(words):
+                layer = words[index + 1]
+                numbers = [int(item) for item in words[index + 2:index + 9] if re.match(r"-?\d+$", item)]
+                self.special.append((net, use, layer, tuple(self.um(item) for item in numbers[:4])))
+                index += 2
+            else:
+                index += 1
+
+    def _read_special_path(self, net, use, words, index):
+        layer = words[index]
+        width = self.um(words[index + 1])
+        index += 2
+        last = None
+        while index < len(words) and words[index] not in ("NEW", ";") and not (
+                words[index] == "+" and words[index + 1] not in ("SHAPE", "STYLE", "MASK")):
+            if words[index] == "+":
+                index += 3 if words[index + 1] in ("SHAPE", "STYLE", "MASK") else 2
+                continue
+            if words[index] == "(":
+                x_word, y_word = words[index + 1], words[index + 2]
+                x = self.um(x_word) if x_word != "*" else last[0]
+                y = self.um(y_word) if y_word != "*" else last[1]
+                if last is not None and width > 0:
+                    half = width / 2.0
+                    if x == last[0]:
+                        rect = (x - half, min(y, last[1]), x + half, max(y, last[1]))
+                    else:
+                        rect = (min(x, last[0]), y - half, max(x, last[0]), y + half)
+                    self.special.append((net, use, layer, rect))
+                last = (x, y)
+                index += 4 if words[index + 3] == ")" else 5
+                continue
+            if last is not None and re.match(r"[A-Za-z_]", words[index]):
+                self.special.append((net, use, "VIA:" + words[index], last))
+            index += 1
+        return index
+
+    def core(self, library):
+        """Core area as the extent of the rows, in um."""
+        site_height = max(library.sites[row[0]][1] for row in self.rows)
+        x1 = min(row[1] for row in self.rows)
+        y1 = min(row[2] for row in self.rows)
+        x2 = max(row[3] for row in self.rows)
+        y2 = max(row[2] for row in self.rows)
+        return (self.um(x1), self.um(y1), self.um(x2), self.um(y2) + site_height)
+
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+def placed_box(library, master, x, y, orientation):
+    width, height = library.sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and \
+        first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
+
+
+def pin_face(library, master, orientation):
+    face = library.pin_faces.get(master, "none")
+    if orientation in ("FN", "S") and face in ("west", "east"):
+        face = "east" if face == "west" else "west"
+    return face
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def result(self, name, faults, detail=""):
+        if faults:
+            self.failed += 1
+            print(f"FAIL  {name}: {faults[0]}")
+            for fault in faults[1:5]:
+                print(f"        {fault}")
+            if len(faults) > 5:
+                print(f"        and {len(faults) - 5} more")
+        else:
+            self.passed += 1
+            print(f"PASS  {name}" + (f": {detail}" if detail else ""))
+
+
+def check_utilization(report, library, floorplan, settings):
+    target = float(settings["CORE_UTILIZATION"])
+    cell_area = macro_area = 0.0
+    for master, *_ in floorplan.components.values():
+        width, height = library.sizes[master]
+        words = library.classes.get(master, [])
+        if words[:1] == ["BLOCK"]:
+            macro_area += width * height
+        elif "WELLTAP" not in words and "ENDCAP" not in words:
+            cell_area += width * height
+    core = floorplan.core(library)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    measured = 100.0 * (cell_area + macro_area) / core_area
+    faults = []
+    if abs(measured - target) > UTILIZATION_TOLERANCE:
+        faults.append(f"{measured:.2f}% against {target:.0f}% +- {UTILIZATION_TOLERANCE}")
+    report.result("utilization", faults, f"{measured:.2f}% of {core_area:.0f} um2 at floorplan")
+
+
+def check_aspect(report, layout, settings):
+    target = 1.0 / float(settings["CORE_ASPECT_RATIO"])
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    aspect = width / height
+    faults = []
+    if abs(aspect / target - 1.0) > ASPECT_TOLERANCE:
+        faults.append(f"die {width:.3f} x {height:.3f} um is {aspect:.3f}:1 against {target:.2f}:1")
+    report.result("aspect", faults, f"{width:.3f} x {height:.3f} um, {aspect:.4f}:1")
+
+
+def macro_top(library, layout):
+    tops = [placed_box(library, master, x, y, orientation)[3]
+            for master, x, y, orientation, _ in layout.components.values()
+            if library.classes.get(master, [])[:1] == ["BLOCK"] and x is not None]
+    return max(tops) if tops else layout.core(library)[1]
+
+
+def check_pins(report, library, layout):
+    die = layout.die
+    band_low = macro_top(library, layout)
+    faults = []
+    counts = {"west": 0, "east": 0, "north": 0}
+    for name, ports in sorted(layout.pins.items()):
+        if layout.pin_use.get(name) in ("POWER", "GROUND"):
+            continue
+        if name.startswith(WEST_INTERFACES):
+            wanted = "west"
+        elif name.startswith(EAST_INTERFACES):
+            wanted = "east"
+        else:
+            wanted = "north"
+        if not ports:
+            faults.append(f"{name} is not placed")
+            continue
+        for layer, x, y in ports:
+            distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+            edge = min(distances, key=distances.get)
+            if edge != wanted:
+                faults.append(f"{name} is on the {edge} edge, wanted {wanted}")
+            elif wanted in ("west", "east") and y < band_low:
+                faults.append(f"{name} at y {y:.3f} um lies below the logic band ({band_low:.3f} um)")
+            else:
+                counts[wanted] += 1
+    report.result("pin sides", faults, ", ".join(f"{count} {edge}" for edge, count in counts.items()))
+
+
+def check_macros(report, library, layout, settings):
+    core = layout.core(library)
+    faults = []
+    macros = []
+    for name, (master, x, y, orientation, status) in layout.components.items():
+        if library.classes.get(master, [])[:1] != ["BLOCK"]:
+            continue
+        if x is None:
+            faults.append(f"{name} is not placed")
+            continue
+        wrapper = name.replace("\\", "").split("/")[0]
+        match = re.match(r"(.*)_(even|lo|odd|hi)$", wrapper)
+        group, role = (match.group(1), "west" if match.group(2) in ("even", "lo") else "east") if match \
+            else (wrapper, "single")
+        macros.append((x, name, master, y, orientation, group, role))
+    macros.sort()
+    if not macros:
+        report.result("macro row", ["no macros"])
+        return
+    for x, name, master, y, orientation, group, role in macros:
+        if abs(y - core[1]) > 1e-3:
+            faults.append(f"{name} at y {y:.3f} um is not flush with the core's south edge ({core[1]:.3f} um)")
+        if group not in MACRO_GROUPS:
+            faults.append(f"{name} belongs to no group of the row")
+    order = []
+    for macro in macros:
+        if not order or order[-1] != macro[5]:
+            order.append(macro[5])
+    if order != list(MACRO_GROUPS):
+        faults.append(f"row order west to east is {' '.join(order)}, wanted {' '.join(MACRO_GROUPS)}")
+    boxes = [(name, placed_box(library, master, x, y, orientation)) for x, name, master, y, orientation, _, _ in macros]
+    for index, (name, box) in enumerate(boxes):
+        if box[0] < core[0] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            faults.append(f"{name} leaves the core")
+        for other, other_box in boxes[index + 1:]:
+            if overlaps(box, other_box):
+                faults.append(f"{name} overlaps {other}")
+    channels = []
+    for index, (x, name, master, y, orientation, group, role) in enumerate(macros):
+        face = pin_face(library, master, orientation)
+        if role == "west" and face != "east":
+            faults.append(f"{name} ({orientation}) faces {face}; the west member of a pair must face east")
+        if role == "east" and face != "west":
+            faults.append(f"{name} ({orientation}) faces {face}; the east member of a pair must face west")
+        if role == "single" and face not in ("west", "east"):
+            faults.append(f"{name} has no pin face to the west or east")
+        gap = None
+        if role == "west" and index + 1 < len(macros) and macros[index + 1][5] == group:
+            gap = macros[index + 1][0] - boxes[index][1][2]
+        elif role == "single" and face == "west":
+            gap = boxes[index][1][0] - (boxes[index - 1][1][2] if index > 0 else core[0])
+        elif role == "single" and face == "east":
+            gap = (boxes[index + 1][1][0] if index + 1 < len(boxes) else core[2]) - boxes[index][1][2]
+        if gap is not None:
+            channels.append(gap)
+            if not CHANNEL_RANGE_UM[0] <= gap <= CHANNEL_RANGE_UM[1]:
+                faults.append(f"pin channel of {group} is {gap:.2f} um, wanted {CHANNEL_RANGE_UM[0]} to "
+                              f"{CHANNEL_RANGE_UM[1]} um")
+    detail = f"{len(macros)} macros flush at y {core[1]:.3f} um, channels " + \
+        " ".join(f"{gap:.2f}" for gap in channels) + " um"
+    report.result("macro row", faults, detail)
+
+
+def check_keepouts(report, library, layout, settings):
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
+    keepouts = []
+    for name, (master, x, y, orientation, _) in layout.components.items():
+        if library.classes.get(master, [])[:1] == ["BLOCK"] and x is not None:
+            box = placed_box(library, master, x, y, orientation)
+            keepouts.append((name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)))
+    faults = []
+    for name, (master, x, y, orientation, _) in layout.components.items():
+        if library.classes.get(master, [])[:1] == ["BLOCK"] or x is None:
+            continue
+        box = placed_box(library, master, x, y, orientation)
+        for macro, keepout in keepouts:
+            if overlaps(box, keepout):
+                faults.append(f"{name} lies in the keep-out of {macro}")
+    for row in layout.rows:
+        box = (layout.um(row[1]), layout.um(row[2]), layout.um(row[3]), layout.um(row[2]) + 0.001)
+        for macro, keepout in keepouts:
+            if overlaps(box, keepout):
+                faults.append(f"a row at y {box[1]:.3f} um enters the keep-out of {macro}")
+    report.result("keep-outs", faults, f"halo {halo_x} x {halo_y} um round {len(keepouts)} macros")
+
+
+def check_routing_layers(report, layout, settings):
+    faults = []
+    if settings.get("MIN_ROUTING_LAYER") != "M2" or settings.get("MAX_ROUTING_LAYER") != "M7":
+        faults.append(f"signal layers are {settings.get('MIN_ROUTING_LAYER')} to "
+                      f"{settings.get('MAX_ROUTING_LAYER')}, wanted M2 to M7")
+    for layer in ("M8", "M9"):
+        if layer in layout.routed_layers:
+            faults.append(f"a signal net is routed on {layer}")
+        for name, ports in layout.pins.items():
+            if layout.pin_use.get(name) not in ("POWER", "GROUND") and any(port[0] == layer for port in ports):
+                faults.append(f"signal pin {name} is on {layer}")
+    for net, use, layer, _ in layout.special:
+        if layer in ("M8", "M9") and use not in ("POWER", "GROUND"):
+            faults.append(f"special net {net} ({use}) uses {layer}")
+    report.result("routing layers", faults, "signals on M2 to M7, M8 and M9 power only")
+
+
+def m7_shapes(layout, library):
+    """Every M7 rectangle of the supply nets, from wires and vias."""
+    shapes = []
+    for net, use, layer, geometry in layout.special:
+        if layer == "M7":
+            shapes.append((net, geometry))
+        elif layer.startswith("VIA:"):
+            name = layer[4:]
+            rects = layout.vias.get(name) or library.vias.get(name) or []
+            for via_layer, rect in rects:
+                if via_layer == "M7":
+                    x, y = geometry
+                    shapes.append((net, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])))
+    return shapes
+
+
+def check_m7(report, library, layout):
+    faults = []
+    start, count, step = layout.tracks[("M7", "X")]
+    width = library.layers["M7"]["width"]
+    dbu_width = round(width * layout.dbu)
+    die = layout.die
+    reserved = {}
+    for layer, rect, kind in layout.blockages:
+        if layer != "M7" or kind != "routing":
+            continue
+        centre = round((rect[0] + rect[2]) / 2 * layout.dbu)
+        index = (centre - start) / step
+        if index == round(index) and round((rect[2] - rect[0]) * layout.dbu) == dbu_width and \
+                rect[1] <= die[1] + 1e-6 and rect[3] >= die[3] - 1e-6:
+            reserved[int(round(index))] = rect
+    phases = {index % RESERVED_EVERY for index in reserved}
+    if len(phases) != 1:
+        faults.append(f"reserved M7 tracks fall in {len(phases)} phases of {RESERVED_EVERY}")
+        phase = 0
+    else:
+        phase = phases.pop()
+    missing = [index for index in range(count) if index % RESERVED_EVERY == phase and index not in reserved]
+    if missing:
+        faults.append(f"{len(missing)} of {len(range(phase, count, RESERVED_EVERY))} M7 tracks to reserve have no "
+                      f"full-height minimum-width obstruction, first at x "
+                      f"{layout.um(start + missing[0] * step):.3f} um")
+    shapes = m7_shapes(layout, library)
+    for net, rect in shapes:
+        shape_width = rect[2] - rect[0]
+        centre = (rect[0] + rect[2]) / 2 * layout.dbu
+        index = (centre - start) / step
+        where = f"{net} M7 shape at ({rect[0]:.3f} {rect[1]:.3f}) ({rect[2]:.3f} {rect[3]:.3f})"
+        if abs(shape_width - width) > 1e-6:
+            faults.append(f"{where} is {shape_width:.3f} um wide, not one minimum-width column")
+        if abs(index - round(index)) > 1e-6:
+            faults.append(f"{where} is off the M7 tracks")
+        elif int(round(index)) % RESERVED_EVERY == phase:
+            faults.append(f"{where} sits on a reserved track")
+        required = library.spacing("M7", max(shape_width, width))
+        nearest = math.floor(index)
+        for track in range(nearest - RESERVED_EVERY, nearest + RESERVED_EVERY + 2):
+            if track % RESERVED_EVERY != phase:
+                continue
+            wire = layout.um(start + track * step)
+            gap = max(rect[0] - (wire + width / 2), (wire - width / 2) - rect[2])
+            if gap < required - 1e-6:
+                faults.append(f"{where} is {gap:.3f} um from the reserved track at {wire:.3f} um, "
+                              f"the rule asks {required:.3f} um")
+    report.result("M7 reservation", faults,
+                  f"{len(reserved)} of {count} tracks reserved, {len(shapes)} grid landings on free tracks")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="placed", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_config(arguments.config, arguments.platform)
+    library = Library()
+    lefs = [os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
+    lefs += settings.get("ADDITIONAL_LEFS", "").split()
+    for path in lefs:
+        library.read(path)
+
+    placed = Layout(arguments.placed)
+    floorplan = Layout(arguments.floorplan_def)
+
+    report = Report()
+    check_utilization(report, library, floorplan, settings)
+    check_aspect(report, placed, settings)
+    check_pins(report, library, placed)
+    check_macros(report, library, placed, settings)
+    check_keepouts(report, library, placed, settings)
+    check_routing_layers(report, placed, settings)
+    check_m7(report, library, placed)
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,185 @@
+# ==============================================================================
+# test_check_floorplan.py     Floorplan check on good and broken layouts
+# ==============================================================================
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
+CONFIG = os.path.join(ROOT, "flow", "config.mk")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+DBU = 1000
+MACRO_WIDTH = 16.72
+MACRO_HEIGHTS = {"fakeram_256x128": 84.0, "fakeram_256x64": 42.0}
+CELL = "DFFHQNx1_ASAP7_75t_L"
+CELL_AREA = 1.08 * 0.27
+M7_FIRST, M7_PITCH = 16, 64
+
+
+def dbu(value):
+    return int(round(value * DBU))
+
+
+# ------------------------------------------------------------------------------
+# Layout of a small ame_top
+# ------------------------------------------------------------------------------
+class Layout:
+    """A floorplan with the real macro row, port sides and M7 reservation."""
+
+    def __init__(self):
+        self.margin_x, self.margin_y = 1.998, 2.16
+        self.core_width, self.core_height = 242.352, 149.58
+        self.die = (0.0, 0.0, self.core_width + 2 * self.margin_x, self.core_height + 2 * self.margin_y)
+        self.macros = {}
+        row = [("u_ref_l0_even", "fakeram_256x128", "FN"), ("u_ref_l0_odd", "fakeram_256x128", "N"),
+               ("u_ref_l1_even", "fakeram_256x128", "FN"), ("u_ref_l1_odd", "fakeram_256x128", "N"),
+               ("u_org", "fakeram_256x64", "N"),
+               ("u_rec_a_lo", "fakeram_256x128", "FN"), ("u_rec_a_hi", "fakeram_256x128", "N"),
+               ("u_rec_b_lo", "fakeram_256x128", "FN"), ("u_rec_b_hi", "fakeram_256x128", "N")]
+        gaps = [0.0, 12.0, 2.0, 12.0, 12.0, 2.0, 12.0, 2.0, 12.0]
+        row_width = 9 * MACRO_WIDTH + sum(gaps)
+        x = self.margin_x + (self.core_width - row_width) / 2
+        for (name, master, orientation), gap in zip(row, gaps):
+            x += gap
+            self.macros[name] = [master, x, self.margin_y, orientation]
+            x += MACRO_WIDTH
+        macro_area = sum(MACRO_WIDTH * MACRO_HEIGHTS[m[0]] for m in self.macros.values())
+        self.cells = round((0.53 * self.core_width * self.core_height - macro_area) / CELL_AREA)
+        self.pins = {"desc_valid": "west", "ref_data[0]": "west", "org_ready": "west", "res_valid": "east",
+                     "clk": "north", "apb_psel": "north", "scan_in[0]": "north"}
+        tracks = int(self.die[2] * DBU - M7_FIRST) // M7_PITCH + 1
+        self.m7_tracks = tracks
+        self.reserved = list(range(0, tracks, 3))
+        self.landings = [(1 + 3 * index, 100.0, 0.032) for index in range(40, 60)]
+
+    def write(self, path, placed=True):
+        die = self.die
+        lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN ame_top ;",
+                 f"UNITS DISTANCE MICRONS {DBU} ;",
+                 f"DIEAREA ( 0 0 ) ( {dbu(die[2])} {dbu(die[3])} ) ;"]
+        left, bottom = self.margin_x, self.margin_y
+        right, top = left + self.core_width, bottom + self.core_height
+        first_macro = min(m[1] for m in self.macros.values())
+        sites = lambda width: int(round(width / 0.054))
+        lines.append(f"ROW ROW_0 asap7sc7p5t {dbu(left)} {dbu(bottom)} N DO {sites(first_macro - 1.0 - left)} BY 1 STEP 54 0 ;")
+        lines.append(f"ROW ROW_1 asap7sc7p5t {dbu(left)} {dbu(top - 0.27)} N DO {sites(right - left)} BY 1 STEP 54 0 ;")
+        lines.append(f"TRACKS X {M7_FIRST} DO {self.m7_tracks} STEP {M7_PITCH} LAYER M7 ;")
+        lines.append("VIAS 1 ;")
+        lines.append("    - landing + VIARULE M8_M7 + CUTSIZE 32 32 + LAYERS M7 V7 M8 + CUTSPACING 46 46"
+                     " + ENCLOSURE 0 0 11 4 + ROWCOL 4 1 ;")
+        lines.append("END VIAS")
+        lines.append(f"COMPONENTS {len(self.macros) + self.cells} ;")
+        for name, (master, x, y, orientation) in self.macros.items():
+            lines.append(f"    - {name}\\/u_ram {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orientation} ;")
+        for index in range(self.cells):
+            lines.append(f"    - cell_{index} {CELL} ;")
+        lines.append("END COMPONENTS")
+        lines.append(f"PINS {len(self.pins)} ;")
+        for name, edge in self.pins.items():
+            if edge == "west":
+                layer, x, y = "M4", 0.042, 120.0
+            elif edge == "east":
+                layer, x, y = "M4", die[2] - 0.042, 120.0
+            else:
+                layer, x, y = "M5", 120.0, die[3] - 0.042
+            lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
+            lines.append(f"      + PORT + LAYER {layer} ( -12 -42 ) ( 12 42 ) + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
+        lines.append("END PINS")
+        lines.append(f"BLOCKAGES {len(self.reserved)} ;")
+        for track in self.reserved:
+            x = M7_FIRST + track * M7_PITCH
+            lines.append(f"    - LAYER M7 RECT ( {x - 16} 0 ) ( {x + 16} {dbu(die[3])} ) ;")
+        lines.append("END BLOCKAGES")
+        lines.append("SPECIALNETS 1 ;")
+        lines.append("    - VDD ( * VDD ) + USE POWER")
+        route = "      + ROUTED"
+        for track, y, width in self.landings:
+            x = M7_FIRST + track * M7_PITCH
+            if abs(width - 0.032) < 1e-9:
+                lines.append(f"{route} M7 0 + SHAPE STRIPE ( {x} {dbu(y)} ) landing")
+            else:
+                lines.append(f"{route} M7 {dbu(width)} + SHAPE STRIPE ( {x} {dbu(y - 0.4)} ) ( {x} {dbu(y + 0.4)} )")
+            route = "      NEW"
+        lines.append("      ;")
+        lines.append("END SPECIALNETS")
+        lines.append("END DESIGN")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+def run_check(directory, layout, floorplan=None):
+    placed_path = os.path.join(directory, "place.def")
+    floorplan_path = os.path.join(directory, "floorplan.def")
+    layout.write(placed_path)
+    (floorplan or layout).write(floorplan_path)
+    return subprocess.run([sys.executable, CHECK, "--def", placed_path, "--floorplan-def", floorplan_path,
+                           "--config", CONFIG, "--platform", PLATFORM],
+                          capture_output=True, text=True)
+
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+def test_good_layout_passes(tmp_path):
+    result = run_check(tmp_path, Layout())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "7 passed, 0 failed" in result.stdout
+
+
+def test_wide_landing_breaks_spacing_to_reserved_track(tmp_path):
+    layout = Layout()
+    wide_landing(layout)
+    result = run_check(tmp_path, layout)
+    assert result.returncode == 1
+    assert "from the reserved track" in result.stdout and "the rule asks 0.072 um" in result.stdout, result.stdout
+
+
+def wide_landing(layout):
+    track, y, _ = layout.landings[0]
+    layout.landings[0] = (track, y, 0.12)
+
+
+def lost_reservation(layout):
+    layout.reserved.remove(layout.reserved[10])
+
+
+def result_pin_north(layout):
+    layout.pins["res_valid"] = "north"
+
+
+def unmirrored_even(layout):
+    layout.macros["u_ref_l0_even"][3] = "N"
+
+
+def swapped_groups(layout):
+    layout.macros["u_org"][1], layout.macros["u_ref_l0_even"][1] = \
+        layout.macros["u_ref_l0_even"][1], layout.macros["u_org"][1]
+
+
+def square_die(layout):
+    layout.die = (0.0, 0.0, layout.die[3] * 1.2, layout.die[3])
+
+
+def sparse_floorplan(layout):
+    layout.cells = layout.cells // 2
+
+
+@pytest.mark.parametrize("damage, failing", [
+    (wide_landing, "M7 reservation"),
+    (lost_reservation, "M7 reservation"),
+    (result_pin_north, "pin sides"),
+    (unmirrored_even, "macro row"),
+    (swapped_groups, "macro row"),
+    (square_die, "aspect"),
+    (sparse_floorplan, "utilization"),
+])
+def test_broken_layout_fails(tmp_path, damage, failing):
+    layout = Layout()
+    damage(layout)
+    result = run_check(tmp_path, layout)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"FAIL  {failing}" in result.stdout, result.stdout
