@@ -1,0 +1,46 @@
+.. ===========================================================================
+.. runs.rst : table of layout runs of ame_top
+.. ===========================================================================
+
+####
+Runs
+####
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
+uncertainty; hold is at the fast corner. Before the clock tree, clocks are
+ideal. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - :doc:`001_first_synthesis`
+     - b5d15b9
+     - synthesis, both widths
+     - 0 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 40,121
+     - 5,677
+   * - :doc:`002_first_placement`
+     - b5d15b9
+     - detailed placement
+     - 0 (worst slack +60)
+     - 0
+     - -
+     - -
+     - -
+     - 47,820
+     - 5,980
