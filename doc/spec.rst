@@ -350,8 +350,11 @@ of one core period without clock latency, with their hold checks removed.
 Full scan uses 16 chains of about 360 flops built from the kit's scan flop,
 with the ``pclk`` flops in chains of their own. Clock gates are the kit's
 ICG behind ``ame_clock_gate``, with the test enable driven by ``scan_en``.
-In ``test_mode`` the reset synchronizers are bypassed, so the resets are
-driven from their ports.
+In ``test_mode`` each reset port asserts its domain's reset directly,
+bypassing the synchronizer, and the release still follows the synchronizer.
+The bypass is a kept AND of ``test_mode`` and the reset, which is constant 0
+in functional mode, so that neither timing nor crossing analysis sees the raw
+reset pass it.
 
 6. Power
 ========

@@ -24,9 +24,15 @@ module ame_reset_sync (
         end
     end
 
-    assign rst = test_mode ? ~reset_n : held;
+    // test bypass: the port asserts the reset at once, release follows the
+    // synchronizer. The kept AND is constant 0 outside test, so timing and
+    // crossing analysis see the raw reset stop there.
+    (* keep *) logic bypass;
 
-    // Ports are gated by the synchronizer alone. The bypass mux would put a
+    assign bypass = test_mode & ~reset_n;
+    assign rst = bypass | held;
+
+    // Ports are gated by the synchronizer alone. The bypass would put a
     // combinational path from the reset pin to every ready output.
     assign port_rst = held;
 
