@@ -7,9 +7,11 @@
 # ------------------------------------------------------------------------------
 GATESYN       ?= /usr/local/bin/gatesyn
 LAYPNR        ?= /usr/local/bin/laypnr
+POPPY         ?= /usr/local/bin/poppy
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 NUM_CORES      = 4
+LAYOUT_CORES   = 8
 
 DESIGN_NAME    = ame_top
 BUILD         ?= build/$(DESIGN_NAME)
@@ -17,7 +19,12 @@ INTERP_WIDTH  ?= 4
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 SDC_FILES      = $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS   = flow/config.mk $(wildcard flow/*.tcl)
+
+# Scripts by the stage that runs them; the floorplan takes all others.
+PLACE_SCRIPTS  = flow/scan_stitch.tcl
+CTS_SCRIPTS    = flow/cts_prepare.tcl flow/cts_repair.tcl
+FINAL_SCRIPTS  = flow/write_def.tcl flow/layout_image.tcl
+FLOW_SCRIPTS   = flow/config.mk $(filter-out $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard flow/*.tcl))
 
 # ------------------------------------------------------------------------------
 # Stage stamps
@@ -63,7 +70,7 @@ ORFS_RESULTS   = $(ORFS_HOME)/results/asap7/$(DESIGN_NAME)/base
 ORFS_DONT_USE := $(shell sed -n 's/^export DONT_USE_CELLS *= *//p' flow/config.mk)
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_HOME) FLOW_HOME=$(FLOW_HOME) \
-                 OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+                 OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
                  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) VERILOG_FILES="$(RTL_FILES)" \
                  DONT_USE_CELLS="$(ORFS_DONT_USE)"
 LAYOUT_SETTINGS = $(shell $(LAYPNR) -version 2>&1 | head -1)
@@ -81,13 +88,66 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call write_def,$@,$(BUILD)/floorplan.def)
 
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
-	$(call update_stamp,$@,$(BUILD)/floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
+	$(call update_stamp,$@,$(BUILD)/floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS) $(PLACE_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
-	rm -f $@ $(BUILD)/place.def
+	rm -f $@ $(BUILD)/place.def $(BUILD)/scan_chains.txt
 	$(ORFS) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $@
+	cp $(ORFS_RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
 	$(call write_def,$@,$(BUILD)/place.def)
+
+# The tree's stage reads the mode constraints again after the tree.
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call update_stamp,$@,$(BUILD)/place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk $(CTS_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	rm -f $@ $(BUILD)/cts.def
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	$(call write_def,$@,$(BUILD)/cts.def)
+
+# Global routing is judged on its own before the detailed router runs.
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
+	$(call update_stamp,$@,$(BUILD)/cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS))
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
+	rm -f $@
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+	cp $(ORFS_HOME)/reports/asap7/$(DESIGN_NAME)/base/congestion.rpt $(BUILD)/congestion.rpt
+
+$(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
+	$(call update_stamp,$@,$(BUILD)/grt.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS))
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	rm -f $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+# The final database keeps the M7 reservation; the stock final DEF, from
+# which the GDS is streamed, has it removed.
+$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+	$(call update_stamp,$@,$(BUILD)/route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	rm -f $@ $(BUILD)/final.def $(BUILD)/final.v
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ORFS_RESULTS)/6_final.odb $@
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	$(call write_def,$@,$(BUILD)/final.def)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	rm -f $@
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# laypnr draws no pictures, so OpenROAD draws the final DEF.
+$(BUILD)/final.png: $(BUILD)/final.def flow/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ \
+	    openroad -no_init -exit flow/layout_image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Cell count at both interpolator widths
@@ -99,3 +159,52 @@ count-cells:
 	  printf 'INTERP_WIDTH=%s  ' $$width; grep -o 'FLOW-040\] [0-9]* cells, [0-9]* of them registers, area [0-9.]*' \
 	    $(BUILD)/count_w$$width/synth.log | sed 's/FLOW-040\] //'; \
 	done
+
+# ------------------------------------------------------------------------------
+# Placed design checks
+# ------------------------------------------------------------------------------
+# Macros and supplies by flow/check_place.tcl, on the placed DEF or another
+# given as PLACE_DEF.
+PLACE_DEF     ?= $(BUILD)/place.def
+PLACE_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+place-check:
+	DEF_FILE=$(PLACE_DEF) LEF_FILES="$(PLACE_LEFS)" $(LAYPNR) -exit -no_splash flow/check_place.tcl \
+	    > $(PLACE_DEF).check.log 2>&1 || { grep -E 'FAIL|Error' $(PLACE_DEF).check.log; exit 1; }
+	@tail -1 $(PLACE_DEF).check.log
+
+# ------------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# ------------------------------------------------------------------------------
+# The reference and the job lie in a real folder (the checker refuses paths
+# through the build link), with the inputs one folder below it.
+EQUIV_NETLIST ?= $(BUILD)/place.v
+EQUIV_DIR      = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))_equiv
+
+$(BUILD)/place.v: $(BUILD)/place.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_splash flow/write_netlist.tcl > $@.log 2>&1
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	python3 tools/equiv_job.py --out $(EQUIV_DIR) --libs $(PLATFORM_DIR)/lib/NLDM --files $(RTL_FILES)
+	cd $(EQUIV_DIR) && $(GATESYN) ref --top $(DESIGN_NAME) $$(sed 's/^/--lib /' libs.txt) \
+	    -o in/ref.v --findings in/findings.txt $(addprefix $(CURDIR)/,$(RTL_FILES)) > ref.log 2>&1
+	cd $(EQUIV_DIR) && timeout 1800 /usr/local/bin/eqcheck --config job.yaml > equiv.log 2>&1 \
+	    || { tail -5 equiv.log; exit 1; }
+	@grep -o 'Verdict: [A-Z]* (exit 0)' $(EQUIV_DIR)/equiv.log
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# Runs the testbench that scripts/scan_check.py wrote into folder $(1). Only
+# an exit of 0 with the pass line passes, so that a run that stops early or
+# ends on the testbench's $error fails.
+simulate_scan = $(POPPY) sim -f $(1)/files.f --top scan_tb -nospecify > $(1)/sim.log 2>&1; status=$$?; \
+                grep -E '^SCAN|ERROR' $(1)/sim.log | head -40; \
+                test $$status -eq 0 && grep -q '^SCAN PASS' $(1)/sim.log

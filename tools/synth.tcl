@@ -69,12 +69,15 @@ if {[llength $rtl_gates]} { set_dont_touch $rtl_gates }
 # ------------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# The inner stages and hints guide the equivalence checker; they leave the
+# netlist as it is.
+synthesize -stages $out_dir/stages
 
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 write_netlist $out_dir/$top.v
+write_hints $out_dir/hints
 report_results              > $out_dir/results.txt
 report_cell_usage           > $out_dir/cells.txt
 report_estimate             > $out_dir/estimate.txt
