@@ -3,8 +3,10 @@
 # ==============================================================================
 
 include tools/flow.mk
+include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route final count-cells check-floorplan check-vt model bench signoff clean
+.PHONY: all synth floorplan place cts grt route final gds image count-cells check-floorplan check-vt scan-check \
+        model bench signoff clean
 
 all: place
 
@@ -17,8 +19,17 @@ floorplan: $(BUILD)/floorplan.odb
 
 place: $(BUILD)/place.odb
 
-cts route final:
-	@echo "$@: not part of the flow yet"; exit 1
+cts: $(BUILD)/cts.odb
+
+grt: $(BUILD)/grt.odb
+
+route: $(BUILD)/route.odb
+
+final: $(BUILD)/final.odb
+
+gds: $(BUILD)/final.gds
+
+image: $(BUILD)/final.png
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -33,11 +44,39 @@ check-vt: $(BUILD)/place.odb
 	    END { printf "SLVT %d of %d cells (%.1f%%), limit 28%%\n", slvt, total, 100 * slvt / total; \
 	          exit (slvt > 0.28 * total) }' $(BUILD)/place.def
 
+# Shift through every scan chain of the final netlist.
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS  ?= $(BUILD)/scan_chains.txt
+SCAN_DIR     ?= $(BUILD)/scan_check
+
+scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	rm -rf $(SCAN_DIR)
+	python3 scripts/scan_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
+	    --cells $(PLATFORM_DIR)/verilog/stdcell \
+	    --models rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv rtl/models/ICGx1_ASAP7_75t_L.sv
+	$(call simulate_scan,$(SCAN_DIR))
+
 # ------------------------------------------------------------------------------
 # Model, bench and sign-off
 # ------------------------------------------------------------------------------
-model bench signoff:
-	@echo "$@: no recipe yet"; exit 1
+model:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run signoff/ame_top.toml --only design,bench --out build/signoff/bench
+
+# The whole sign-off of the final layout, after the scan check. It takes about
+# half an hour and up to 36 GB, so nothing else large should run beside it.
+SIGNOFF_JOBS = 8
+
+signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check
+	signoff run signoff/ame_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

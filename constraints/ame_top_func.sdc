@@ -21,3 +21,18 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/ame_top_common.sdc
+
+# ------------------------------------------------------------------------------
+# Scan outputs
+# ------------------------------------------------------------------------------
+# Outside test each scan_out follows the last flop of its chain. The encoder
+# top reads it only in shift, so here every chain takes the result port's
+# budget (445 ps) against its own clock.
+set clk_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+
+#           clock         budget  inputs                                 outputs
+port_budget $clk_outside  445     {}                                     $clk_scan_out
+port_budget $pclk_outside 445     {}                                     {scan_out[15]}

@@ -36,7 +36,7 @@ export CORE_UTILIZATION       = 53
 export CORE_ASPECT_RATIO      = 0.625
 export CORE_MARGIN            = 2.0
 export PRE_FLOORPLAN_TCL      = flow/floorplan.tcl
-export POST_FLOORPLAN_TCL     = flow/m7_reserve.tcl
+export POST_FLOORPLAN_TCL     = flow/post_floorplan.tcl
 
 # Pins are placed as a footprint, which also keeps the flow's own pin placer
 # from moving them later.
@@ -60,3 +60,21 @@ export POST_PDN_TCL           = flow/m7_landings.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains are stitched on the global placement, before the repair
+# buffers scan_en.
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The stock repair after the tree would time the ports against the ideal
+# clock, so cts_repair.tcl reads the constraints again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export MODE_SDC_FILE          = $(SDC_FILE)
+export PRE_CTS_TCL            = flow/cts_prepare.tcl
+export POST_CTS_TCL           = flow/cts_repair.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# Hold is repaired at both corners to 15 ps beyond the constraints.
+export HOLD_SLACK_MARGIN      = 15
