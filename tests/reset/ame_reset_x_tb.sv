@@ -21,6 +21,7 @@ module ame_reset_x_tb;
   logic [40:0]  org_data;
   logic [31:0]  apb_pwdata;
   logic [11:0]  apb_paddr;
+  logic         res_ready = 1'b0;
 
   logic desc_ready;
   logic ref_ready;
@@ -47,7 +48,7 @@ module ame_reset_x_tb;
     .org_ready   (org_ready),
     .org_data    (org_data),
     .res_valid   (res_valid),
-    .res_ready   (1'b1),
+    .res_ready   (res_ready),
     .res_data    (res_data),
     .apb_psel    (1'b0),
     .apb_penable (1'b0),
@@ -63,12 +64,20 @@ module ame_reset_x_tb;
     .scan_out    (scan_out)
   );
 
-  // control outputs that must be known
-  function automatic bit unknown_controls();
-    return $isunknown({desc_ready, ref_ready, org_ready, res_valid, apb_pready, apb_pslverr});
-  endfunction
-
   int errors = 0;
+
+  // control outputs that must be known, sampled every cycle
+  task automatic watch(input int cycles, input string phase);
+    repeat (cycles) begin
+      @(negedge clk);
+      if ($isunknown({desc_ready, ref_ready, org_ready, res_valid, apb_pready, apb_pslverr})) begin
+        if (errors < 10)
+          $display("RESET_X: %s at %0.3f ns: desc_ready %b ref_ready %b org_ready %b res_valid %b apb_pready %b apb_pslverr %b",
+                   phase, $realtime, desc_ready, ref_ready, org_ready, res_valid, apb_pready, apb_pslverr);
+        errors++;
+      end
+    end
+  endtask
 
   initial begin
     desc_data = 'x;
@@ -77,27 +86,35 @@ module ame_reset_x_tb;
     apb_paddr = 'x;
     apb_pwdata = 'x;
 
-    // during reset
+    // both resets from time zero
     repeat (4) @(posedge pclk);
-    @(negedge clk);
-    if (unknown_controls()) begin
-      $display("RESET_X: control output unknown while both resets are asserted");
-      errors++;
-    end
+    watch(8, "both resets asserted");
 
-    // after release, sampled every cycle
+    // Release both. res_ready stays low for a while, so that a result
+    // register without reset cannot be cleared by a ready from outside.
     rst_n = 1'b1;
     presetn = 1'b1;
-    repeat (200) begin
-      @(negedge clk);
-      if (unknown_controls()) begin
-        errors++;
-      end
-    end
+    watch(100, "after both resets, res_ready low");
+    res_ready = 1'b1;
+    watch(100, "after both resets, res_ready high");
     if ($isunknown(res_data)) begin
       $display("RESET_X: res_data unknown after reset");
       errors++;
     end
+
+    // core reset alone
+    rst_n = 1'b0;
+    watch(8, "core reset asserted");
+    rst_n = 1'b1;
+    watch(100, "after core reset");
+
+    // APB reset alone
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (2) @(negedge pclk);
+    watch(2, "APB reset asserted");
+    presetn = 1'b1;
+    watch(100, "after APB reset");
 
     if (errors == 0) begin
       $display("RESET_X PASS");

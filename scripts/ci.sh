@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh                       Checks run on every landing
+# ==============================================================================
+# Each step runs whatever the earlier ones gave; the last line counts them.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/      /'
+  fi
+}
+
+
+# ------------------------------------------------------------------------------
+# Model, own checks and the floorplan check's own tests
+# ------------------------------------------------------------------------------
+step pytest python3 -m pytest -q tests --ignore=tests/flow
+
+# ------------------------------------------------------------------------------
+# Sign-off on the sources: lock, design, bench, coverage and mutants
+# ------------------------------------------------------------------------------
+step signoff_function signoff run signoff/ame_top.toml --only lock,design,bench,coverage,mutants \
+  -j 8 --out build/ci/signoff_function
+
+# ------------------------------------------------------------------------------
+# Flow through placement, then its checks
+# ------------------------------------------------------------------------------
+step place make place
+step place_check make place-check
+step place_check_faults python3 -m pytest -q tests/flow
+step floorplan make check-floorplan
+step equivalence make equiv
+step signoff_early signoff run signoff/ame_top.toml --early build/ame_top/place.def \
+  --out build/ci/signoff_early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
