@@ -193,7 +193,7 @@ equiv: $(EQUIV_NETLIST)
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
 	python3 tools/equiv_job.py --out $(EQUIV_DIR) --libs $(PLATFORM_DIR)/lib/NLDM --files $(RTL_FILES)
-	cd $(EQUIV_DIR) && $(GATESYN) ref --top $(DESIGN_NAME) $$(sed 's/^/--lib /' libs.txt) \
+	cd $(EQUIV_DIR) && $(GATESYN) ref --top $(DESIGN_NAME) $$(sed 's/^/--lib /' libs.txt) --remove-port scan_out \
 	    -o in/ref.v --findings in/findings.txt $(addprefix $(CURDIR)/,$(RTL_FILES)) > ref.log 2>&1
 	cd $(EQUIV_DIR) && timeout 1800 /usr/local/bin/eqcheck --config job.yaml > equiv.log 2>&1 \
 	    || { tail -5 equiv.log; exit 1; }
