@@ -72,6 +72,13 @@ SIGNOFF_JOBS = 8
 signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check
 	signoff run signoff/ame_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
+# The README's picture, drawn small from the final DEF.
+readme-image: $(BUILD)/final.def
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final.def \
+	    IMAGE_FILE=doc/images/ame_top.png IMAGE_WIDTH=640 \
+	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/readme_image.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

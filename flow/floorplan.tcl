@@ -12,10 +12,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ------------------------------------------------------------------------------
 # Measured area
 # ------------------------------------------------------------------------------
+# Each flop counts at the size of the scan twin that replaces it right after
+# the floorplan, so the 53% holds for the design as it starts placement.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} [$master getName] -> drive vt]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
