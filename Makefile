@@ -5,8 +5,8 @@
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts grt route final gds image count-cells check-floorplan check-vt scan-check \
-        model bench signoff clean
+.PHONY: all synth floorplan place cts grt route final gds image count-cells check-floorplan check-vt check-gating scan-check \
+        model bench signoff ci readme-image congestion-map clean
 
 all: place
 
@@ -38,11 +38,13 @@ check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
 	    --config flow/config.mk --platform $(PLATFORM_DIR)
 
-# SLVT cells may be at most 28% of the placed cells.
-check-vt: $(BUILD)/place.odb
-	@awk '/^COMPONENTS/,/^END COMPONENTS/ { if ($$3 ~ /_ASAP7_75t_/) { total++; if ($$3 ~ /_SL$$/) slvt++ } } \
-	    END { printf "SLVT %d of %d cells (%.1f%%), limit 28%%\n", slvt, total, 100 * slvt / total; \
-	          exit (slvt > 0.28 * total) }' $(BUILD)/place.def
+# SLVT cells may be at most 28% of the cells, and at least 90% of the flops
+# must sit behind a clock gate, both on the final netlist.
+check-vt: $(BUILD)/final.v
+	python3 scripts/check_vt_mix.py $(BUILD)/final.v --max-slvt-pct 28
+
+check-gating: $(BUILD)/final.v
+	python3 scripts/check_clock_gating.py $(BUILD)/final.v --min-gated-pct 90
 
 # Shift through every scan chain of the final netlist.
 SCAN_NETLIST ?= $(BUILD)/final.v
@@ -78,6 +80,12 @@ readme-image: $(BUILD)/final.def
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final.def \
 	    IMAGE_FILE=doc/images/ame_top.png IMAGE_WIDTH=640 \
 	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/readme_image.log 2>&1
+
+# Overflowing gcell edges of the global route over the floorplan.
+congestion-map: $(BUILD)/final.def $(BUILD)/congestion.rpt
+	mkdir -p doc/images
+	python3 scripts/congestion_map.py --def $(BUILD)/final.def --report $(BUILD)/congestion.rpt \
+	    --out doc/images/ame_top_congestion.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration
