@@ -376,3 +376,61 @@ CUs at half the descriptor rate) at most 50% of full load. The testbench's
 idle, partial-load and sustained runs give the activity for the three power
 reports on the routed netlist. The cells are LVT, with SLVT allowed up to
 28% of cells.
+
+7. Floorplan and power grid
+===========================
+
+7.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle, wide east-west, sized for 53% utilization
+of the standard cells and macros at the floorplan. Each flop is counted at
+the size of the scan flop that replaces it right after the floorplan. For the
+frozen RTL the measured areas are 6,141.9 um2 of cells and 11,938.1 um2 of
+macros, so the core must hold (6,141.9 + 11,938.1) / 0.53 = 34,113 um2. With
+a margin of about 2 um round the core, snapped to the site and row grid, the
+outline is:
+
+===============================  ========================
+Figure                           Value
+===============================  ========================
+Die width x height               238.842 x 149.310 um
+Die area                         35,661 um2
+Aspect                           1.600
+Core width x height              234.846 x 144.990 um
+Core area                        34,050 um2
+Utilization at the floorplan     53.1%
+===============================  ========================
+
+The RTL is frozen at these areas, and the outline is fixed from here on. A
+change of the RTL now needs a reason from a report, a review or a failing
+test. A 256x128 macro is 16.72 x 84 um,
+so the nine macros fit one row along the south edge, under 58% of the core
+height, and leave a logic band of about 60 um above them.
+
+7.2 Macros and pins
+-------------------
+
+The macros stand flush with the core's south edge in data-flow order from
+west to east: the list-0 bank pair, the list-1 bank pair, the original, and
+the record pairs of sides A and B. A macro's pins all lie on its west face,
+so the even (or ``lo``) macro of each pair is mirrored and the two pin faces
+look at a shared channel of 12 um, which holds the pin buffers and the
+capture registers. The original macro has a channel of its own. Each macro
+has a 1 um halo. Fill and descriptor pins sit on the west edge and result
+pins on the east edge, both at the height of the logic band, and the APB,
+clock, reset and test pins on the north edge.
+
+7.3 Routing and power grid
+--------------------------
+
+Signals route on M2 to M7. One M7 track in three is obstructed over the whole
+outline for the encoder top's routes, so the wide buses cross the macro row
+on M5 and M6. The grid has M1 and M2 rails, M5 straps centred between
+reserved M7 tracks, M6 straps, and M8 and M9 straps of 1.6 um. The M5 straps
+reach the macros' M4 supply pins. M7 carries power only in the landings of
+the M5 to M8 stacks, each one minimum-width column of cuts on a free track,
+so that no power shape narrows the space to a reserved track. The block's
+supply pins are its M9 straps. The static IR drop must stay within 2% per
+rail, counting 2.0 mW for each 256x128 macro and 1.2 mW for the 256x64
+macro.

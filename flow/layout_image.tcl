@@ -13,7 +13,11 @@ read_def $::env(DEF_FILE)
 
 # Supply straps hide the cells and signal wires, so the picture leaves them
 # out.
-save_image -width 1200 \
+set width 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)

@@ -44,3 +44,23 @@ ideal. A dash marks a figure that the stage does not give.
      - -
      - 47,820
      - 5,980
+   * - :doc:`003_first_signoff`
+     - 59717d8
+     - sign-off, whole
+     - +20.1
+     - 0
+     - +10.9
+     - 37 edges
+     - 0
+     - 49,303
+     - 6,934
+   * - :doc:`004_signoff`
+     - fa28576
+     - sign-off, whole (PASS)
+     - +22.2
+     - 0
+     - +11.9
+     - 44 edges
+     - 0
+     - 50,063
+     - 7,024
