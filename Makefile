@@ -73,6 +73,9 @@ SIGNOFF_JOBS = 8
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check
 	signoff run signoff/ame_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-floorplan check-vt check-gating equiv reset-check
+	$(MAKE) --no-print-directory power-check POWER_NETLIST=$(BUILD)/final.v \
+	    POWER_SPEF=$(ORFS_RESULTS)/6_final.spef POWER_DIR=$(BUILD)/power
 
 # The README's picture, drawn small from the final DEF.
 readme-image: $(BUILD)/final.def
