@@ -5,7 +5,7 @@
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts grt route final gds image count-cells check-floorplan check-vt check-gating scan-check \
+.PHONY: all synth floorplan place cts grt route final gds image count-cells check-floorplan check-routed check-vt check-gating scan-check \
         model bench signoff ci readme-image congestion-map clean
 
 all: place
@@ -36,6 +36,12 @@ image: $(BUILD)/final.png
 # ------------------------------------------------------------------------------
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
+	    --config flow/config.mk --platform $(PLATFORM_DIR)
+
+# The same targets on the routed layout, where the M7 obstructions must still
+# stand and every M7 supply shape must keep its spacing to them.
+check-routed: $(BUILD)/final.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def \
 	    --config flow/config.mk --platform $(PLATFORM_DIR)
 
 # SLVT cells may be at most 28% of the cells, and at least 90% of the flops
@@ -73,7 +79,7 @@ SIGNOFF_JOBS = 8
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check
 	signoff run signoff/ame_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-floorplan check-vt check-gating equiv reset-check
+	$(MAKE) --no-print-directory check-floorplan check-routed check-vt check-gating equiv reset-check
 	$(MAKE) --no-print-directory power-check POWER_NETLIST=$(BUILD)/final.v \
 	    POWER_SPEF=$(ORFS_RESULTS)/6_final.spef POWER_DIR=$(BUILD)/power
 

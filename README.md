@@ -70,6 +70,10 @@ Open items and known weaknesses:
   reason why no bench run reaches each. The rtl check rests 213 of 21,238
   compare points on random cycles, as its note says.
 - The four-state reset simulation runs on the RTL only.
+- The M7 reservation check reads the obstructions and the supply shapes of the
+  routed layout (`make check-routed`); signal wires on M7 are kept off the
+  reserved tracks by those obstructions and by the router's own rule check,
+  not measured one by one.
 
 ## Layout of the repository
 
