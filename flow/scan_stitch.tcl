@@ -191,3 +191,6 @@ close $report
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} { lappend lengths [llength $order($chain)] }
 puts "Scan chains: [llength $flops(clk)] clk and [llength $flops(pclk)] pclk flops, lengths $lengths"
+
+# The port buffers are new instances, so their supply pins join the grid here.
+global_connect
