@@ -46,3 +46,9 @@ Global routing left 44 gcell edges over their adjusted capacity, the worst by
 macro row (``doc/images/ame_top_congestion.png``). Detailed routing ended
 with no violation. The macros have a typical view only, so slack, power and
 IR drop that rest on them are estimates, as the run's notes say.
+
+After the run, the placed-design check of a clean CI run failed on 66
+supply pins of the scan port buffers, which the stitching step adds after
+global placement and which joined the grid only at a later stage. Commit
+a7a7c08 connects them in the stitching step. The final DEF rebuilt from it
+is byte for byte the same as this run's, so the sign-off result stands.
