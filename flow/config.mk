@@ -31,10 +31,10 @@ export DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# floorplan.tcl turns the first three into DIE_AREA and CORE_AREA.
-export CORE_UTILIZATION       = 53
-export CORE_ASPECT_RATIO      = 0.625
-export CORE_MARGIN            = 2.0
+# floorplan.tcl states the frozen die and core; the check holds the placed
+# design to these targets.
+UTILIZATION_TARGET            = 53
+ASPECT_TARGET                 = 1.6
 export PRE_FLOORPLAN_TCL      = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL     = flow/post_floorplan.tcl
 

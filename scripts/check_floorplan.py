@@ -21,6 +21,11 @@ import sys
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.01
 
+# Die of the frozen outline, width and height in um (block specification,
+# section 7.1), held to the DEF's database unit.
+FROZEN_DIE_UM = (238.842, 149.310)
+DIE_TOLERANCE_UM = 0.0005
+
 WEST_INTERFACES = ("desc_", "ref_", "org_")
 EAST_INTERFACES = ("res_",)
 MACRO_GROUPS = ("u_ref_l0", "u_ref_l1", "u_org", "u_rec_a", "u_rec_b")
@@ -396,7 +401,7 @@ class Report:
 
 
 def check_utilization(report, library, floorplan, settings):
-    target = float(settings["CORE_UTILIZATION"])
+    target = float(settings["UTILIZATION_TARGET"])
     cell_area = macro_area = 0.0
     for master, *_ in floorplan.components.values():
         width, height = library.sizes[master]
@@ -414,15 +419,18 @@ def check_utilization(report, library, floorplan, settings):
     report.result("utilization", faults, f"{measured:.2f}% of {core_area:.0f} um2 at floorplan")
 
 
-def check_aspect(report, layout, settings):
-    target = 1.0 / float(settings["CORE_ASPECT_RATIO"])
+def check_outline(report, layout, settings):
+    target = float(settings["ASPECT_TARGET"])
     width = layout.die[2] - layout.die[0]
     height = layout.die[3] - layout.die[1]
     aspect = width / height
     faults = []
+    if abs(width - FROZEN_DIE_UM[0]) > DIE_TOLERANCE_UM or abs(height - FROZEN_DIE_UM[1]) > DIE_TOLERANCE_UM:
+        faults.append(f"die {width:.3f} x {height:.3f} um against the frozen "
+                      f"{FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
     if abs(aspect / target - 1.0) > ASPECT_TOLERANCE:
         faults.append(f"die {width:.3f} x {height:.3f} um is {aspect:.3f}:1 against {target:.2f}:1")
-    report.result("aspect", faults, f"{width:.3f} x {height:.3f} um, {aspect:.4f}:1")
+    report.result("outline", faults, f"{width:.3f} x {height:.3f} um, {aspect:.4f}:1")
 
 
 def macro_top(library, layout):
@@ -654,7 +662,7 @@ def main():
 
     report = Report()
     check_utilization(report, library, floorplan, settings)
-    check_aspect(report, placed, settings)
+    check_outline(report, placed, settings)
     check_pins(report, library, placed)
     check_macros(report, library, placed, settings)
     check_keepouts(report, library, placed, settings)

@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# about 50,000 planned cells; the ceiling is twice that
+# about 50,000 planned cells at the largest interpolator width; the ceiling
+# is twice that
 cells = 100000
 
 [limits]
@@ -86,3 +87,12 @@ macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 1.2 }
 [[goal]]
 figure = "bench_cu_cycles"
 max    = 4626
+
+# ---------------------------------------------------------------- outline
+
+# fixed at RTL freeze: 1.6:1 at 53% utilization of the frozen netlist,
+# 238.842 x 149.310 um
+[[goal]]
+figure = "die_area_um2"
+min    = 35661
+max    = 35662

@@ -32,7 +32,7 @@ class Layout:
 
     def __init__(self):
         self.margin_x, self.margin_y = 1.998, 2.16
-        self.core_width, self.core_height = 242.352, 149.58
+        self.core_width, self.core_height = 234.846, 144.990
         self.die = (0.0, 0.0, self.core_width + 2 * self.margin_x, self.core_height + 2 * self.margin_y)
         self.macros = {}
         row = [("u_ref_l0_even", "fakeram_256x128", "FN"), ("u_ref_l0_odd", "fakeram_256x128", "N"),
@@ -65,7 +65,7 @@ class Layout:
         right, top = left + self.core_width, bottom + self.core_height
         first_macro = min(m[1] for m in self.macros.values())
         sites = lambda width: int(round(width / 0.054))
-        lines.append(f"ROW ROW_0 asap7sc7p5t {dbu(left)} {dbu(bottom)} N DO {sites(first_macro - 1.0 - left)} BY 1 STEP 54 0 ;")
+        lines.append(f"ROW ROW_0 asap7sc7p5t {dbu(left)} {dbu(bottom)} N DO {int((first_macro - 1.0 - left) / 0.054)} BY 1 STEP 54 0 ;")
         lines.append(f"ROW ROW_1 asap7sc7p5t {dbu(left)} {dbu(top - 0.27)} N DO {sites(right - left)} BY 1 STEP 54 0 ;")
         lines.append(f"TRACKS X {M7_FIRST} DO {self.m7_tracks} STEP {M7_PITCH} LAYER M7 ;")
         lines.append("VIAS 1 ;")
@@ -164,6 +164,10 @@ def square_die(layout):
     layout.die = (0.0, 0.0, layout.die[3] * 1.2, layout.die[3])
 
 
+def moved_outline(layout):
+    layout.die = (0.0, 0.0, layout.die[2] + 0.054, layout.die[3])
+
+
 def sparse_floorplan(layout):
     layout.cells = layout.cells // 2
 
@@ -174,7 +178,8 @@ def sparse_floorplan(layout):
     (result_pin_north, "pin sides"),
     (unmirrored_even, "macro row"),
     (swapped_groups, "macro row"),
-    (square_die, "aspect"),
+    (square_die, "outline"),
+    (moved_outline, "outline"),
     (sparse_floorplan, "utilization"),
 ])
 def test_broken_layout_fails(tmp_path, damage, failing):
