@@ -39,7 +39,8 @@ check-floorplan: $(BUILD)/place.odb
 	    --config flow/config.mk --platform $(PLATFORM_DIR)
 
 # The same targets on the routed layout, where the M7 obstructions must still
-# stand and every M7 supply shape must keep its spacing to them.
+# stand and every M7 wire, via and cut, signal or supply, must keep its
+# spacing to them.
 check-routed: $(BUILD)/final.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def \
 	    --config flow/config.mk --platform $(PLATFORM_DIR)

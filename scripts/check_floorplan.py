@@ -32,6 +32,21 @@ MACRO_GROUPS = ("u_ref_l0", "u_ref_l1", "u_org", "u_rec_a", "u_rec_b")
 CHANNEL_RANGE_UM = (8.0, 16.0)
 RESERVED_EVERY = 3
 
+# The reservation is measured on M7 and on the cuts either side of it.
+M7_LAYERS = ("M7", "V6", "V7")
+
+# DEF orientation: (x, y) of a via's shape as placed
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+
+# Net attributes that carry no geometry
+NET_ATTRIBUTES = ("USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "PROPERTY", "FIXEDBUMP",
+                  "FREQUENCY", "XTALK", "SHIELDNET", "NONDEFAULTRULE", "VOLTAGE", "SYNTHESIZED")
+
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -167,8 +182,13 @@ class Library:
 # ------------------------------------------------------------------------------
 # DEF
 # ------------------------------------------------------------------------------
+class DefError(Exception):
+    pass
+
+
 class Layout:
-    def __init__(self, path):
+    def __init__(self, path, library):
+        self.library = library
         self.dbu = 1000
         self.die = None
         self.rows = []            # (x1, y1, x2, y2) in um
@@ -178,7 +198,9 @@ class Layout:
         self.pin_use = {}
         self.blockages = []       # (layer or None, rect um, kind)
         self.vias = {}            # design via: [(layer, rect um)]
-        self.special = []         # (net, use, layer, rect um)
+        self.special = []         # (net, use, layer, rect um) of special wires
+        self.rules = {}           # non-default rule: {layer: (width, spacing) um}
+        self.shapes = []          # (net, use, layer, rect um, rule) on M7_LAYERS, wires and vias
         self.routed_layers = set()
         self._read(path)
 
@@ -204,7 +226,8 @@ class Layout:
                     elif words[0] == "TRACKS":
                         self.tracks[(words[words.index("LAYER") + 1], words[1])] = (
                             int(words[2]), int(words[4]), int(words[6]))
-                    elif words[0] in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                    elif words[0] in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "NONDEFAULTRULES",
+                                      "SPECIALNETS", "NETS"):
                         section = words[0]
                     continue
                 if words[0] == "END" and words[1:2] == [section]:
@@ -236,12 +259,13 @@ class Layout:
             self._read_design_via(words)
         elif section == "BLOCKAGES":
             self._read_blockage(words)
-        elif section == "SPECIALNETS":
-            self._read_special_net(words)
-        elif section == "NETS":
-            for index, word in enumerate(words):
-                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
-                    self.routed_layers.add(words[index + 1])
+        elif section == "NONDEFAULTRULES":
+            self._read_rule(words)
+        elif section in ("SPECIALNETS", "NETS"):
+            try:
+                self._read_net(words, section == "SPECIALNETS")
+            except (IndexError, ValueError, KeyError) as error:
+                raise DefError(f"{section} {words[1]}: unreadable routing ({error!r})")
 
     def _read_component(self, words):
         name, master = words[1], words[2]
@@ -268,6 +292,8 @@ class Layout:
     def _read_design_via(self, words):
         name = words[1]
         shapes = []
+        if "PATTERN" in words or "POLYGON" in words:
+            raise DefError(f"via {name}: cut patterns and polygons are not read")
         if "VIARULE" in words:
             value = lambda key, count: [int(item) for item in words[words.index(key) + 1:words.index(key) + 1 + count]]
             cut_w, cut_h = value("CUTSIZE", 2)
@@ -286,10 +312,16 @@ class Layout:
                 shapes.append((layer, (self.um(x1), self.um(y1),
                                        self.um(x1 + array_w + 2 * enclosure_x),
                                        self.um(y1 + array_h + 2 * enclosure_y))))
+            for row in range(rows):
+                for column in range(columns):
+                    x1 = origin[0] - array_w / 2 + column * (cut_w + space_x)
+                    y1 = origin[1] - array_h / 2 + row * (cut_h + space_y)
+                    shapes.append((layers[1], (self.um(x1), self.um(y1), self.um(x1 + cut_w), self.um(y1 + cut_h))))
         else:
             for index, word in enumerate(words):
                 if word == "RECT":
-                    numbers = [int(item) for item in words[index + 3:index + 10] if re.match(r"-?\d+$", item)]
+                    start = words.index("(", index)
+                    numbers = [int(item) for item in words[start:start + 6] if item not in ("(", ")")]
                     shapes.append((words[index + 1], tuple(self.um(item) for item in numbers[:4])))
         self.vias[name] = shapes
 
@@ -303,48 +335,223 @@ class Layout:
         if len(numbers) >= 4:
             self.blockages.append((layer, tuple(self.um(item) for item in numbers[:4]), kind))
 
-    def _read_special_net(self, words):
-        net = words[1]
-        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+    def _read_rule(self, words):
+        layers = {}
         index = 0
         while index < len(words):
-            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
-                index = self._read_special_path(net, use, words, index + 1)
-            elif words[index] == "RECT" and index + 1 < len(words):
+            if words[index] == "LAYER":
                 layer = words[index + 1]
-                numbers = [int(item) for item in words[index + 2:index + 9] if re.match(r"-?\d+$", item)]
-                self.special.append((net, use, layer, tuple(self.um(item) for item in numbers[:4])))
+                values = {}
                 index += 2
+                while index + 1 < len(words) and words[index] not in ("+", ";"):
+                    values[words[index]] = words[index + 1]
+                    index += 2
+                layers[layer] = (self.um(values["WIDTH"]), self.um(values["SPACING"]) if "SPACING" in values else None)
             else:
                 index += 1
+        self.rules[words[1]] = layers
 
-    def _read_special_path(self, net, use, words, index):
-        layer = words[index]
-        width = self.um(words[index + 1])
-        index += 2
-        last = None
-        while index < len(words) and words[index] not in ("NEW", ";") and not (
-                words[index] == "+" and words[index + 1] not in ("SHAPE", "STYLE", "MASK")):
-            if words[index] == "+":
-                index += 3 if words[index + 1] in ("SHAPE", "STYLE", "MASK") else 2
-                continue
-            if words[index] == "(":
-                x_word, y_word = words[index + 1], words[index + 2]
-                x = self.um(x_word) if x_word != "*" else last[0]
-                y = self.um(y_word) if y_word != "*" else last[1]
-                if last is not None and width > 0:
-                    half = width / 2.0
-                    if x == last[0]:
-                        rect = (x - half, min(y, last[1]), x + half, max(y, last[1]))
-                    else:
-                        rect = (min(x, last[0]), y - half, max(x, last[0]), y + half)
-                    self.special.append((net, use, layer, rect))
-                last = (x, y)
-                index += 4 if words[index + 3] == ")" else 5
-                continue
-            if last is not None and re.match(r"[A-Za-z_]", words[index]):
-                self.special.append((net, use, "VIA:" + words[index], last))
+    # --------------------------------------------------------------------------
+    # Routing of NETS and SPECIALNETS
+    # --------------------------------------------------------------------------
+    # Every wire, patch and via of a net is read; the shapes that fall on
+    # M7_LAYERS are kept. Anything the reader does not know is an error, so
+    # that no shape can slip past the M7 check unmeasured.
+    def _read_net(self, words, special):
+        net = words[1]
+        use, rule = "SIGNAL", None
+        for index in range(len(words) - 2):
+            if words[index] == "+" and words[index + 1] == "USE":
+                use = words[index + 2]
+            elif words[index] == "+" and words[index + 1] == "NONDEFAULTRULE":
+                rule = words[index + 2]
+        if rule is not None and rule not in self.rules:
+            raise DefError(f"net {net}: unknown non-default rule {rule}")
+
+        index = 2
+        while index < len(words) and words[index] not in ("+", ";"):
+            index = words.index(")", index) + 1 if words[index] == "(" else index + 1
+        while index < len(words) and words[index] != ";":
+            if words[index] != "+":
+                raise DefError(f"net {net}: unexpected '{words[index]}'")
+            key = words[index + 1]
+            if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD") or (special and key == "SHIELD"):
+                index += 3 if key == "SHIELD" else 2
+                index = self._read_paths(net, use, rule, words, index, special)
+            elif special and key == "RECT":
+                index = self._read_special_rect(net, use, words, index + 2)
+            elif special and key == "POLYGON":
+                if words[index + 2] in M7_LAYERS:
+                    raise DefError(f"net {net}: polygon on {words[index + 2]}")
+                index = self._skip_attribute(words, index + 2)
+            elif special and key == "VIA":
+                index = self._read_special_via_list(net, use, words, index + 2)
+            elif key in NET_ATTRIBUTES:
+                index = self._skip_attribute(words, index + 2)
+            else:
+                raise DefError(f"net {net}: unknown statement '+ {key}'")
+
+    @staticmethod
+    def _skip_attribute(words, index):
+        while index < len(words) and words[index] not in ("+", ";"):
             index += 1
+        return index
+
+    def _wire_width(self, layer, rule, tapered):
+        if rule and not tapered and layer in self.rules[rule]:
+            return round(self.rules[rule][layer][0] * self.dbu)
+        width = self.library.layers.get(layer, {}).get("width")
+        if width is None:
+            raise DefError(f"layer {layer} has no width in the LEF")
+        return round(width * self.dbu)
+
+    def _read_paths(self, net, use, rule, words, index, special):
+        while True:
+            layer = words[index]
+            index += 1
+            tapered = False
+            if special:
+                width = int(words[index])
+                index += 1
+            else:
+                while words[index] in ("TAPER", "TAPERRULE", "STYLE"):
+                    if words[index] == "STYLE":
+                        raise DefError(f"net {net}: styled wire on {layer}")
+                    tapered = True
+                    index += 1 if words[index] == "TAPER" else 2
+                width = None
+            index = self._read_points(net, use, rule, tapered, words, index, layer, width, special)
+            if words[index] != "NEW":
+                return index
+            index += 1
+
+    def _read_points(self, net, use, rule, tapered, words, index, layer, width, special):
+        last = None
+        joined = False
+        wire_rule = None if special else rule
+        if not special:
+            self.routed_layers.add(layer)
+        while index < len(words):
+            word = words[index]
+            if word in ("NEW", ";") or (word == "+" and not (special and words[index + 1] in ("SHAPE", "STYLE", "MASK"))):
+                break
+            if word == "+":
+                if words[index + 1] == "STYLE":
+                    raise DefError(f"net {net}: styled wire on {layer}")
+                index += 3
+            elif word == "MASK":
+                index += 2
+            elif word in ("(", "VIRTUAL"):
+                if word == "VIRTUAL":
+                    index += 1
+                close = words.index(")", index)
+                values = words[index + 1:close]
+                if len(values) not in (2, 3):
+                    raise DefError(f"net {net}: point ( {' '.join(values)} )")
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                point = (x, y, int(values[2]) if len(values) == 3 else None)
+                if last is not None and joined and word == "(":
+                    wire = width if special else self._wire_width(layer, rule, tapered)
+                    if wire > 0:
+                        rect = self._segment(net, last, point, wire, 0 if special else wire // 2)
+                        self._add_shape(net, use, layer, rect, wire_rule, special)
+                last = point
+                joined = True
+                index = close + 1
+            elif word == "RECT":
+                values = [int(value) for value in words[index + 2:index + 6]]
+                if last is None or words[index + 1] != "(" or words[index + 6] != ")":
+                    raise DefError(f"net {net}: patch without a point")
+                rect = (last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3])
+                self._add_shape(net, use, layer, rect, wire_rule, special)
+                index += 7
+            else:
+                if last is None:
+                    raise DefError(f"net {net}: via {word} without a point")
+                index += 1
+                orientation = "N"
+                if index < len(words) and words[index] in ORIENTATIONS:
+                    orientation = words[index]
+                    index += 1
+                columns = rows = 1
+                step_x = step_y = 0
+                if special and words[index] == "DO":
+                    columns, rows = int(words[index + 1]), int(words[index + 3])
+                    step_x, step_y = int(words[index + 5]), int(words[index + 6])
+                    index += 7
+                for column in range(columns):
+                    for row in range(rows):
+                        layers = self._add_via(net, use, word, orientation, last[0] + column * step_x,
+                                               last[1] + row * step_y, special)
+                others = [name for name in layers if name != layer]
+                if layer not in layers or len(others) != 1:
+                    raise DefError(f"net {net}: via {word} does not join {layer} to one other layer")
+                layer = others[0]
+                if not special:
+                    self.routed_layers.add(layer)
+        return index
+
+    def _segment(self, net, start, end, width, extension):
+        half = width // 2 if width % 2 == 0 else width / 2
+        ends = [extension if point[2] is None else point[2] for point in (start, end)]
+        if start[0] == end[0]:
+            (low, low_end), (high, high_end) = sorted(zip((start, end), ends), key=lambda item: item[0][1])
+            return (start[0] - half, low[1] - low_end, start[0] + half, high[1] + high_end)
+        if start[1] == end[1]:
+            (low, low_end), (high, high_end) = sorted(zip((start, end), ends), key=lambda item: item[0][0])
+            return (low[0] - low_end, start[1] - half, high[0] + high_end, start[1] + half)
+        raise DefError(f"net {net}: diagonal wire from {start[:2]} to {end[:2]}")
+
+    def _add_shape(self, net, use, layer, rect, rule, special):
+        box = tuple(self.um(value) for value in (min(rect[0], rect[2]), min(rect[1], rect[3]),
+                                                 max(rect[0], rect[2]), max(rect[1], rect[3])))
+        if special:
+            self.special.append((net, use, layer, box))
+        if layer in M7_LAYERS:
+            self.shapes.append((net, use, layer, box, rule))
+
+    def _add_via(self, net, use, name, orientation, x, y, special):
+        shapes = self.vias.get(name) or self.library.vias.get(name)
+        if not shapes:
+            raise DefError(f"net {net}: via {name} is in neither the DEF nor the LEF")
+        turn = ORIENTATIONS[orientation]
+        origin = (self.um(x), self.um(y))
+        layers = []
+        for layer, rect in shapes:
+            if self.library.layers.get(layer, {}).get("direction") and layer not in layers:
+                layers.append(layer)
+            if layer not in M7_LAYERS:
+                continue
+            corners = [turn(rect[0], rect[1]), turn(rect[2], rect[3])]
+            box = (origin[0] + min(c[0] for c in corners), origin[1] + min(c[1] for c in corners),
+                   origin[0] + max(c[0] for c in corners), origin[1] + max(c[1] for c in corners))
+            self.shapes.append((net, use, layer, box, None))
+        return layers
+
+    def _read_special_rect(self, net, use, words, index):
+        layer = words[index]
+        index += 1
+        if words[index] == "+":
+            index += 3
+        numbers = []
+        while len(numbers) < 4:
+            if words[index] not in ("(", ")"):
+                numbers.append(int(words[index]))
+            index += 1
+        self._add_shape(net, use, layer, tuple(numbers), None, True)
+        return index + 1
+
+    def _read_special_via_list(self, net, use, words, index):
+        name = words[index]
+        index += 1
+        orientation = "N"
+        if words[index] in ORIENTATIONS:
+            orientation = words[index]
+            index += 1
+        while index < len(words) and words[index] == "(":
+            self._add_via(net, use, name, orientation, int(words[index + 1]), int(words[index + 2]), True)
+            index += 4
         return index
 
     def core(self, library):
@@ -573,27 +780,10 @@ def check_routing_layers(report, layout, settings):
     report.result("routing layers", faults, "signals on M2 to M7, M8 and M9 power only")
 
 
-def m7_shapes(layout, library):
-    """Every M7 rectangle of the supply nets, from wires and vias."""
-    shapes = []
-    for net, use, layer, geometry in layout.special:
-        if layer == "M7":
-            shapes.append((net, geometry))
-        elif layer.startswith("VIA:"):
-            name = layer[4:]
-            rects = layout.vias.get(name) or library.vias.get(name) or []
-            for via_layer, rect in rects:
-                if via_layer == "M7":
-                    x, y = geometry
-                    shapes.append((net, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])))
-    return shapes
-
-
-def check_m7(report, library, layout):
-    faults = []
+def reserved_tracks(layout, library):
+    """Indices of the M7 tracks under a full-height minimum-width obstruction."""
     start, count, step = layout.tracks[("M7", "X")]
-    width = library.layers["M7"]["width"]
-    dbu_width = round(width * layout.dbu)
+    dbu_width = round(library.layers["M7"]["width"] * layout.dbu)
     die = layout.die
     reserved = {}
     for layer, rect, kind in layout.blockages:
@@ -604,6 +794,14 @@ def check_m7(report, library, layout):
         if index == round(index) and round((rect[2] - rect[0]) * layout.dbu) == dbu_width and \
                 rect[1] <= die[1] + 1e-6 and rect[3] >= die[3] - 1e-6:
             reserved[int(round(index))] = rect
+    return reserved
+
+
+def check_m7(report, library, layout):
+    faults = []
+    start, count, step = layout.tracks[("M7", "X")]
+    width = library.layers["M7"]["width"]
+    reserved = reserved_tracks(layout, library)
     phases = {index % RESERVED_EVERY for index in reserved}
     if len(phases) != 1:
         faults.append(f"reserved M7 tracks fall in {len(phases)} phases of {RESERVED_EVERY}")
@@ -615,30 +813,56 @@ def check_m7(report, library, layout):
         faults.append(f"{len(missing)} of {len(range(phase, count, RESERVED_EVERY))} M7 tracks to reserve have no "
                       f"full-height minimum-width obstruction, first at x "
                       f"{layout.um(start + missing[0] * step):.3f} um")
-    shapes = m7_shapes(layout, library)
-    for net, rect in shapes:
-        shape_width = rect[2] - rect[0]
-        centre = (rect[0] + rect[2]) / 2 * layout.dbu
-        index = (centre - start) / step
-        where = f"{net} M7 shape at ({rect[0]:.3f} {rect[1]:.3f}) ({rect[2]:.3f} {rect[3]:.3f})"
-        if abs(shape_width - width) > 1e-6:
-            faults.append(f"{where} is {shape_width:.3f} um wide, not one minimum-width column")
-        if abs(index - round(index)) > 1e-6:
-            faults.append(f"{where} is off the M7 tracks")
-        elif int(round(index)) % RESERVED_EVERY == phase:
-            faults.append(f"{where} sits on a reserved track")
+
+    # Every shape against the reserved tracks within its reach
+    counts = {"signal": 0, "supply": 0, "cut": 0}
+    nearest = None
+    close_rules = []
+    reach = max(value for _, value in library.layers["M7"]["spacing"]) + width
+    for net, use, layer, rect, rule in layout.shapes:
+        supply = use in ("POWER", "GROUND")
+        counts["cut" if layer != "M7" else "supply" if supply else "signal"] += 1
+        where = f"{net} {layer} shape at ({rect[0]:.3f} {rect[1]:.3f}) ({rect[2]:.3f} {rect[3]:.3f})"
+        shape_width = min(rect[2] - rect[0], rect[3] - rect[1])
         required = library.spacing("M7", max(shape_width, width))
-        nearest = math.floor(index)
-        for track in range(nearest - RESERVED_EVERY, nearest + RESERVED_EVERY + 2):
+        first = math.floor((rect[0] - reach - layout.um(start)) / layout.um(step))
+        last = math.ceil((rect[2] + reach - layout.um(start)) / layout.um(step))
+        for track in range(max(first, 0), min(last, count - 1) + 1):
             if track % RESERVED_EVERY != phase:
                 continue
             wire = layout.um(start + track * step)
             gap = max(rect[0] - (wire + width / 2), (wire - width / 2) - rect[2])
-            if gap < required - 1e-6:
+            if gap < -1e-6:
+                faults.append(f"{where} sits on the reserved track at {wire:.3f} um")
+            elif layer == "M7" and gap < required - 1e-6:
                 faults.append(f"{where} is {gap:.3f} um from the reserved track at {wire:.3f} um, "
                               f"the rule asks {required:.3f} um")
-    report.result("M7 reservation", faults,
-                  f"{len(reserved)} of {count} tracks reserved, {len(shapes)} grid landings on free tracks")
+            if layer == "M7" and (nearest is None or gap < nearest[0]):
+                nearest = (gap, required)
+            if layer == "M7" and rule and layout.rules[rule].get("M7", (0, None))[1] and \
+                    gap < layout.rules[rule]["M7"][1] - 1e-6:
+                close_rules.append(net)
+
+        # Supply stays in one minimum-width column on a free track.
+        if supply and layer == "M7":
+            centre = (rect[0] + rect[2]) / 2 * layout.dbu
+            index = (centre - start) / step
+            if abs(rect[2] - rect[0] - width) > 1e-6:
+                faults.append(f"{where} is {rect[2] - rect[0]:.3f} um wide, not one minimum-width column")
+            if abs(index - round(index)) > 1e-6:
+                faults.append(f"{where} is off the M7 tracks")
+
+    measured = sum(counts.values())
+    if measured == 0:
+        faults.append("no M7 wire, via or cut was found to measure")
+    detail = (f"{len(reserved)} of {count} tracks reserved, {measured} shapes measured "
+              f"({counts['signal']} signal, {counts['supply']} supply on M7, {counts['cut']} V6 and V7 cuts)")
+    if nearest:
+        detail += f", nearest M7 shape {nearest[0]:.3f} um from a reserved track (rule {nearest[1]:.3f} um)"
+    report.result("M7 reservation", faults, detail)
+    if close_rules:
+        print(f"note: {len(close_rules)} M7 shapes of {len(set(close_rules))} nets keep the LEF spacing to a "
+              f"reserved track but not their non-default rule's spacing; that rule is not judged here")
 
 
 def main():
@@ -657,8 +881,12 @@ def main():
     for path in lefs:
         library.read(path)
 
-    placed = Layout(arguments.placed)
-    floorplan = Layout(arguments.floorplan_def)
+    try:
+        placed = Layout(arguments.placed, library)
+        floorplan = Layout(arguments.floorplan_def, library)
+    except (DefError, OSError) as error:
+        print(f"FAIL  reading the DEF: {error}")
+        return 1
 
     report = Report()
     check_utilization(report, library, floorplan, settings)

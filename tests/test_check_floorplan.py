@@ -55,6 +55,11 @@ class Layout:
         self.m7_tracks = tracks
         self.reserved = list(range(0, tracks, 3))
         self.landings = [(1 + 3 * index, 100.0, 0.032) for index in range(40, 60)]
+        # signal wires on M7: (net, track, y1, y2, patch), each with a VIA67 at its foot
+        self.signals = [(f"bus[{index}]", 2 + 3 * index, 20.0 + index, 90.0 + index, None)
+                        for index in range(100, 120)]
+        self.signals.append(("tag", 305, 60.0, 70.0, (-16, 11, 16, 38)))
+        self.routing_word = "ROUTED"
 
     def write(self, path, placed=True):
         die = self.die
@@ -106,6 +111,16 @@ class Layout:
             route = "      NEW"
         lines.append("      ;")
         lines.append("END SPECIALNETS")
+        lines.append(f"NETS {len(self.signals)} ;")
+        for net, track, y1, y2, patch in self.signals:
+            x = M7_FIRST + track * M7_PITCH
+            lines.append(f"    - {net} ( PIN {net} ) + USE SIGNAL")
+            lines.append(f"      + {self.routing_word} M6 ( {x - 200} {dbu(y1)} ) ( {x} * ) VIA67")
+            lines.append(f"      NEW M7 ( {x} {dbu(y1)} ) ( * {dbu(y2)} )")
+            if patch:
+                lines.append(f"      NEW M7 ( {x} {dbu(y2)} ) RECT ( {' '.join(map(str, patch))} )")
+            lines.append("      ;")
+        lines.append("END NETS")
         lines.append("END DESIGN")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -130,6 +145,19 @@ def test_good_layout_passes(tmp_path):
     assert "7 passed, 0 failed" in result.stdout
 
 
+def test_every_m7_shape_is_measured(tmp_path):
+    result = run_check(tmp_path, Layout())
+    assert "164 shapes measured (43 signal, 20 supply on M7, 101 V6 and V7 cuts)" in result.stdout, result.stdout
+
+
+def test_signal_wire_on_reserved_track_fails(tmp_path):
+    layout = Layout()
+    signal_on_reserved_track(layout)
+    result = run_check(tmp_path, layout)
+    assert result.returncode == 1
+    assert "bus[105] M7 shape" in result.stdout and "sits on the reserved track" in result.stdout, result.stdout
+
+
 def test_wide_landing_breaks_spacing_to_reserved_track(tmp_path):
     layout = Layout()
     wide_landing(layout)
@@ -141,6 +169,20 @@ def test_wide_landing_breaks_spacing_to_reserved_track(tmp_path):
 def wide_landing(layout):
     track, y, _ = layout.landings[0]
     layout.landings[0] = (track, y, 0.12)
+
+
+def signal_on_reserved_track(layout):
+    net, track, y1, y2, patch = layout.signals[5]
+    layout.signals[5] = (net, track + 1, y1, y2, patch)
+
+
+def patch_near_reserved_track(layout):
+    net, track, y1, y2, _ = layout.signals[-1]
+    layout.signals[-1] = (net, track, y1, y2, (-16, 11, 40, 38))
+
+
+def unknown_routing(layout):
+    layout.routing_word = "ROUTE"
 
 
 def lost_reservation(layout):
@@ -174,6 +216,9 @@ def sparse_floorplan(layout):
 
 @pytest.mark.parametrize("damage, failing", [
     (wide_landing, "M7 reservation"),
+    (signal_on_reserved_track, "M7 reservation"),
+    (patch_near_reserved_track, "M7 reservation"),
+    (unknown_routing, "reading the DEF"),
     (lost_reservation, "M7 reservation"),
     (result_pin_north, "pin sides"),
     (unmirrored_even, "macro row"),
