@@ -46,12 +46,13 @@ check-routed: $(BUILD)/final.def
 	    --config flow/config.mk --platform $(PLATFORM_DIR)
 
 # SLVT cells may be at most 28% of the cells, and at least 90% of the flops
-# must sit behind a clock gate, both on the final netlist.
+# must sit behind a clock gate, both on the final netlist. Every pipeline
+# stage, list and interpolator column must keep its own gate.
 check-vt: $(BUILD)/final.v
 	python3 scripts/check_vt_mix.py $(BUILD)/final.v --max-slvt-pct 28
 
 check-gating: $(BUILD)/final.v
-	python3 scripts/check_clock_gating.py $(BUILD)/final.v --min-gated-pct 90
+	python3 scripts/check_clock_gating.py $(BUILD)/final.v --min-gated-pct 90 --plan --columns $(INTERP_WIDTH)
 
 # Shift through every scan chain of the final netlist.
 SCAN_NETLIST ?= $(BUILD)/final.v
@@ -80,7 +81,8 @@ SIGNOFF_JOBS = 8
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check
 	signoff run signoff/ame_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-floorplan check-routed check-vt check-gating equiv reset-check
+	$(MAKE) --no-print-directory check-floorplan check-routed check-vt check-gating equiv reset-check \
+	    reset-check-netlist
 	$(MAKE) --no-print-directory power-check POWER_NETLIST=$(BUILD)/final.v \
 	    POWER_SPEF=$(ORFS_RESULTS)/6_final.spef POWER_DIR=$(BUILD)/power
 
