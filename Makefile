@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/views.mk
 
 .PHONY: all synth floorplan place cts grt route final gds image count-cells check-floorplan check-routed check-vt check-gating scan-check \
         model bench signoff ci readme-image congestion-map clean
@@ -85,6 +86,15 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check
 	    reset-check-netlist
 	$(MAKE) --no-print-directory power-check POWER_NETLIST=$(BUILD)/final.v \
 	    POWER_SPEF=$(ORFS_RESULTS)/6_final.spef POWER_DIR=$(BUILD)/power
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, netlists, LEF, Liberty, SPEF and SDC of the routed block for chip
+# integration, checked against the routed layout.
+.PHONY: views
+
+views: $(VIEWS_FILES) check-views
 
 # The README's picture, drawn small from the final DEF.
 readme-image: $(BUILD)/final.def

@@ -57,3 +57,196 @@ chains and opens every clock gate, and ``test_mode`` bypasses both reset
 synchronizers so that the tester drives the resets from the ports. Both must
 be held at 0 in functional operation. The two reset synchronizers' own flops
 are not on a chain.
+
+6. Views
+========
+
+The views describe the routed block of the current layout and are built by
+``make views`` from the final routed database into ``views/`` of the build
+folder (``build/ame_top/views`` by default). The same target runs the view
+checks of section 6.6. The LEF, Liberty and SDC files are committed under
+``views/``, and the sign-off compares them with a fresh build, Liberty
+figures within 1% or 0.5 ps. Every committed view names the routed database
+that it comes from by its SHA-256 in the header, and a rebuild from the same
+database gives the same bytes.
+
+The views are listed in the following table.
+
+==========================  ===========  =======================================
+File                        Committed    Content
+==========================  ===========  =======================================
+``ame_top.gds``             no           GDS of the routed block, as streamed
+``ame_top.v``               no           final netlist, logic cells and macros
+``ame_top_physical.v``      no           final netlist with taps, fill and decap
+                                         cells and the supply connections
+``ame_top.lef``             yes          abstract of the hard macro
+``ame_top_SS.lib``          yes          timing model, slow corner
+``ame_top_FF.lib``          yes          timing model, fast corner
+``ame_top_SS.spef``         no           parasitics, slow corner
+``ame_top_FF.spef``         no           parasitics, fast corner
+``ame_top_func.sdc``        yes          constraints, functional mode
+``ame_top_shift.sdc``       yes          constraints, scan shift
+==========================  ===========  =======================================
+
+6.1 Abstract
+------------
+
+``ame_top.lef`` is a ``CLASS BLOCK`` macro of 238.842 x 149.310 um with its
+origin at the lower left corner of the die. It has 554 pins: 552 signal pins
+on M4, M5 and M6 at the west, east and north edges, each with the shape and
+layer of the routed layout, and the supply pins ``VDD`` and ``VSS`` as the
+block's 1.6 um M9 straps. The obstructions are given by layer in the table
+below.
+
+==========  ====================================================================
+Layer       Obstruction
+==========  ====================================================================
+M1 to M6    the whole outline, less a hole of one track pitch round each signal
+            pin on the layer
+M7          the block's own wires, vias and supply landings only (3,707
+            rectangles)
+M8          the whole outline
+M9          none, as the supply pins are the block's only M9 shapes
+==========  ====================================================================
+
+The encoder top routes over the block on the reserved M7 tracks, every third
+track counted from the first (x = 0.016 um, pitch 0.064 um), 1,244 tracks in
+all. No M7 obstruction lies on a reserved track, and each keeps the layer's
+spacing to a minimum-width wire there (0.032 um, or 0.072 um beside a wider
+shape). The cut layers carry no obstruction, so the top must not drop vias
+onto the block.
+
+6.2 Timing models
+-----------------
+
+The two Liberty files model the routed block in functional mode as one cell,
+``ame_top``, in libraries ``ame_top_SS`` and ``ame_top_FF``. Each was written
+in a session of its own, with only that corner's libraries loaded. The
+sources of each corner are given in the following table.
+
+======  ================  ==============================  =====================
+Corner  Conditions        Cell libraries                  Parasitics
+======  ================  ==============================  =====================
+SS      0.63 V, 100 C     kit SS libraries, LVT and SLVT  ``ame_top_SS.spef``
+FF      0.77 V, 0 C       kit FF libraries, LVT and SLVT  ``ame_top_FF.spef``
+======  ================  ==============================  =====================
+
+Each input of the five interfaces has setup and hold arcs against ``clk`` or
+``pclk``, and each output clock-to-output arcs from its clock. Where an output
+has two arcs from its clock, the one with ``sdf_cond : "1'b1"`` holds the
+early delays and the other the late ones. The APB read data and
+``apb_pslverr`` also have combinational arcs from the APB inputs. The clock
+pins carry the insertion delay as minimum and maximum clock tree paths, the
+minimum pulse width and the minimum period. Setup and hold arcs count from
+the clock edge at the block pin, so they contain the insertion delay. Arcs
+are indexed by the slew at the block pin and, for outputs, by the total load,
+which is the pin capacitance of the model plus the top's load.
+
+The models leave out the constraints' derates, the clock uncertainty and the
+driving cell of the ports. The top sets all three for itself and derates the
+model's arcs as it derates its own cells, so derates inside the model would
+be counted twice. The SRAM macros inside the block have a
+typical view only (0.7 V, 25 C) at both corners, so the block's own timing
+through them is an estimate. No port arc passes through a macro at this
+layout: no input reaches a macro pin, and no macro output reaches a port,
+without a register between them. Test mode has no model. Scan shift at the
+top is timed flat, with the netlist, the SPEF and ``ame_top_shift.sdc``.
+
+Sixty-four ports of the five interfaces reach no register in functional
+mode and have no setup or clock-to-output arc: the unread inputs
+(``apb_paddr[1:0]``, ``apb_pwdata[31:16]``, ``desc_data[25:0]`` and
+``desc_data[127:125]``) and the outputs ``apb_prdata[31:16]`` and
+``apb_pslverr``, which are constant or follow the APB inputs only.
+
+The table gives the worst arc of each interface at zero slew and no load
+outside the pin, in ps. Setup and hold are the largest of the interface's
+inputs, clock-to-output the latest and earliest of its outputs.
+
+=========  ======  ======  ========  ========  ======  ======  ========  ========
+Interface  SS                                  FF
+---------  ----------------------------------  ----------------------------------
+\          Setup   Hold    Latest    Earliest  Setup   Hold    Latest    Earliest
+=========  ======  ======  ========  ========  ======  ======  ========  ========
+desc\_     40.6    166.3   439.3     383.4     11.4    108.6   254.7     225.5
+ref\_      85.1    123.6   470.1     400.9     31.2    85.1    269.7     235.7
+org\_      35.1    162.4   442.4     400.2     6.1     106.6   250.7     235.6
+res\_      -1.4    126.2   495.3     325.2     -2.1    81.2    284.9     190.2
+apb\_      334.3   -13.2   303.3     162.6     171.8   0.9     165.5     90.2
+=========  ======  ======  ========  ========  ======  ======  ========  ========
+
+The insertion delay of ``clk`` is 219 to 290 ps at SS and 133 to 177 ps at
+FF, and that of ``pclk`` 49 to 59 ps at SS and 32 to 37 ps at FF.
+
+6.3 Parasitics
+--------------
+
+The SPEF files hold the routed block's wires, extracted from the final DEF as
+the sign-off extracts them: the kit's RC rules, with cut resistances of
+17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8,
+V9), which the technology LEF lacks. The slow corner takes the rules as its
+maximum RC and the fast corner as its minimum RC. The kit has one set of
+rules, so the two files are the same. Names are those of the netlists, with
+the escaped slashes of flat instance names.
+
+6.4 Constraints
+---------------
+
+``ame_top_func.sdc`` and ``ame_top_shift.sdc`` are the block's mode
+constraints as the sign-off read them on the routed block, written out
+resolved: they need none of the block's sourced files. Clocks are propagated.
+The port delays keep the budgets of section 3 and count from a reference
+register, the one nearest the mean clock arrival at the slow corner, named by
+``-reference_pin``. The derates (5%, and 10% on the SRAM macros) and the
+uncertainties are the block's own. The ``set_driving_cell`` and ``set_load``
+lines give the environment that the block was closed in, a ``BUFx2`` on every
+input and 4.02 fF on every output, and a comment above each group says so.
+The top replaces them with its own drivers and loads.
+
+6.5 Netlists and GDS
+--------------------
+
+``ame_top.v`` is the final netlist without physical cells, for timing and
+simulation. At this layout it has the same instances as the flow's final
+netlist. The netlist
+with physical cells adds 83,490 tap, fill and decap cells and the ``VDD`` and
+``VSS`` connections of every cell, for LVS and power analysis at the top.
+``ame_top.gds`` is a copy of the block's final GDS. Its library header holds
+the date of the stream-out, so its checksum changes with every GDS write even
+where the layout does not.
+
+6.6 Checks
+----------
+
+``make check-views`` (run by ``make views``) holds the views to the routed
+layout. Its checks are listed in the table.
+
+===============  ==============================================================
+Check            Rule
+===============  ==============================================================
+lef pins         outline, pin names, directions, uses, layers and shapes equal
+                 the final DEF's, M1 to M8 are obstructed and M9 is not, and
+                 the supply pins lie on M9 only
+m7 reservation   no M7 obstruction lies on a reserved track or within the M7
+                 spacing of a minimum-width wire there, and the layout's own
+                 M7 reservation lies on the same tracks
+m7 coverage      every M7 wire and via shape of the final DEF lies inside an
+                 M7 obstruction
+liberty SS, FF   the worst setup and the latest clock-to-output of each
+                 interface agree with the routed block, and every timed port
+                 has its arc
+===============  ==============================================================
+
+For the Liberty check, each corner's ports are timed in a separate session on
+the final database with that corner's SPEF and the functional constraints, as
+the model describes them: input and output delays of 0 against the port's
+clock, no uncertainty and no derates. Two points are compared, zero slew
+with no load, and 40 ps of slew on every input with 10 fF on every output.
+Clock-to-output must agree within 1% or 0.5 ps at both points, and setup at
+zero slew. The model's setup tables add the effects of clock and data slew
+separately, which is exact only at zero slew: at 40 ps the worst setup of
+``res_ready`` is 2.0 ps below the timed block at both corners, an optimistic
+error. Setup above zero slew is therefore held to 1% of the clock period.
+
+The checks leave out the hold arcs, the early delays, the combinational
+arcs, the shift constraints and the netlists. Each check has tests that feed
+it a broken view and see it fail.
