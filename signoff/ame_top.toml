@@ -126,6 +126,31 @@ name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make views writes these from the routed layout, and a rebuild must give the
+# committed ones.
+[[rebuilt]]
+committed = "views/ame_top.lef"
+built     = "$build/views/ame_top.lef"
+
+[[rebuilt]]
+committed = "views/ame_top_SS.lib"
+built     = "$build/views/ame_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/ame_top_FF.lib"
+built     = "$build/views/ame_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/ame_top_func.sdc"
+built     = "$build/views/ame_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/ame_top_shift.sdc"
+built     = "$build/views/ame_top_shift.sdc"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 [power]
