@@ -89,6 +89,7 @@ Open items and known weaknesses:
 | `scripts/` | own checks (floorplan, SLVT share, clock gating) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table and records |
+| `views/` | committed hand-off views of the routed block: LEF, Liberty at SS and FF, SDC by mode |
 | `tools/` | everything that names the tools: make include, synthesis script, tool notes |
 
 ## Use
@@ -96,7 +97,9 @@ Open items and known weaknesses:
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. `make synth`, `make floorplan` and `make place` build the layout stages
 under `build/`, each rerun only when the content of its inputs changes.
-`make signoff` runs the sign-off command. `tools/README.rst` lists the tools,
+`make signoff` runs the sign-off command. `make views` writes the hand-off
+views of the routed block and checks them against it (integration notes,
+section 6). `tools/README.rst` lists the tools,
 their versions and the step each one runs.
 
 The project needs the installed sign-off command `signoff`; only its verdict
