@@ -76,11 +76,12 @@ model:
 bench:
 	signoff run signoff/ame_top.toml --only design,bench --out build/signoff/bench
 
-# The whole sign-off of the final layout, after the scan check. It takes about
+# The whole sign-off of the final layout, after the scan check and the views,
+# whose committed part the sign-off compares with this build. It takes about
 # half an hour and up to 36 GB, so nothing else large should run beside it.
 SIGNOFF_JOBS = 8
 
-signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check
+signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check views
 	signoff run signoff/ame_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check-floorplan check-routed check-vt check-gating equiv reset-check \
 	    reset-check-netlist
