@@ -210,9 +210,9 @@ simulation. At this layout it has the same instances as the flow's final
 netlist. The netlist
 with physical cells adds 83,490 tap, fill and decap cells and the ``VDD`` and
 ``VSS`` connections of every cell, for LVS and power analysis at the top.
-``ame_top.gds`` is a copy of the block's final GDS. Its library header holds
-the date of the stream-out, so its checksum changes with every GDS write even
-where the layout does not.
+``ame_top.gds`` is a copy of the block's final GDS. Its library and cell
+headers hold the time of the stream-out, so its checksum changes with every
+GDS write even where the layout does not.
 
 6.6 Checks
 ----------
