@@ -20,12 +20,8 @@ proc lef_rect {rect} {
 # ------------------------------------------------------------------------------
 # Pins from the abstract writer
 # ------------------------------------------------------------------------------
-# The M7 reservation belongs to the encoder top, so its obstructions are taken
-# out of the block before the abstract is written.
-foreach obstruction [$block getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $m7} { odb::dbObstruction_destroy $obstruction }
-}
-
+# Only the header and pins are kept. The writer's obstructions would cover M7
+# and M9 whole, the M7 reservation of the block included.
 set raw $::env(LEF_FILE).raw
 write_abstract_lef -bloat_occupied_layers $raw
 set stream [open $raw]
