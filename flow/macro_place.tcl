@@ -7,48 +7,49 @@ set core  [$block getCoreArea]
 
 proc microns {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 
-# Groups in data-flow order from west to east. Backs of macros stand two halos
-# apart, so no row survives between them.
-set groups   {u_ref_l0 u_ref_l1 u_org u_rec_a u_rec_b}
+# Channels in data-flow order from west to east, each with the macros whose
+# pin faces look into it, west member first. A list's even and odd banks
+# share a channel, where their words are aligned. The record store pairs the
+# same half of sides A and B, which take the same write data and whose read
+# data the side select merges, so neither bus crosses a macro. Backs of
+# macros stand two halos apart, so no row survives between them.
+set channels {
+  {u_ref_l0_even u_ref_l0_odd}
+  {u_ref_l1_even u_ref_l1_odd}
+  {u_org}
+  {u_rec_a_lo u_rec_b_lo}
+  {u_rec_a_hi u_rec_b_hi}
+}
 set channel  12.0
 set back_gap [expr {2.0 * $::env(MACRO_ROWS_HALO_X)}]
 
 # ------------------------------------------------------------------------------
-# Macros by group
+# Macros by wrapper
 # ------------------------------------------------------------------------------
-# A macro's wrapper names its group and its side: u_rec_a_lo/u_ram is the west
-# member of group u_rec_a. The database keeps the slash of a flat name escaped.
-array set members {}
+# The database keeps the slash of a flat name escaped.
+array set macro {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set wrapper [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
-  if {[regexp {^(.*)_(even|lo)$} $wrapper -> group]} {
-    set side west
-  } elseif {[regexp {^(.*)_(odd|hi)$} $wrapper -> group]} {
-    set side east
-  } else {
-    set group $wrapper
-    set side single
+  if {[lsearch -exact [concat {*}$channels] $wrapper] < 0} {
+    utl::error FLW 910 "Macro [$inst getName] belongs to no channel of the row"
   }
-  if {$group ni $groups} {
-    utl::error FLW 910 "Macro [$inst getName] belongs to no group of the row"
-  }
-  lappend members($group) [list $side $inst]
+  set macro($wrapper) $inst
 }
 
 # ------------------------------------------------------------------------------
 # Row width
 # ------------------------------------------------------------------------------
 set row_width 0.0
-foreach group $groups {
-  if {![info exists members($group)]} {
-    utl::error FLW 911 "No macro of group $group"
-  }
-  foreach member $members($group) {
-    set row_width [expr {$row_width + [microns [[[lindex $member 1] getMaster] getWidth]]}]
+foreach members $channels {
+  foreach wrapper $members {
+    if {![info exists macro($wrapper)]} {
+      utl::error FLW 911 "No macro $wrapper"
+    }
+    set row_width [expr {$row_width + [microns [[$macro($wrapper) getMaster] getWidth]]}]
   }
   set row_width [expr {$row_width + $channel}]
-  if {[llength $members($group)] > 1 && $group ne [lindex $groups 0]} {
+  if {[llength $members] > 1 && $members ne [lindex $channels 0]} {
     set row_width [expr {$row_width + $back_gap}]
   }
 }
@@ -59,7 +60,26 @@ if {$row_width > $core_width} {
 
 # The row is centred, so both end slots are equal.
 set x [expr {[microns [$core xMin]] + ($core_width - $row_width) / 2.0}]
-set y [microns [$core yMin]]
+
+# ------------------------------------------------------------------------------
+# Height of the row
+# ------------------------------------------------------------------------------
+# Every macro is flipped north to south, so that its read data pins, at the
+# bottom of its face, sit next to the logic above the row, and the address,
+# control and clock pins at the bottom of the row. Flipped, the pins fall
+# half an M4 pitch off the track grid at the core's south edge; the row
+# stands that far above the edge to bring them back onto the tracks.
+set tech     [[ord::get_db] getTech]
+set m4       [$tech findLayer M4]
+set m4_pitch [$m4 getPitch]
+set m4_first [lindex [[$block findTrackGrid $m4] getGridY] 0]
+set y_low    [$core yMin]
+set master   [$macro([lindex [lindex $channels 0] 0]) getMaster]
+set pin      [[lindex [[$master findMTerm {rd_out[0]}] getMPins] 0] getBBox]
+set center   [expr {[$master getHeight] - ([$pin yMin] + [$pin yMax]) / 2}]
+set y_shift  0
+while {($y_low + $y_shift + $center - $m4_first) % $m4_pitch != 0} { incr y_shift }
+set y [microns [expr {$y_low + $y_shift}]]
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -76,28 +96,26 @@ proc block_mouth {x_low x_high top depth} {
 }
 
 # All pins of a macro lie on its west face. The west macro of a pair is
-# mirrored, so both pin faces look into the channel between them; the single
-# macro faces a channel of its own on its west side.
+# turned (R180), so its pin face looks east into the channel; the east
+# macro and the single one are mirrored about the x axis (MX).
 proc place_one {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   return [expr {$x + [microns [[$inst getMaster] getWidth]]}]
 }
 
-foreach group $groups {
-  array unset side_of
-  foreach member $members($group) { set side_of([lindex $member 0]) [lindex $member 1] }
-  if {[info exists side_of(single)]} {
-    set top [expr {$y + [microns [[$side_of(single) getMaster] getHeight]]}]
+foreach members $channels {
+  set first $macro([lindex $members 0])
+  set top [expr {$y + [microns [[$first getMaster] getHeight]]}]
+  if {[llength $members] == 1} {
     block_mouth $x [expr {$x + $channel}] $top $mouth_depth
     set x [expr {$x + $channel}]
-    set x [place_one $side_of(single) $x $y R0]
+    set x [place_one $first $x $y MX]
   } else {
-    if {$group ne [lindex $groups 0]} { set x [expr {$x + $back_gap}] }
-    set top [expr {$y + [microns [[$side_of(west) getMaster] getHeight]]}]
-    set x [place_one $side_of(west) $x $y MY]
+    if {$members ne [lindex $channels 0]} { set x [expr {$x + $back_gap}] }
+    set x [place_one $first $x $y R180]
     block_mouth $x [expr {$x + $channel}] $top $mouth_depth
     set x [expr {$x + $channel}]
-    set x [place_one $side_of(east) $x $y R0]
+    set x [place_one $macro([lindex $members 1]) $x $y MX]
   }
 }

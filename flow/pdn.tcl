@@ -52,9 +52,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # V6 and V7 cuts stand 78 nm apart, which keeps the deck's 45 nm cut spacing
-# that pdngen's default pitch breaks. Four rows of cuts keep each stack's M6
+# that pdngen's default pitch breaks. Two rows of cuts keep each stack's M6
 # landing short, so it cuts few M6 tracks under the wide M8 straps.
-add_pdn_connect -grid core -layers {M5 M8} -ongrid M7 -min_width_layers M7 -max_columns 1 -max_rows 4 \
+add_pdn_connect -grid core -layers {M5 M8} -ongrid M7 -min_width_layers M7 -max_columns 1 -max_rows 2 \
   -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

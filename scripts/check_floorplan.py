@@ -28,7 +28,15 @@ DIE_TOLERANCE_UM = 0.0005
 
 WEST_INTERFACES = ("desc_", "ref_", "org_")
 EAST_INTERFACES = ("res_",)
-MACRO_GROUPS = ("u_ref_l0", "u_ref_l1", "u_org", "u_rec_a", "u_rec_b")
+# Pin channels of the macro row from west to east, each with the wrappers of
+# the macros that face it, west member first.
+MACRO_CHANNELS = (("u_ref_l0_even", "u_ref_l0_odd"), ("u_ref_l1_even", "u_ref_l1_odd"), ("u_org",),
+                  ("u_rec_a_lo", "u_rec_b_lo"), ("u_rec_a_hi", "u_rec_b_hi"))
+# Every macro is flipped north to south, so its read data pins lie next to
+# the logic band, and the row may stand up to one M4 pitch above the core's
+# south edge to put the flipped pins on the track grid.
+FLIPPED = ("S", "FS")
+ROW_LIFT_UM = 0.048
 CHANNEL_RANGE_UM = (8.0, 16.0)
 RESERVED_EVERY = 3
 
@@ -680,6 +688,11 @@ def check_macros(report, library, layout, settings):
     core = layout.core(library)
     faults = []
     macros = []
+    channel_of = {}
+    for channel, members in enumerate(MACRO_CHANNELS):
+        for position, wrapper in enumerate(members):
+            role = "single" if len(members) == 1 else ("west", "east")[position]
+            channel_of[wrapper] = (channel, role)
     for name, (master, x, y, orientation, status) in layout.components.items():
         if library.classes.get(master, [])[:1] != ["BLOCK"]:
             continue
@@ -687,26 +700,27 @@ def check_macros(report, library, layout, settings):
             faults.append(f"{name} is not placed")
             continue
         wrapper = name.replace("\\", "").split("/")[0]
-        match = re.match(r"(.*)_(even|lo|odd|hi)$", wrapper)
-        group, role = (match.group(1), "west" if match.group(2) in ("even", "lo") else "east") if match \
-            else (wrapper, "single")
-        macros.append((x, name, master, y, orientation, group, role))
+        if wrapper not in channel_of:
+            faults.append(f"{name} belongs to no channel of the row")
+            continue
+        channel, role = channel_of[wrapper]
+        macros.append((x, name, master, y, orientation, wrapper, channel, role))
     macros.sort()
     if not macros:
         report.result("macro row", ["no macros"])
         return
-    for x, name, master, y, orientation, group, role in macros:
-        if abs(y - core[1]) > 1e-3:
-            faults.append(f"{name} at y {y:.3f} um is not flush with the core's south edge ({core[1]:.3f} um)")
-        if group not in MACRO_GROUPS:
-            faults.append(f"{name} belongs to no group of the row")
-    order = []
-    for macro in macros:
-        if not order or order[-1] != macro[5]:
-            order.append(macro[5])
-    if order != list(MACRO_GROUPS):
-        faults.append(f"row order west to east is {' '.join(order)}, wanted {' '.join(MACRO_GROUPS)}")
-    boxes = [(name, placed_box(library, master, x, y, orientation)) for x, name, master, y, orientation, _, _ in macros]
+    order = [macro[5] for macro in macros]
+    wanted = [wrapper for members in MACRO_CHANNELS for wrapper in members]
+    if order != wanted:
+        faults.append(f"row order west to east is {' '.join(order)}, wanted {' '.join(wanted)}")
+    for x, name, master, y, orientation, wrapper, channel, role in macros:
+        if not core[1] - 1e-3 <= y < core[1] + ROW_LIFT_UM - 1e-3:
+            faults.append(f"{name} at y {y:.3f} um is not within {ROW_LIFT_UM} um above the core's south edge "
+                          f"({core[1]:.3f} um)")
+        if orientation not in FLIPPED:
+            faults.append(f"{name} ({orientation}) is not flipped north to south, so its read data pins "
+                          f"lie away from the logic band")
+    boxes = [(name, placed_box(library, master, x, y, orientation)) for x, name, master, y, orientation, *_ in macros]
     for index, (name, box) in enumerate(boxes):
         if box[0] < core[0] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
             faults.append(f"{name} leaves the core")
@@ -714,7 +728,7 @@ def check_macros(report, library, layout, settings):
             if overlaps(box, other_box):
                 faults.append(f"{name} overlaps {other}")
     channels = []
-    for index, (x, name, master, y, orientation, group, role) in enumerate(macros):
+    for index, (x, name, master, y, orientation, wrapper, channel, role) in enumerate(macros):
         face = pin_face(library, master, orientation)
         if role == "west" and face != "east":
             faults.append(f"{name} ({orientation}) faces {face}; the west member of a pair must face east")
@@ -723,7 +737,7 @@ def check_macros(report, library, layout, settings):
         if role == "single" and face not in ("west", "east"):
             faults.append(f"{name} has no pin face to the west or east")
         gap = None
-        if role == "west" and index + 1 < len(macros) and macros[index + 1][5] == group:
+        if role == "west" and index + 1 < len(macros) and macros[index + 1][6] == channel:
             gap = macros[index + 1][0] - boxes[index][1][2]
         elif role == "single" and face == "west":
             gap = boxes[index][1][0] - (boxes[index - 1][1][2] if index > 0 else core[0])
@@ -732,9 +746,10 @@ def check_macros(report, library, layout, settings):
         if gap is not None:
             channels.append(gap)
             if not CHANNEL_RANGE_UM[0] <= gap <= CHANNEL_RANGE_UM[1]:
-                faults.append(f"pin channel of {group} is {gap:.2f} um, wanted {CHANNEL_RANGE_UM[0]} to "
+                faults.append(f"pin channel of {wrapper} is {gap:.2f} um, wanted {CHANNEL_RANGE_UM[0]} to "
                               f"{CHANNEL_RANGE_UM[1]} um")
-    detail = f"{len(macros)} macros flush at y {core[1]:.3f} um, channels " + \
+    rows = sorted({round(macro[3], 3) for macro in macros})
+    detail = f"{len(macros)} macros flipped at y {' '.join(f'{row:.3f}' for row in rows)} um, channels " + \
         " ".join(f"{gap:.2f}" for gap in channels) + " um"
     report.result("macro row", faults, detail)
 

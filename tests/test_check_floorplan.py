@@ -35,17 +35,17 @@ class Layout:
         self.core_width, self.core_height = 234.846, 144.990
         self.die = (0.0, 0.0, self.core_width + 2 * self.margin_x, self.core_height + 2 * self.margin_y)
         self.macros = {}
-        row = [("u_ref_l0_even", "fakeram_256x128", "FN"), ("u_ref_l0_odd", "fakeram_256x128", "N"),
-               ("u_ref_l1_even", "fakeram_256x128", "FN"), ("u_ref_l1_odd", "fakeram_256x128", "N"),
-               ("u_org", "fakeram_256x64", "N"),
-               ("u_rec_a_lo", "fakeram_256x128", "FN"), ("u_rec_a_hi", "fakeram_256x128", "N"),
-               ("u_rec_b_lo", "fakeram_256x128", "FN"), ("u_rec_b_hi", "fakeram_256x128", "N")]
+        row = [("u_ref_l0_even", "fakeram_256x128", "S"), ("u_ref_l0_odd", "fakeram_256x128", "FS"),
+               ("u_ref_l1_even", "fakeram_256x128", "S"), ("u_ref_l1_odd", "fakeram_256x128", "FS"),
+               ("u_org", "fakeram_256x64", "FS"),
+               ("u_rec_a_lo", "fakeram_256x128", "S"), ("u_rec_b_lo", "fakeram_256x128", "FS"),
+               ("u_rec_a_hi", "fakeram_256x128", "S"), ("u_rec_b_hi", "fakeram_256x128", "FS")]
         gaps = [0.0, 12.0, 2.0, 12.0, 12.0, 2.0, 12.0, 2.0, 12.0]
         row_width = 9 * MACRO_WIDTH + sum(gaps)
         x = self.margin_x + (self.core_width - row_width) / 2
         for (name, master, orientation), gap in zip(row, gaps):
             x += gap
-            self.macros[name] = [master, x, self.margin_y, orientation]
+            self.macros[name] = [master, x, self.margin_y + 0.024, orientation]
             x += MACRO_WIDTH
         macro_area = sum(MACRO_WIDTH * MACRO_HEIGHTS[m[0]] for m in self.macros.values())
         self.cells = round((0.53 * self.core_width * self.core_height - macro_area) / CELL_AREA)
@@ -194,7 +194,16 @@ def result_pin_north(layout):
 
 
 def unmirrored_even(layout):
-    layout.macros["u_ref_l0_even"][3] = "N"
+    layout.macros["u_ref_l0_even"][3] = "FS"
+
+
+def unflipped(layout):
+    layout.macros["u_rec_b_lo"][3] = "N"
+
+
+def sides_paired(layout):
+    layout.macros["u_rec_b_lo"][1], layout.macros["u_rec_a_hi"][1] = \
+        layout.macros["u_rec_a_hi"][1], layout.macros["u_rec_b_lo"][1]
 
 
 def swapped_groups(layout):
@@ -222,6 +231,8 @@ def sparse_floorplan(layout):
     (lost_reservation, "M7 reservation"),
     (result_pin_north, "pin sides"),
     (unmirrored_even, "macro row"),
+    (unflipped, "macro row"),
+    (sides_paired, "macro row"),
     (swapped_groups, "macro row"),
     (square_die, "outline"),
     (moved_outline, "outline"),
