@@ -404,22 +404,50 @@ Utilization at the floorplan     53.1%
 
 The RTL is frozen at these areas, and the outline is fixed from here on. A
 change of the RTL now needs a reason from a report, a review or a failing
-test. A 256x128 macro is 16.72 x 84 um,
+test. The floorplan script states the die (0, 0) to (238.842, 149.310) and
+the core (1.998, 2.160) to (236.844, 147.150) as coordinates, so that a
+rebuild cannot move them, and the floorplan check fails on any other die.
+A 256x128 macro is 16.72 x 84 um,
 so the nine macros fit one row along the south edge, under 58% of the core
 height, and leave a logic band of about 60 um above them.
 
 7.2 Macros and pins
 -------------------
 
-The macros stand flush with the core's south edge in data-flow order from
-west to east: the list-0 bank pair, the list-1 bank pair, the original, and
-the record pairs of sides A and B. A macro's pins all lie on its west face,
-so the even (or ``lo``) macro of each pair is mirrored and the two pin faces
-look at a shared channel of 12 um, which holds the pin buffers and the
-capture registers. The original macro has a channel of its own. Each macro
-has a 1 um halo. Fill and descriptor pins sit on the west edge and result
-pins on the east edge, both at the height of the logic band, and the APB,
-clock, reset and test pins on the north edge.
+The macros stand in one row along the core's south edge, in data-flow order
+from west to east. A macro's pins all lie on its west face, and each pair of
+macros turns its pin faces towards a shared channel of 12 um, which holds the
+pin buffers and the capture registers. The channels, from west to east, are
+listed below.
+
+=======  ==================================  ===================================
+Channel  Macros, west and east               Why they share it
+=======  ==================================  ===================================
+1        list-0 even and odd banks           a row's two words are aligned there
+2        list-1 even and odd banks           a row's two words are aligned there
+3        original (alone)                    own channel on its west face
+4        record sides A and B, low halves    same write data, read side select
+5        record sides A and B, high halves   same write data, read side select
+=======  ==================================  ===================================
+
+Sides A and B of the record store take the same write data and the read
+data of one side or the other, so pairing the same half of both sides keeps
+both 128-bit buses inside one channel. Paired by side, every write bit and
+every read select crossed a macro on M6, the only free horizontal layer over
+the macros.
+
+Every macro is flipped north to south (R180 for the west member of a pair,
+MX for the east member and the original). The read data pins, at the bottom
+of an unflipped face, then lie next to the logic band, where the list select
+after alignment and the record readers sit, and the address, control and
+clock pins lie at the bottom of the row. Flipped, the M4 pins fall half a
+pitch off the track grid at the core's south edge, so the row stands 24 nm
+above that edge. Each macro has a 1 um halo, and a soft placement blockage
+fills the top 8 um of each channel, the mouth through which its buses leave.
+
+Fill and descriptor pins sit on the west edge and result pins on the east
+edge, both at the height of the logic band, and the APB, clock, reset and
+test pins on the north edge.
 
 7.3 Routing and power grid
 --------------------------
@@ -430,7 +458,29 @@ on M5 and M6. The grid has M1 and M2 rails, M5 straps centred between
 reserved M7 tracks, M6 straps, and M8 and M9 straps of 1.6 um. The M5 straps
 reach the macros' M4 supply pins. M7 carries power only in the landings of
 the M5 to M8 stacks, each one minimum-width column of cuts on a free track,
-so that no power shape narrows the space to a reserved track. The block's
+so that no power shape narrows the space to a reserved track. Each stack has
+two rows of cuts, so that its M6 landing blocks few M6 tracks under the M8
+straps, since over the macros M6 carries every horizontal wire. The block's
 supply pins are its M9 straps. The static IR drop must stay within 2% per
 rail, counting 2.0 mW for each 256x128 macro and 1.2 mW for the 256x64
 macro.
+
+7.4 Timing closure
+------------------
+
+Placement, the clock tree and global routing repair setup and hold at the
+slow and the fast corner together, with the functional constraints and the
+scan controls freed, so that the scan links get hold repair too. Hold is
+repaired to 15 ps beyond the constraints on estimated wires, because
+extraction of the routed layout takes some of it back.
+
+An ECO stage then times the routed database in both modes (``func`` and
+``shift``) at both corners, each mode with its own constraints, on the
+routed layout's extracted parasitics. It repairs any path under its margins
+(setup 0 ps, hold 10 ps) and any slew, capacitance or fanout violation by
+sizing and buffering, routes the changed nets incrementally, and lists every
+added and resized cell in its report. With nothing to repair it writes the
+database unchanged and says so. Its result replaces the routed database for
+the final stages. The extraction rules have one corner, so both corners take
+the same parasitics; against the sign-off's extraction the stage reads setup
+within a few picoseconds and hold within about one.
