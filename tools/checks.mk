@@ -65,3 +65,32 @@ reset-check-netlist:
 	    if [ $$status -ne 0 ] || ! grep -q '^RESET_X PASS' $(RESET_NETLIST_DIR)/sim.log; then \
 	      echo "reset-check-netlist: FAIL, see $(RESET_NETLIST_DIR)/sim.log"; exit 1; \
 	    fi
+
+# ------------------------------------------------------------------------------
+# Timing read-out of the final layout
+# ------------------------------------------------------------------------------
+# Worst paths by group, clock latency and skew, one corner a session. The
+# parasitics default to the flow's final extraction; the sign-off run's own
+# can be given, for example
+#   make timing-readout READOUT_SPEF_SLOW=build/signoff/ame_top/parasitics/SS.spef
+READOUT_DIR       ?= $(BUILD)/readout
+READOUT_SPEF_SLOW ?= $(ORFS_RESULTS)/6_final.spef
+READOUT_SPEF_FAST ?= $(ORFS_RESULTS)/6_final.spef
+READOUT_MACROS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+READOUT_LIBS_slow  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*) \
+                            $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*)) $(READOUT_MACROS)
+READOUT_LIBS_fast  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_*.lib*) \
+                            $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_*.lib*)) $(READOUT_MACROS)
+
+.PHONY: timing-readout
+timing-readout: $(BUILD)/final.odb
+	rm -rf $(READOUT_DIR) && mkdir -p $(READOUT_DIR)
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo $(READOUT_SPEF_SLOW) || echo $(READOUT_SPEF_FAST)); \
+	  libs=$$([ $$corner = slow ] && echo "$(READOUT_LIBS_slow)" || echo "$(READOUT_LIBS_fast)"); \
+	  env READOUT_DIR=$(READOUT_DIR) READOUT_CORNER=$$corner READOUT_ODB=$(BUILD)/final.odb \
+	      READOUT_SPEF=$$spef READOUT_LIBS="$$libs" \
+	      $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/timing_readout.tcl \
+	      > $(READOUT_DIR)/$$corner.log 2>&1 || { tail -20 $(READOUT_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/timing_readout.py $(READOUT_DIR) | tee $(READOUT_DIR)/readout.txt

@@ -111,11 +111,20 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
 	$(call update_stamp,$@,$(BUILD)/cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS))
 
+# The router writes no congestion report when nothing overflows, so the old
+# reports go first; the overflow itself is read from the final congestion
+# table of the log.
+ORFS_REPORTS   = $(ORFS_HOME)/reports/asap7/$(DESIGN_NAME)/base
+GRT_LOG        = $(ORFS_HOME)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log
+
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
-	rm -f $@
+	rm -f $@ $(BUILD)/congestion.rpt $(BUILD)/grt_overflow.txt $(ORFS_REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
-	cp $(ORFS_HOME)/reports/asap7/$(DESIGN_NAME)/base/congestion.rpt $(BUILD)/congestion.rpt
+	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(BUILD)/congestion.rpt; \
+	else : > $(BUILD)/congestion.rpt; fi
+	grep -A12 'Final congestion report' $(GRT_LOG) | grep '^Total' > $(BUILD)/grt_overflow.txt
+	@awk '{ print "Global route overflow (H / V / total):", $$(NF-4), $$(NF-2), $$NF }' $(BUILD)/grt_overflow.txt
 
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
 	$(call update_stamp,$@,$(BUILD)/grt.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS))
@@ -125,10 +134,47 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
+# The ECO stage times the routed database in both modes at both corners and
+# repairs what misses; with nothing to repair it writes the database as it
+# was. Its result takes the place of the stock routed database.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 10
+ECO_INPUT        ?= $(BUILD)/route.odb
+ECO_DIR          ?= $(BUILD)/eco
+
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call update_stamp,$@,$(ECO_INPUT) flow/eco.tcl $(SDC_FILES) flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+# $(1) input database, $(2) output database, $(3) folder of the reports
+run_eco = rm -rf $(2) $(3) && mkdir -p $(3) && \
+          env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_DIR=$(3) \
+              ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+              $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(3)/eco.log 2>&1 \
+          || { tail -20 $(3)/eco.log; exit 1; }; \
+          test -f $(2) || { echo "ECO wrote no database"; exit 1; }; \
+          grep '^ECO' $(3)/eco.rpt
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	@$(call run_eco,$(ECO_INPUT),$@,$(ECO_DIR))
+	cp $@ $(ORFS_RESULTS)/5_route.odb
+
+# The ECO stage on a copy of the routed database with a setup miss planted
+# by tests/eco/plant_setup_miss.tcl; the build's own stages are untouched.
+PLANT_DIR = $(BUILD)/eco_plant
+
+eco-plant: $(BUILD)/route.odb
+	rm -rf $(PLANT_DIR) && mkdir -p $(PLANT_DIR)
+	env PLANT_INPUT=$(BUILD)/route.odb PLANT_OUTPUT=$(PLANT_DIR)/planted.odb \
+	    $(ORFS) run RUN_SCRIPT=tests/eco/plant_setup_miss.tcl RUN_LOG_NAME_STEM=5_4_plant \
+	    > $(PLANT_DIR)/plant.log 2>&1 || { tail -20 $(PLANT_DIR)/plant.log; exit 1; }
+	@grep '^Plant' $(PLANT_DIR)/plant.log
+	@$(call run_eco,$(PLANT_DIR)/planted.odb,$(PLANT_DIR)/eco.odb,$(PLANT_DIR)/eco)
+	@grep -q '^ECO: every miss repaired' $(PLANT_DIR)/eco/eco.rpt
+
 # The final database keeps the M7 reservation; the stock final DEF, from
 # which the GDS is streamed, has it removed.
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
-	$(call update_stamp,$@,$(BUILD)/route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
+$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
+	$(call update_stamp,$@,$(BUILD)/eco.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	rm -f $@ $(BUILD)/final.def $(BUILD)/final.v
