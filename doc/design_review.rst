@@ -144,3 +144,45 @@ their ``+test`` argument.
      - The zero vector places the CU's top-left sample at
        ((96 - W) / 2, (64 - H) / 2) for every size.
      - ``sizes`` with position-coded windows
+
+2. Review of the floorplan change
+=================================
+
+The macro row of section 7.2 of the block specification (channels pairing
+the same half of both record sides, every macro flipped north to south),
+the two-row supply stacks of section 7.3 and the ECO stage of section 7.4
+were reviewed in the same way, against the requirements and the plan only.
+Areas worked through without a fault: outline and utilization, row width,
+pin counts by edge, the 24 nm lift of the row, channel capacity against the
+buses through channel 4, timing and SRAM hold across the row, and the M7
+reservation beside the stacks' landings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The ECO stage's setup margin of 0 ps lies inside its own error against
+       the sign-off: a hold buffer that spends a path's setup slack down to
+       +0.5 ps in the stage's timing can fail at sign-off, and nothing timed
+       the layout again after the incremental route.
+     - high
+     - Setup margin 5 ps; the stage extracts and times its result again and
+       fails if anything is under its margins. Its extraction reads setup
+       12.2 ps worse than the sign-off's, hold 0.5 ps better.
+     - ECO report of every build; ``make eco-plant`` (run 007)
+   * - F2
+     - Two rows of cuts raise each M5 to M8 stack's resistance, and with few
+       stacks over a macro an estimate at 10 ohm a cut puts the stacks alone
+       past 12.6 mV, 2% of 0.63 V; the plan gave no IR figure.
+     - medium
+     - No change: the static drop of the whole grid, with the sign-off's
+       cut resistances, is 0.96% on VDD and 1.20% on VSS at the workload's
+       power, under 2%. The figure and the share left to the encoder top are
+       given in the integration notes.
+     - ``ir`` of the whole sign-off run (runs 005 and 008)

@@ -10,61 +10,159 @@ Meaford-AME integration notes
 ========
 
 ``ame_top`` is a hard macro of the encoder's top level, placed eight times.
-It is delivered as GDS, LEF, Liberty views at the slow and fast corners, a
-flat netlist, SPEF and the SDC of each mode. Its pins sit on three edges:
-descriptor and fill ports west, results east, and APB, clocks, resets and
-test north. The encoder top routes over the block on M7 only on the tracks
-that the block leaves free: one M7 track in three is kept clear of the
-block's own shapes across the whole outline. M8 and M9 carry the block's
-supplies, and its supply pins are its M9 straps.
+The die is 238.842 x 149.310 um with its origin at the lower left corner.
+It is delivered as GDS, a LEF abstract, Liberty views at the slow and fast
+corners, a flat netlist with and without physical cells, SPEF at both
+corners and the SDC of each mode (section 8). The nine SRAM macros stand in
+one row along the south edge, and the logic fills the band above them.
 
-2. Clocks and resets
-====================
-
-``clk`` (1.125 GHz) and ``pclk`` (100 MHz) are asynchronous. Both resets are
-active low and asserted asynchronously. ``rst_n`` must be the reset that the
-CU scheduler, the reference cache and mode decision share, because a core
-reset abandons every stream in flight on both sides. ``presetn`` may come
-alone. The port timing of the interface specification counts from the mean
-clock arrival at the block's port registers, so the top's clock tree must
-deliver ``clk`` to the block pin at the latency that its Liberty view gives.
-
-3. Ports
-========
-
-Inputs are timed for a driver no weaker than ``BUFx2`` and outputs for a load
-of one register pin and 20 um of wire (4.02 fF). The budgets are 350 ps for
-the descriptor, 400 ps for both fills, 445 ps for results and 4 ns for the
-APB, each measured from the mean clock arrival. In scan shift the scan ports
-take the 4 ns budget, with chains 0 to 14 on ``clk`` and chain 15 on
-``pclk``.
-
-4. Power
-========
-
-The static IR drop limit of the specification, 2% per rail, is the block's
-share: the drop of the encoder's own grid down to the block's M9 pins adds
-to it, so the top must hold its own drop to the rest of its budget. The
-analysis counts 2.0 mW for each 256x128 macro and 1.2 mW for the 256x64
-macro, because the macros have a typical view only. Every figure that rests
-on the macros' timing or power is an estimate for the same reason.
-
-5. Test
+2. Pins
 =======
 
-Full scan uses 16 chains of the kit's scan flop. ``scan_en`` selects the
-chains and opens every clock gate, and ``test_mode`` bypasses both reset
-synchronizers so that the tester drives the resets from the ports. Both must
-be held at 0 in functional operation. The two reset synchronizers' own flops
-are not on a chain.
+Signal pins sit on three edges, each pin on the track grid of its layer. The
+table lists them by edge in the order in which they are placed, with the
+span that each group takes along the edge.
 
-6. Views
+=====  ======================  ===========  ===============================
+Edge   Group, in order         Layer        Span (um)
+=====  ======================  ===========  ===============================
+west   ``desc_data[0:127]``    M4 and M6    y 145.07 down to 122.00
+west   ``desc_ready``,         M4, M6       y 121.84, 121.62
+       ``desc_valid``
+west   ``ref_data[0:127]``     M4 and M6    y 121.45 down to 98.45
+west   ``ref_ready``,          M4, M6       y 98.22, 98.06
+       ``ref_valid``
+west   ``org_data[0:40]``      M4 and M6    y 97.88 down to 90.64
+west   ``org_ready``,          M6, M4       y 90.45, 90.25
+       ``org_valid``
+east   ``res_data[0:127]``     M6 and M4    y 144.91 down to 91.21
+east   ``res_ready``,          M6, M4       y 90.77, 90.35
+       ``res_valid``
+north  ``scan_in[0:15]``       M5           x 26.27 to 49.93
+north  ``scan_en``,            M5           x 51.52 to 59.44
+       ``test_mode``, ``clk``,
+       ``rst_n``, ``pclk``,
+       ``presetn``
+north  ``apb_paddr[0:11]``,    M5           x 61.02 to 187.31
+       ``apb_penable``,
+       ``apb_prdata[0:31]``,
+       ``apb_pready``,
+       ``apb_psel``,
+       ``apb_pslverr``,
+       ``apb_pwdata[0:31]``,
+       ``apb_pwrite``
+north  ``scan_out[0:15]``      M5           x 188.89 to 212.56
+=====  ======================  ===========  ===============================
+
+Bits of a bus alternate between M4 and M6 on the west and east edges, with
+bit 0 on the layer named first, so that neighbouring pins of the top can be
+reached on two layers. The west and east pins all lie at the height of the
+logic band, above the macro row (y above 90 um). The LEF gives every pin's
+exact shape.
+
+3. Routing over the block
+=========================
+
+The encoder top routes over the block on M7, on every third M7 track counted
+from the first (x = 0.016 um, pitch 0.064 um), 1,244 tracks in all. The block
+keeps every one of them and the M7 spacing beside it free of its own shapes
+across the whole outline. The block's own M7 shapes are signal wires and the
+landings of its M5 to M8 supply stacks, each landing one minimum-width column
+of cuts on a free track. The LEF obstructs M7 only where these shapes lie
+and obstructs M1 to M6 and M8 in full. The top must drop no via onto the
+block.
+
+4. Supplies
+===========
+
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide at a pitch of
+10.752 um, which are the LEF's supply pins. The top connects its grid to them
+from above. The block's grid runs M9, M8, M6, M5 and the M1 and M2 rails,
+and reaches the macros' M4 supply pins through the M5 straps.
+
+The specification allows 2% static drop per rail. In the hierarchy that
+limit is shared out between the levels, since their drops add. From its M9
+straps down, at the power of the sustained workload, the block drops 0.96%
+on ``VDD`` and 1.20% on ``VSS`` (run 005, fed over every M9 strap), so the
+top's own grid must hold its drop down to the block's M9 straps to 0.8% on
+``VSS`` and 1.0% on ``VDD``, with the block's supply current drawn through
+the straps that the top actually joins. The analysis counts
+2.0 mW for each 256x128 macro and 1.2 mW for the 256x64 macro, because the
+macros have a typical view only.
+
+5. Clocks, modes and resets
+===========================
+
+``clk`` (1.125 GHz, 889 ps) and ``pclk`` (100 MHz) are asynchronous to each
+other. The block has two modes: ``func``, with ``scan_en`` and ``test_mode``
+held at 0, and ``shift``, with both at 1 and both clocks at 10 ns. Clock
+uncertainty is 27 ps for setup and 8 ps for hold in both modes. The port
+timing counts from the mean clock arrival at the block's port registers, so
+the top's tree must deliver each clock to the block pin at the latency that
+the block's Liberty view gives (section 8.2).
+
+Both resets are active low and asserted asynchronously. Each domain releases
+through a two-flop synchronizer on its own clock. The sequences are these:
+
+* Core domain: assert ``rst_n`` for at least two ``clk`` cycles with ``clk``
+  running. ``desc_ready``, ``ref_ready``, ``org_ready`` and ``res_valid`` are
+  low while it is asserted. After the release, ``desc_ready`` is high in the
+  first cycle, and a descriptor offered then is accepted. The core takes the
+  configuration again from the APB side and starts no iteration before it
+  has arrived. ``rst_n`` must be the reset that the CU scheduler, the
+  reference cache and mode decision share, because a core reset abandons
+  every stream in flight on both sides.
+* APB domain: assert ``presetn`` for at least two ``pclk`` cycles with
+  ``pclk`` running. ``apb_pready`` is low while it is asserted and in the two
+  ``pclk`` cycles in which its synchronizer releases. ``presetn`` may come
+  alone, and then leaves the core as it was.
+
+The interface specification (section 3.3) gives what each reset alone does.
+
+6. Port budgets and environment
+===============================
+
+Every input is timed for a ``BUFx2`` driver and every output for a load of
+one register pin and 20 um of wire (4.02 fF). The budgets, counted from the
+mean clock arrival, are given below. Minimum delays are 0.
+
+===========  ===========  =========  ====================================
+Interface    Clock        Budget     Ports
+===========  ===========  =========  ====================================
+descriptor   ``clk``      350 ps     ``desc_valid``, ``desc_data``,
+                                     ``desc_ready``
+fill         ``clk``      400 ps     ``ref_*``, ``org_*``
+results      ``clk``      445 ps     ``res_valid``, ``res_data``,
+                                     ``res_ready``
+APB          ``pclk``     4 ns       ``apb_*``
+scan, shift  ``clk`` or   4 ns       ``scan_in``, ``scan_out``
+             ``pclk``
+===========  ===========  =========  ====================================
+
+The resets are bounded to one core period from the port, with no hold
+check.
+
+7. Test
+=======
+
+Full scan uses 16 chains of the kit's scan flop. Chains 0 to 14 hold the
+``clk`` flops, 436 or 437 each, and chain 15 the 66 ``pclk`` flops; chain
+``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The kit's scan flop has
+only an inverting output, so data inverts along a chain; the build's chain
+list (``scan_chains.txt``) gives each flop's position and inversion. ``scan_en`` selects
+the chains and opens every clock gate, and ``test_mode`` bypasses both reset
+synchronizers so that the tester drives the resets from the ports. Both
+must be held at 0 in functional operation. The two reset synchronizers' own
+flops are not on a chain. Scan shift at the top is timed flat, with the
+netlist, the SPEF and ``ame_top_shift.sdc``.
+
+8. Views
 ========
 
 The views describe the routed block of the current layout and are built by
 ``make views`` from the final routed database into ``views/`` of the build
 folder (``build/ame_top/views`` by default). The same target runs the view
-checks of section 6.6. The LEF, Liberty and SDC files are committed under
+checks of section 8.6. The LEF, Liberty and SDC files are committed under
 ``views/``, and the sign-off compares them with a fresh build, Liberty
 figures within 1% or 0.5 ps. Every committed view names the routed database
 that it comes from by its SHA-256 in the header, and a rebuild from the same
@@ -88,7 +186,7 @@ File                        Committed    Content
 ``ame_top_shift.sdc``       yes          constraints, scan shift
 ==========================  ===========  =======================================
 
-6.1 Abstract
+8.1 Abstract
 ------------
 
 ``ame_top.lef`` is a ``CLASS BLOCK`` macro of 238.842 x 149.310 um with its
@@ -116,7 +214,7 @@ spacing to a minimum-width wire there (0.032 um, or 0.072 um beside a wider
 shape). The cut layers carry no obstruction, so the top must not drop vias
 onto the block.
 
-6.2 Timing models
+8.2 Timing models
 -----------------
 
 The two Liberty files model the routed block in functional mode as one cell,
@@ -177,7 +275,7 @@ apb\_      334.3   -13.2   303.3     162.6     171.8   0.9     165.5     90.2
 The insertion delay of ``clk`` is 219 to 290 ps at SS and 133 to 177 ps at
 FF, and that of ``pclk`` 49 to 59 ps at SS and 32 to 37 ps at FF.
 
-6.3 Parasitics
+8.3 Parasitics
 --------------
 
 The SPEF files hold the routed block's wires, extracted from the final DEF as
@@ -188,13 +286,13 @@ maximum RC and the fast corner as its minimum RC. The kit has one set of
 rules, so the two files are the same. Names are those of the netlists, with
 the escaped slashes of flat instance names.
 
-6.4 Constraints
+8.4 Constraints
 ---------------
 
 ``ame_top_func.sdc`` and ``ame_top_shift.sdc`` are the block's mode
 constraints as the sign-off read them on the routed block, written out
 resolved: they need none of the block's sourced files. Clocks are propagated.
-The port delays keep the budgets of section 3 and count from a reference
+The port delays keep the budgets of section 6 and count from a reference
 register, the one nearest the mean clock arrival at the slow corner, named by
 ``-reference_pin``. The derates (5%, and 10% on the SRAM macros) and the
 uncertainties are the block's own. The ``set_driving_cell`` and ``set_load``
@@ -202,7 +300,7 @@ lines give the environment that the block was closed in, a ``BUFx2`` on every
 input and 4.02 fF on every output, and a comment above each group says so.
 The top replaces them with its own drivers and loads.
 
-6.5 Netlists and GDS
+8.5 Netlists and GDS
 --------------------
 
 ``ame_top.v`` is the final netlist without physical cells, for timing and
@@ -214,7 +312,7 @@ with physical cells adds 83,490 tap, fill and decap cells and the ``VDD`` and
 headers hold the time of the stream-out, so its checksum changes with every
 GDS write even where the layout does not.
 
-6.6 Checks
+8.6 Checks
 ----------
 
 ``make check-views`` (run by ``make views``) holds the views to the routed

@@ -476,11 +476,15 @@ extraction of the routed layout takes some of it back.
 
 An ECO stage then times the routed database in both modes (``func`` and
 ``shift``) at both corners, each mode with its own constraints, on the
-routed layout's extracted parasitics. It repairs any path under its margins
-(setup 0 ps, hold 10 ps) and any slew, capacitance or fanout violation by
-sizing and buffering, routes the changed nets incrementally, and lists every
-added and resized cell in its report. With nothing to repair it writes the
-database unchanged and says so. Its result replaces the routed database for
-the final stages. The extraction rules have one corner, so both corners take
-the same parasitics; against the sign-off's extraction the stage reads setup
-within a few picoseconds and hold within about one.
+routed layout's extracted parasitics, with the derates of the constraints
+(5%, and 10% on the SRAM macros). It repairs any path under its margins
+(setup 5 ps, hold 10 ps) and any slew, capacitance or fanout violation by
+sizing and buffering, routes the changed nets incrementally, extracts and
+times the result again, and lists every added and resized cell in its
+report. The stage fails if anything is still under its margins after the
+repair. With nothing to repair it writes the database unchanged and says
+so. Its result replaces the routed database for the final stages. The
+extraction rules have one corner, so both corners take the same parasitics.
+On the layout of run 005 the stage's extraction gave setup 12.2 ps worse
+than the sign-off's and hold 0.5 ps better, which the 10 ps hold margin
+covers.
