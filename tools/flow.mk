@@ -137,7 +137,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # The ECO stage times the routed database in both modes at both corners and
 # repairs what misses; with nothing to repair it writes the database as it
 # was. Its result takes the place of the stock routed database.
-ECO_SETUP_MARGIN ?= 0
+ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 10
 ECO_INPUT        ?= $(BUILD)/route.odb
 ECO_DIR          ?= $(BUILD)/eco
@@ -152,7 +152,8 @@ run_eco = rm -rf $(2) $(3) && mkdir -p $(3) && \
               $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(3)/eco.log 2>&1 \
           || { tail -20 $(3)/eco.log; exit 1; }; \
           test -f $(2) || { echo "ECO wrote no database"; exit 1; }; \
-          grep '^ECO' $(3)/eco.rpt
+          grep '^ECO' $(3)/eco.rpt; \
+          grep -qE '^ECO: (no change|every miss repaired)' $(3)/eco.rpt
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@$(call run_eco,$(ECO_INPUT),$@,$(ECO_DIR))
