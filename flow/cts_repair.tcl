@@ -109,6 +109,30 @@ set_input_delay {*}[at_mean_arrival pclk] -min -15 \
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Weak tree buffers
+# ------------------------------------------------------------------------------
+# The tree builder drove the few registers at the bottom of a macro channel
+# through a BUFx2 on a long wire, 167 ps of slew where the rest of the tree
+# stays under 75 ps, and put a port register there 68 ps past the mean clock
+# arrival of the port registers. Each tree buffer over the limit takes the
+# next drive up until its slew is under the limit.
+set tree_slew_limit 80
+set tree_drives {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+foreach inst [get_cells -filter "ref_name =~ BUF*"] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  if {![sta::is_clock $output]} continue
+  set slew [get_property $output slew_max]
+  while {$slew > $tree_slew_limit} {
+    regexp {^(BUFx[0-9]+f?)_(.*)$} [get_property $inst ref_name] -> drive suffix
+    set next [lindex $tree_drives [expr {[lsearch -exact $tree_drives $drive] + 1}]]
+    if {$next eq ""} break
+    replace_cell $inst [lindex [get_lib_cells */${next}_$suffix] 0]
+    puts [format "Tree buffer %s: %s to %s, slew %.1f ps" [get_full_name $inst] $drive $next $slew]
+    set slew [get_property $output slew_max]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # The scan controls are freed for this repair, so that the scan chains get
