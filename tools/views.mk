@@ -16,7 +16,9 @@ VIEWS_THREADS  = 4
 VIEWS_CORNERS  = SS FF
 VIEWS_MODES    = func shift
 VIEWS_POINTS   = 0 0 40 10
-VIEWS_SOURCE   = final.odb, SHA-256 $$(sha256sum $(VIEWS_ODB) | cut -c1-12)
+# The views name the layout by its final DEF, which a rebuild reproduces byte
+# for byte; the database file also holds state that differs between runs.
+VIEWS_SOURCE   = final.def, SHA-256 $$(sha256sum $(VIEWS_DEF) | cut -c1-12)
 
 VIEWS_NLDM     = $(PLATFORM_DIR)/lib/NLDM
 VIEWS_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
