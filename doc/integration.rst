@@ -164,9 +164,9 @@ The views describe the routed block of the current layout and are built by
 folder (``build/ame_top/views`` by default). The same target runs the view
 checks of section 8.6. The LEF, Liberty and SDC files are committed under
 ``views/``, and the sign-off compares them with a fresh build, Liberty
-figures within 1% or 0.5 ps. Every committed view names the routed database
-that it comes from by its SHA-256 in the header, and a rebuild from the same
-database gives the same bytes.
+figures within 1% or 0.5 ps. Every committed view names the routed layout
+that it comes from by the SHA-256 of its final DEF in the header, and a
+rebuild of the same commit gives the same bytes.
 
 The views are listed in the following table.
 
