@@ -157,3 +157,36 @@ built     = "$build/views/ame_top_shift.sdc"
 workload = "test=workload"
 from_ns  = "load_from_ns"
 to_ns    = "load_to_ns"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# A signal wire on a reserved M7 track of the routed layout
+[[fault]]
+name    = "m7_wire_on_reserved_track"
+build   = "python3 tests/faults/m7_wire_on_reserved_track.py build/ame_top/final.def"
+command = "make --no-print-directory -o build/ame_top/final.def check-routed"
+says    = "sits on the reserved track"
+needs   = ["$build/final.def", "$build/floorplan.def"]
+
+# Half of sa rounded up in the control-point update
+[[fault]]
+name  = "update_rounding"
+patch = "tests/faults/update_rounding.patch"
+fails = "bench"
+
+# The second interpolator stage without its clock gate, caught on a fresh
+# synthesis of the patched RTL
+[[fault]]
+name    = "interp_stage_gate_removed"
+patch   = "tests/faults/interp_stage_gate_removed.patch"
+build   = "make --no-print-directory synth"
+command = "python3 scripts/check_clock_gating.py build/ame_top/synth/ame_top.v --min-gated-pct 90 --plan --columns 4"
+says    = "no flop behind the interpolator stage u_interp/u_cg_second"
+needs   = ["$build/synth/ame_top.v"]
+
+# The descriptor port budget eased from 350 to 300 ps
+[[fault]]
+name  = "desc_budget_eased"
+patch = "tests/faults/desc_budget_eased.patch"
+fails = "sdc"
