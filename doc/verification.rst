@@ -87,26 +87,108 @@ The specification's targets that the sign-off command does not measure are
 held by the project's own scripts. Each has a test that shows it failing on a
 bad input.
 
-==========================================  ===================================
+==========================================  ============================================
 Check                                       Script and test
-==========================================  ===================================
+==========================================  ============================================
 Floorplan, pins, macros, layers, M7         ``scripts/check_floorplan.py``,
-reservation                                 ``tests/test_check_floorplan.py``
+obstructions                                ``tests/test_check_floorplan.py``
+M7 reservation, every routed M7 wire, via   ``scripts/check_floorplan.py``,
+and cut                                     ``tests/test_check_floorplan.py``
 SLVT share of cells                         ``scripts/check_vt_mix.py``,
                                             ``tests/test_own_checks.py``
 Flops behind clock gates                    ``scripts/check_clock_gating.py``,
                                             ``tests/test_own_checks.py``
+A clock gate per pipeline stage, list and   ``scripts/check_clock_gating.py --plan``,
+interpolator column                         ``tests/test_own_checks.py``
 Placed macros and supplies                  ``flow/check_place.tcl``,
                                             ``tests/flow/test_place_check.py``
 Shift through every scan chain              ``scripts/scan_check.py``,
                                             ``tests/test_scan_check.py``
 Idle and partial-load power ratios          ``scripts/power_check.py``,
                                             ``tests/test_power_check.py``
-No control output unknown after reset       ``tests/reset/ame_reset_x_tb.sv``,
-                                            ``tests/reset/test_reset_check.py``
-==========================================  ===================================
+No control output unknown after reset,      ``tests/reset/ame_reset_x_tb.sv``,
+RTL                                         ``tests/reset/test_reset_check.py``
+No control output unknown after reset,      ``tests/reset/ame_reset_x_tb.sv``,
+final netlist                               ``tests/reset/test_reset_check_netlist.py``
+==========================================  ============================================
 
 The power check simulates the netlist with zero delay, so glitch power is
 not counted, and it analyses the typical corner only. The macros have a
-typical view only, so its figures are estimates. The four-state reset check
-runs on the RTL, not on the netlist.
+typical view only, so its figures are estimates.
+
+The M7 check of the routed layout (``make check-routed``) reads the routing
+of every net in the DEF, wires, patches and vias alike, and measures each M7
+shape and each V6 and V7 cut against the reserved tracks. An M7 shape must
+keep the technology LEF's spacing for its width from the minimum-width wire
+of a reserved track, and a cut must not overlap one. Supply shapes on M7
+must also be one minimum-width column on a track. A routing statement that
+the reader does not know fails the check. The final layout of the frozen
+outline has 25,304 such shapes (8,111 signal, 2,376 supply and 14,817 cuts),
+and the nearest M7 shape lies 0.032 um from a reserved track, exactly the
+rule. Only the spacing table at zero parallel run is measured, not the
+end-of-line or corner rules, and pins and macro obstructions on M7 are not
+read. The clock nets' non-default spacing is reported, not judged.
+
+The gating plan names each gate that the specification places: three fetch,
+two subblock vector, four interpolator, two bi-prediction, seven correlation
+(the product and accumulator gates for each of the two lanes) and three SATD
+stage gates, the divider gate of each list, and five gates in each
+interpolator column. Each must have at least one flop behind it. The plan
+does not prove that every flop of a stage sits behind that stage's gate.
+
+The four-state reset check runs the same testbench on the RTL
+(``make reset-check``) and on the final netlist (``make
+reset-check-netlist``), the netlist with the kit's cell models at zero delay
+and every flop starting at X. Both resets are asserted from time zero, then
+the core and APB resets each alone. The test of the netlist check removes
+the core reset from the result valid flop by copying that flop's D logic
+with the synchronizer output and the test bypass at their released values.
+It runs on a small netlist of the same reset structure in every CI run, and
+on the routed netlist only where the layout has been built.
+
+5. Planted faults
+=================
+
+The sign-off configuration plants four faults that are special to this
+design, each in a copy of the project and its build. Each must turn a check
+or a test that passes on the clean copy into a failure. The table lists
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted by
+     - Caught by
+   * - A signal wire on a reserved M7 track
+     - ``tests/faults/m7_wire_on_reserved_track.py``, which moves the first
+       signal wire on M7 of the routed DEF onto the reserved track beside it
+     - the M7 check of ``make check-routed``
+   * - Half of ``sa`` rounded up, not down, in the control-point update
+     - ``tests/faults/update_rounding.patch``
+     - the bench (all twelve runs fail)
+   * - The second interpolator stage without its clock gate
+     - ``tests/faults/interp_stage_gate_removed.patch``, then synthesis of
+       the patched RTL
+     - the gating plan on the synthesized netlist
+   * - The descriptor port budget eased from 350 ps to 300 ps
+     - ``tests/faults/desc_budget_eased.patch`` to the functional
+       constraints
+     - the sign-off ``sdc`` check
+
+The fault run (``--only faults -j 4``) caught all four in 5,006 s, and the
+table gives the time of each step.
+
+==========================================  ==========
+Step                                        Time (s)
+==========================================  ==========
+M7 wire: damage and ``check-routed``        30
+Rounding: bench on the patched RTL          121
+Stage gate: synthesis and gating plan       32
+Port budget: ``sdc`` on the patched copy    2,567
+Clean copy: bench                           118
+Clean copy: ``sdc``                         2,416
+==========================================  ==========
+
+The ``sdc`` check times both modes at three corners on one core in each
+copy, so the port budget fault is by far the slowest entry.
