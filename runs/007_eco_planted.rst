@@ -39,10 +39,13 @@ The ECO stage then reported, from its own extraction of the copy::
 
 The incremental detailed route ended with no violation, and slew,
 capacitance and fanout had no violation before or after. Of the changes,
-721 added buffers and 196 resizings are the hold repair that the same stage
-makes on the undamaged database of every build, and 37 resizings take the
-planted cells back up (setup repair took 2.2 s and the incremental route
-2.4 s).
+the hold repair accounts for the 721 added buffers (720 on the undamaged
+database) and for 196 resizings, the same cells that the stage resizes on
+the undamaged database. The other
+37 resizings are the setup repair: 10 of them take planted cells back up,
+and 27 size other cells on the damaged paths, so 27 planted cells stay at
+their weakest drive where the paths met the margin without them. Setup
+repair took 2.2 s and the incremental route 2.4 s.
 
 What was not done: the repaired copy was timed by the stage itself, not by
 the sign-off command, and the stage's extraction reads setup about 12 ps
