@@ -201,7 +201,7 @@ Layer       Obstruction
 ==========  ====================================================================
 M1 to M6    the whole outline, less a hole of one track pitch round each signal
             pin on the layer
-M7          the block's own wires, vias and supply landings only (3,707
+M7          the block's own wires, vias and supply landings only (3,032
             rectangles)
 M8          the whole outline
 M9          none, as the supply pins are the block's only M9 shapes
@@ -257,7 +257,8 @@ mode and have no setup or clock-to-output arc: the unread inputs
 ``apb_pslverr``, which are constant or follow the APB inputs only.
 
 The table gives the worst arc of each interface at zero slew and no load
-outside the pin, in ps. Setup and hold are the largest of the interface's
+outside the pin, in ps, from the views of the layout that run 008 signs off
+(final DEF ``b4530feeb042``). Setup and hold are the largest of the interface's
 inputs, clock-to-output the latest and earliest of its outputs.
 
 =========  ======  ======  ========  ========  ======  ======  ========  ========
@@ -265,15 +266,16 @@ Interface  SS                                  FF
 ---------  ----------------------------------  ----------------------------------
 \          Setup   Hold    Latest    Earliest  Setup   Hold    Latest    Earliest
 =========  ======  ======  ========  ========  ======  ======  ========  ========
-desc\_     40.6    166.3   439.3     383.4     11.4    108.6   254.7     225.5
-ref\_      85.1    123.6   470.1     400.9     31.2    85.1    269.7     235.7
-org\_      35.1    162.4   442.4     400.2     6.1     106.6   250.7     235.6
-res\_      -1.4    126.2   495.3     325.2     -2.1    81.2    284.9     190.2
-apb\_      334.3   -13.2   303.3     162.6     171.8   0.9     165.5     90.2
+desc\_     52.4    166.4   428.0     366.0     16.5    109.7   247.2     215.5
+ref\_      49.5    136.4   459.2     394.0     11.2    97.5    271.6     231.3
+org\_      53.2    159.2   437.2     389.0     10.3    105.3   247.7     229.1
+res\_      -8.3    142.1   502.6     329.1     -4.4    87.7    288.3     193.8
+apb\_      336.4   -7.2    295.0     166.1     174.1   2.4     161.6     92.6
 =========  ======  ======  ========  ========  ======  ======  ========  ========
 
-The insertion delay of ``clk`` is 219 to 290 ps at SS and 133 to 177 ps at
-FF, and that of ``pclk`` 49 to 59 ps at SS and 32 to 37 ps at FF.
+The insertion delay of ``clk`` at zero slew is 222 to 293 ps at SS and 136
+to 183 ps at FF, and that of ``pclk`` 52 to 56 ps at SS and 32 to 35 ps at
+FF.
 
 8.3 Parasitics
 --------------
@@ -306,7 +308,7 @@ The top replaces them with its own drivers and loads.
 ``ame_top.v`` is the final netlist without physical cells, for timing and
 simulation. At this layout it has the same instances as the flow's final
 netlist. The netlist
-with physical cells adds 83,490 tap, fill and decap cells and the ``VDD`` and
+with physical cells adds 83,247 tap, fill and decap cells and the ``VDD`` and
 ``VSS`` connections of every cell, for LVS and power analysis at the top.
 ``ame_top.gds`` is a copy of the block's final GDS. Its library and cell
 headers hold the time of the stream-out, so its checksum changes with every
