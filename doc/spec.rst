@@ -347,8 +347,8 @@ synchronizer. Status (result and error counts) crosses back the same way.
 Every crossing path and both asynchronous resets carry a ``set_max_delay``
 of one core period without clock latency, with their hold checks removed.
 
-Full scan uses 16 chains of about 360 flops built from the kit's scan flop,
-with the ``pclk`` flops in chains of their own. Clock gates are the kit's
+Full scan uses 16 chains built from the kit's scan flop: 15 of 436 or 437
+``clk`` flops and one of the 66 ``pclk`` flops. Clock gates are the kit's
 ICG behind ``ame_clock_gate``, with the test enable driven by ``scan_en``.
 In ``test_mode`` each reset port asserts its domain's reset directly,
 bypassing the synchronizer, and the release still follows the synchronizer.
