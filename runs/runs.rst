@@ -64,3 +64,33 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - 50,063
      - 7,024
+   * - :doc:`005_macro_row`
+     - b88498c
+     - sign-off, whole (clocks failed)
+     - +48.7
+     - 0
+     - +13.9
+     - 0 edges (was 46)
+     - 0
+     - 52,162
+     - 7,197
+   * - :doc:`006_port_skew`
+     - 5689559
+     - sign-off, clocks and slack
+     - +34.6
+     - 0
+     - +13.8
+     - 0 edges
+     - \-
+     - \-
+     - \-
+   * - :doc:`007_eco_planted`
+     - c130b02
+     - ECO on a damaged copy
+     - -126.2 to +6.2 (ECO's own)
+     - \-
+     - +9.2 to +14.4 (ECO's own)
+     - \-
+     - 0
+     - \-
+     - \-
