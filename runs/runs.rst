@@ -94,3 +94,13 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - \-
+   * - :doc:`008_signoff`
+     - 49dd56e
+     - sign-off, whole, recorded (PASS)
+     - +34.6
+     - 0
+     - +13.8
+     - 0 edges
+     - 0
+     - 51,229
+     - 7,121
