@@ -20,32 +20,33 @@ descriptor pins west, result pins east, and APB, clocks and test north.
 
 This is release 1.0 of `ame_top`, tagged `v1.0`. `doc/release.rst` lists
 what it holds, the views, the checks that ran and the known limits. The
-figures below come from the whole sign-off run 008 on commit @COMMIT@,
-made by `make signoff SIGNOFF_ARGS="--record --release"` from a clean
-checkout with an empty build folder.
+figures below come from the whole sign-off run 008 on commit 49dd56e, made
+by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
+build folder; run 009 repeated it with the release bars on the release
+commit (@RELEASE_LINE@).
 
 ## Targets and results
 
 The table sets the specification's targets against the measured results of
-run 008 (`runs/008_release.rst`) and the project's own checks on the same
+run 008 (`runs/008_signoff.rst`) and the project's own checks on the same
 layout.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack @SETUP@ ps |
-| Hold at FF | no violation | hold slack @HOLD@ ps |
-| Scan shift at 100 MHz | met | setup slack @SHIFT@ ps at SS |
-| Throughput, 32x32 bi CU, three iterations | at most 4,626 cycles | @CYCLES@ cycles |
-| Cells | about 50,000 placed (about 40,000 synthesized at interpolator width 4), at most 100,000 | @SYNTH@ synthesized, @PLACED@ placed |
-| SLVT share of cells | at most 28% | @SLVT@ |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +34.6 ps |
+| Hold at FF | no violation | hold slack +13.8 ps |
+| Scan shift at 100 MHz | met | setup slack +317 ps at SS |
+| Throughput, 32x32 bi CU, three iterations | at most 4,626 cycles | 4,586 cycles |
+| Cells | about 50,000 placed (about 40,000 synthesized at interpolator width 4), at most 100,000 | 40,006 synthesized, 51,229 placed |
+| SLVT share of cells | at most 28% | 4.45% |
 | Outline | 1.6:1 at 53% starting utilization, fixed at RTL freeze | 238.842 x 149.310 um (35,661 um2), 53.1% at the floorplan |
 | Global route | no overflow | 0 gcell edges over capacity |
-| Static IR drop | at most 2% per rail | @IR@ |
-| Idle standard-cell power | at most 15% of full load | @IDLE@ |
-| Partial-load standard-cell power | at most 50% of full load | @PARTIAL@ |
-| Flops behind clock gates | at least 90% | @GATED@ |
+| Static IR drop | at most 2% per rail | 0.96% VDD, 1.20% VSS |
+| Idle standard-cell power | at most 15% of full load | 14.1% (1.734 of 12.324 mW) |
+| Partial-load standard-cell power | at most 50% of full load | 20.3% (2.503 of 12.324 mW) |
+| Flops behind clock gates | at least 90% | 95.1%, 43 of 43 planned gates |
 | Router violations and DRC markers | none | 0 and 0 |
-| Sign-off verdict, release bars | SIGNOFF PASS | @VERDICT@ |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS (run 008); @RELEASE_SHORT@ |
 
 Power is standard-cell power at the typical corner on the routed netlist with
 its parasitics, from the testbench's sustained, idle and partial-load runs
@@ -55,11 +56,44 @@ counted.
 
 ## What is closed and what is open
 
-@CLOSED@
+Run 008, the whole sign-off run on the routed block built from a clean
+checkout, gives SIGNOFF PASS ame_top with 30 checks passed, the rebuilt
+views, the outline goal and the four planted faults of this design among
+them, and frozen, antenna, levels and record not applicable
+(`runs/008_signoff.rst`). The project's own checks pass on the same layout:
+floorplan and outline, the M7 reservation measured on every routed wire,
+via and cut, the shift through all 16 scan chains, the SLVT share, the
+gating plan and gated share, the proof of the placed netlist against the
+RTL, the four-state reset simulation on the RTL and on the final netlist,
+the three power ratios and the view checks. Global routing ends with no
+overflow (`runs/005_macro_row.rst`), and the ECO stage runs in every build
+(`runs/007_eco_planted.rst`). The block is flat, so flat timing across a
+hierarchy does not apply. The RTL is frozen, and the outline is fixed at
+238.842 x 149.310 um (section 7.1 of the block specification).
+`signoff/pending` and `tb/pending` are empty.
 
 Open items and known weaknesses:
 
-@OPEN@
+- The SRAM macros have a typical view only, so every timing, power and IR
+  figure that rests on them is an estimate; glitch power is not counted.
+- The block takes 1.20% of the 2% static IR budget on VSS (0.96% on VDD),
+  since the supply stacks were thinned to two rows of cuts to free M6 over
+  the macros; the encoder top keeps the rest (integration notes, section 4).
+- Idle power is 14.1% of full load against 15%, a margin of 0.9 points;
+  the descriptor slot is clocked while empty and the macros' clocks are not
+  gated.
+- The rtl check rests 213 of 21,238 compare points on random cycles.
+- The ECO stage's own extraction reads setup about 12 ps worse and hold
+  0.5 ps better than the sign-off's.
+- The Liberty setup tables are about 2 ps optimistic at 40 ps of input slew
+  on `res_ready`; the models carry no derates, uncertainty or driver.
+- The M7 check reads no pins or macro obstructions on M7 and measures no
+  end-of-line rule; the gating plan is checked by gate name, not by proving
+  each flop behind its stage's gate.
+- The netlist reset simulation starts both resets together from all-X and
+  then applies each alone; each reset alone from all-X was not run.
+- The sign-off's `sdc` fault takes about 40 minutes of each whole run.
+@MUTANT_LINE@
 
 ## Layout of the repository
 
