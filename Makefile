@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/mutant_proof.mk
 include tools/views.mk
 
 .PHONY: all synth floorplan place cts grt route final gds image count-cells check-floorplan check-routed check-vt check-gating scan-check \

@@ -363,11 +363,16 @@ Clock gates sit per pipeline stage, per list and per interpolator column,
 each enable from a register one cycle ahead, because an enable must arrive
 early at 889 ps. At least 90% of flops are behind a gate. Operand isolation
 holds the inputs of the filter columns, the correlation products and the
-SATD adders at their last value while the unit is idle, by register-driven
+SATD adders constant while the unit is idle, by register-driven
 masks ahead of the unit's first stage, as in the register-driven masking of
 "A Runtime-Reconfigurable Operand Masking Technique for Energy-Efficient
 Approximate Processor Architectures", section III-B. The masks act only on
-idle units, and no result bit is dropped. The same paper, section IV-D,
+idle units, and no result bit is dropped. The gated registers ahead of a
+mask keep their last value and the mask forces its operands to 0, so every
+operand of the correlation products (gx, gy, the residual and both model
+terms of each list) is 0 from the end of an iteration's accumulation to
+the next record read, and every SATD adder input is 0 from an iteration's
+SATD to the next residual row. The same paper, section IV-D,
 shows flops dominating a deep pipeline's switching power, which is why the
 clock gates, not the isolation, carry the idle target.
 

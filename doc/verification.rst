@@ -26,7 +26,8 @@ The testbench (``tb/ame_tb.sv``) was written from the interface and block
 specifications, apart from the RTL. It drives the four streams, the APB and
 both resets, compares every result bit with the model's, and checks the
 valid/ready rules, the register map, the readies in reset, and an access in
-the first cycle after each reset. The table lists its twelve runs.
+the first cycle after each reset. The sign-off command allows twelve runs,
+so later cases extend an existing run. The table lists the runs.
 
 =============  ===============================================================
 Run            Content
@@ -38,7 +39,10 @@ partial        uni 16x16 CUs at half the descriptor rate; prints its window
 sizes          every size, uni and bi, in position-coded windows
 edges          clamps at all four window edges, components at 2047 and -2048
 backpressure   long and random stalls of ``res_ready``
-core_reset     ``rst_n`` alone in mid-fill and mid-iteration
+core_reset     ``rst_n`` alone in mid-fill and mid-iteration; one-cycle
+               pulses at each cycle across a CU's last subblock, each
+               followed at once by two CUs; ``pclk`` stopped in the APB reset
+               across a core reset
 apb_reset      ``presetn`` alone while a CU iterates, APB traffic during CUs
 fill_errors    short and long streams of both fills, then good CUs
 content        worst-case gradients, flat, striped and tiny-energy CUs
@@ -51,34 +55,87 @@ random         random sizes, modes, configurations and content
 
 The sign-off command measures line and branch coverage and runs its draw of
 mutants on every landing. The whole sign-off run 004 reached 99.7% of lines
-and 99.5% of branches, and caught 96.7% of the mutants over all modules and 85% of
-those in control logic. Four mutants survived
-it (24, 95, 99 and 104), and a fifth (105) survived an earlier run of the
-same draw. Each was read against the RTL, and none has a port-level test
-that a bench run can reach, for the reasons below. These are reasoned, not
-proved.
+and 99.5% of branches, and caught 96.7% of the mutants over all modules and
+85% of those in control logic. Four mutants survived it (24, 95, 99 and 104),
+and a fifth (105) survived an earlier run of the same draw. A run of the
+design, bench and mutant checks on the frozen RTL before the cases below gave
+the same four survivors and replaced 105, which the sign-off command's own
+proof found equivalent in that run.
 
-=========  ==================================================================
-Survivor   Why no bench run sees it
-=========  ==================================================================
-24         The isolation value that a correlation operand takes while the
-           unit is idle. Nothing accumulates while the unit is idle, so the
-           value never reaches a result.
-95         Original words past the expected count are stored instead of
-           dropped. Such a stream is always in error, the CU in error is not
-           iterated, and every later CU writes each original address that it
-           reads before reading it.
-99         The core's configuration is marked valid from reset. The APB side
-           repeats its transfer every few ``pclk`` cycles, so a transfer
-           always lands within the 512 or more cycles of the next fill; only
-           a stopped ``pclk`` would let an iteration start first.
-104        One aligned row is marked valid in the first cycle after reset.
-           The interpolator emits rows only once a job's nine rows are in,
-           and the next job refills every stage.
-105        The accumulate-done pulse is not cleared by a core reset. It can
-           only be high in the one cycle in which a reset meets the end of an
-           iteration, and the sequencer ignores it in reset and when idle.
-=========  ==================================================================
+Each of the five mutations is kept as a patch in ``tests/mutants``. Applied
+to a copy of the RTL, each was simulated with every run of the bench, with
+the RTL's assertions off as in the sign-off command's mutant runs. The table
+gives the answer to each and its result.
+
+=========  ============================  ===================================
+Mutant     Mutation                      Answer and result
+=========  ============================  ===================================
+99         the core's configuration      core_reset, stopped ``pclk``: CU 8
+           marked valid in reset         returns its result while ``pclk``
+                                         is stopped, and the run fails
+104        one aligned row marked valid  core_reset, reset sweep: the pulse
+           in reset                      at cycle 146 ends the first CU in
+                                         error, and the run fails
+105        the accumulate-done pulse     no run fails; not proved, see
+           without its reset             below
+24         the idle isolation value of   no run fails; not proved, see
+           a list-0 gradient operand     below
+           0x200 instead of 0
+95         original words past the       no run fails; not proved, see
+           expected count written        below
+=========  ============================  ===================================
+
+On the unmodified RTL every run passes, also from three random starts of
+the simulator's variables. The core_reset run grew from 9 to 32 us of
+simulated time, and the twelve runs together take about 5.2 s.
+
+The stopped-clock case holds ``presetn`` asserted while ``pclk`` is stopped,
+which keeps the APB side's transfer request at 0, and then applies a core
+reset. By the interface specification (section 3.3) no iteration may start
+until a configuration has crossed. A stopped clock without the APB reset
+leaves the request in either state, and a pending request lets the core take
+the holding register at once, just as the mutant starts at once.
+
+The reset sweep drives a one-cycle ``rst_n`` pulse at each cycle from 141 to
+156 after CU 7's last fill word. By the throughput budget of the block
+specification (section 2) this covers the reads and the interpolation of its
+last subblock. Under mutant 104 the pulse at cycle 146 leaves a stale row
+valid after the reset. The row carries the tag of the final iteration's last
+subblock and marks the CU's last original read, so the next CU's original
+fill starts while the first CU's is still running, and the first CU ends in
+error. A pulse of 20 cycles, as in the run's earlier phases, flushes the
+fetch pipeline and hides the mutant.
+
+No bench assertion was added for 24 and 95. The sign-off command's design
+check fails a bench that reaches inside the design, and its mutant runs
+simulate a flattened netlist, in which the bench's hierarchical names do not
+exist.
+
+Mutant 105 can raise the pulse only in a cycle in which the core reset is
+asserted, and the update unit, its one reader, is then still in reset in the
+next cycle, because the reset synchronizer holds the reset for at least two
+edges. Mutant 24 changes only the product and accumulator registers that load
+while the core is in reset, and the first accumulate after a reset starts
+from the accumulator's start value. The block specification's power section
+now states the idle operand value of 0 that the mutant breaks. Both mutants
+are therefore believed equivalent, but neither is proved. The equivalence
+checker (``make mutant-proof``), run on the synthesized mutant against the
+frozen RTL from both resets, found no relation between the registers and
+ended without an answer after about 19 minutes for each, and a first run of
+each from power-up ended the same way after 14 minutes. The tool notes in
+``tools/`` hold the log lines. A miter of the two RTL versions in open tools,
+with the clocks as inputs, was tried as well, on the whole design for 24 and
+on a cut of the reset synchronizer, correlation and update units for 105. Its
+k-induction and property-directed reachability ended undecided after 20 to
+35 minutes, and its scripts were not kept. The sign-off command's own proof
+replaces 105 in its present draw, but it leaves 24 undecided.
+
+Mutant 95 writes the original macro past the expected count, so it changes
+the macro's pins, where the equivalence checker compares the two designs, and
+it cannot be proved equivalent in that form. No proof that models the
+macro's contents was tried. At the ports it is unseen: such a stream is always
+in error, the CU in error is not iterated, and every later CU writes each
+original address that it reads before reading it.
 
 4. Own checks
 =============

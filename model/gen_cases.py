@@ -292,6 +292,11 @@ def run_core_reset():
     for width, height, bi in ((16, 16, True), (32, 32, True), (16, 32, False),
                               (32, 32, True), (32, 16, True), (16, 16, False)):
         run.add(mixed_cu(rng, width, height, bi, cfg=0x00020100))
+
+    # short resets across a last subblock, then the stopped APB clock
+    run.add(mixed_cu(rng, 16, 16, False, cfg=0x00010100, label="reset sweep, first CU"))
+    run.add(mixed_cu(rng, 16, 16, False, cfg=0x00010100, label="reset sweep, CU hit"))
+    run.add(mixed_cu(rng, 16, 16, False, label="iterates only after the configuration crosses"))
     return run
 
 

@@ -296,10 +296,15 @@ module ame_tb;
     end
   end
 
+  // pclk_hold stops the APB clock low at the end of its current cycle
+  bit pclk_hold;
+
   initial begin : apb_clock
     pclk = 1'b0;
     #(PCLK_PHASE_NS);
     forever begin
+      if (pclk_hold)
+        wait (!pclk_hold);
       pclk = 1'b1;
       #(PCLK_HALF_NS);
       pclk = 1'b0;
@@ -741,6 +746,8 @@ module ame_tb;
   bit          apb_done;
   bit          apb_reset_request;
   bit          apb_reset_done;
+  bit          apb_hold_request;
+  bit          apb_hold_done;
   bit          register_test_request;
   bit          register_test_done;
   longint      next_traffic;
@@ -861,12 +868,39 @@ module ame_tb;
     apb_expect(ADDR_THRESHOLD, 32'h0000_0040);
   endtask
 
+  // presetn asserted, then pclk stopped low in the reset, so that no
+  // configuration can cross until pclk_hold is cleared. presetn is released
+  // in the first pclk cycle after the clock restarts.
+  task automatic apb_hold();
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_grace = 0;
+    apb_reset_edges = 0;
+    note("presetn asserted");
+    repeat (5) @(negedge pclk);
+    reg_ctrl      = 2'd3;
+    reg_threshold = 16'h0040;
+    cfg_now       = CFG_DEFAULT;
+    pclk_hold     = 1'b1;
+    note("pclk stopped");
+    wait (!pclk_hold);
+    @(negedge pclk);
+    presetn             = 1'b1;
+    status_stale_cus    = 0;
+    status_stale_errors = 0;
+    status_loose_until  = $realtime + STATUS_LAG_NS;
+    note("pclk running, presetn released");
+  endtask
+
   task automatic apb_thread();
     while (!apb_stop && !run_over) begin
       @(posedge pclk);
       if (apb_reset_request && !apb_reset_done) begin
         apb_reset_pulse();
         apb_reset_done = 1'b1;
+      end else if (apb_hold_request && !apb_hold_done) begin
+        apb_hold();
+        apb_hold_done = 1'b1;
       end else if (register_test_request && !register_test_done) begin
         register_test();
         register_test_done = 1'b1;
@@ -915,9 +949,9 @@ module ame_tb;
       note($sformatf("descriptor %0d taken %0d cycles after the core reset", cu, taken_cycle[cu] - release_cycle));
   endtask
 
-  // rst_n alone. Every CU in flight and the waiting descriptor are dropped;
-  // the streams restart at CU restart_cu.
-  task automatic core_reset_pulse(input int restart_cu, input int new_until);
+  // rst_n alone, low for low_cycles. Every CU in flight and the waiting
+  // descriptor are dropped; the streams restart at CU restart_cu.
+  task automatic core_reset_pulse(input int restart_cu, input int new_until, input int low_cycles);
     @(negedge clk);
     rst_n            = 1'b0;
     core_grace       = 0;
@@ -936,7 +970,7 @@ module ame_tb;
     count_errors = 0;
     log_counts(1'b0, 1'b0);
     note("rst_n asserted");
-    wait_cycles(20);
+    wait_cycles(low_cycles);
 
     for (int cu = restart_cu; cu < cu_total; cu++) begin
       if (abandoned_cu[cu]) begin
@@ -1051,6 +1085,9 @@ module ame_tb;
     apb_done              = 1'b0;
     apb_reset_request     = 1'b0;
     apb_reset_done        = 1'b0;
+    apb_hold_request      = 1'b0;
+    apb_hold_done         = 1'b0;
+    pclk_hold             = 1'b0;
     register_test_request = 1'b0;
     register_test_done    = 1'b0;
     next_traffic          = 0;
@@ -1162,7 +1199,7 @@ module ame_tb;
     desc_until = 2;
     while (ref_count[1] < 300 && !run_over)
       @(negedge clk);
-    core_reset_pulse(2, 4);
+    core_reset_pulse(2, 4, 20);
 
     // during CU 3's iterations, with CU 4 waiting
     wait_fills(3);
@@ -1171,7 +1208,56 @@ module ame_tb;
     wait_cycles(wait_iter < 100 ? 100 : wait_iter);
     if (result_cycle[3] >= 0)
       note("CU 3 finished before its reset; the reset lands on a later CU");
-    core_reset_pulse(4, cu_total);
+    core_reset_pulse(4, 6, 20);
+    while (result_cycle[5] < 0 && !run_over)
+      @(negedge clk);
+
+    reset_sweep();
+    stopped_apb_clock();
+  endtask
+
+  // One-cycle rst_n pulses, one at each cycle from the first reference read
+  // of CU 7's last subblock to the end of its interpolation, each followed
+  // at once by CUs 6 and 7 again. CU 7 is a uni 16x16 CU with one iteration,
+  // so by the throughput budget of the block specification its last
+  // subblock is read 141 to 149 cycles after the last fill word, and leaves
+  // the three fetch and four interpolator stages by cycle 156.
+  localparam int SWEEP_FIRST = 141;
+  localparam int SWEEP_LAST  = 156;
+
+  task automatic reset_sweep();
+    longint fill_end;
+    desc_until = 8;
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST && !run_over; offset++) begin
+      wait_fills(7);
+      fill_end = cycle;
+      while (cycle < fill_end + offset && !run_over)
+        @(negedge clk);
+      if (result_cycle[6] < 0)
+        fail("CU 6 has no result before the reset into CU 7");
+      note($sformatf("rst_n pulse %0d cycles after CU 7's last fill word", offset));
+      core_reset_pulse(6, 8, 1);
+      result_cycle[6] = -1;
+    end
+    while (result_cycle[7] < 0 && !run_over)
+      @(negedge clk);
+  endtask
+
+  // pclk stopped in the APB reset across a core reset: CU 8 is taken and
+  // filled, but no configuration can cross, so it must not iterate until
+  // pclk runs again.
+  task automatic stopped_apb_clock();
+    apb_hold_request = 1'b1;
+    while (!pclk_hold && !run_over)
+      @(negedge clk);
+    core_reset_pulse(8, 9, 20);
+    wait_fills(8);
+    wait_cycles(iteration_estimate(8) + 1000);
+    if (result_cycle[8] >= 0)
+      fail("CU 8 returned a result while pclk was stopped in the APB reset, before any configuration crossed");
+    pclk_hold = 1'b0;
+    while (result_cycle[8] < 0 && !run_over)
+      @(negedge clk);
   endtask
 
   task automatic run_apb_reset();
