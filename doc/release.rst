@@ -88,15 +88,22 @@ check has a test that shows it failing on a bad input
 * Power is counted from the testbench's activity with zero-delay
   simulation, so glitch power is not counted. The macros' power is what
   their Liberty states.
-* The static IR drop of the block is @IR_SHORT@ of the 2% per rail that the
+* The static IR drop of the block is 1.20% on ``VSS`` and 0.96% on ``VDD`` of the 2% per rail that the
   specification allows, leaving the rest to the encoder top's grid down to
   the block's M9 straps (integration notes, section 4).
 * The timing models carry no derates, clock uncertainty or driver, which the
   top applies itself, and model no test mode; scan shift is timed flat. The
   setup tables add the effects of clock and data slew separately, which is
   exact only at zero slew (about 2 ps optimistic at 40 ps on ``res_ready``).
-* The rtl check proves the final netlist against the RTL except @RTL_RANDOM@
+* The rtl check proves the final netlist against the RTL except 213 of its 21,238
   compare points, which rest on random cycles.
 * The sign-off's DRC and LVS on ASAP7 trace metal and vias to the cells'
   pins; no devices are extracted, and the macros are black boxes.
-@MORE_LIMITS@
+* Mutants 24 and 95 of the sign-off draw survive. 24 is believed
+  equivalent, but the equivalence checker ended undecided on it; 95 is not
+  seen at any port (``doc/verification.rst``, section 3).
+* Idle power is 14.1% of full load against the 15% target.
+* The power reports use the flow's own extraction, which gives about 9%
+  more wire capacitance than the sign-off's.
+* The M7 check reads no pins or macro obstructions on M7 and no end-of-line
+  rule, and the gating plan is checked by gate name.

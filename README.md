@@ -93,7 +93,14 @@ Open items and known weaknesses:
 - The netlist reset simulation starts both resets together from all-X and
   then applies each alone; each reset alone from all-X was not run.
 - The sign-off's `sdc` fault takes about 40 minutes of each whole run.
-@MUTANT_LINE@
+- Mutants 24 and 95 of the sign-off draw survive, while the draw's score
+  passes (29 of 30, and 19 of 20 in control logic). 24 is believed
+  equivalent, but the equivalence checker ended undecided on it
+  (`make mutant-proof`); 95 is not seen at any port. No bench assertion was
+  added for them, because the sign-off's design check fails a bench that
+  reaches inside the design (`doc/verification.rst`, section 3). Mutants 99
+  and 104 are caught by the `core_reset` run, and the sign-off command's own
+  proof finds 105 equivalent.
 
 ## Layout of the repository
 
