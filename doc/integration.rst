@@ -83,7 +83,7 @@ and reaches the macros' M4 supply pins through the M5 straps.
 The specification allows 2% static drop per rail. In the hierarchy that
 limit is shared out between the levels, since their drops add. From its M9
 straps down, at the power of the sustained workload, the block drops 0.96%
-on ``VDD`` and 1.20% on ``VSS`` (run 005, fed over every M9 strap), so the
+on ``VDD`` and 1.20% on ``VSS`` (run 008, fed over every M9 strap), so the
 top's own grid must hold its drop down to the block's M9 straps to 0.8% on
 ``VSS`` and 1.0% on ``VDD``, with the block's supply current drawn through
 the straps that the top actually joins. The analysis counts
