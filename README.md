@@ -70,7 +70,8 @@ overflow (`runs/005_macro_row.rst`), and the ECO stage runs in every build
 (`runs/007_eco_planted.rst`). The block is flat, so flat timing across a
 hierarchy does not apply. The RTL is frozen, and the outline is fixed at
 238.842 x 149.310 um (section 7.1 of the block specification).
-`signoff/pending` and `tb/pending` are empty.
+The list of open items, `signoff/pending`, is empty; the sign-off command
+accepts one such list, so there is no `tb/pending`.
 
 Open items and known weaknesses:
 
