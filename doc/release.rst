@@ -13,13 +13,14 @@ Release 1.0 hands ``ame_top`` to chip integration as a hard macro: the
 frozen RTL, its routed layout at 238.842 x 149.310 um with nine SRAM macros,
 and the views that the encoder top needs to place it eight times. The
 release is tagged ``v1.0``. The layout was built by ``make signoff`` from a
-clean checkout of commit @COMMIT@ with an empty build folder, and the whole
+clean checkout of commit 02bd02a with an empty build folder, and the whole
 sign-off run on it, with the release bars applied, ended::
 
-    @VERDICT_LINE@
+    SIGNOFF PASS ame_top: 31 passed; not applicable: frozen, antenna, levels
 
-The run is recorded as run 008 in ``runs/``, and its figures in
-``runs/signoff.csv``.
+That run is run 009 in ``runs/``. Its figures lie within 2% of those that
+run 008, the recorded whole run on the same layout, wrote to
+``runs/signoff.csv``. The commits after 02bd02a change documents only.
 
 2. Contents
 ===========
@@ -43,14 +44,18 @@ Documents                      ``doc/``: specification, interface,
 =============================  ================================================
 
 The built views are not committed. Their checksums for this release, from
-the build of run 008, are listed below (SHA-256). The GDS holds its
+the build of run 009, are listed below (SHA-256). The GDS holds its
 stream-out time, so its checksum changes with every build even where the
 layout does not; the netlists and SPEF repeat byte for byte.
 
 =============================  ==================================================================
 File                           SHA-256
 =============================  ==================================================================
-@CHECKSUMS@
+``ame_top.gds``                859c25a6ff2709699a1844c0172a3c85f89ec6c32f33abdfe6b532a9fa252e4b
+``ame_top.v``                  b9f9bf1b2e7697b2f06571de7a7e37024848124c4b775f98cfc50d962d9fdbee
+``ame_top_physical.v``         6dcf370b5f1954b91def454f74b33bbe604c19fb4410c899309a1daf11ad190e
+``ame_top_SS.spef``            6ad438fc21d5981d0c964e42975aa9f81fda1af80961c8696e7d121fcc16a108
+``ame_top_FF.spef``            6ad438fc21d5981d0c964e42975aa9f81fda1af80961c8696e7d121fcc16a108
 =============================  ==================================================================
 
 The GDS is the flow's final stream-out of the routed database, merged with

@@ -104,3 +104,13 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - 51,229
      - 7,121
+   * - :doc:`009_release`
+     - 02bd02a
+     - sign-off, whole, release bars (PASS)
+     - +34.6
+     - 0
+     - +13.8
+     - 0 edges
+     - 0
+     - 51,229
+     - 7,121

@@ -23,7 +23,8 @@ what it holds, the views, the checks that ran and the known limits. The
 figures below come from the whole sign-off run 008 on commit 49dd56e, made
 by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
 build folder; run 009 repeated it with the release bars on the release
-commit (@RELEASE_LINE@).
+commit 02bd02a, which ended SIGNOFF PASS ame_top with 31 checks passed
+(`runs/009_release.rst`).
 
 ## Targets and results
 
@@ -46,7 +47,7 @@ layout.
 | Partial-load standard-cell power | at most 50% of full load | 20.3% (2.503 of 12.324 mW) |
 | Flops behind clock gates | at least 90% | 95.1%, 43 of 43 planned gates |
 | Router violations and DRC markers | none | 0 and 0 |
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS (run 008); @RELEASE_SHORT@ |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS (run 008); PASS with the release bars (run 009) |
 
 Power is standard-cell power at the typical corner on the routed netlist with
 its parasitics, from the testbench's sustained, idle and partial-load runs
