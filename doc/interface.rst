@@ -170,16 +170,22 @@ best index 0, and the register ``ERROR_COUNT`` counts it.
 scheduler, the reference cache and mode decision share, so a stream in
 flight is abandoned on both sides. A core reset alone drops every CU in
 flight, the waiting descriptor and the result register, and leaves the APB
-registers as they were. After it, the core takes the whole configuration
+registers as they were. After it, the core asks for the whole configuration
 again through the crossing, and starts no iteration before it has arrived.
-``desc_ready`` is high in the first cycle after the reset ends, and a
-descriptor offered in that cycle is accepted.
+The block is awake while the reset is asserted, so ``desc_ready`` is high
+in the first cycle after the reset ends, also when the reset arrived during
+sleep, and a descriptor offered in that cycle is accepted. ``CU_COUNT`` and
+``ERROR_COUNT`` read 0 once the status transfer that follows the reset has
+completed.
 
 ``presetn`` resets the APB domain. An APB reset alone returns the registers
-to their defaults and the status copies to 0 until the next status transfer.
-The defaults apply from the first CU whose first iteration starts after the
-transfer has completed, and CUs in flight are not disturbed. An access in
-the first ``pclk`` cycle after the reset ends is served normally.
+to their defaults and the status copies to 0 until the next status transfer,
+which the APB side asks for as the reset ends. The defaults are sent to the
+core after the reset and apply from the first CU whose first iteration
+starts after that transfer has completed, and CUs in flight are not
+disturbed. An access in the first ``pclk`` cycle after the reset ends is
+served normally. An APB reset during sleep wakes the core through these
+transfers and does not change what a descriptor port shows.
 
 No port accepts a transfer while the logic behind it is in reset: every
 ready output is low while its domain's reset is asserted, and ``res_valid``
@@ -188,12 +194,69 @@ is low.
 3.4 APB against the core
 ------------------------
 
-A register write is taken by the core at the start of the next CU's first
-iteration after the transfer that carries it, which is within about six
-``pclk`` and three ``clk`` cycles of the write. A CU already iterating keeps
-the configuration that it started with. The order of a write against the
-start of a CU in those cycles is free. Reads of ``CU_COUNT`` and
-``ERROR_COUNT`` lag the result port by the same transfer time.
+Every write of ``CTRL`` or ``THRESHOLD`` sends the whole configuration to
+the core in one transfer, and writes that come while a transfer is open are
+sent together in the next. A write is taken by the core at the start of the
+next CU's first iteration after the transfer that carries it, which is
+within about six ``pclk`` and three ``clk`` cycles of the write. A CU
+already iterating keeps the configuration that it started with. The order
+of a write against the start of a CU in those cycles is free.
+
+The core sends its counts to the APB side whenever they differ from the
+last counts sent, so reads of ``CU_COUNT`` and ``ERROR_COUNT`` lag the
+result port by at most two transfers, under 100 ns. A read never waits for
+the core, also during sleep, and returns the last counts that arrived.
+
+3.5 Sleep and wake
+------------------
+
+The core clock of everything behind the ports stops while the block is
+idle. The block is awake while an internal register ``awake`` is 1, and
+``desc_ready``, ``ref_ready`` and ``org_ready`` are low while it is 0. A
+cycle is idle when all of the following hold at its start:
+
+* no CU is held, neither the current one nor a waiting descriptor,
+* neither fill stream is open,
+* ``res_valid`` is low,
+* none of ``desc_valid``, ``ref_valid`` and ``org_valid`` was high in the
+  cycle before,
+* no configuration or status transfer is asked for or open, and the core
+  reset is not asserted.
+
+``awake`` clears at the end of the 16th consecutive idle cycle. Any cycle
+that is not idle sets it for the next cycle and restarts the count. The
+timing at the ports follows from this and is listed below, with cycle 0 the
+cycle named in the first column.
+
+=========================================  =======================================
+Event in cycle 0                           Seen at the ports
+=========================================  =======================================
+last result taken (``res_valid`` and       readies high in cycles 1 to 16 and low
+``res_ready``), nothing else pending       from cycle 17
+a valid rises while the block sleeps       ``desc_ready`` high from cycle 2, so a
+                                           descriptor is taken in cycle 2
+``desc_valid`` rises in cycle 16 above,    the descriptor is taken in cycle 0,
+the last awake cycle                       the readies are low in cycle 1 and the
+                                           block is awake again from cycle 2
+``res_ready`` held low with a result       the block stays awake, however long
+waiting                                    the result waits
+=========================================  =======================================
+
+A reference or original word offered while the block sleeps wakes it and
+then waits, as always, until its CU's descriptor has been accepted, so a
+sleeping block takes a CU whose words come first exactly as one that is
+awake, two cycles later. Results are the same as with the clock running,
+and only the cycle in which each transfer is taken moves.
+
+APB accesses are served during sleep without waiting. A write wakes the core
+through the configuration transfer, about three ``pclk`` cycles later, and
+the core sleeps again 16 idle cycles after the transfer has completed. A
+read of ``CU_COUNT`` or ``ERROR_COUNT`` returns the counts that the core
+sent before it slept. An APB reset during sleep is seen by the core as a
+request for its counts, which wakes it in the same way. A core reset during
+sleep sets ``awake`` while it is asserted, so the first cycle after it is
+awake, and the block then stays awake until the configuration has arrived
+and 16 idle cycles have passed.
 
 4. Registers
 ============

@@ -339,11 +339,24 @@ reset.
 
 Configuration crosses from ``pclk`` to ``clk`` by a toggle request and
 acknowledge through two-flop synchronizers (``ame_sync``). The APB side
-loads a holding register from the current registers whenever the previous
-transfer has been acknowledged, and toggles the request. The core copies the
-holding register on each request and toggles the acknowledge. The holding
-register is stable from request to acknowledge, so the data needs no
-synchronizer. Status (result and error counts) crosses back the same way.
+marks the configuration as pending after its reset and on every register
+write. While it is pending and the previous transfer has been acknowledged,
+the APB side loads a holding register from the current registers, clears
+the mark and toggles the request. The core copies the holding register on
+each request and toggles the acknowledge. The holding register is stable
+from request to acknowledge, so the data needs no synchronizer. Status
+(result and error counts) crosses back the same way, sent whenever the
+counts differ from those last sent.
+
+Each side also holds a level, ``config_wanted`` in the core and
+``status_wanted`` on the APB side, that is set by its own reset and cleared
+when the next transfer towards it arrives. The other side sees the level
+through a synchronizer and sends a transfer for it. A reset of one domain
+alone therefore refills that domain's copy from the other, whatever the
+state of the toggles that the reset has left. Transfers run only when there
+is something to send, so that an idle block sees no crossing traffic and
+can sleep.
+
 Every crossing path and both asynchronous resets carry a ``set_max_delay``
 of one core period without clock latency, with their hold checks removed.
 
@@ -376,11 +389,58 @@ SATD to the next residual row. The same paper, section IV-D,
 shows flops dominating a deep pipeline's switching power, which is why the
 clock gates, not the isolation, carry the idle target.
 
-Idle standard-cell power must be at most 15% and partial load (uni 16x16
-CUs at half the descriptor rate) at most 50% of full load. The testbench's
-idle, partial-load and sustained runs give the activity for the three power
-reports on the routed netlist. The cells are LVT, with SLVT allowed up to
-28% of cells.
+Each SRAM wrapper gates its macro's clock with its own ``ame_clock_gate``,
+enabled by the chip enable that the macro samples on the same edge, with
+``scan_en`` as the test enable. The macro keeps its ``ce`` pin, and its
+outputs hold their last value while its clock is stopped, as they do when
+``ce`` is low. The gate's clock pin is earlier than the macro's, so its
+enable must come straight from a register. The reference banks take their
+enables from the fetch unit's macro registers. The record store's enables
+are the OR of a write and a read register for each side, kept in
+bi-prediction and correlation next to the registers that they copy. The
+original store's enable is the AND-OR of its write register and the
+interpolator's output valid and list bit. A simulation assertion in each
+wrapper checks that every cycle with chip enable high has a clock edge at
+the macro.
+
+The core sleep gate ``u_cg_core`` stands next to the ``clk`` pin and drives
+every ``clk`` sink except the always-on group listed below. Its enable is
+``awake`` or the core reset, and its test enable is ``scan_en``. The wake
+logic (``ame_wake``) registers the three input valids, counts idle cycles
+and keeps ``awake`` as the interface specification, section 3.5, defines.
+The ready outputs are ANDed with ``awake``, so no port takes a transfer
+while the logic behind it is stopped, and the core's own gates stay as they
+were below ``u_cg_core``. The descriptor slot keeps its gate, open while
+the slot is empty, because an enable that opened only on the accepting edge
+would need ``desc_valid`` of the same cycle, 350 ps after the edge. At idle
+``u_cg_core`` stops the slot too.
+
+Every ``clk`` flop is behind ``u_cg_core`` or another gate, except the
+always-on group in the table below.
+
+=============================================  =====  ===================================================
+Flops                                          Count  Why they see every clock edge
+=============================================  =====  ===================================================
+``u_core_reset``                               2      the reset must release a sleeping core; off the
+                                                      chains and bypassed in ``test_mode``
+``u_wake`` valid inputs                        3      they see a transfer offered to a sleeping block
+``u_wake`` ``awake`` and idle count            5      they open the core gate
+``u_apb`` request and wanted synchronizers     6      they see a crossing request during sleep
+``u_apb`` core toggles and levels              5      they answer a crossing during sleep
+=============================================  =====  ===================================================
+
+The core side's configuration copy and status holding register are behind
+gates of their own on ``clk``, enabled by the transfers that load them.
+
+The specification sets idle standard-cell power at most 15% and partial
+load (uni 16x16 CUs at half the descriptor rate) at most 50% of full load.
+Release 1.1 adds its own targets: idle standard-cell power at most 5% of
+full load, idle block power with the macros at most 3.0 mW, and sustained
+block power with the macros at most 32.7 mW. The testbench's idle,
+partial-load and sustained runs give the activity for the three power
+reports on the routed netlist with its parasitics. The macros' figures rest
+on their typical view and are estimates. The cells are LVT, with SLVT
+allowed up to 28% of cells.
 
 7. Floorplan and power grid
 ===========================
