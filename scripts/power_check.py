@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# power_check.py : idle and partial-load power against full load
+# power_check.py : cell and block power against the power targets
 # ===========================================================================
 
 import argparse
@@ -22,9 +22,20 @@ from netlist import read as read_netlist  # noqa: E402
 # ---------------------------------------------------------------------------
 # Limits and runs
 # ---------------------------------------------------------------------------
-IDLE_LIMIT_PCT = 15.0
-PARTIAL_LIMIT_PCT = 50.0
 MIN_ANNOTATED_PCT = 99.0
+
+# figure, limit, whose target, measure
+TARGETS = [
+    ("idle_pct",            15.0, "specification", "idle power"),
+    ("idle_pct",             5.0, "release 1.1",   "idle power"),
+    ("partial_pct",         50.0, "specification", "partial-load power"),
+    ("power_idle_block_mw",  3.0, "release 1.1",   "idle block power"),
+    ("power_full_block_mw", 32.7, "release 1.1",   "sustained block power"),
+]
+
+# The macros have a typical view only, so every figure that holds their
+# power is an estimate.
+ESTIMATES = ("power_full_block_mw", "power_idle_block_mw")
 
 # measure: (testbench run, FIGURE names of its window)
 RUNS = {
@@ -46,17 +57,35 @@ class CheckError(Exception):
 # ---------------------------------------------------------------------------
 # Report parsing
 # ---------------------------------------------------------------------------
+SHARES = re.compile(r"^(\d+\.\d+%\s*)+$")
+
+
+# Every line of the table must be known, so that a changed report format
+# fails here rather than giving a figure from the wrong column.
 def read_groups(path):
     if not path.is_file():
         raise CheckError(f"{path} not found")
     groups = {}
+    header = False
     for line in path.read_text().splitlines():
-        fields = line.split()
-        if len(fields) >= 5 and fields[0] in GROUPS:
+        text = line.strip()
+        fields = text.split()
+        if not text or set(text) == {"-"} or SHARES.match(text):
+            continue
+        if fields[0] == "Group" and not header:
+            header = True
+            continue
+        if header and fields[0] == "Power" and text.endswith("(Watts)"):
+            continue
+        if fields[0] in GROUPS and fields[0] not in groups and len(fields) == 6 and fields[5].endswith("%"):
             try:
                 groups[fields[0]] = [float(value) for value in fields[1:5]]
+                continue
             except ValueError:
-                raise CheckError(f"{path}: unparsed line: {line.strip()}")
+                pass
+        raise CheckError(f"{path}: unparsed line: {text}")
+    if not header:
+        raise CheckError(f"{path}: no group table")
     missing = [group for group in GROUPS if group not in groups]
     if missing:
         raise CheckError(f"{path}: no line for {', '.join(missing)}")
@@ -70,6 +99,11 @@ def cell_power_mw(groups):
     if abs(parts - total) > 1e-3 * max(total, 1e-12):
         raise CheckError(f"groups add up to {parts:.6e} W, not the total {total:.6e} W")
     return 1e3 * (total - groups["Macro"][3] - groups["Pad"][3])
+
+
+def block_power_mw(groups):
+    # The block has no pads, so this is the report's total.
+    return 1e3 * (groups["Total"][3] - groups["Pad"][3])
 
 
 def read_annotation(path):
@@ -88,8 +122,11 @@ def read_annotation(path):
 
 def figures(report_dir):
     power = {}
+    block = {}
     for measure in RUNS:
-        power[measure] = cell_power_mw(read_groups(report_dir / f"{measure}.total.rpt"))
+        groups = read_groups(report_dir / f"{measure}.total.rpt")
+        power[measure] = cell_power_mw(groups)
+        block[measure] = block_power_mw(groups)
     if power["full"] <= 0.0:
         raise CheckError("full-load power is not positive")
     return {
@@ -98,18 +135,32 @@ def figures(report_dir):
         "power_partial_mw": power["partial"],
         "idle_pct": 100.0 * power["idle"] / power["full"],
         "partial_pct": 100.0 * power["partial"] / power["full"],
+        "power_full_block_mw": block["full"],
+        "power_idle_block_mw": block["idle"],
     }
 
 
 def judge(values):
     for name, value in values.items():
-        print(f"FIGURE {name} {value:.3f}")
+        print(f"FIGURE {name} {value:.3f}" + (" estimate" if name in ESTIMATES else ""))
+
+    # targets
     failures = []
-    if values["idle_pct"] > IDLE_LIMIT_PCT:
-        failures.append(f"idle power is {values['idle_pct']:.1f}% of full load, limit {IDLE_LIMIT_PCT:.0f}%")
-    if values["partial_pct"] > PARTIAL_LIMIT_PCT:
-        failures.append(f"partial-load power is {values['partial_pct']:.1f}% of full load, "
-                        f"limit {PARTIAL_LIMIT_PCT:.0f}%")
+    print(f"power_check: {'target':<36} {'limit':>10} {'value':>12}")
+    for name, limit, owner, measure in TARGETS:
+        share = name.endswith("_pct")
+        unit = "%" if share else "mW"
+        value = values[name]
+        print(f"power_check: {measure + ', ' + owner:<36} {limit:>7.1f} {unit:<2} {value:>9.3f} {unit:<2}  "
+              + ("met" if value <= limit else "missed"))
+        if value <= limit:
+            continue
+        if share:
+            failures.append(f"{measure} is {value:.1f}% of full load, {owner} limit {limit:.1f}%")
+        else:
+            estimate = " (estimate)" if name in ESTIMATES else ""
+            failures.append(f"{measure} is {value:.3f} mW{estimate}, {owner} limit {limit:.1f} mW")
+    print(f"power_check: estimates: {', '.join(ESTIMATES)}, because the macros have a typical view only")
     for failure in failures:
         print(f"power_check: FAIL: {failure}")
     return failures
@@ -284,7 +335,7 @@ def netlist_maps(netlist):
 # ---------------------------------------------------------------------------
 # Excerpts
 # ---------------------------------------------------------------------------
-def write_excerpt(path, measure, context, cell_mw, annotated, split):
+def write_excerpt(path, measure, context, cell_mw, block_mw, annotated, split):
     run, _, _ = RUNS[measure]
     by_class, by_clock, flop_count = split
     lines = [
@@ -300,6 +351,7 @@ def write_excerpt(path, measure, context, cell_mw, annotated, split):
     lines += [
         "",
         f"standard cells  {cell_mw:9.3f} mW  (total less macros and pads)",
+        f"block           {block_mw:9.3f} mW  (total with macros, an estimate)",
         "",
         "By cell class            mW",
     ]
@@ -414,7 +466,7 @@ def measure_all(args):
         context = {"netlist": netlist, "spef": spef, "window": (first, last),
                    "table": table_lines(out / f"{measure}.total.rpt")}
         excerpt = out / f"power_{measure}.rpt"
-        write_excerpt(excerpt, measure, context, cell_power_mw(groups), annotated, split)
+        write_excerpt(excerpt, measure, context, cell_power_mw(groups), block_power_mw(groups), annotated, split)
         print(f"power_check: {measure}: {cell_power_mw(groups):.3f} mW in standard cells ({seconds:.0f} s), "
               f"{shown(excerpt)}")
 
