@@ -211,11 +211,11 @@ the core, also during sleep, and returns the last counts that arrived.
 ------------------
 
 The core clock of everything behind the ports stops while the block is
-idle. The block is awake while an internal register ``awake`` is 1, and
-``desc_ready``, ``ref_ready`` and ``org_ready`` are low while it is 0. A
-cycle is idle when all of the following hold at its start:
+idle. The block is awake while an internal register ``awake`` is 1. A cycle
+is idle when all of the following hold at its start:
 
 * no CU is held, neither the current one nor a waiting descriptor,
+* no descriptor taken during sleep waits for the core,
 * neither fill stream is open,
 * ``res_valid`` is low,
 * none of ``desc_valid``, ``ref_valid`` and ``org_valid`` was high in the
@@ -224,29 +224,35 @@ cycle is idle when all of the following hold at its start:
   reset is not asserted.
 
 ``awake`` clears at the end of the 16th consecutive idle cycle. Any cycle
-that is not idle sets it for the next cycle and restarts the count. The
-timing at the ports follows from this and is listed below, with cycle 0 the
-cycle named in the first column.
+that is not idle sets it for the next cycle and restarts the count, so the
+core's first clock edge after a sleep ends the second cycle after the one
+that woke it.
+
+Sleep does not change the transfer rules of section 3.1. ``desc_ready``
+stays high while the slot is empty, also during sleep, and a descriptor
+offered to a sleeping block is taken in the cycle in which it is offered.
+The block holds it and accepts it into the slot on the core's first edge,
+two cycles later, with ``desc_ready`` low in between. ``ref_ready`` and
+``org_ready`` are ANDed with ``awake``, but since a sleeping block holds no
+CU they are low during sleep in any case. A word offered first wakes the
+block and waits for its descriptor as usual. The only effect of sleep at the
+ports is therefore the time that a CU takes, as the table below lists for a
+32x32 CU whose descriptor is taken in cycle 0, with cycle 0 counted from the
+cycle in which the last result was taken and nothing else was pending.
 
 =========================================  =======================================
-Event in cycle 0                           Seen at the ports
+Descriptor taken in cycle                  Core accepts it into the slot
 =========================================  =======================================
-last result taken (``res_valid`` and       readies high in cycles 1 to 16 and low
-``res_ready``), nothing else pending       from cycle 17
-a valid rises while the block sleeps       ``desc_ready`` high from cycle 2, so a
-                                           descriptor is taken in cycle 2
-``desc_valid`` rises in cycle 16 above,    the descriptor is taken in cycle 0,
-the last awake cycle                       the readies are low in cycle 1 and the
-                                           block is awake again from cycle 2
-``res_ready`` held low with a result       the block stays awake, however long
-waiting                                    the result waits
+1 to 16 (the block is awake)               at the end of that cycle, as in
+                                           release 1.0
+17 or later (the block sleeps)             two cycles later, so the CU's result
+                                           and every ready edge that follows from
+                                           it come two cycles later than awake
 =========================================  =======================================
 
-A reference or original word offered while the block sleeps wakes it and
-then waits, as always, until its CU's descriptor has been accepted, so a
-sleeping block takes a CU whose words come first exactly as one that is
-awake, two cycles later. Results are the same as with the clock running,
-and only the cycle in which each transfer is taken moves.
+``res_ready`` held low with a result waiting keeps the block awake, however
+long the result waits. Results are the same as with the clock running, and
+only the cycle in which each transfer is taken moves.
 
 APB accesses are served during sleep without waiting. A write wakes the core
 through the configuration transfer, about three ``pclk`` cycles later, and

@@ -408,12 +408,22 @@ every ``clk`` sink except the always-on group listed below. Its enable is
 ``awake`` or the core reset, and its test enable is ``scan_en``. The wake
 logic (``ame_wake``) registers the three input valids, counts idle cycles
 and keeps ``awake`` as the interface specification, section 3.5, defines.
-The ready outputs are ANDed with ``awake``, so no port takes a transfer
-while the logic behind it is stopped, and the core's own gates stay as they
-were below ``u_cg_core``. The descriptor slot keeps its gate, open while
-the slot is empty, because an enable that opened only on the accepting edge
-would need ``desc_valid`` of the same cycle, 350 ps after the edge. At idle
-``u_cg_core`` stops the slot too.
+The core's own gates stay as they were, below ``u_cg_core``. ``ref_ready``
+and ``org_ready`` are ANDed with ``awake``, so neither fill port takes a
+word while the logic behind it is stopped.
+
+``desc_ready`` is not ANDed with ``awake``. The release 1.0 transfer rules
+keep ``desc_ready`` high whenever the slot is empty, and the release 1.0
+testbench checks this in every run, so a ready that fell during sleep would
+fail every locked run. The descriptor slot therefore keeps its gate, open
+while the slot is empty, on the free ``clk``: it captures a descriptor on
+the edge that takes it, also during sleep. An enable that opened the slot
+only on the accepting edge would need ``desc_valid`` of the same cycle,
+350 ps after the edge, so the slot is clocked at idle, 128 flops at about
+1 uW each. A descriptor taken during sleep sets ``desc_held`` in
+``u_wake``, which closes the slot gate, holds ``desc_ready`` low and wakes
+the core. On the core's first edge the sequencer accepts it from the slot
+as if it had just been offered, and ``desc_held`` clears.
 
 Every ``clk`` flop is behind ``u_cg_core`` or another gate, except the
 always-on group in the table below.
@@ -424,13 +434,15 @@ Flops                                          Count  Why they see every clock e
 ``u_core_reset``                               2      the reset must release a sleeping core; off the
                                                       chains and bypassed in ``test_mode``
 ``u_wake`` valid inputs                        3      they see a transfer offered to a sleeping block
-``u_wake`` ``awake`` and idle count            5      they open the core gate
+``u_wake`` ``awake``, idle count, held flag    6      they open the core gate and hold a descriptor
+                                                      taken during sleep
 ``u_apb`` request and wanted synchronizers     6      they see a crossing request during sleep
 ``u_apb`` core toggles and levels              5      they answer a crossing during sleep
 =============================================  =====  ===================================================
 
 The core side's configuration copy and status holding register are behind
-gates of their own on ``clk``, enabled by the transfers that load them.
+gates of their own on ``clk``, enabled by the transfers that load them. The
+descriptor slot's data are behind the slot gate on ``clk``, as above.
 
 The specification sets idle standard-cell power at most 15% and partial
 load (uni 16x16 CUs at half the descriptor rate) at most 50% of full load.

@@ -8,6 +8,7 @@ module ame_apb (
     input  logic        port_prst,
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        apb_psel,
     input  logic        apb_penable,
@@ -22,7 +23,8 @@ module ame_apb (
     output logic [1:0]  cfg_iterations,
     output logic [15:0] cfg_threshold,
     input  logic [15:0] stat_cu_count,
-    input  logic [7:0]  stat_error_count
+    input  logic [7:0]  stat_error_count,
+    output logic        crossing_busy
 );
 
     localparam logic [31:0] ID_VALUE         = 32'h414D_4501;
@@ -119,10 +121,18 @@ module ame_apb (
     // Configuration crossing to the core
     // -----------------------------------------------------------------------
 
+    // A transfer runs only when a write or either reset asks for one, so an
+    // idle block sees no crossing traffic. The core's wanted level asks for
+    // the configuration again after a core reset alone.
     logic        config_request;
     logic        config_acknowledge;
     logic        config_acknowledge_seen;
     logic        config_request_seen;
+    logic        config_wanted;
+    logic        config_wanted_seen;
+    logic        config_pending;
+    logic        config_send;
+    logic        config_arrival;
     logic [1:0]  hold_iterations;
     logic [15:0] hold_threshold;
 
@@ -133,15 +143,28 @@ module ame_apb (
         .q   (config_acknowledge_seen)
     );
 
+    ame_sync u_config_wanted_sync (
+        .clk (pclk),
+        .rst (prst),
+        .d   (config_wanted),
+        .q   (config_wanted_seen)
+    );
+
+    assign config_send = (config_pending | config_wanted_seen) & (config_acknowledge_seen == config_request);
+
     always_ff @(posedge pclk) begin
         if (prst) begin
+            config_pending  <= 1'b1;
             config_request  <= 1'b0;
             hold_iterations <= ITERATIONS_RESET;
             hold_threshold  <= THRESHOLD_RESET;
-        end else if (config_acknowledge_seen == config_request) begin
-            config_request  <= ~config_request;
-            hold_iterations <= iterations;
-            hold_threshold  <= threshold;
+        end else begin
+            config_pending <= (config_pending & ~config_send) | write_ctrl | write_threshold;
+            if (config_send) begin
+                config_request  <= ~config_request;
+                hold_iterations <= iterations;
+                hold_threshold  <= threshold;
+            end
         end
     end
 
@@ -152,18 +175,37 @@ module ame_apb (
         .q   (config_request_seen)
     );
 
-    // the holding register is stable from request to acknowledge
+    assign config_arrival = (config_request_seen != config_acknowledge);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             config_acknowledge <= 1'b0;
+            config_wanted      <= 1'b1;
             cfg_valid          <= 1'b0;
-            cfg_iterations     <= ITERATIONS_RESET;
-            cfg_threshold      <= THRESHOLD_RESET;
-        end else if (config_request_seen != config_acknowledge) begin
+        end else if (config_arrival) begin
             config_acknowledge <= config_request_seen;
+            config_wanted      <= 1'b0;
             cfg_valid          <= 1'b1;
-            cfg_iterations     <= hold_iterations;
-            cfg_threshold      <= hold_threshold;
+        end
+    end
+
+    // the holding register is stable from request to acknowledge
+    logic gclk_config;
+
+    ame_clock_gate u_cg_config (
+        .clk         (clk),
+        .enable      (config_arrival | rst),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_config)
+    );
+
+    always_ff @(posedge gclk_config) begin
+        if (rst) begin
+            cfg_iterations <= ITERATIONS_RESET;
+            cfg_threshold  <= THRESHOLD_RESET;
+        end else begin
+            cfg_iterations <= hold_iterations;
+            cfg_threshold  <= hold_threshold;
         end
     end
 
@@ -171,10 +213,18 @@ module ame_apb (
     // Status crossing to the APB side
     // -----------------------------------------------------------------------
 
+    // The core sends its counts when they change, after its own reset and
+    // when the APB side's wanted level asks for them after an APB reset.
     logic        status_request;
     logic        status_acknowledge;
     logic        status_acknowledge_seen;
     logic        status_request_seen;
+    logic        status_wanted;
+    logic        status_wanted_seen;
+    logic        status_due;
+    logic        status_changed;
+    logic        status_send;
+    logic        status_arrival;
     logic [15:0] hold_cu_count;
     logic [7:0]  hold_error_count;
 
@@ -185,13 +235,41 @@ module ame_apb (
         .q   (status_acknowledge_seen)
     );
 
+    ame_sync u_status_wanted_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (status_wanted),
+        .q   (status_wanted_seen)
+    );
+
+    assign status_changed = (hold_cu_count != stat_cu_count) | (hold_error_count != stat_error_count);
+    assign status_send    = (status_due | status_changed | status_wanted_seen)
+                          & (status_acknowledge_seen == status_request);
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            status_request   <= 1'b0;
+            status_request <= 1'b0;
+            status_due     <= 1'b1;
+        end else if (status_send) begin
+            status_request <= ~status_request;
+            status_due     <= 1'b0;
+        end
+    end
+
+    logic gclk_status;
+
+    ame_clock_gate u_cg_status (
+        .clk         (clk),
+        .enable      (status_send | rst),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_status)
+    );
+
+    always_ff @(posedge gclk_status) begin
+        if (rst) begin
             hold_cu_count    <= 16'd0;
             hold_error_count <= 8'd0;
-        end else if (status_acknowledge_seen == status_request) begin
-            status_request   <= ~status_request;
+        end else begin
             hold_cu_count    <= stat_cu_count;
             hold_error_count <= stat_error_count;
         end
@@ -204,16 +282,29 @@ module ame_apb (
         .q   (status_request_seen)
     );
 
+    assign status_arrival = (status_request_seen != status_acknowledge);
+
     always_ff @(posedge pclk) begin
         if (prst) begin
             status_acknowledge <= 1'b0;
+            status_wanted      <= 1'b1;
             cu_count_copy      <= 16'd0;
             error_count_copy   <= 8'd0;
-        end else if (status_request_seen != status_acknowledge) begin
+        end else if (status_arrival) begin
             status_acknowledge <= status_request_seen;
+            status_wanted      <= 1'b0;
             cu_count_copy      <= hold_cu_count;
             error_count_copy   <= hold_error_count;
         end
     end
+
+    // -----------------------------------------------------------------------
+    // Core activity
+    // -----------------------------------------------------------------------
+
+    // The core stays awake while a transfer is asked for or open on its side.
+    assign crossing_busy = config_arrival | config_wanted
+                         | status_due | status_changed | status_wanted_seen
+                         | (status_acknowledge_seen != status_request);
 
 endmodule

@@ -24,6 +24,8 @@ module ame_bipred (
 
     output logic         rec_we,
     output logic         rec_side,
+    output logic         rec_we_a,
+    output logic         rec_we_b,
     output logic [7:0]   rec_addr,
     output logic [255:0] rec_wdata,
     output logic         rec_sb_done,
@@ -277,12 +279,22 @@ module ame_bipred (
         record_row  <= row_far;
     end
 
+    // Each side's write enable is also kept as a register of its own, since
+    // it opens that side's macro clock gate.
+    logic record_side_next;
+
+    assign record_side_next = pv_valid ? pv_tag[1] : tag[1];
+
     always_ff @(posedge clk) begin
         if (rst) begin
             record_valid <= 1'b0;
+            rec_we_a     <= 1'b0;
+            rec_we_b     <= 1'b0;
             rec_sb_done  <= 1'b0;
         end else begin
             record_valid <= record_step;
+            rec_we_a     <= record_step & ~record_side_next;
+            rec_we_b     <= record_step & record_side_next;
             rec_sb_done  <= record_valid & (record_row == 2'd3);
         end
     end

@@ -15,6 +15,8 @@ module ame_corr (
 
     output logic         rec_re,
     output logic         rec_rside,
+    output logic         rec_re_a,
+    output logic         rec_re_b,
     output logic [7:0]   rec_raddr,
     input  logic [255:0] rec_rdata,
 
@@ -75,13 +77,21 @@ module ame_corr (
     assign tag_sb     = rec_sb_tag[6:1];
     assign last_count = cu_bi ? 4'd15 : 4'd7;
 
+    // Each side's read enable is also kept as a register of its own, since
+    // it opens that side's macro clock gate.
     always_ff @(posedge clk) begin
         if (rst) begin
-            reading <= 1'b0;
+            reading  <= 1'b0;
+            rec_re_a <= 1'b0;
+            rec_re_b <= 1'b0;
         end else if (start) begin
-            reading <= 1'b1;
+            reading  <= 1'b1;
+            rec_re_a <= ~tag_sb[0];
+            rec_re_b <= tag_sb[0];
         end else if (count == last_count) begin
-            reading <= 1'b0;
+            reading  <= 1'b0;
+            rec_re_a <= 1'b0;
+            rec_re_b <= 1'b0;
         end
     end
 

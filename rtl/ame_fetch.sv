@@ -79,7 +79,9 @@ module ame_fetch #(
     output logic         org_we,
     output logic [7:0]   org_addr,
     output logic [63:0]  org_wdata,
-    input  logic [63:0]  org_rdata
+    input  logic [63:0]  org_rdata,
+
+    output logic         fill_busy
 );
 
     localparam int PASSES = (INTERP_WIDTH == 2) ? 2 : 1;
@@ -605,6 +607,9 @@ module ame_fetch #(
     assign org_last   = org_data[40];
     assign org_store  = org_accept & (org_count != org_expected);
     assign org_ready  = org_filling & !port_rst;
+
+    // either stream open
+    assign fill_busy = ref_filling | org_filling;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -6,6 +6,7 @@ module ame_seq #(
     parameter int INTERP_WIDTH = 4
 ) (
     input  logic         clk,
+    input  logic         free_clk,
     input  logic         rst,
     input  logic         port_rst,
     input  logic         scan_en,
@@ -13,6 +14,7 @@ module ame_seq #(
     input  logic         desc_valid,
     output logic         desc_ready,
     input  logic [127:0] desc_data,
+    input  logic         desc_replay,
 
     output logic         ref_fill_start,
     output logic         ref_fill_bi,
@@ -50,7 +52,8 @@ module ame_seq #(
     output logic [127:0] res_data,
 
     output logic [15:0]  stat_cu_count,
-    output logic [7:0]   stat_error_count
+    output logic [7:0]   stat_error_count,
+    output logic         busy
 );
 
     localparam int          SPACING     = (INTERP_WIDTH == 2) ? 18 : 9;
@@ -115,9 +118,11 @@ module ame_seq #(
     logic clk_best;
     logic clk_result;
 
+    // The slot is clocked from the free clock, so that a descriptor offered
+    // while the core sleeps is still captured on the edge that takes it.
     ame_clock_gate u_cg_slot (
-        .clk         (clk),
-        .enable      (desc_ready_q | rst),
+        .clk         (free_clk),
+        .enable      ((desc_ready_q & ~desc_replay) | rst),
         .test_enable (scan_en),
         .gated_clk   (clk_slot)
     );
@@ -149,10 +154,12 @@ module ame_seq #(
 
     logic accept;
 
-    assign desc_ready = desc_ready_q & ~port_rst;
-    assign accept     = desc_valid & desc_ready;
+    // A descriptor taken while the core slept is accepted again on the
+    // core's first edge after the wake, from the data that the slot holds.
+    assign desc_ready = desc_ready_q & ~port_rst & ~desc_replay;
+    assign accept     = (desc_valid & desc_ready) | desc_replay;
 
-    // loads every cycle while the slot is empty, so no enable is needed
+    // loads every cycle while the slot is empty and no replay waits
     always_ff @(posedge clk_slot) begin
         slot_wcode     <= desc_data[26];
         slot_hcode     <= desc_data[27];
@@ -535,6 +542,9 @@ module ame_seq #(
 
     assign stat_cu_count    = cu_count;
     assign stat_error_count = error_count;
+
+    // a CU or a result is held
+    assign busy = current_valid | slot_valid | res_valid_q;
 
     // -----------------------------------------------------------------------
     // Assertions

@@ -66,6 +66,44 @@ module ame_top #(
         .port_rst  (port_prst)
     );
 
+    // -----------------------------------------------------------------------
+    // Core sleep gate
+    // -----------------------------------------------------------------------
+
+    // Every clk sink behind the ports takes core_clk. The reset synchronizer,
+    // the wake logic, the core side of the crossings and the descriptor
+    // slot's gate stay on clk.
+    logic awake;
+    logic core_busy;
+    logic seq_busy;
+    logic fill_busy;
+    logic crossing_busy;
+    logic core_clk;
+
+    assign core_busy = seq_busy | fill_busy;
+
+    logic desc_held;
+
+    ame_wake u_wake (
+        .clk           (clk),
+        .rst           (rst),
+        .desc_valid    (desc_valid),
+        .desc_ready    (desc_ready),
+        .ref_valid     (ref_valid),
+        .org_valid     (org_valid),
+        .core_busy     (core_busy),
+        .crossing_busy (crossing_busy),
+        .awake         (awake),
+        .desc_held     (desc_held)
+    );
+
+    ame_clock_gate u_cg_core (
+        .clk         (clk),
+        .enable      (awake | rst),
+        .test_enable (scan_en),
+        .gated_clk   (core_clk)
+    );
+
     // chains are stitched after synthesis
     assign scan_out = 16'd0;
 
@@ -127,12 +165,16 @@ module ame_top #(
 
     logic         rec_we;
     logic         rec_side;
+    logic         rec_we_a;
+    logic         rec_we_b;
     logic [7:0]   rec_addr;
     logic [255:0] rec_wdata;
     logic         rec_sb_done;
     logic [10:0]  rec_sb_tag;
     logic         rec_re;
     logic         rec_rside;
+    logic         rec_re_a;
+    logic         rec_re_b;
     logic [7:0]   rec_raddr;
     logic [255:0] rec_rdata;
 
@@ -149,6 +191,9 @@ module ame_top #(
     logic         satd_valid;
     logic [23:0]  satd_value;
 
+    logic         core_ref_ready;
+    logic         core_org_ready;
+
     logic         cfg_valid;
     logic [1:0]   cfg_iterations;
     logic [15:0]  cfg_threshold;
@@ -162,13 +207,15 @@ module ame_top #(
     ame_seq #(
         .INTERP_WIDTH (INTERP_WIDTH)
     ) u_seq (
-        .clk              (clk),
+        .clk              (core_clk),
+        .free_clk         (clk),
         .rst              (rst),
         .port_rst         (port_rst),
         .scan_en          (scan_en),
         .desc_valid       (desc_valid),
         .desc_ready       (desc_ready),
         .desc_data        (desc_data),
+        .desc_replay      (desc_held),
         .ref_fill_start   (ref_fill_start),
         .ref_fill_bi      (ref_fill_bi),
         .ref_fill_done    (ref_fill_done),
@@ -199,8 +246,14 @@ module ame_top #(
         .res_ready        (res_ready),
         .res_data         (res_data),
         .stat_cu_count    (stat_cu_count),
-        .stat_error_count (stat_error_count)
+        .stat_error_count (stat_error_count),
+        .busy             (seq_busy)
     );
+
+    // The fill ports take no word while the core clock is stopped. The
+    // descriptor port keeps its ready, and u_wake holds what it takes.
+    assign ref_ready  = core_ref_ready & awake;
+    assign org_ready  = core_org_ready & awake;
 
     ame_apb u_apb (
         .pclk             (pclk),
@@ -208,6 +261,7 @@ module ame_top #(
         .port_prst        (port_prst),
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (scan_en),
         .apb_psel         (apb_psel),
         .apb_penable      (apb_penable),
         .apb_pwrite       (apb_pwrite),
@@ -220,7 +274,8 @@ module ame_top #(
         .cfg_iterations   (cfg_iterations),
         .cfg_threshold    (cfg_threshold),
         .stat_cu_count    (stat_cu_count),
-        .stat_error_count (stat_error_count)
+        .stat_error_count (stat_error_count),
+        .crossing_busy    (crossing_busy)
     );
 
     // -----------------------------------------------------------------------
@@ -228,7 +283,7 @@ module ame_top #(
     // -----------------------------------------------------------------------
 
     ame_sbvec u_sbvec (
-        .clk       (clk),
+        .clk       (core_clk),
         .rst       (rst),
         .scan_en   (scan_en),
         .job_valid (job_valid),
@@ -273,7 +328,7 @@ module ame_top #(
     ame_fetch #(
         .INTERP_WIDTH (INTERP_WIDTH)
     ) u_fetch (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst            (rst),
         .port_rst       (port_rst),
         .scan_en        (scan_en),
@@ -281,7 +336,7 @@ module ame_top #(
         .ref_fill_bi    (ref_fill_bi),
         .ref_valid      (ref_valid),
         .ref_data       (ref_data),
-        .ref_ready      (ref_ready),
+        .ref_ready      (core_ref_ready),
         .ref_fill_done  (ref_fill_done),
         .ref_fill_error (ref_fill_error),
         .org_fill_start (org_fill_start),
@@ -289,7 +344,7 @@ module ame_top #(
         .org_fill_hcode (org_fill_hcode),
         .org_valid      (org_valid),
         .org_data       (org_data),
-        .org_ready      (org_ready),
+        .org_ready      (core_org_ready),
         .org_fill_done  (org_fill_done),
         .org_fill_error (org_fill_error),
         .vec_valid      (vec_valid),
@@ -333,13 +388,14 @@ module ame_top #(
         .org_we         (org_we),
         .org_addr       (org_addr),
         .org_wdata      (org_wdata),
-        .org_rdata      (org_rdata)
+        .org_rdata      (org_rdata),
+        .fill_busy      (fill_busy)
     );
 
     ame_interp #(
         .INTERP_WIDTH (INTERP_WIDTH)
     ) u_interp (
-        .clk       (clk),
+        .clk       (core_clk),
         .rst       (rst),
         .scan_en   (scan_en),
         .row_valid (row_valid),
@@ -359,7 +415,7 @@ module ame_top #(
     );
 
     ame_bipred u_bipred (
-        .clk           (clk),
+        .clk           (core_clk),
         .rst           (rst),
         .scan_en       (scan_en),
         .cu_bi         (cu_bi),
@@ -376,6 +432,8 @@ module ame_top #(
         .org_last_read (org_last_read),
         .rec_we        (rec_we),
         .rec_side      (rec_side),
+        .rec_we_a      (rec_we_a),
+        .rec_we_b      (rec_we_b),
         .rec_addr      (rec_addr),
         .rec_wdata     (rec_wdata),
         .rec_sb_done   (rec_sb_done),
@@ -391,7 +449,7 @@ module ame_top #(
     // -----------------------------------------------------------------------
 
     ame_corr u_corr (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst         (rst),
         .scan_en     (scan_en),
         .rec_sb_done (rec_sb_done),
@@ -401,6 +459,8 @@ module ame_top #(
         .cu_hcode    (cu_hcode),
         .rec_re      (rec_re),
         .rec_rside   (rec_rside),
+        .rec_re_a    (rec_re_a),
+        .rec_re_b    (rec_re_b),
         .rec_raddr   (rec_raddr),
         .rec_rdata   (rec_rdata),
         .acc_valid   (acc_valid),
@@ -409,7 +469,7 @@ module ame_top #(
     );
 
     ame_update u_update (
-        .clk           (clk),
+        .clk           (core_clk),
         .rst           (rst),
         .scan_en       (scan_en),
         .acc_valid     (acc_valid),
@@ -425,7 +485,7 @@ module ame_top #(
     );
 
     ame_satd u_satd (
-        .clk        (clk),
+        .clk        (core_clk),
         .rst        (rst),
         .scan_en    (scan_en),
         .rr_valid   (rr_valid),
@@ -441,48 +501,53 @@ module ame_top #(
     // -----------------------------------------------------------------------
 
     ame_sram_256x128 u_ref_l0_even (
-        .clk   (clk),
-        .ce    (ref_0_e_ce),
-        .we    (ref_0_e_we),
-        .addr  (ref_0_e_addr),
-        .wdata (ref_0_e_wdata),
-        .rdata (ref_0_e_rdata)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (ref_0_e_ce),
+        .we          (ref_0_e_we),
+        .addr        (ref_0_e_addr),
+        .wdata       (ref_0_e_wdata),
+        .rdata       (ref_0_e_rdata)
     );
 
     ame_sram_256x128 u_ref_l0_odd (
-        .clk   (clk),
-        .ce    (ref_0_o_ce),
-        .we    (ref_0_o_we),
-        .addr  (ref_0_o_addr),
-        .wdata (ref_0_o_wdata),
-        .rdata (ref_0_o_rdata)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (ref_0_o_ce),
+        .we          (ref_0_o_we),
+        .addr        (ref_0_o_addr),
+        .wdata       (ref_0_o_wdata),
+        .rdata       (ref_0_o_rdata)
     );
 
     ame_sram_256x128 u_ref_l1_even (
-        .clk   (clk),
-        .ce    (ref_1_e_ce),
-        .we    (ref_1_e_we),
-        .addr  (ref_1_e_addr),
-        .wdata (ref_1_e_wdata),
-        .rdata (ref_1_e_rdata)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (ref_1_e_ce),
+        .we          (ref_1_e_we),
+        .addr        (ref_1_e_addr),
+        .wdata       (ref_1_e_wdata),
+        .rdata       (ref_1_e_rdata)
     );
 
     ame_sram_256x128 u_ref_l1_odd (
-        .clk   (clk),
-        .ce    (ref_1_o_ce),
-        .we    (ref_1_o_we),
-        .addr  (ref_1_o_addr),
-        .wdata (ref_1_o_wdata),
-        .rdata (ref_1_o_rdata)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (ref_1_o_ce),
+        .we          (ref_1_o_we),
+        .addr        (ref_1_o_addr),
+        .wdata       (ref_1_o_wdata),
+        .rdata       (ref_1_o_rdata)
     );
 
     ame_sram_256x64 u_org (
-        .clk   (clk),
-        .ce    (org_ce),
-        .we    (org_we),
-        .addr  (org_addr),
-        .wdata (org_wdata),
-        .rdata (org_rdata)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (org_ce),
+        .we          (org_we),
+        .addr        (org_addr),
+        .wdata       (org_wdata),
+        .rdata       (org_rdata)
     );
 
     // -----------------------------------------------------------------------
@@ -510,42 +575,46 @@ module ame_top #(
     assign addr_b  = write_b ? rec_addr : rec_raddr;
 
     ame_sram_256x128 u_rec_a_lo (
-        .clk   (clk),
-        .ce    (write_a | read_a),
-        .we    (write_a),
-        .addr  (addr_a),
-        .wdata (rec_wdata[127:0]),
-        .rdata (rdata_a_lo)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (rec_we_a | rec_re_a),
+        .we          (write_a),
+        .addr        (addr_a),
+        .wdata       (rec_wdata[127:0]),
+        .rdata       (rdata_a_lo)
     );
 
     ame_sram_256x128 u_rec_a_hi (
-        .clk   (clk),
-        .ce    (write_a | read_a),
-        .we    (write_a),
-        .addr  (addr_a),
-        .wdata (rec_wdata[255:128]),
-        .rdata (rdata_a_hi)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (rec_we_a | rec_re_a),
+        .we          (write_a),
+        .addr        (addr_a),
+        .wdata       (rec_wdata[255:128]),
+        .rdata       (rdata_a_hi)
     );
 
     ame_sram_256x128 u_rec_b_lo (
-        .clk   (clk),
-        .ce    (write_b | read_b),
-        .we    (write_b),
-        .addr  (addr_b),
-        .wdata (rec_wdata[127:0]),
-        .rdata (rdata_b_lo)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (rec_we_b | rec_re_b),
+        .we          (write_b),
+        .addr        (addr_b),
+        .wdata       (rec_wdata[127:0]),
+        .rdata       (rdata_b_lo)
     );
 
     ame_sram_256x128 u_rec_b_hi (
-        .clk   (clk),
-        .ce    (write_b | read_b),
-        .we    (write_b),
-        .addr  (addr_b),
-        .wdata (rec_wdata[255:128]),
-        .rdata (rdata_b_hi)
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (rec_we_b | rec_re_b),
+        .we          (write_b),
+        .addr        (addr_b),
+        .wdata       (rec_wdata[255:128]),
+        .rdata       (rdata_b_hi)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
         read_side_q <= rec_rside;
     end
 
@@ -555,10 +624,26 @@ module ame_top #(
     // Assertions
     // -----------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
         if (!rst) begin
             assert (!(write_a && read_a) && !(write_b && read_b))
                 else $error("ame_top: a record side is read and written in one cycle");
+            assert (((rec_we_a | rec_re_a) == (write_a | read_a)) && ((rec_we_b | rec_re_b) == (write_b | read_b)))
+                else $error("ame_top: a record side's registered enable differs from its access");
+        end
+    end
+
+    // The core never sleeps with a macro enabled, since the macro's gate
+    // sits behind the core gate.
+    logic macro_enabled;
+
+    assign macro_enabled = ref_0_e_ce | ref_0_o_ce | ref_1_e_ce | ref_1_o_ce | org_ce
+                         | rec_we_a | rec_we_b | rec_re_a | rec_re_b;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            assert (awake || !macro_enabled)
+                else $error("ame_top: a macro is enabled while the core sleeps");
         end
     end
 
@@ -572,7 +657,7 @@ module ame_top #(
     assign reference_read = (ref_0_e_ce & ~ref_0_e_we) | (ref_0_o_ce & ~ref_0_o_we)
                           | (ref_1_e_ce & ~ref_1_e_we) | (ref_1_o_ce & ~ref_1_o_we);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
         if (rst) begin
             gap_open   <= 1'b0;
             gap_cycles <= 6'd0;
@@ -585,7 +670,7 @@ module ame_top #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
         if (!rst) begin
             assert (!(gap_open && (gap_cycles > 6'd40)))
                 else $error("ame_top: no reference read within 40 cycles of the last accumulate");
