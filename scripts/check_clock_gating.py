@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# check_clock_gating.py : share of flops behind clock gates
+# check_clock_gating.py : gated share, gating plan, sleep and macro gates
 # ===========================================================================
 """Traces each flop's clock pin back through buffers to a gate or a port."""
 
@@ -34,6 +34,21 @@ COLUMN_GATES = ["u_interp/g_column[{column}].u_column/u_cg_" + stage
 LANES = 2
 LISTS = 2
 
+# Core sleep gate and macro gates. Every clk flop outside the always-on group
+# must be behind the core gate, and each macro's clock must come through
+# buffers from its own wrapper's gate.
+CORE_CLOCK = "clk"
+CORE_GATE = "u_cg_core/u_icg"
+MACRO = re.compile(r"^fakeram_256x(128|64)$")
+MACRO_CLOCK = "clk"
+MACRO_GATE = "u_cg_macro/u_icg"
+MACRO_WRAPPERS = ["u_ref_l0_even", "u_ref_l0_odd", "u_ref_l1_even", "u_ref_l1_odd", "u_org",
+                  "u_rec_a_lo", "u_rec_a_hi", "u_rec_b_lo", "u_rec_b_hi"]
+
+# Always-on group: clk flops without any gate, by module. The clk side of
+# u_apb also keeps gates of its own beside the core gate.
+ALWAYS_ON = {"u_core_reset": 2, "u_wake": 8, "u_apb": 11}
+
 
 def planned_gates(columns):
     """(role, instance) of every gate that the specification places."""
@@ -49,6 +64,104 @@ def planned_gates(columns):
     return plan
 
 
+def clock_path(net, driver):
+    """Gates up a clock net, nearest first, and the net where the path ends."""
+    gates = []
+    for _ in range(64):
+        source = driver.get(net)
+        if source is None:
+            break
+        name, cell, pins = source
+        if GATE.match(cell) and "CLK" in pins:
+            gates.append(name.lstrip("\\"))
+            net = pins["CLK"]
+        elif BUFFER.match(cell) and "A" in pins:
+            net = pins["A"]
+        else:
+            break
+    return gates, net.lstrip("\\")
+
+
+def module_of(name):
+    parts = name.lstrip("\\").split("/")
+    return parts[0] if len(parts) > 1 else "the top"
+
+
+# ---------------------------------------------------------------------------
+# Core sleep gate and macro gates
+# ---------------------------------------------------------------------------
+def check_core_gate(instances, driver, flops):
+    failures = []
+    names = {name.lstrip("\\"): (cell, pins) for name, (cell, pins) in instances.items()}
+
+    # core gate next to the clk port
+    if CORE_GATE not in names or not GATE.match(names[CORE_GATE][0]):
+        failures.append(f"no core sleep gate {CORE_GATE}")
+    else:
+        gates, root = clock_path(names[CORE_GATE][1].get("CLK", ""), driver)
+        if gates or root != CORE_CLOCK:
+            failures.append(f"the core sleep gate is clocked through {' and '.join(gates) or root}, "
+                            f"not from the {CORE_CLOCK} port through buffers")
+
+    # clk flops and the always-on group
+    always_on = {module: [] for module in ALWAYS_ON}
+    own_gates = {}
+    outside = []
+    behind_core = 0
+    for name, pins in flops:
+        gates, root = clock_path(pins.get("CLK", ""), driver)
+        if root != CORE_CLOCK:
+            continue
+        if CORE_GATE in gates:
+            behind_core += 1
+        elif module_of(name) not in ALWAYS_ON:
+            outside.append(name.lstrip("\\"))
+        elif gates:
+            own_gates[gates[-1]] = own_gates.get(gates[-1], 0) + 1
+        else:
+            always_on[module_of(name)].append(name.lstrip("\\"))
+    print(f"clock_gating: {behind_core} clk flops behind the core gate, {len(outside)} outside it "
+          f"and outside the always-on group")
+    by_module = {}
+    for name in outside:
+        by_module.setdefault(module_of(name), []).append(name)
+    for module, flop_names in sorted(by_module.items()):
+        failures.append(f"{len(flop_names)} clk flops of {module} are not behind {CORE_GATE}, "
+                        f"such as {flop_names[0]}")
+
+    total = sum(len(flop_names) for flop_names in always_on.values())
+    print(f"clock_gating: {total} clk flops always on, {sum(ALWAYS_ON.values())} specified")
+    for module, expected in ALWAYS_ON.items():
+        print(f"clock_gating:   {module:<14} {len(always_on[module]):3d} of {expected}")
+        for name in sorted(always_on[module]):
+            print(f"clock_gating:     {name}")
+        if len(always_on[module]) != expected:
+            failures.append(f"{module} has {len(always_on[module])} always-on clk flops, specified {expected}")
+    for gate, count in sorted(own_gates.items()):
+        print(f"clock_gating: {count} clk flops behind {gate}, on clk beside the core gate")
+
+    # one gate per macro, behind the core gate
+    wrappers = []
+    for name, (cell, pins) in instances.items():
+        if not MACRO.match(cell):
+            continue
+        name = name.lstrip("\\")
+        wrappers.append(module_of(name))
+        own = f"{module_of(name)}/{MACRO_GATE}"
+        gates, _ = clock_path(pins.get(MACRO_CLOCK, ""), driver)
+        if not gates or gates[0] != own:
+            failures.append(f"macro {name} is clocked through {gates[0] if gates else 'no gate'}, not {own}")
+        elif CORE_GATE not in gates:
+            failures.append(f"the macro gate {own} is not behind {CORE_GATE}")
+    print(f"clock_gating: {len(wrappers)} macros in {', '.join(sorted(wrappers))}")
+    if sorted(wrappers) != sorted(MACRO_WRAPPERS):
+        failures.append(f"the macros should be one in each of {', '.join(MACRO_WRAPPERS)}")
+    return failures
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -66,22 +179,6 @@ def main():
 
     # A gate can feed further gates, so a flop counts behind each gate up
     # its clock path.
-    def gates_of(net):
-        gates = []
-        for _ in range(64):
-            source = driver.get(net)
-            if source is None:
-                break
-            name, cell, pins = source
-            if GATE.match(cell) and "CLK" in pins:
-                gates.append(name.lstrip("\\"))
-                net = pins["CLK"]
-            elif BUFFER.match(cell) and "A" in pins:
-                net = pins["A"]
-            else:
-                break
-        return gates
-
     flops = [(name, pins) for name, (cell, pins) in instances.items() if FLOP.match(cell)]
     if not flops:
         print("clock_gating: no flops found", file=sys.stderr)
@@ -89,7 +186,7 @@ def main():
     behind = {}
     gated = 0
     for _, pins in flops:
-        gates = gates_of(pins["CLK"]) if "CLK" in pins else []
+        gates = clock_path(pins["CLK"], driver)[0] if "CLK" in pins else []
         gated += bool(gates)
         for gate in gates:
             behind[gate] = behind.get(gate, 0) + 1
@@ -108,7 +205,10 @@ def main():
         print(f"clock_gating: plan of {len(plan)} gates, {len(plan) - len(missing)} found with flops behind them")
         for role, name in missing:
             print(f"clock_gating: FAIL, no flop behind the {role} {name}")
-        failed = failed or bool(missing)
+        failures = check_core_gate(instances, driver, flops)
+        for failure in failures:
+            print(f"clock_gating: FAIL, {failure}")
+        failed = failed or bool(missing) or bool(failures)
     if failed:
         return 1
     print("clock_gating: PASS")

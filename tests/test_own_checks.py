@@ -46,37 +46,116 @@ def test_unparsed_netlist_is_an_error(tmp_path):
 
 
 # ---------------------------------------------------------------------------
-# Gating granularity
+# Gating plan
 # ---------------------------------------------------------------------------
-def planned_netlist(path, skip=None, nested=None):
-    """One flop behind each specified gate; a nested gate sits behind another."""
-    sys.path.insert(0, str(ROOT / "scripts"))
-    from check_clock_gating import planned_gates
-    lines = ["module ame_top (clk, d, q);", "  input clk, d;", "  output q;"]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from check_clock_gating import ALWAYS_ON, MACRO_WRAPPERS, planned_gates  # noqa: E402
+
+
+def planned_netlist(path, skip=None, nested=None, core_gate=True, macro_gates=True, always_on=ALWAYS_ON,
+                    ungated=None, macro_clocks=None):
+    """One flop behind each planned gate, the always-on group, and the nine macros behind their gates."""
+    lines = ["module ame_top (clk, pclk, d, q);", "  input clk, pclk, d;", "  output q;",
+             "  BUFx4_ASAP7_75t_L clk_root (.A(clk), .Y(clk_tree));"]
+    if core_gate:
+        lines.append("  ICGx1_ASAP7_75t_L \\u_cg_core/u_icg  (.CLK(clk_tree), .ENA(d), .SE(1'b0), .GCLK(core_clk));")
+    else:
+        lines.append("  BUFx4_ASAP7_75t_L core_tree (.A(clk_tree), .Y(core_clk));")
+
+    # planned gates below the core gate
     for index, (_, name) in enumerate(planned_gates(4)):
         if name == skip:
             continue
-        clock = "clk"
         if name == nested:
-            lines.append(f"  ICGx1_ASAP7_75t_L \\{name}/u_icg  (.CLK(clk), .ENA(d), .SE(1'b0), .GCLK(outer_{index}));")
+            lines.append(f"  ICGx1_ASAP7_75t_L \\{name}/u_icg  (.CLK(core_clk), .ENA(d), .SE(1'b0), .GCLK(outer_{index}));")
             lines.append(f"  ICGx1_ASAP7_75t_L inner_{index} (.CLK(outer_{index}), .ENA(d), .SE(1'b0), .GCLK(g_{index}));")
         else:
-            lines.append(f"  ICGx1_ASAP7_75t_L \\{name}/u_icg  (.CLK({clock}), .ENA(d), .SE(1'b0), .GCLK(g_{index}));")
-        lines.append(f"  SDFHx1_ASAP7_75t_L r_{index} (.CLK(g_{index}), .D(d), .SI(1'b0), .SE(1'b0), .QN(q_{index}));")
+            lines.append(f"  ICGx1_ASAP7_75t_L \\{name}/u_icg  (.CLK(core_clk), .ENA(d), .SE(1'b0), .GCLK(g_{index}));")
+        module = name.split("/")[0]
+        lines.append(f"  SDFHx1_ASAP7_75t_L \\{module}/r_{index}  (.CLK(g_{index}), .D(d), .SI(1'b0), .SE(1'b0), "
+                     f".QN(q_{index}));")
+    if ungated:
+        lines.append(f"  SDFHx1_ASAP7_75t_L \\{ungated}  (.CLK(clk_tree), .D(d), .SI(1'b0), .SE(1'b0), .QN(q_ungated));")
+
+    # always-on group, the configuration copy on clk and one APB flop
+    for module, count in always_on.items():
+        for index in range(count):
+            lines.append(f"  DFFHQNx1_ASAP7_75t_L \\{module}/on_{index}  (.CLK(clk), .D(d), .QN(on_{module}_{index}));")
+    lines.append("  ICGx1_ASAP7_75t_L \\u_apb/u_cg_config/u_icg  (.CLK(clk), .ENA(d), .SE(1'b0), .GCLK(config_clk));")
+    lines.append("  SDFHx1_ASAP7_75t_L \\u_apb/cfg_threshold_0  (.CLK(config_clk), .D(d), .SI(1'b0), .SE(1'b0), .QN(c0));")
+    lines.append("  SDFHx1_ASAP7_75t_L \\u_apb/iterations_0  (.CLK(pclk), .D(d), .SI(1'b0), .SE(1'b0), .QN(p0));")
+
+    # macros, each clocked through a buffer from its wrapper's gate
+    for wrapper in MACRO_WRAPPERS:
+        macro = "fakeram_256x64" if wrapper == "u_org" else "fakeram_256x128"
+        if macro_gates:
+            lines.append(f"  ICGx1_ASAP7_75t_L \\{wrapper}/u_cg_macro/u_icg  (.CLK(core_clk), .ENA(d), .SE(1'b0), "
+                         f".GCLK(gclk_{wrapper}));")
+        else:
+            lines.append(f"  BUFx2_ASAP7_75t_L gate_{wrapper} (.A(clk_tree), .Y(gclk_{wrapper}));")
+        clock = (macro_clocks or {}).get(wrapper, f"gclk_{wrapper}")
+        lines.append(f"  BUFx2_ASAP7_75t_L buffer_{wrapper} (.A({clock}), .Y(mclk_{wrapper}));")
+        lines.append(f"  {macro} \\{wrapper}/u_ram  (.clk(mclk_{wrapper}), .ce_in(d), .we_in(d));")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
     return path
 
 
+def gating_plan(netlist):
+    # The always-on group is a third of this netlist's flops.
+    return run("check_clock_gating.py", netlist, "--plan", "--columns", "4", "--min-gated-pct", "60")
+
+
 def test_clock_gating_plan_passes_with_every_gate(tmp_path):
-    netlist = planned_netlist(tmp_path / "ok.v", nested="u_update/g_gate[1].u_cg_divide")
-    result = run("check_clock_gating.py", netlist, "--plan", "--columns", "4")
+    result = gating_plan(planned_netlist(tmp_path / "ok.v", nested="u_update/g_gate[1].u_cg_divide"))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "plan of 43 gates, 43 found" in result.stdout
+    assert "21 clk flops always on, 21 specified" in result.stdout
+    assert "1 clk flops behind u_apb/u_cg_config/u_icg, on clk beside the core gate" in result.stdout
+    assert "9 macros in" in result.stdout
 
 
 def test_clock_gating_plan_fails_without_a_stage_gate(tmp_path):
-    netlist = planned_netlist(tmp_path / "bad.v", skip="u_interp/u_cg_second")
-    result = run("check_clock_gating.py", netlist, "--plan", "--columns", "4")
+    result = gating_plan(planned_netlist(tmp_path / "bad.v", skip="u_interp/u_cg_second"))
     assert result.returncode == 1
     assert "no flop behind the interpolator stage u_interp/u_cg_second" in result.stdout
+
+
+def test_release_1_0_structure_fails(tmp_path):
+    # Release 1.0 had neither the core sleep gate nor the macro gates.
+    netlist = planned_netlist(tmp_path / "bad.v", core_gate=False, macro_gates=False)
+    result = gating_plan(netlist)
+    assert result.returncode == 1
+    assert "FAIL, no core sleep gate u_cg_core/u_icg" in result.stdout
+    assert "FAIL, 7 clk flops of u_corr are not behind u_cg_core/u_icg" in result.stdout
+    assert "FAIL, macro u_org/u_ram is clocked through no gate, not u_org/u_cg_macro/u_icg" in result.stdout
+
+
+def test_flop_outside_the_core_gate_fails(tmp_path):
+    result = gating_plan(planned_netlist(tmp_path / "bad.v", ungated="u_seq/slot_valid"))
+    assert result.returncode == 1
+    assert "FAIL, 1 clk flops of u_seq are not behind u_cg_core/u_icg, such as u_seq/slot_valid" in result.stdout
+
+
+def test_extra_always_on_flop_fails(tmp_path):
+    result = gating_plan(planned_netlist(tmp_path / "bad.v", always_on=dict(ALWAYS_ON, u_apb=12)))
+    assert result.returncode == 1
+    assert "FAIL, u_apb has 12 always-on clk flops, specified 11" in result.stdout
+
+
+def test_macro_on_another_wrappers_gate_fails(tmp_path):
+    netlist = planned_netlist(tmp_path / "bad.v", macro_clocks={"u_ref_l0_odd": "gclk_u_ref_l0_even"})
+    result = gating_plan(netlist)
+    assert result.returncode == 1
+    assert ("FAIL, macro u_ref_l0_odd/u_ram is clocked through u_ref_l0_even/u_cg_macro/u_icg, "
+            "not u_ref_l0_odd/u_cg_macro/u_icg") in result.stdout
+
+
+def test_macro_gate_outside_the_core_gate_fails(tmp_path):
+    netlist = planned_netlist(tmp_path / "bad.v")
+    text = netlist.read_text().replace("u_org/u_cg_macro/u_icg  (.CLK(core_clk)", "u_org/u_cg_macro/u_icg  (.CLK(clk)")
+    netlist.write_text(text)
+    result = gating_plan(netlist)
+    assert result.returncode == 1
+    assert "FAIL, the macro gate u_org/u_cg_macro/u_icg is not behind u_cg_core/u_icg" in result.stdout
