@@ -45,9 +45,12 @@ MACRO_GATE = "u_cg_macro/u_icg"
 MACRO_WRAPPERS = ["u_ref_l0_even", "u_ref_l0_odd", "u_ref_l1_even", "u_ref_l1_odd", "u_org",
                   "u_rec_a_lo", "u_rec_a_hi", "u_rec_b_lo", "u_rec_b_hi"]
 
-# Always-on group: clk flops without any gate, by module. The clk side of
-# u_apb also keeps gates of its own beside the core gate.
-ALWAYS_ON = {"u_core_reset": 2, "u_wake": 8, "u_apb": 11}
+# Always-on group: clk flops without any gate, by module. Three gates sit on
+# clk beside the core gate: the core side's configuration copy and status
+# holding register, and the descriptor slot, which takes a descriptor during
+# sleep.
+ALWAYS_ON = {"u_core_reset": 2, "u_wake": 9, "u_apb": 11}
+FREE_CLOCK_GATES = ["u_apb/u_cg_config/u_icg", "u_apb/u_cg_status/u_icg", "u_seq/u_cg_slot/u_icg"]
 
 
 def planned_gates(columns):
@@ -105,7 +108,7 @@ def check_core_gate(instances, driver, flops):
 
     # clk flops and the always-on group
     always_on = {module: [] for module in ALWAYS_ON}
-    own_gates = {}
+    free_gates = {gate: 0 for gate in FREE_CLOCK_GATES}
     outside = []
     behind_core = 0
     for name, pins in flops:
@@ -114,14 +117,13 @@ def check_core_gate(instances, driver, flops):
             continue
         if CORE_GATE in gates:
             behind_core += 1
-        elif module_of(name) not in ALWAYS_ON:
-            outside.append(name.lstrip("\\"))
-        elif gates:
-            own_gates[gates[-1]] = own_gates.get(gates[-1], 0) + 1
-        else:
+        elif gates and gates[-1] in free_gates:
+            free_gates[gates[-1]] += 1
+        elif not gates and module_of(name) in ALWAYS_ON:
             always_on[module_of(name)].append(name.lstrip("\\"))
-    print(f"clock_gating: {behind_core} clk flops behind the core gate, {len(outside)} outside it "
-          f"and outside the always-on group")
+        else:
+            outside.append(name.lstrip("\\"))
+    print(f"clock_gating: {behind_core} clk flops behind the core gate, {len(outside)} outside it that should be behind it")
     by_module = {}
     for name in outside:
         by_module.setdefault(module_of(name), []).append(name)
@@ -137,7 +139,7 @@ def check_core_gate(instances, driver, flops):
             print(f"clock_gating:     {name}")
         if len(always_on[module]) != expected:
             failures.append(f"{module} has {len(always_on[module])} always-on clk flops, specified {expected}")
-    for gate, count in sorted(own_gates.items()):
+    for gate, count in free_gates.items():
         print(f"clock_gating: {count} clk flops behind {gate}, on clk beside the core gate")
 
     # one gate per macro, behind the core gate

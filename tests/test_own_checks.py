@@ -78,13 +78,15 @@ def planned_netlist(path, skip=None, nested=None, core_gate=True, macro_gates=Tr
     if ungated:
         lines.append(f"  SDFHx1_ASAP7_75t_L \\{ungated}  (.CLK(clk_tree), .D(d), .SI(1'b0), .SE(1'b0), .QN(q_ungated));")
 
-    # always-on group, the configuration copy on clk and one APB flop
+    # always-on group, two gates on clk beside the core gate and one APB flop
     for module, count in always_on.items():
         for index in range(count):
             lines.append(f"  DFFHQNx1_ASAP7_75t_L \\{module}/on_{index}  (.CLK(clk), .D(d), .QN(on_{module}_{index}));")
     lines.append("  ICGx1_ASAP7_75t_L \\u_apb/u_cg_config/u_icg  (.CLK(clk), .ENA(d), .SE(1'b0), .GCLK(config_clk));")
     lines.append("  SDFHx1_ASAP7_75t_L \\u_apb/cfg_threshold_0  (.CLK(config_clk), .D(d), .SI(1'b0), .SE(1'b0), .QN(c0));")
     lines.append("  SDFHx1_ASAP7_75t_L \\u_apb/iterations_0  (.CLK(pclk), .D(d), .SI(1'b0), .SE(1'b0), .QN(p0));")
+    lines.append("  ICGx1_ASAP7_75t_L \\u_seq/u_cg_slot/u_icg  (.CLK(clk_tree), .ENA(d), .SE(1'b0), .GCLK(slot_clk));")
+    lines.append("  SDFHx1_ASAP7_75t_L \\u_seq/slot_mv_0  (.CLK(slot_clk), .D(d), .SI(1'b0), .SE(1'b0), .QN(s0));")
 
     # macros, each clocked through a buffer from its wrapper's gate
     for wrapper in MACRO_WRAPPERS:
@@ -111,8 +113,9 @@ def test_clock_gating_plan_passes_with_every_gate(tmp_path):
     result = gating_plan(planned_netlist(tmp_path / "ok.v", nested="u_update/g_gate[1].u_cg_divide"))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "plan of 43 gates, 43 found" in result.stdout
-    assert "21 clk flops always on, 21 specified" in result.stdout
+    assert "22 clk flops always on, 22 specified" in result.stdout
     assert "1 clk flops behind u_apb/u_cg_config/u_icg, on clk beside the core gate" in result.stdout
+    assert "1 clk flops behind u_seq/u_cg_slot/u_icg, on clk beside the core gate" in result.stdout
     assert "9 macros in" in result.stdout
 
 
@@ -129,6 +132,7 @@ def test_release_1_0_structure_fails(tmp_path):
     assert result.returncode == 1
     assert "FAIL, no core sleep gate u_cg_core/u_icg" in result.stdout
     assert "FAIL, 7 clk flops of u_corr are not behind u_cg_core/u_icg" in result.stdout
+    assert "clk flops of u_seq" not in result.stdout
     assert "FAIL, macro u_org/u_ram is clocked through no gate, not u_org/u_cg_macro/u_icg" in result.stdout
 
 
@@ -159,3 +163,13 @@ def test_macro_gate_outside_the_core_gate_fails(tmp_path):
     result = gating_plan(netlist)
     assert result.returncode == 1
     assert "FAIL, the macro gate u_org/u_cg_macro/u_icg is not behind u_cg_core/u_icg" in result.stdout
+
+
+def test_stage_gate_beside_the_core_gate_fails(tmp_path):
+    netlist = planned_netlist(tmp_path / "bad.v")
+    text = netlist.read_text().replace("u_fetch/u_cg_capture/u_icg  (.CLK(core_clk)",
+                                       "u_fetch/u_cg_capture/u_icg  (.CLK(clk_tree)")
+    netlist.write_text(text)
+    result = gating_plan(netlist)
+    assert result.returncode == 1
+    assert "FAIL, 1 clk flops of u_fetch are not behind u_cg_core/u_icg" in result.stdout
