@@ -2,6 +2,7 @@
 # test_reset_check_netlist.py : four-state reset check on netlists
 # ===========================================================================
 
+import os
 import pathlib
 import re
 import subprocess
@@ -15,11 +16,12 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from netlist import read  # noqa: E402
 
 SMALL = ROOT / "tests" / "cases" / "reset_netlist" / "ame_top.v"
-FINAL = ROOT / "build" / "ame_top" / "final.v"
+FINAL = pathlib.Path(os.environ.get("RESET_NETLIST", ROOT / "build" / "ame_top" / "final.v"))
 
 RESULT_FLOP = "\\u_seq/res_valid_q$_DFFE_PP_"
 CORE_HELD = "\\u_core_reset/held$_DFF_PN1_"
 CORE_BYPASS = "\\u_core_reset/bypass"
+APB_HELD = "\\u_apb_reset/held$_DFF_PN1_"
 BOUNDARY = re.compile(r"^(SDF|DFF|ICG|TIE|fakeram)")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
@@ -31,16 +33,18 @@ def reset_check(netlist, out):
 
 
 # ---------------------------------------------------------------------------
-# One flop without reset
+# One flop without its reset
 # ---------------------------------------------------------------------------
 # Scan flops have no reset pin, so synthesis folds the synchronous reset into
 # each flop's D logic. The edit copies the combinational cone of one flop's D
 # and, in the copy only, holds the synchronizer's output and the test bypass
-# at their released values. Every other flop keeps its reset.
-def remove_reset(source, target, flop):
+# at their released values, or takes the APB reset in their place. Every
+# other flop keeps its reset.
+def remove_reset(source, target, flop, apb_reset=False):
     _, instances = read(source)
     text = source.read_text()
-    released = {instances[CORE_HELD][1]["QN"]: "1'b1", CORE_BYPASS: "1'b0"}
+    held = instances[APB_HELD][1]["QN"] if apb_reset else "1'b1"
+    released = {instances[CORE_HELD][1]["QN"]: held, CORE_BYPASS: "1'b0"}
     driver = {}
     for name, (cell, pins) in instances.items():
         if not BOUNDARY.match(cell):
@@ -89,6 +93,30 @@ def remove_reset(source, target, flop):
 
 
 # ---------------------------------------------------------------------------
+# An APB output that depends on a core flop
+# ---------------------------------------------------------------------------
+# The port's driver is renamed, and the port becomes its OR with the flop's
+# true output, which leaves the port's value unchanged while the flop is 0.
+def drive_from_core(source, target, port, flop):
+    _, instances = read(source)
+    text = source.read_text()
+    drivers = [name for name, (_, pins) in instances.items() if pins.get("Y") == port]
+    assert len(drivers) == 1, f"{port} has no single driver"
+    start = text.index(drivers[0])
+    end = text.index(";", start)
+    statement = re.sub(r"\.Y\(\s*%s\s*\)" % port, f".Y(fault_{port})", text[start:end])
+    text = text[:start] + statement + text[end:]
+    header = text.index(";", text.index("module ame_top")) + 1
+    text = text[:header] + f"\n  wire fault_{port};\n  wire fault_flop;" + text[header:]
+    last = text.rindex("endmodule")
+    text = (text[:last]
+            + f"  INVx1_ASAP7_75t_L fault_inverter (.A({instances[flop][1]['QN']}), .Y(fault_flop));\n"
+            + f"  OR2x2_ASAP7_75t_L fault_or (.A(fault_{port}), .B(fault_flop), .Y({port}));\n"
+            + text[last:])
+    target.write_text(text)
+
+
+# ---------------------------------------------------------------------------
 # Tests
 # ---------------------------------------------------------------------------
 def test_small_netlist_passes(tmp_path):
@@ -106,8 +134,29 @@ def test_small_netlist_without_result_reset_fails(tmp_path):
     assert "RESET_X FAIL" in result.stdout
 
 
-# The routed netlist is built outside the repository, so these two run where
-# the layout has been built and are skipped in a fresh clone.
+# Both faults below pass with the two resets together and fail only when the
+# reset of the faulty domain comes alone.
+def test_small_netlist_with_result_on_the_apb_reset_fails(tmp_path):
+    broken = tmp_path / "ame_top.v"
+    remove_reset(SMALL, broken, RESULT_FLOP, apb_reset=True)
+    result = reset_check(broken, tmp_path / "out")
+    assert result.returncode != 0
+    assert re.search(r"RESET_X: core reset alone, .* res_valid x", result.stdout)
+    assert "(both resets 0, core reset alone " in result.stdout
+
+
+def test_small_netlist_with_apb_error_from_the_core_fails(tmp_path):
+    broken = tmp_path / "ame_top.v"
+    drive_from_core(SMALL, broken, "apb_pslverr", RESULT_FLOP)
+    result = reset_check(broken, tmp_path / "out")
+    assert result.returncode != 0
+    assert re.search(r"RESET_X: APB reset alone, .* apb_pslverr x", result.stdout)
+    assert "(both resets 0, core reset alone 0, APB reset alone " in result.stdout
+
+
+# The routed netlist is built outside the repository, so these run where the
+# layout has been built, or on the netlist named by RESET_NETLIST, and are
+# skipped in a fresh clone.
 needs_final = pytest.mark.skipif(not FINAL.is_file(), reason=f"no routed netlist at {FINAL}")
 
 
@@ -126,3 +175,21 @@ def test_final_netlist_without_result_reset_fails(tmp_path):
     assert result.returncode != 0
     assert "res_valid x" in result.stdout
     assert "RESET_X FAIL" in result.stdout
+
+
+@needs_final
+def test_final_netlist_with_result_on_the_apb_reset_fails(tmp_path):
+    broken = tmp_path / "final.v"
+    remove_reset(FINAL, broken, RESULT_FLOP, apb_reset=True)
+    result = reset_check(broken, tmp_path / "out")
+    assert result.returncode != 0
+    assert "(both resets 0, core reset alone " in result.stdout
+
+
+@needs_final
+def test_final_netlist_with_apb_error_from_the_core_fails(tmp_path):
+    broken = tmp_path / "final.v"
+    drive_from_core(FINAL, broken, "apb_pslverr", RESULT_FLOP)
+    result = reset_check(broken, tmp_path / "out")
+    assert result.returncode != 0
+    assert "(both resets 0, core reset alone 0, APB reset alone " in result.stdout
