@@ -33,17 +33,15 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# ahead of the nearest register leaf, so the SRAM is clocked at about the
-# registers' latency without loading the leaf with a long wire. The buffer is
-# the tree's strongest, because the SRAM pin has 25 fF and a late SRAM clock
-# costs hold at the SRAM's inputs, which need 50 ps.
-set dbu    [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set index 0
-foreach entry $::sram_clocks {
-  lassign $entry name root
+# Each SRAM's gate takes its clock from the net ahead of the nearest register
+# leaf, so the SRAM is clocked at about the registers' latency, the gate
+# standing where a leaf buffer would. A late SRAM clock costs hold at the
+# SRAM's inputs, which need 50 ps, and an early one costs setup on the reads.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::sram_gates {
+  lassign $entry name gate_name root
   set inst [$block findInst $name]
+  set gate [$block findInst $gate_name]
   set pin  [$inst findITerm clk]
   set box  [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -64,22 +62,17 @@ foreach entry $::sram_clocks {
 
   set leaf_driver [[$best getFirstOutput] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
-  set driver [odb::dbInst_create $block $master sram_clock_buffer_$index]
-  set net    [odb::dbNet_create $block sram_clock_$index]
-  [$driver findITerm A] connect $parent
-  [$driver findITerm Y] connect $net
-  $pin connect $net
+  [$gate findITerm CLK] connect $parent
 
-  # The pins face a channel, so the buffer stands a few microns out in it.
+  # The pins face a channel, so the gate stands a few microns out in it.
   set core   [$block getCoreArea]
   set centre [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
   set x [expr {$pin_x < $centre ? $pin_x - 3 * $dbu : $pin_x + $dbu}]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
-  $driver setLocation $x [expr {max($pin_y, [$core yMin])}]
-  $driver setPlacementStatus PLACED
-  puts [format "SRAM clock: %s behind %s, beside %s %.1f um away" $name [$driver getName] \
+  $gate setLocation $x [expr {max($pin_y, [$core yMin])}]
+  $gate setPlacementStatus PLACED
+  puts [format "SRAM clock: %s behind %s, beside %s %.1f um away" $name $gate_name \
           [$leaf_driver getName] [expr {$best_distance / double($dbu)}]]
-  incr index
 }
 
 # ------------------------------------------------------------------------------
@@ -107,6 +100,110 @@ set_input_delay {*}[at_mean_arrival pclk] -min -15 \
   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Always-on latency
+# ------------------------------------------------------------------------------
+# The always-on tree hangs from free_clock_root and is far shallower than the
+# core's tree behind u_cg_core. A chain of buffers ahead of the root brings
+# the always-on flops to the core flops' mean latency, since both groups
+# hold port registers and exchange ordinary register paths.
+# Flop clock pins behind a net, through buffers and clock gates
+proc tree_flop_pins {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst   [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ASYNC)} $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean arrival of a clock edge at the pins, midway between early and late,
+# in the first scene.
+proc mean_clock_arrival_ps {pins} {
+  set scene [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+  set total 0.0
+  set count 0
+  foreach name $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 954 "no clock arrival found at [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+set core_root ""
+foreach inst [$block getInsts] {
+  if {[string match *u_cg_core*u_icg [$inst getName]]} { set core_root [[$inst findITerm GCLK] getNet] }
+}
+set core_pins {}
+set core_index 0
+foreach name [tree_flop_pins $core_root] {
+  if {[incr core_index] % 16 == 0} { lappend core_pins $name }
+}
+set free_root [$block findInst free_clock_root]
+set free_pins [tree_flop_pins [$block findNet free_clock]]
+
+set chain_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set clock_net    [[$block findBTerm clk] getNet]
+lassign [$free_root getLocation] root_x root_y
+set chain {}
+for {set round 0} {$round < 4} {incr round} {
+  set core_mean [mean_clock_arrival_ps $core_pins]
+  set free_mean [mean_clock_arrival_ps $free_pins]
+  set gap [expr {$core_mean - $free_mean}]
+  puts [format "Always-on latency: core %.1f ps over %d flops, always-on %.1f ps over %d, gap %.1f ps, chain %d" \
+          $core_mean [llength $core_pins] $free_mean [llength $free_pins] $gap [llength $chain]]
+  if {abs($gap) < 8} break
+  if {$gap > 0} {
+    set step [expr {max(1, int($gap / 20.0))}]
+    for {set i 0} {$i < $step} {incr i} {
+      set buffer [odb::dbInst_create $block $chain_master free_clock_delay_[llength $chain]]
+      set net    [odb::dbNet_create $block free_clock_delay_[llength $chain]]
+      $net setSigType CLOCK
+      set input [$free_root findITerm A]
+      set upstream [$input getNet]
+      $input disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      $buffer setLocation [expr {$root_x + (3 + 2 * [llength $chain]) * $dbu / 4}] $root_y
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+    }
+  } elseif {[llength $chain]} {
+    # one buffer too many: take the last one out again
+    set buffer [lindex $chain end]
+    set input  [$free_root findITerm A]
+    set net    [$input getNet]
+    set upstream [[$buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set chain [lrange $chain 0 end-1]
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Weak tree buffers
