@@ -186,3 +186,67 @@ reservation beside the stacks' landings.
        power, under 2%. The figure and the share left to the encoder top are
        given in the integration notes.
      - ``ir`` of the whole sign-off run (runs 005 and 008)
+
+3. Review of release 1.1
+========================
+
+The macro clock gates and the core sleep gate of release 1.1 were read
+against the requirements and the rest of the plan for one round, by ordinary
+operation, limits and mode changes, and budgets. The sustained-load figure
+was recomputed at about 8 mW for the gated macros, so the 32.7 mW target
+stands. Rows T1 to T3 come from that round. Row T4 was found when the plan
+was first simulated against the release 1.0 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A slot gate that opens only on the accepting edge needs
+       ``desc_valid`` and ``desc_ready`` of the same cycle as its enable,
+       which arrive 350 ps after the edge and break the early-enable rule. A
+       registered enable opens one edge late and captures the next
+       descriptor.
+     - medium
+     - The slot keeps the release 1.0 gate, open while the slot is empty.
+     - Sustained and idle power reports; the descriptor checks of the
+       twelve release 1.0 runs
+   * - T2
+     - Tying a macro gate's enable or the core gate's enable to 1, or
+       changing the idle count, leaves every port trace of the twelve
+       release 1.0 runs unchanged, so such mutants survive and the new
+       branches go uncovered.
+     - medium
+     - A sleep and wake bench, registered as an extra bench, checks the
+       16-cycle count, the wake, a core reset, an APB reset and a crossing
+       request during sleep. An assertion in each SRAM wrapper ties the
+       macro's clock edges to its chip enable.
+     - The sleep and wake bench's runs, with mutants and coverage counted in
+       the sign-off
+   * - T3
+     - The always-on group was to go on the scan chains whole, but the core
+       reset synchronizer asserts asynchronously and the kit's scan flop has
+       no asynchronous reset. A scan flop there delays the reset by a cycle
+       and lets a ready stay high in reset.
+     - low
+     - The reset synchronizer stays off the chains and is bypassed in
+       ``test_mode``, as in release 1.0.
+     - Core reset during sleep with an access in the first cycle after;
+       ``make scan-check``
+   * - T4
+     - With ``desc_ready`` ANDed with ``awake``, every release 1.0 run fails
+       with "desc_ready low with no CU in the block" once the block has slept,
+       since release 1.0 keeps ``desc_ready`` high while the slot is empty and
+       its testbench checks this in every run.
+     - high
+     - ``desc_ready`` keeps its release 1.0 behaviour. The slot's gate hangs
+       on the free ``clk``, so a descriptor offered during sleep is taken at
+       once, held in ``u_wake`` and accepted by the sequencer on the core's
+       first edge. Only ``ref_ready`` and ``org_ready`` are ANDed with
+       ``awake``. The slot is then clocked at idle (128 flops).
+     - The twelve release 1.0 runs; the sleep and wake bench
