@@ -93,8 +93,9 @@ reason = "no register has a field in these bits, and the ID value 0x414D4501 has
 # ------------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.config_request", "u_apb.config_acknowledge", "u_apb.status_request", "u_apb.status_acknowledge"]
-reason = "toggle request and acknowledge of the configuration and status transfers, each into a two-flop ame_sync"
+from   = ["u_apb.config_request", "u_apb.config_acknowledge", "u_apb.status_request", "u_apb.status_acknowledge",
+          "u_apb.config_wanted", "u_apb.status_wanted"]
+reason = "toggle request and acknowledge of the configuration and status transfers, and each side's level that asks for a transfer after its reset, each into a two-flop ame_sync"
 
 [[crossing]]
 scheme = "qualified"
