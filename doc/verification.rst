@@ -167,21 +167,47 @@ Flops behind clock gates                    ``scripts/check_clock_gating.py``,
                                             ``tests/test_own_checks.py``
 A clock gate per pipeline stage, list and   ``scripts/check_clock_gating.py --plan``,
 interpolator column                         ``tests/test_own_checks.py``
+Core sleep gate, always-on group and a      ``scripts/check_clock_gating.py --plan``,
+gate for each macro                         ``tests/test_own_checks.py``
 Placed macros and supplies                  ``flow/check_place.tcl``,
                                             ``tests/flow/test_place_check.py``
 Shift through every scan chain              ``scripts/scan_check.py``,
                                             ``tests/test_scan_check.py``
-Idle and partial-load power ratios          ``scripts/power_check.py``,
-                                            ``tests/test_power_check.py``
-No control output unknown after reset,      ``tests/reset/ame_reset_x_tb.sv``,
-RTL                                         ``tests/reset/test_reset_check.py``
-No control output unknown after reset,      ``tests/reset/ame_reset_x_tb.sv``,
-final netlist                               ``tests/reset/test_reset_check_netlist.py``
+Power against the specification's and       ``scripts/power_check.py``,
+the release 1.1 targets                     ``tests/test_power_check.py``
+No control output unknown after both        ``tests/reset/ame_reset_x_tb.sv``,
+resets and after each alone, RTL            ``tests/reset/test_reset_check.py``
+No control output unknown after both        ``tests/reset/ame_reset_x_tb.sv``,
+resets and after each alone, netlist        ``tests/reset/test_reset_check_netlist.py``
 ==========================================  ============================================
 
-The power check simulates the netlist with zero delay, so glitch power is
-not counted, and it analyses the typical corner only. The macros have a
-typical view only, so its figures are estimates.
+The power check holds the three power reports to the specification's
+ratios of standard-cell power and to the release 1.1 targets of the block
+specification, section 6. The release targets are kept in the script, not
+in the sign-off limits. The idle ratio is reported against both bars, and
+the check fails on either. Block power is the report's total with the
+macros, since the block has no pads. The macros have a typical view only,
+so both block figures are marked as estimates in the figures and in the
+summary. A report without its group table, without one of the group lines,
+or with a line that the check does not read fails the check. The netlist is
+simulated with zero delay, so glitch power is not counted, and only the
+typical corner is analysed.
+
+The check was run on the routed netlist of commit 46bc44f with its
+parasitics, and passed with the figures below.
+
+==============================================  ==============
+Figure                                          Value
+==============================================  ==============
+Full-load standard-cell power                   12.671 mW
+Idle standard-cell power                        0.422 mW (3.3%)
+Partial-load standard-cell power                2.481 mW (19.6%)
+Sustained block power with the macros           23.589 mW
+Idle block power with the macros                1.582 mW
+==============================================  ==============
+
+At idle the descriptor slot's 99 flops, clocked on ``clk`` beside the core
+gate, take 0.140 mW, a third of the idle standard-cell power.
 
 The M7 check of the routed layout (``make check-routed``) reads the routing
 of every net in the DEF, wires, patches and vias alike, and measures each M7
@@ -203,15 +229,71 @@ stage gates, the divider gate of each list, and five gates in each
 interpolator column. Each must have at least one flop behind it. The plan
 does not prove that every flop of a stage sits behind that stage's gate.
 
+The plan also holds the netlist to the core sleep gate and the macro gates.
+``u_cg_core`` must be clocked from the ``clk`` port through buffers alone,
+and every ``clk`` flop must sit behind it, except in two cases. The
+always-on group has no gate at all, and its flops in ``u_core_reset``,
+``u_wake`` and ``u_apb`` are listed by module and must match the counts of
+the specification's table. The configuration copy, the status holding
+register and the descriptor slot sit behind gates of their own on ``clk``
+(``u_apb/u_cg_config``, ``u_apb/u_cg_status`` and ``u_seq/u_cg_slot``),
+whose flops are counted. Each of the nine macros must take its clock through
+buffers from the ``u_cg_macro`` gate of its own wrapper, and that gate must
+be behind ``u_cg_core``. The table gives the counts on the synthesized and
+the routed netlist of commit 46bc44f, which pass, and on the synthesized
+netlist of release 1.0, which fails.
+
+=========================================  ===========  ===========
+Count                                      Release 1.1  Release 1.0
+=========================================  ===========  ===========
+``clk`` flops behind ``u_cg_core``         6,400        0
+Always-on ``clk`` flops                    22           51
+Flops behind the three gates on ``clk``    141          99
+Macros behind their own gate               9            0
+Flops behind any gate                      98.58%       95.10%
+=========================================  ===========  ===========
+
 The four-state reset check runs the same testbench on the RTL
-(``make reset-check``) and on the final netlist (``make
-reset-check-netlist``), the netlist with the kit's cell models at zero delay
-and every flop starting at X. Both resets are asserted from time zero, then
-the core and APB resets each alone. The test of the netlist check removes
-the core reset from the result valid flop by copying that flop's D logic
-with the synchronizer output and the test bypass at their released values.
-It runs on a small netlist of the same reset structure in every CI run, and
-on the routed netlist only where the layout has been built.
+(``make reset-check``) and on a netlist (``make reset-check-netlist``, the
+final netlist unless ``RESET_NETLIST`` names another), the netlist with the
+kit's cell models at zero delay and every flop starting at X. The testbench
+holds three instances of the block, and each starts from all-X. The first
+asserts both resets from time zero and later the core and APB resets each
+alone. The block sleeps by then, so the core reset has to open the core
+sleep gate by itself. The second instance asserts only the core reset and
+never ``presetn``, and the third only the APB reset and never ``rst_n``.
+
+The control outputs are ``desc_ready``, ``ref_ready``, ``org_ready`` and
+``res_valid`` on ``clk``, and ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` on ``pclk``, where ``apb_prdata`` is 0 outside a read and the
+testbench never reads. Every sample must find them known. A reset alone is
+judged on the outputs of its own domain only, because the other domain is
+never reset and its crossings carry X into the reset one. For the same
+reason the design's assertions are off in the instance whose core is never
+reset.
+
+The tests plant three kinds of fault. The result valid flop without its core
+reset fails the first two instances. A core reset taken from the APB reset
+(the sequencer's reset on the RTL, the result valid flop's on a netlist)
+passes the first instance and fails the core reset alone. An APB output that
+depends on a core flop (``apb_pready`` waiting on the synchronized
+``config_wanted`` on the RTL, ``apb_pslverr`` ORed with the result valid
+flop on a netlist) passes the first instance and fails the APB reset alone.
+The netlist faults are made by copying a flop's D logic with the reset nets
+replaced, or by rewiring the port's driver. They run on a small netlist of
+the same reset structure in every CI run, and on the routed netlist only
+where the layout has been built or ``RESET_NETLIST`` names one. On commit
+46bc44f both checks pass on the RTL, on the synthesized netlist and on the
+routed netlist, and every planted fault fails as described.
+
+The scan check drives only the clock ports, with ``scan_en``, ``test_mode``
+and both resets held at 1. Every chain flop is reached through ``u_cg_core``
+and most also through a stage gate, and ``scan_en`` opens each gate during
+shift, so the check needed no change for the sleep gate. Its tests shift
+through two gates in series and fail when the first gate's test enable is
+tied low. On the routed netlist of commit 46bc44f every one of the 16
+chains shifts (15 chains of 437 or 438 ``clk`` flops and one of 70 ``pclk``
+flops).
 
 5. Planted faults
 =================
