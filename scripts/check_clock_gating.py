@@ -153,8 +153,11 @@ def check_core_gate(instances, driver, flops):
         gates, _ = clock_path(pins.get(MACRO_CLOCK, ""), driver)
         if not gates or gates[0] != own:
             failures.append(f"macro {name} is clocked through {gates[0] if gates else 'no gate'}, not {own}")
-        elif CORE_GATE not in gates:
-            failures.append(f"the macro gate {own} is not behind {CORE_GATE}")
+        elif gates[1:] != [CORE_GATE]:
+            # Another gate between the two would stop the macro's clock
+            # while its own gate is open.
+            failures.append(f"the macro gate {own} is clocked through {' and '.join(gates[1:]) or 'no gate'}, "
+                            f"not through {CORE_GATE} alone")
     print(f"clock_gating: {len(wrappers)} macros in {', '.join(sorted(wrappers))}")
     if sorted(wrappers) != sorted(MACRO_WRAPPERS):
         failures.append(f"the macros should be one in each of {', '.join(MACRO_WRAPPERS)}")

@@ -162,7 +162,21 @@ def test_macro_gate_outside_the_core_gate_fails(tmp_path):
     netlist.write_text(text)
     result = gating_plan(netlist)
     assert result.returncode == 1
-    assert "FAIL, the macro gate u_org/u_cg_macro/u_icg is not behind u_cg_core/u_icg" in result.stdout
+    assert "FAIL, the macro gate u_org/u_cg_macro/u_icg is clocked through no gate, not through u_cg_core/u_icg alone" \
+        in result.stdout
+
+
+def test_macro_gate_behind_a_stage_gate_fails(tmp_path):
+    # A macro gate hung on a stage gate's branch loses edges whenever that
+    # stage is idle.
+    netlist = planned_netlist(tmp_path / "bad.v")
+    text = netlist.read_text().replace("u_rec_a_lo/u_cg_macro/u_icg  (.CLK(core_clk)",
+                                       "u_rec_a_lo/u_cg_macro/u_icg  (.CLK(g_0)")
+    netlist.write_text(text)
+    result = gating_plan(netlist)
+    assert result.returncode == 1
+    assert ("FAIL, the macro gate u_rec_a_lo/u_cg_macro/u_icg is clocked through u_fetch/u_cg_capture/u_icg "
+            "and u_cg_core/u_icg, not through u_cg_core/u_icg alone") in result.stdout
 
 
 def test_stage_gate_beside_the_core_gate_fails(tmp_path):
