@@ -239,7 +239,8 @@ register and the descriptor slot sit behind gates of their own on ``clk``
 (``u_apb/u_cg_config``, ``u_apb/u_cg_status`` and ``u_seq/u_cg_slot``),
 whose flops are counted. Each of the nine macros must take its clock through
 buffers from the ``u_cg_macro`` gate of its own wrapper, and that gate must
-be behind ``u_cg_core``. The table gives the counts on the synthesized and
+take its clock from ``u_cg_core`` through buffers alone, since any other gate
+between them would stop the macro while its own gate is open. The table gives the counts on the synthesized and
 the routed netlist of commit 46bc44f, which pass, and on the synthesized
 netlist of release 1.0, which fails.
 
