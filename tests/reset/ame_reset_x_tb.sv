@@ -84,10 +84,9 @@ module ame_reset_x_case #(
     // Sampling
     // -----------------------------------------------------------------------
 
-    string name;
-
-    assign name = (SEQUENCE == BOTH) ? "both resets" : (SEQUENCE == CORE_ALONE) ? "core reset alone"
-                                                                                : "APB reset alone";
+    localparam string NAME = (SEQUENCE == BOTH)       ? "both resets"
+                           : (SEQUENCE == CORE_ALONE) ? "core reset alone"
+                           :                            "APB reset alone";
 
     task automatic watch(input int cycles, input string phase);
         string seen;
@@ -103,7 +102,7 @@ module ame_reset_x_case #(
                     seen = {seen, $sformatf("apb_pready %b apb_pslverr %b apb_prdata %h",
                                             apb_pready, apb_pslverr, apb_prdata)};
                 if (errors < 10)
-                    $display("RESET_X: %s, %s at %0.3f ns: %s", name, phase, $realtime, seen);
+                    $display("RESET_X: %s, %s at %0.3f ns: %s", NAME, phase, $realtime, seen);
                 errors++;
             end
         end
@@ -121,7 +120,7 @@ module ame_reset_x_case #(
         res_ready = 1'b1;
         watch(100, "after the reset, res_ready high");
         if (JUDGE_CORE && $isunknown(res_data)) begin
-            $display("RESET_X: %s, res_data unknown after the reset", name);
+            $display("RESET_X: %s, res_data unknown after the reset", NAME);
             errors++;
         end
     endtask
