@@ -138,7 +138,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # repairs what misses; with nothing to repair it writes the database as it
 # was. Its result takes the place of the stock routed database.
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN  ?= 10
+ECO_HOLD_MARGIN  ?= 11
 ECO_INPUT        ?= $(BUILD)/route.odb
 ECO_DIR          ?= $(BUILD)/eco
 
