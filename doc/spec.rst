@@ -542,20 +542,28 @@ supply pins are its M9 straps. The static IR drop must stay within 2% per
 rail, counting 2.0 mW for each 256x128 macro and 1.2 mW for the 256x64
 macro.
 
+Global routing keeps a quarter of each layer's capacity back for pin access
+and vias, and a fifth on M6. Over the macro row M6 carries only wires that
+pass over the macros, and with a quarter kept back the read bus of
+``u_ref_l1_even`` overflowed four gcell edges at that macro's pin face by
+one track each, with physical tracks free (run 010).
+
 7.4 Timing closure
 ------------------
 
 Placement, the clock tree and global routing repair setup and hold at the
 slow and the fast corner together, with the functional constraints and the
 scan controls freed, so that the scan links get hold repair too. Hold is
-repaired to 15 ps beyond the constraints on estimated wires, because
-extraction of the routed layout takes some of it back.
+repaired to 17 ps beyond the constraints on estimated wires, because
+extraction of the routed layout takes 3 to 5 ps of it back and the ECO
+stage below holds 11 ps. At 15 ps the layout of run 010 came out of
+routing at +10.3 ps, and the ECO stage added 1,294 hold buffers.
 
 An ECO stage then times the routed database in both modes (``func`` and
 ``shift``) at both corners, each mode with its own constraints, on the
 routed layout's extracted parasitics, with the derates of the constraints
 (5%, and 10% on the SRAM macros). It repairs any path under its margins
-(setup 5 ps, hold 10 ps) and any slew, capacitance or fanout violation by
+(setup 5 ps, hold 11 ps) and any slew, capacitance or fanout violation by
 sizing and buffering, routes the changed nets incrementally, extracts and
 times the result again, and lists every added and resized cell in its
 report. The stage fails if anything is still under its margins after the
@@ -563,5 +571,5 @@ repair. With nothing to repair it writes the database unchanged and says
 so. Its result replaces the routed database for the final stages. The
 extraction rules have one corner, so both corners take the same parasitics.
 On the layout of run 005 the stage's extraction gave setup 12.2 ps worse
-than the sign-off's and hold 0.5 ps better, which the 10 ps hold margin
-covers.
+than the sign-off's and hold 0.5 ps better, so the hold margin is 11 ps, one
+more than the +10 ps that the block keeps at FF.

@@ -44,6 +44,7 @@ export FOOTPRINT_TCL          = flow/pins.tcl
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export FASTROUTE_TCL          = flow/routing_layers.tcl
 
 # ------------------------------------------------------------------------------
 # Macros, taps and power grid
@@ -76,5 +77,7 @@ export PRE_CTS_TCL            = flow/cts_prepare.tcl
 export POST_CTS_TCL           = flow/cts_repair.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
-# Hold is repaired at both corners to 15 ps beyond the constraints.
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired at both corners to 17 ps beyond the constraints, since
+# extraction of the routed layout takes 3 to 5 ps of it back and the ECO
+# stage holds 11 ps.
+export HOLD_SLACK_MARGIN      = 17
