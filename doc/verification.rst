@@ -50,6 +50,83 @@ config         one, two and three iterations, thresholds, SATD ties
 random         random sizes, modes, configurations and content
 =============  ===============================================================
 
+2.1 Sleep and wake testbench
+----------------------------
+
+The sleep and wake testbench (``tests/sleep/ame_sleep_tb.sv``, top
+``ame_sleep_tb``) was written from the interface specification, sections
+3.3 to 3.5, and the block specification, sections 5 and 6, apart from the
+RTL. Its vectors (``tests/cases/sleep_wake``) are written with the model's
+results by ``model/gen_sleep_cases.py``. They hold six 16x16 CUs and a probe
+CU, whose one-word streams end it at once in error.
+
+Sleep does not show in the ready levels, because ``desc_ready`` stays high
+while the slot is empty and the fill readies are low while no CU is held.
+It shows in the time that a CU takes. The bench drives the inputs on the
+falling edge of ``clk``, samples the outputs a quarter period later and
+records the cycle of every transfer and the level of every ready. A CU is
+then compared with an instance of the same CU taken by an awake block.
+Every word, the result and every ready level must come the same number of
+cycles later, counted from the descriptor. The delay is 0 when the core was
+awake, 1 when the descriptor was taken in the last awake cycle or one cycle
+after a fill word woke the block, and 2 when it was taken during sleep.
+Until the core accepts the descriptor both fill readies must be low, and
+``desc_ready`` must be low while a descriptor taken during sleep is held.
+
+The table lists the runs.
+
+=============  ===============================================================
+Run            Content
+=============  ===============================================================
+idle_count     probes taken in cycles 1, 16 and 17 after a result run on time,
+               since the result's count still crosses in cycle 17, and a
+               probe in cycle 130 runs two cycles late, as does a CU after it
+wake_ports     a CU from sleep with its descriptor first (2 cycles late), and
+               with a reference word or an original word first and the
+               descriptor a cycle later (1 cycle late)
+wake_edge      the last awake cycle after a result, found by probes: a probe
+               or CU taken in it is 1 cycle late, before it on time and after
+               it 2 cycles late
+backpressure   a result held for 1,500 cycles and a CU taken and filled on
+               time behind it, then a probe 2 cycles late
+core_reset     a descriptor offered in the first cycle after a core reset
+               during sleep, taken after the same delay as at power-on and
+               run with the configuration written before the reset; a CU 12
+               cycles after a bare core reset on time and one 400 cycles after
+               it 2 cycles late; the counts 0 after the reset
+apb_reset      six APB resets during sleep, each with an access in the first
+               ``pclk`` cycle after it and a probe 12 to 72 cycles after it,
+               of which at least one runs on time; the counts refilled during
+               sleep; a CU with the register defaults
+apb_sleep      reads of ``CU_COUNT`` and ``ERROR_COUNT`` during sleep return
+               the counts sent before it, without a wait state, and a probe
+               12 to 72 cycles after each is 2 cycles late; after one of six
+               writes a probe runs on time; a CU with the written
+               configuration
+=============  ===============================================================
+
+Every sleep follows a crossing transfer, the count of the last result or
+the configuration after a write or a reset, and the end of that transfer
+is not seen at the ports. The last awake cycle after a result therefore
+depends on the ``pclk`` phase at which the result was taken. The two clocks
+line up again every 10,000 cycles of 889 ps, so wake_edge takes its results
+10,000 cycles apart and finds the last awake cycle by bisection between
+cycles 16 and 130. On the RTL with core sleep it is cycle 46. The 16 idle
+cycles themselves are not checked exactly, and an idle count of 15 or 17
+would move that cycle and pass. The wake after a write or an APB reset is
+checked only in that a probe in the window finds the core awake.
+
+The sign-off configuration lists the testbench as an extra bench. The
+coverage and mutant checks run its seven runs beside the release
+testbench's twelve, and the bench check and a release run do not. For a run
+of its own, the simulator builds it with the design's files, the models of
+``rtl/models`` and the bench, and runs it from the project's root with
+``+test=NAME`` (``+verbose`` prints every transfer). On the RTL with core
+sleep all seven runs pass in 1.7 s together, of which wake_edge, at about
+115,000 cycles, takes 1.0 s and the others 3,000 to 11,000 cycles each. On
+the release 1.0 RTL, which never sleeps, every run fails at the first CU
+that must run two cycles late.
+
 3. Coverage and mutants
 =======================
 
@@ -193,18 +270,23 @@ or with a line that the check does not read fails the check. The netlist is
 simulated with zero delay, so glitch power is not counted, and only the
 typical corner is analysed.
 
-The check was run on the routed netlist of commit 46bc44f with its
-parasitics, and passed with the figures below.
+The RTL of release 1.1 came with commit 46bc44f, and the layout first built
+from it had the release 1.0 clock tree. Commit f2953e4 builds the tree from
+the core gate and hangs each macro gate on the register tree. The check was
+run on the routed netlist of both layouts with its parasitics, and passed
+on both with the figures below.
 
-==============================================  ==============
-Figure                                          Value
-==============================================  ==============
-Full-load standard-cell power                   12.671 mW
-Idle standard-cell power                        0.422 mW (3.3%)
-Partial-load standard-cell power                2.481 mW (19.6%)
-Sustained block power with the macros           23.589 mW
-Idle block power with the macros                1.582 mW
-==============================================  ==============
+==============================================  ==============  ==============
+Figure                                          46bc44f         f2953e4
+==============================================  ==============  ==============
+Full-load standard-cell power                   12.671 mW       12.781 mW
+Idle standard-cell power                        0.422 mW        0.422 mW
+Idle share of full load                         3.3%            3.3%
+Partial-load standard-cell power                2.481 mW        2.490 mW
+Partial-load share of full load                 19.6%           19.5%
+Sustained block power with the macros           23.589 mW       23.700 mW
+Idle block power with the macros                1.582 mW        1.582 mW
+==============================================  ==============  ==============
 
 At idle the descriptor slot's 99 flops, clocked on ``clk`` beside the core
 gate, take 0.140 mW, a third of the idle standard-cell power.
@@ -240,9 +322,10 @@ register and the descriptor slot sit behind gates of their own on ``clk``
 whose flops are counted. Each of the nine macros must take its clock through
 buffers from the ``u_cg_macro`` gate of its own wrapper, and that gate must
 take its clock from ``u_cg_core`` through buffers alone, since any other gate
-between them would stop the macro while its own gate is open. The table gives the counts on the synthesized and
-the routed netlist of commit 46bc44f, which pass, and on the synthesized
-netlist of release 1.0, which fails.
+between them would stop the macro while its own gate is open. The table
+gives the counts on the synthesized netlist of commit 46bc44f and the
+routed netlists of both layouts, which pass with the same counts, and on the
+synthesized netlist of release 1.0, which fails.
 
 =========================================  ===========  ===========
 Count                                      Release 1.1  Release 1.0
@@ -283,16 +366,17 @@ flop on a netlist) passes the first instance and fails the APB reset alone.
 The netlist faults are made by copying a flop's D logic with the reset nets
 replaced, or by rewiring the port's driver. They run on a small netlist of
 the same reset structure in every CI run, and on the routed netlist only
-where the layout has been built or ``RESET_NETLIST`` names one. On commit
-46bc44f both checks pass on the RTL, on the synthesized netlist and on the
-routed netlist, and every planted fault fails as described.
+where the layout has been built or ``RESET_NETLIST`` names one. Both checks
+pass on the RTL of commit 46bc44f, on its synthesized netlist and on the
+routed netlists of both layouts, and every planted fault fails as described
+on each of them.
 
 The scan check drives only the clock ports, with ``scan_en``, ``test_mode``
 and both resets held at 1. Every chain flop is reached through ``u_cg_core``
 and most also through a stage gate, and ``scan_en`` opens each gate during
 shift, so the check needed no change for the sleep gate. Its tests shift
 through two gates in series and fail when the first gate's test enable is
-tied low. On the routed netlist of commit 46bc44f every one of the 16
+tied low. On the routed netlists of both layouts every one of the 16
 chains shifts (15 chains of 437 or 438 ``clk`` flops and one of 70 ``pclk``
 flops).
 
