@@ -38,6 +38,7 @@ LISTS = 2
 # must be behind the core gate, and each macro's clock must come through
 # buffers from its own wrapper's gate.
 CORE_CLOCK = "clk"
+APB_CLOCK = "pclk"
 CORE_GATE = "u_cg_core/u_icg"
 MACRO = re.compile(r"^fakeram_256x(128|64)$")
 MACRO_CLOCK = "clk"
@@ -110,10 +111,14 @@ def check_core_gate(instances, driver, flops):
     always_on = {module: [] for module in ALWAYS_ON}
     free_gates = {gate: 0 for gate in FREE_CLOCK_GATES}
     outside = []
+    unclocked = []
     behind_core = 0
     for name, pins in flops:
         gates, root = clock_path(pins.get("CLK", ""), driver)
+        if root == APB_CLOCK:
+            continue
         if root != CORE_CLOCK:
+            unclocked.append(name.lstrip("\\"))
             continue
         if CORE_GATE in gates:
             behind_core += 1
@@ -124,6 +129,9 @@ def check_core_gate(instances, driver, flops):
         else:
             outside.append(name.lstrip("\\"))
     print(f"clock_gating: {behind_core} clk flops behind the core gate, {len(outside)} outside it that should be behind it")
+    if unclocked:
+        failures.append(f"{len(unclocked)} flops take a clock from neither port through gates and buffers, "
+                        f"such as {unclocked[0]}")
     by_module = {}
     for name in outside:
         by_module.setdefault(module_of(name), []).append(name)

@@ -187,3 +187,14 @@ def test_stage_gate_beside_the_core_gate_fails(tmp_path):
     result = gating_plan(netlist)
     assert result.returncode == 1
     assert "FAIL, 1 clk flops of u_fetch are not behind u_cg_core/u_icg" in result.stdout
+
+
+def test_flop_clocked_from_logic_fails(tmp_path):
+    netlist = planned_netlist(tmp_path / "bad.v")
+    text = netlist.read_text().replace("endmodule", "  AND2x2_ASAP7_75t_L clock_and (.A(clk), .B(d), .Y(clk_and));\n"
+                                       "  SDFHx1_ASAP7_75t_L \\u_satd/odd  (.CLK(clk_and), .D(d), .SI(1'b0), .SE(1'b0), "
+                                       ".QN(q_odd));\nendmodule")
+    netlist.write_text(text)
+    result = gating_plan(netlist)
+    assert result.returncode == 1
+    assert "FAIL, 1 flops take a clock from neither port through gates and buffers, such as u_satd/odd" in result.stdout
