@@ -129,6 +129,12 @@ def main():
     lines += table("Hold at FF, functional mode, five worst endpoints (ps)",
                    load_paths(os.path.join(folder, "func_hold_fast.json")), 5)
     lines += [""]
+    for report, title, count in (("core_gate_setup_slow", "Core gate enable, setup at SS (ps)", 1),
+                                 ("macro_gate_setup_slow", "Macro gate enables, setup at SS (ps)", 9),
+                                 ("wake_ready_setup_slow", "Wake logic to the ready outputs, setup at SS (ps)", 3),
+                                 ("always_on_hold_fast", "Always-on group into the core, hold at FF (ps)", 5)):
+        lines += table(title, load_paths(os.path.join(folder, f"{report}.json")), count)
+        lines += [""]
     for corner, name in (("slow", "SS"), ("fast", "FF")):
         for side, title in (("setup", "setup"), ("hold", "hold")):
             rows = [summarize(check) for check in load_paths(os.path.join(folder, f"shift_{side}_{corner}.json"))]
