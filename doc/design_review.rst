@@ -248,5 +248,5 @@ was first simulated against the release 1.0 testbench.
        on the free ``clk``, so a descriptor offered during sleep is taken at
        once, held in ``u_wake`` and accepted by the sequencer on the core's
        first edge. Only ``ref_ready`` and ``org_ready`` are ANDed with
-       ``awake``. The slot is then clocked at idle (128 flops).
+       ``awake``. The slot is then clocked at idle (99 flops).
      - The twelve release 1.0 runs; the sleep and wake bench

@@ -146,7 +146,7 @@ check.
 =======
 
 Full scan uses 16 chains of the kit's scan flop. Chains 0 to 14 hold the
-``clk`` flops, 436 or 437 each, and chain 15 the 66 ``pclk`` flops; chain
+``clk`` flops, 437 or 438 each, and chain 15 the 70 ``pclk`` flops; chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The kit's scan flop has
 only an inverting output, so data inverts along a chain; the build's chain
 list (``scan_chains.txt``) gives each flop's position and inversion. ``scan_en`` selects

@@ -360,8 +360,8 @@ can sleep.
 Every crossing path and both asynchronous resets carry a ``set_max_delay``
 of one core period without clock latency, with their hold checks removed.
 
-Full scan uses 16 chains built from the kit's scan flop: 15 of 436 or 437
-``clk`` flops and one of the 66 ``pclk`` flops. Clock gates are the kit's
+Full scan uses 16 chains built from the kit's scan flop: 15 of 437 or 438
+``clk`` flops and one of the 70 ``pclk`` flops. Clock gates are the kit's
 ICG behind ``ame_clock_gate``, with the test enable driven by ``scan_en``.
 In ``test_mode`` each reset port asserts its domain's reset directly,
 bypassing the synchronizer, and the release still follows the synchronizer.
@@ -419,8 +419,8 @@ fail every locked run. The descriptor slot therefore keeps its gate, open
 while the slot is empty, on the free ``clk``: it captures a descriptor on
 the edge that takes it, also during sleep. An enable that opened the slot
 only on the accepting edge would need ``desc_valid`` of the same cycle,
-350 ps after the edge, so the slot is clocked at idle, 128 flops at about
-1 uW each. A descriptor taken during sleep sets ``desc_held`` in
+350 ps after the edge, so the slot is clocked at idle, 99 flops at about
+1.4 uW each. A descriptor taken during sleep sets ``desc_held`` in
 ``u_wake``, which closes the slot gate, holds ``desc_ready`` low and wakes
 the core. On the core's first edge the sequencer accepts it from the slot
 as if it had just been offered, and ``desc_held`` clears.

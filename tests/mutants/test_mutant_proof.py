@@ -8,12 +8,12 @@ import subprocess
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SEQUENCER = "rtl/ame_seq.sv"
-READY = "assign desc_ready = desc_ready_q & ~port_rst;"
+READY = "assign desc_ready = desc_ready_q & ~port_rst & ~desc_replay;"
 
 
 def inverted_ready_patch():
     lines = (ROOT / SEQUENCER).read_text().splitlines(keepends=True)
-    changed = [line.replace(READY, "assign desc_ready = ~desc_ready_q & ~port_rst;") for line in lines]
+    changed = [line.replace(READY, "assign desc_ready = ~desc_ready_q & ~port_rst & ~desc_replay;") for line in lines]
     assert changed != lines
     diff = difflib.unified_diff(lines, changed, fromfile=f"a/{SEQUENCER}", tofile=f"b/{SEQUENCER}")
     return "Deliberate difference for this test: desc_ready inverted.\n" + "".join(diff)
