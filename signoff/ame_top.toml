@@ -191,3 +191,13 @@ needs   = ["$build/synth/ame_top.v"]
 name  = "desc_budget_eased"
 patch = "tests/faults/desc_budget_eased.patch"
 fails = "sdc"
+
+# ------------------------------------------------------------------------------
+# Sleep and wake bench
+# ------------------------------------------------------------------------------
+# Core sleep and wake at the ports, with vectors in tests/cases/sleep_wake
+[[extra_bench]]
+top      = "ame_sleep_tb"
+files    = ["tests/sleep/ame_sleep_tb.sv"]
+plusargs = ["+test=idle_count", "+test=wake_ports", "+test=wake_edge", "+test=backpressure",
+            "+test=core_reset", "+test=apb_reset", "+test=apb_sleep"]
