@@ -122,10 +122,12 @@ testbench's twelve, and the bench check and a release run do not. For a run
 of its own, the simulator builds it with the design's files, the models of
 ``rtl/models`` and the bench, and runs it from the project's root with
 ``+test=NAME`` (``+verbose`` prints every transfer). On the RTL with core
-sleep all seven runs pass in 1.7 s together, of which wake_edge, at about
-115,000 cycles, takes 1.0 s and the others 3,000 to 11,000 cycles each. On
-the release 1.0 RTL, which never sleeps, every run fails at the first CU
-that must run two cycles late.
+sleep all seven runs pass in 1.6 s together. wake_edge simulates 94,000
+cycles in 1.0 s, and the others 3,500 to 11,000 cycles each. On the release
+1.0 RTL, which never sleeps, every run fails at the first CU that must run
+two cycles late. With these runs the mutant check caught 29 of 30 mutants,
+one more than the release testbench alone (``u_wake.org_seen`` stuck at 1),
+and line and branch coverage stayed at 99.7% and 99.5%.
 
 3. Coverage and mutants
 =======================
