@@ -237,18 +237,28 @@ two cycles later, with ``desc_ready`` low in between. ``ref_ready`` and
 CU they are low during sleep in any case. A word offered first wakes the
 block and waits for its descriptor as usual. The only effect of sleep at the
 ports is therefore the time that a CU takes, as the table below lists for a
-32x32 CU whose descriptor is taken in cycle 0, with cycle 0 counted from the
-cycle in which the last result was taken and nothing else was pending.
+descriptor taken in cycle 0.
+
+Every result taken changes ``CU_COUNT``, so a status transfer follows it,
+and the 16 idle cycles count from the end of that transfer, about three
+``pclk`` cycles after the result (30 to 50 ``clk`` cycles, with the phase of
+the two clocks). The end of a transfer is not seen at the ports.
 
 =========================================  =======================================
-Descriptor taken in cycle                  Core accepts it into the slot
+Descriptor taken in cycle 0                Core accepts it into the slot
 =========================================  =======================================
-1 to 16 (the block is awake)               at the end of that cycle, as in
-                                           release 1.0
-17 or later (the block sleeps)             two cycles later, so the CU's result
-                                           and every ready edge that follows from
-                                           it come two cycles later than awake
+while the block is awake, before its       at the end of cycle 0, as in release
+last awake cycle                           1.0
+in the last awake cycle                    at the end of cycle 0, but the core
+                                           misses the edge that ends cycle 1, so
+                                           the CU runs one cycle late
+while the block sleeps                     at the end of cycle 2, so the CU runs
+                                           two cycles late
 =========================================  =======================================
+
+A reference or original word offered while the block sleeps wakes it in the
+same way, so a CU whose words come a cycle before its descriptor runs one
+cycle late. Every ready edge and result of a late CU moves with it.
 
 ``res_ready`` held low with a result waiting keeps the block awake, however
 long the result waits. Results are the same as with the clock running, and

@@ -226,6 +226,38 @@ removed, so the list of open items (``signoff/pending``) holds no row for
 them. The sign-off command accepts only one such list, so ``tb/pending`` is
 not kept.
 
+3.1 Release 1.1
+---------------
+
+The sign-off's draw on the release 1.1 RTL (core sleep gate, macro gates,
+on-demand crossings) was run with the design, bench, coverage and mutant
+checks (``signoff run --only lock,design,bench,coverage,mutants`` on commit
+d6997a4). Coverage stayed at 99.7% of lines and 99.5% of branches, and the
+release 1.0 bench alone caught 28 of 30 mutants (93.3%) and 19 of 20 in
+control logic (95%), which is what binds at a release. The table lists the
+mutants that the release 1.0 bench does not catch. Each is kept as a patch
+in ``tests/mutants``.
+
+=========  ================================  ===================================
+Mutant     Mutation                          Answer and result
+=========  ================================  ===================================
+15         ``u_wake.org_seen`` stuck at 1,   caught by the sleep and wake bench,
+           so the core never sleeps          run idle_count; no release 1.0 run
+                                             sees it, and an extra bench does
+                                             not count at a release
+25         the idle isolation value of a     not caught; the same mutation as
+           list-0 gradient operand 0x200     24 of release 1.0 (see above)
+           instead of 0
+95         original words past the           not caught; as in release 1.0
+           expected count written
+=========  ================================  ===================================
+
+The exact idle count of 16 is not pinned by any bench. Every sleep follows
+a crossing transfer whose end is not seen at the ports, and the sleep and
+wake bench finds the last awake cycle by probing, so a count of 15 or 17
+would pass it. Only the power reports and the description of section 3.5
+of the interface specification bind the count.
+
 4. Own checks
 =============
 
