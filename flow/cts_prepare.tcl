@@ -49,12 +49,25 @@ if {$core_gate eq ""} {
   utl::error FLW 953 "no core clock gate on clk"
 }
 
+# Both stand on sites of the fourth row below the core's north edge and are
+# fixed there, since the tree builder moves a clock gate towards its sinks.
 set pin_box [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]
 set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set core    [$block getCoreArea]
-set row_y   [expr {[$core yMax] - 4 * 270}]
-$core_gate setLocation [expr {$pin_x - 2 * $dbu}] $row_y
-$core_gate setPlacementStatus PLACED
+set site    [[lindex [$block getRows] 0] getSite]
+set site_w  [$site getWidth]
+set row_y   [expr {[$core yMax] - 4 * [$site getHeight]}]
+proc on_site {x} {
+  upvar core core site_w site_w
+  expr {[$core xMin] + (($x - [$core xMin]) / $site_w) * $site_w}
+}
+set row_orient R0
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $row_y} { set row_orient [$row getOrient] }
+}
+$core_gate setOrient $row_orient
+$core_gate setLocation [on_site [expr {$pin_x - 2 * $dbu}]] $row_y
+$core_gate setPlacementStatus FIRM
 
 set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set root        [odb::dbInst_create $block $root_master free_clock_root]
@@ -67,6 +80,7 @@ foreach term [$clock_net getITerms] {
 }
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $free_net
-$root setLocation [expr {$pin_x + 2 * $dbu}] $row_y
-$root setPlacementStatus PLACED
+$root setOrient $row_orient
+$root setLocation [on_site [expr {$pin_x + 2 * $dbu}]] $row_y
+$root setPlacementStatus FIRM
 puts "Always-on clock: [llength [$free_net getITerms]] pins behind [$root getName]"

@@ -235,12 +235,15 @@ foreach inst [get_cells -filter "ref_name =~ BUF*"] {
 # The scan controls are freed for this repair, so that the scan chains get
 # their hold repair too. Shift mode times the links between flops at these
 # same clock edges. The scan inputs take the shift budget's early delay for
-# the hold into the first flop of each chain; with their case analysis back
-# in place, that delay times nothing in functional mode.
+# the hold into the first flop of each chain, seen 15 ps early like the data
+# inputs above: with the first flop of a chain in the always-on group, the
+# routed layout came out 8 ps under the ECO stage's hold margin there. With
+# their case analysis back in place, that delay times nothing in functional
+# mode.
 set clk_scan_in {}
 for {set chain 0} {$chain < 15} {incr chain} { lappend clk_scan_in "scan_in\[$chain\]" }
-set_input_delay {*}[at_mean_arrival clk]  -min 0 [get_ports $clk_scan_in]
-set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}[at_mean_arrival clk]  -min -15 [get_ports $clk_scan_in]
+set_input_delay {*}[at_mean_arrival pclk] -min -15 [get_ports {scan_in[15]}]
 
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 repair_timing_helper
