@@ -44,10 +44,11 @@ check-floorplan: $(BUILD)/place.odb
 
 # The same targets on the routed layout, where the M7 obstructions must still
 # stand and every M7 wire, via and cut, signal or supply, must keep its
-# spacing to them.
+# spacing to them, and where the clock tree has placed the core gate and the
+# macro gates.
 check-routed: $(BUILD)/final.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def \
-	    --config flow/config.mk --platform $(PLATFORM_DIR)
+	    --config flow/config.mk --platform $(PLATFORM_DIR) --clock-gates
 
 # SLVT cells may be at most 28% of the cells, and at least 90% of the flops
 # must sit behind a clock gate, both on the final netlist. Every pipeline

@@ -80,6 +80,7 @@ class Library:
         self.sizes = {}           # master: (width, height) in um
         self.classes = {}         # master: CLASS words
         self.pin_faces = {}       # master: edge that holds its signal pins, unturned
+        self.clock_pins = {}      # master: centre of its clk pin, unturned
         self.layers = {}          # layer: {width, spacing table, direction}
         self.vias = {}            # tech via: [(layer, rect um)]
         self.sites = {}           # site: (width, height) in um
@@ -104,6 +105,7 @@ class Library:
         pins_x = []
         width = height = 0.0
         in_signal_pin = False
+        pin = None
         for index in range(index + 1, len(lines)):
             words = lines[index].replace(";", " ").split()
             if not words:
@@ -116,10 +118,14 @@ class Library:
                 self.classes[name] = words[1:]
             elif words[0] == "PIN":
                 in_signal_pin = True
+                pin = words[1]
             elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
                 in_signal_pin = False
             elif words[0] == "RECT" and in_signal_pin:
                 pins_x.append((float(words[1]) + float(words[3])) / 2.0)
+                if pin == "clk":
+                    self.clock_pins[name] = ((float(words[1]) + float(words[3])) / 2.0,
+                                             (float(words[2]) + float(words[4])) / 2.0)
             elif words[0] == "OBS":
                 in_signal_pin = False
         self.sizes[name] = (width, height)
@@ -880,12 +886,74 @@ def check_m7(report, library, layout):
               f"reserved track but not their non-default rule's spacing; that rule is not judged here")
 
 
+# The core gate stands beside the clk pin, and each macro's clock gate in its
+# macro's channel beside the macro's clock pin (block specification, section
+# 6). The check reads the routed layout, since the clock-tree stage places
+# the gates.
+GATE_DISTANCE_UM = 10.0
+CORE_GATE = "u_cg_core/u_icg"
+MACRO_GATE = "/u_cg_macro/u_icg"
+
+
+def placed_point(library, master, x, y, orientation, point):
+    width, height = library.sizes[master]
+    px, py = point
+    if orientation in ("S", "FN"):
+        px = width - px
+    if orientation in ("S", "FS"):
+        py = height - py
+    return x + px, y + py
+
+
+def check_clock_gates(report, library, layout):
+    faults = []
+    names = {name.replace("\\", ""): name for name in layout.components}
+    clock_ports = layout.pins.get("clk") or []
+    core = names.get(CORE_GATE)
+    if core is None or layout.components[core][1] is None:
+        faults.append(f"no placed {CORE_GATE}")
+    elif not clock_ports:
+        faults.append("clk pin not placed")
+    else:
+        _, x, y, _, _ = layout.components[core]
+        distance = min(abs(x - px) + abs(y - py) for _, px, py in clock_ports)
+        if distance > GATE_DISTANCE_UM:
+            faults.append(f"{CORE_GATE} stands {distance:.1f} um from the clk pin, at most {GATE_DISTANCE_UM}")
+    macros = 0
+    worst = 0.0
+    for name, (master, x, y, orientation, _) in layout.components.items():
+        if library.classes.get(master, [])[:1] != ["BLOCK"] or x is None:
+            continue
+        macros += 1
+        wrapper = name.replace("\\", "").split("/")[0]
+        gate = names.get(wrapper + MACRO_GATE)
+        if gate is None or layout.components[gate][1] is None:
+            faults.append(f"no placed {wrapper}{MACRO_GATE}")
+            continue
+        if master not in library.clock_pins:
+            faults.append(f"{master} has no clk pin in its LEF")
+            continue
+        pin_x, pin_y = placed_point(library, master, x, y, orientation, library.clock_pins[master])
+        _, gate_x, gate_y, _, _ = layout.components[gate]
+        box = placed_box(library, master, x, y, orientation)
+        distance = abs(gate_x - pin_x) + abs(gate_y - pin_y)
+        worst = max(worst, distance)
+        if distance > GATE_DISTANCE_UM:
+            faults.append(f"{wrapper}{MACRO_GATE} stands {distance:.1f} um from its macro's clock pin, "
+                          f"at most {GATE_DISTANCE_UM}")
+        elif box[0] < gate_x < box[2]:
+            faults.append(f"{wrapper}{MACRO_GATE} lies over its macro, not in the channel")
+    report.result("clock gates", faults,
+                  f"core gate beside clk, {macros} macro gates within {worst:.1f} um of their clock pins")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--clock-gates", action="store_true", help="hold the placed clock gates too (after the tree)")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config, arguments.platform)
@@ -911,6 +979,8 @@ def main():
     check_keepouts(report, library, placed, settings)
     check_routing_layers(report, placed, settings)
     check_m7(report, library, placed)
+    if arguments.clock_gates:
+        check_clock_gates(report, library, placed)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -60,6 +60,12 @@ class Layout:
                         for index in range(100, 120)]
         self.signals.append(("tag", 305, 60.0, 70.0, (-16, 11, 16, 38)))
         self.routing_word = "ROUTED"
+        # clock gates: the core gate below the clk pin, each macro's gate in
+        # its channel beside the macro's clock pin at the bottom of the row
+        self.gates = {"u_cg_core\\/u_icg": (118.0, self.die[3] - 3.0)}
+        for name, (master, x, y, orientation) in self.macros.items():
+            gate_x = x + MACRO_WIDTH + 1.0 if orientation == "S" else x - 2.0
+            self.gates[f"{name}\\/u_cg_macro\\/u_icg"] = (gate_x, y + 0.5)
 
     def write(self, path, placed=True):
         die = self.die
@@ -77,9 +83,11 @@ class Layout:
         lines.append("    - landing + VIARULE M8_M7 + CUTSIZE 32 32 + LAYERS M7 V7 M8 + CUTSPACING 46 46"
                      " + ENCLOSURE 0 0 11 4 + ROWCOL 4 1 ;")
         lines.append("END VIAS")
-        lines.append(f"COMPONENTS {len(self.macros) + self.cells} ;")
+        lines.append(f"COMPONENTS {len(self.macros) + len(self.gates) + self.cells} ;")
         for name, (master, x, y, orientation) in self.macros.items():
             lines.append(f"    - {name}\\/u_ram {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orientation} ;")
+        for name, (x, y) in self.gates.items():
+            lines.append(f"    - {name} ICGx1_ASAP7_75t_L + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
         for index in range(self.cells):
             lines.append(f"    - cell_{index} {CELL} ;")
         lines.append("END COMPONENTS")
@@ -126,13 +134,13 @@ class Layout:
             handle.write("\n".join(lines) + "\n")
 
 
-def run_check(directory, layout, floorplan=None):
+def run_check(directory, layout, floorplan=None, extra=()):
     placed_path = os.path.join(directory, "place.def")
     floorplan_path = os.path.join(directory, "floorplan.def")
     layout.write(placed_path)
     (floorplan or layout).write(floorplan_path)
     return subprocess.run([sys.executable, CHECK, "--def", placed_path, "--floorplan-def", floorplan_path,
-                           "--config", CONFIG, "--platform", PLATFORM],
+                           "--config", CONFIG, "--platform", PLATFORM, *extra],
                           capture_output=True, text=True)
 
 
@@ -244,3 +252,44 @@ def test_broken_layout_fails(tmp_path, damage, failing):
     result = run_check(tmp_path, layout)
     assert result.returncode == 1, result.stdout + result.stderr
     assert f"FAIL  {failing}" in result.stdout, result.stdout
+
+
+# ------------------------------------------------------------------------------
+# Clock gates on the routed layout
+# ------------------------------------------------------------------------------
+def test_placed_clock_gates_pass(tmp_path):
+    result = run_check(tmp_path, Layout(), extra=["--clock-gates"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS  clock gates" in result.stdout and "8 passed, 0 failed" in result.stdout, result.stdout
+
+
+def core_gate_in_the_band(layout):
+    layout.gates["u_cg_core\\/u_icg"] = (118.0, 110.0)
+
+
+def macro_gate_over_its_macro(layout):
+    master, x, y, orientation = layout.macros["u_rec_a_hi"]
+    layout.gates["u_rec_a_hi\\/u_cg_macro\\/u_icg"] = (x + MACRO_WIDTH - 2.0, y + 0.5)
+
+
+def macro_gate_far_up_the_channel(layout):
+    master, x, y, orientation = layout.macros["u_ref_l1_odd"]
+    layout.gates["u_ref_l1_odd\\/u_cg_macro\\/u_icg"] = (x - 2.0, y + 40.0)
+
+
+def macro_gate_missing(layout):
+    del layout.gates["u_org\\/u_cg_macro\\/u_icg"]
+
+
+@pytest.mark.parametrize("damage, message", [
+    (core_gate_in_the_band, "u_cg_core/u_icg stands"),
+    (macro_gate_over_its_macro, "lies over its macro"),
+    (macro_gate_far_up_the_channel, "from its macro's clock pin"),
+    (macro_gate_missing, "no placed u_org/u_cg_macro/u_icg"),
+])
+def test_misplaced_clock_gate_fails(tmp_path, damage, message):
+    layout = Layout()
+    damage(layout)
+    result = run_check(tmp_path, layout, extra=["--clock-gates"])
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL  clock gates" in result.stdout and message in result.stdout, result.stdout
