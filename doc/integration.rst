@@ -101,6 +101,16 @@ timing counts from the mean clock arrival at the block's port registers, so
 the top's tree must deliver each clock to the block pin at the latency that
 the block's Liberty view gives (section 8.2).
 
+Inside the block, ``clk`` first meets the core sleep gate ``u_cg_core``,
+which stands beside the pin and stops the clock of everything behind the
+ports while the block is idle (interface specification, section 3.5). The
+block's own tree balances the gated core against the small always-on group,
+so the top sees one clock pin with one insertion delay, and sleep changes
+nothing at the ports but the cycle in which a CU's transfers are taken.
+During sleep the block draws little more than its leakage, so its current
+steps up within one cycle when a descriptor, a fill word or an APB write
+wakes it.
+
 Both resets are active low and asserted asynchronously. Each domain releases
 through a two-flop synchronizer on its own clock. The sequences are these:
 
@@ -257,25 +267,27 @@ mode and have no setup or clock-to-output arc: the unread inputs
 ``apb_pslverr``, which are constant or follow the APB inputs only.
 
 The table gives the worst arc of each interface at zero slew and no load
-outside the pin, in ps, from the views of the layout that run 008 signs off
-(final DEF ``b4530feeb042``). Setup and hold are the largest of the interface's
-inputs, clock-to-output the latest and earliest of its outputs.
+outside the pin, in ps, from the views of the release 1.1 layout (final DEF
+``52f528ca2123``), as ``scripts/liberty_summary.py`` prints them. Setup and
+hold are the largest of the interface's inputs, clock-to-output the latest
+and earliest of its outputs.
 
 =========  ======  ======  ========  ========  ======  ======  ========  ========
 Interface  SS                                  FF
 ---------  ----------------------------------  ----------------------------------
 \          Setup   Hold    Latest    Earliest  Setup   Hold    Latest    Earliest
 =========  ======  ======  ========  ========  ======  ======  ========  ========
-desc\_     52.4    166.4   428.0     366.0     16.5    109.7   247.2     215.5
-ref\_      49.5    136.4   459.2     394.0     11.2    97.5    271.6     231.3
-org\_      53.2    159.2   437.2     389.0     10.3    105.3   247.7     229.1
-res\_      -8.3    142.1   502.6     329.1     -4.4    87.7    288.3     193.8
-apb\_      336.4   -7.2    295.0     166.1     174.1   2.4     161.6     92.6
+desc\_     4.8     185.4   504.7     408.1     -0.5    110.3   274.1     230.1
+ref\_      25.1    167.0   551.8     397.3     7.3     107.6   311.2     224.3
+org\_      25.6    186.8   448.8     410.6     4.1     112.9   252.7     232.1
+res\_      -43.4   176.6   505.6     337.9     -21.9   100.4   290.0     198.9
+apb\_      317.6   -3.3    276.9     171.9     163.3   4.7     149.9     95.3
 =========  ======  ======  ========  ========  ======  ======  ========  ========
 
-The insertion delay of ``clk`` at zero slew is 222 to 293 ps at SS and 136
-to 183 ps at FF, and that of ``pclk`` 52 to 56 ps at SS and 32 to 35 ps at
-FF.
+The insertion delay of ``clk`` at zero slew, rise and fall, is 246 to 429 ps
+at SS and 144 to 238 ps at FF, the latest pins being the SRAM macros' clock
+pins behind their gates; that of ``pclk`` is 58 to 69 ps at SS and 35 to
+40 ps at FF.
 
 8.3 Parasitics
 --------------
