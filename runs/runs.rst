@@ -114,3 +114,23 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - 51,229
      - 7,121
+   * - :doc:`010_sleep_layout`
+     - 94313a4
+     - sign-off timing checks, release 1.1 layout
+     - +24.7
+     - 0
+     - +11.3
+     - 0 edges (4 with a quarter of M6 kept back)
+     - 0
+     - 54,907
+     - 7,458
+   * - :doc:`011_signoff`
+     - 36d46a7
+     - sign-off, whole, recorded (PASS)
+     - +24.7
+     - 0
+     - +11.3
+     - 0 edges
+     - 0
+     - 54,907
+     - 7,458
