@@ -215,7 +215,7 @@ was first simulated against the release 1.0 testbench.
      - medium
      - The slot keeps the release 1.0 gate, open while the slot is empty.
      - Sustained and idle power reports; the descriptor checks of the
-       twelve release 1.0 runs
+       twelve release 1.0 runs (run 011)
    * - T2
      - Tying a macro gate's enable or the core gate's enable to 1, or
        changing the idle count, leaves every port trace of the twelve
@@ -227,7 +227,8 @@ was first simulated against the release 1.0 testbench.
        request during sleep. An assertion in each SRAM wrapper ties the
        macro's clock edges to its chip enable.
      - The sleep and wake bench's runs, with mutants and coverage counted in
-       the sign-off
+       the sign-off (run 011: it alone catches mutant 15; the exact count of
+       16 is not pinned, see the verification notes, section 3.1)
    * - T3
      - The always-on group was to go on the scan chains whole, but the core
        reset synchronizer asserts asynchronously and the kit's scan flop has
@@ -237,7 +238,7 @@ was first simulated against the release 1.0 testbench.
      - The reset synchronizer stays off the chains and is bypassed in
        ``test_mode``, as in release 1.0.
      - Core reset during sleep with an access in the first cycle after;
-       ``make scan-check``
+       ``make scan-check`` (run 011)
    * - T4
      - With ``desc_ready`` ANDed with ``awake``, every release 1.0 run fails
        with "desc_ready low with no CU in the block" once the block has slept,
@@ -249,4 +250,4 @@ was first simulated against the release 1.0 testbench.
        once, held in ``u_wake`` and accepted by the sequencer on the core's
        first edge. Only ``ref_ready`` and ``org_ready`` are ANDed with
        ``awake``. The slot is then clocked at idle (99 flops).
-     - The twelve release 1.0 runs; the sleep and wake bench
+     - The twelve release 1.0 runs; the sleep and wake bench (run 011)

@@ -1,18 +1,146 @@
 .. ===========================================================================
-.. release.rst : contents and limits of release 1.0
+.. release.rst : contents and limits of each release
 .. ===========================================================================
 
-##########################
-Meaford-AME release 1.0
-##########################
+#####################
+Meaford-AME releases
+#####################
 
-1. Release
-==========
+Each release is named by the commit from which ``make signoff`` builds it.
+Release 1.1 adds the core sleep gate and the macro clock gates for idle and
+full-load power and keeps everything else of release 1.0. Release 1.0 still
+builds from commit 02bd02a.
+
+1. Release 1.1
+==============
+
+1.1 What changed and why
+------------------------
+
+The power reports of release 1.0 (run 008) showed where the block's power
+went. At idle the block drew 30.1 mW, 28.4 mW of it in the nine macros,
+whose clock pins switched every cycle, and the standard cells drew 14.1% of
+their full-load power against the 15% limit, mostly in the clock tree and
+the 256 ``clk`` flops that no gate covered. Release 1.1 changes the clock
+structure and nothing else of the function:
+
+* each SRAM wrapper gates its macro's clock with its chip enable;
+* the core sleep gate ``u_cg_core`` beside the ``clk`` pin stops every
+  ``clk`` sink but a small always-on group after 16 idle cycles
+  (interface specification, section 3.5);
+* the configuration and status crossings run only when there is something
+  to send, so an idle block sees no crossing traffic;
+* ``desc_ready`` keeps its release 1.0 behaviour, and a descriptor taken
+  during sleep is held until the core wakes (design review, case T4).
+
+The outline, the pins, the floorplan and the power grid are those of
+release 1.0. The clock-tree scripts place the core gate at the pin and each
+macro gate beside its macro's clock pin, M6 keeps a fifth of its capacity
+back at global routing, and hold is repaired to 17 ps before routing
+(run 010).
+
+1.2 Sign-off
+------------
+
+Release 1.1 is the design at commit 385aed6. A clean checkout of it, with
+an empty build folder, built the layout by ``make signoff`` with the
+release bars, and the whole sign-off run ended::
+
+    SIGNOFF PASS ame_top: 31 passed; not applicable: frozen, antenna, levels
+
+That run is run 012 in ``runs/``. Its figures equal those that run 011, the
+recorded whole run on the same layout (final DEF ``52f528ca2123``), wrote to
+``runs/signoff.csv``. The project's own checks passed on both runs. The
+commits after 385aed6 change documents only. The table sets the release's
+power targets against run 011; the block figures are estimates.
+
+=============================================  ==========  ===============
+Target                                         Limit       Run 011
+=============================================  ==========  ===============
+Idle standard-cell power, of full load         5%          3.46%
+Idle block power, macros included              3.0 mW      1.594 mW
+Sustained block power, macros included         32.7 mW     23.467 mW
+Partial-load standard-cell power, of full      50%         19.19%
+load
+Flops behind clock gates                       90%         98.6%
+=============================================  ==========  ===============
+
+
+1.3 Contents and views
+----------------------
+
+The release holds the items of release 1.0 (section 2.2), with the sleep
+and wake testbench (``tests/sleep``) and its vectors added. ``views/`` and
+``views/power/`` were rebuilt from the release 1.1 layout. The built views
+of the release run have these checksums (SHA-256); the GDS holds its
+stream-out time, so its checksum changes with every build.
+
+=============================  ==================================================================
+File                           SHA-256
+=============================  ==================================================================
+``ame_top.gds``                221b771cf4afaed45d15a74c0977b20cc5df1d807d5df5b7720135ed0c89bd54
+``ame_top.v``                  27d7dfb5f85c798c947b4f99ef2d00604096559b0ebb14d0bacf9c6ecb383776
+``ame_top_physical.v``         0aae62730594323cd9c773c568ae0aa10ee1360acd7f5e549fb5837da121bca7
+``ame_top_SS.spef``            f6a4f9cadb056b89259ae1220b1c67b65a19761ee7e4d0a2b480ad5a67103a4e
+``ame_top_FF.spef``            f6a4f9cadb056b89259ae1220b1c67b65a19761ee7e4d0a2b480ad5a67103a4e
+=============================  ==================================================================
+
+1.4 Checks that ran
+-------------------
+
+The sign-off command ran every check of section 2.3 on the release 1.1
+layout, with the sleep and wake testbench counted for coverage and mutants
+in the recorded run. The project's own checks ran on the same layout: the
+floorplan and M7 reservation, the placed core and macro gates, the shift
+through all 16 scan chains, the SLVT share, the gating plan with the core
+gate, the always-on group and the macro gates, the proof of the placed
+netlist against the RTL, the four-state reset simulation from all-X with
+both resets and with each reset alone, on the RTL and on the final netlist,
+the power check against the release's targets, and the view checks.
+
+1.5 Known limits
+----------------
+
+* The SRAM macros have a typical view only, at both corners. Every timing,
+  power and IR figure that rests on them is an estimate, the block powers
+  among them, and the sign-off derates the macros by 10%.
+* Power is counted from the testbench's activity with zero-delay
+  simulation, so glitch power is not counted.
+* Setup at SS is +24.7 ps and hold at FF +11.3 ps, against the +20 ps and
+  +10 ps that the block keeps. The SRAM clocks arrive up to about 160 ps
+  after the registers' mean at SS, since each macro gate drives its macro's
+  pin itself.
+* M6 keeps a fifth of its capacity back at global routing and the other
+  layers a quarter; with a quarter on M6, four gcell edges at the pin face
+  of ``u_ref_l1_even`` overflowed by one track each (run 010).
+* The descriptor slot stays clocked at idle (99 flops, 0.140 of the
+  0.434 mW of idle standard-cell power), because ``desc_ready`` keeps its
+  release 1.0 behaviour (design review, case T4).
+* Mutant 15 of the sign-off draw is caught only by the sleep and wake
+  testbench, which does not count at a release; mutants 25 and 95 survive
+  every bench. No bench pins the idle count of 16 exactly
+  (``doc/verification.rst``, section 3.1).
+* The rtl check proves the final netlist against the RTL except 108 of its
+  21,311 compare points, which rest on random cycles.
+* The sign-off's DRC and LVS on ASAP7 trace metal and vias to the cells'
+  pins; no devices are extracted, and the macros are black boxes.
+* The timing models carry no derates, clock uncertainty or driver, and
+  model no test mode; scan shift is timed flat.
+* The M7 check reads no pins or macro obstructions on M7 and no end-of-line
+  rule.
+* The power reports use the flow's own extraction.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 hands ``ame_top`` to chip integration as a hard macro: the
 frozen RTL, its routed layout at 238.842 x 149.310 um with nine SRAM macros,
-and the views that the encoder top needs to place it eight times. The
-release is tagged ``v1.0``. The layout was built by ``make signoff`` from a
+and the views that the encoder top needs to place it eight times. Release 1.0 is
+the design at commit 02bd02a, with its records at 8a295bb; the tag that was
+meant to name it did not reach the repository. The layout was built by ``make signoff`` from a
 clean checkout of commit 02bd02a with an empty build folder, and the whole
 sign-off run on it, with the release bars applied, ended::
 
@@ -22,8 +150,8 @@ That run is run 009 in ``runs/``. Its figures lie within 2% of those that
 run 008, the recorded whole run on the same layout, wrote to
 ``runs/signoff.csv``. The commits after 02bd02a change documents only.
 
-2. Contents
-===========
+2.2 Contents
+------------
 
 The release holds the following, all built from the repository by
 ``make signoff`` (which runs ``make views``).
@@ -66,8 +194,8 @@ corners is extracted from the final DEF with the kit's RC rules and the
 sign-off's cut resistances; the kit has one set of rules, so the two files
 are equal.
 
-3. Checks that ran
-==================
+2.3 Checks that ran
+-------------------
 
 The sign-off command ran every check on the routed block: function (bench,
 coverage, mutants, gate-level simulation), logic (size, equivalence with the
@@ -84,8 +212,8 @@ the final netlist, the three power reports and the view checks. Each own
 check has a test that shows it failing on a bad input
 (``doc/verification.rst``, section 4).
 
-4. Known limits
-===============
+2.4 Known limits
+----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,
   power and IR figure that rests on them is an estimate, and the sign-off

@@ -222,9 +222,9 @@ passed. The benches reached 99.7% of lines and 99.5% of branches, and caught
 logic (19 of 20). Mutants 99 and 104 now fail the core_reset run, 105 was
 replaced as proved equivalent, and 24 and 95 are the two survivors. The
 mutant check passes, and a pending row under which nothing fails must be
-removed, so the list of open items (``signoff/pending``) holds no row for
-them. The sign-off command accepts only one such list, so ``tb/pending`` is
-not kept.
+removed, so the list of open items holds no row for them. The sign-off
+command accepts only one such list; it was ``signoff/pending`` in release
+1.0 and is ``tb/pending`` from release 1.1 on.
 
 3.1 Release 1.1
 ---------------

@@ -134,3 +134,13 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - 54,907
      - 7,458
+   * - :doc:`012_release`
+     - 385aed6
+     - sign-off, whole, release bars (PASS)
+     - +24.7
+     - 0
+     - +11.3
+     - 0 edges
+     - 0
+     - 54,907
+     - 7,458

@@ -16,93 +16,102 @@ the south edge, flipped so that their read data pins face the logic band
 halves of record sides A and B), the logic band above them, fill and
 descriptor pins west, result pins east, and APB, clocks and test north.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of `ame_top`, tagged `v1.0`. `doc/release.rst` lists
-what it holds, the views, the checks that ran and the known limits. The
-figures below come from the whole sign-off run 008 on commit 49dd56e, made
-by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
-build folder; run 009 repeated it with the release bars on the release
-commit 02bd02a, which ended SIGNOFF PASS ame_top with 31 checks passed
-(`runs/009_release.rst`).
+This is release 1.1 of `ame_top`, the design at commit 385aed6. It adds a clock gate
+to each SRAM macro and a core sleep gate that stops the clock of everything
+behind the ports after 16 idle cycles, and keeps the function, the outline,
+the pins and the floorplan of release 1.0. `doc/release.rst` lists what
+changed and why, the views, the checks that ran and the known limits;
+release 1.0 still builds from commit 02bd02a. The figures below come from
+the whole sign-off run 011 on commit 36d46a7, made by
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
+build folder (`runs/011_signoff.rst`); run 012 repeated it with the release
+bars on the release commit 385aed6 and ended SIGNOFF PASS ame_top with 31
+checks passed (`runs/012_release.rst`). The commits after 385aed6 change
+documents only.
 
 ## Targets and results
 
-The table sets the specification's targets against the measured results of
-run 008 (`runs/008_signoff.rst`) and the project's own checks on the same
-layout.
+The table sets the targets against the measured results of run 011 and the
+project's own checks on the same layout, with those of release 1.0
+(run 008) beside them. The last five rows are release 1.1's own targets,
+which the project's power check holds.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +34.6 ps |
-| Hold at FF | no violation | hold slack +13.8 ps |
-| Scan shift at 100 MHz | met | setup slack +317 ps at SS |
-| Throughput, 32x32 bi CU, three iterations | at most 4,626 cycles | 4,586 cycles |
-| Cells | about 50,000 placed (about 40,000 synthesized at interpolator width 4), at most 100,000 | 40,006 synthesized, 51,229 placed |
-| SLVT share of cells | at most 28% | 4.45% |
-| Outline | 1.6:1 at 53% starting utilization, fixed at RTL freeze | 238.842 x 149.310 um (35,661 um2), 53.1% at the floorplan |
-| Global route | no overflow | 0 gcell edges over capacity |
-| Static IR drop | at most 2% per rail | 0.96% VDD, 1.20% VSS |
-| Idle standard-cell power | at most 15% of full load | 14.1% (1.734 of 12.324 mW) |
-| Partial-load standard-cell power | at most 50% of full load | 20.3% (2.503 of 12.324 mW) |
-| Flops behind clock gates | at least 90% | 95.1%, 43 of 43 planned gates |
-| Router violations and DRC markers | none | 0 and 0 |
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS (run 008); PASS with the release bars (run 009) |
+| Target | Limit | Release 1.0 (run 008) | Release 1.1 (run 011) |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, setup slack +20 ps or better | +34.6 ps | +24.7 ps |
+| Hold at FF | +10 ps or better | +13.8 ps | +11.3 ps |
+| Scan shift at 100 MHz | met | +317 ps at SS | +284 ps at SS |
+| Throughput, 32x32 bi CU, three iterations | at most 4,626 cycles | 4,586 | 4,586 |
+| Cells | about 50,000 placed (about 40,000 synthesized), at most 100,000 | 40,006 synthesized, 51,229 placed | 40,324 synthesized, 54,907 in the final netlist |
+| SLVT share of cells | at most 28% | 4.45% | 4.46% |
+| Outline | 1.6:1 at 53% starting utilization, fixed at RTL freeze | 238.842 x 149.310 um | unchanged |
+| Global route | no overflow | 0 | 0 |
+| Static IR drop | at most 2% per rail | 0.96% VDD, 1.20% VSS | 0.75% VDD, 0.81% VSS |
+| Router violations and DRC markers | none | 0 and 0 | 0 and 0 |
+| Idle standard-cell power, of full load | at most 15% | 14.1% | 3.5% (0.434 of 12.548 mW) |
+| Partial-load standard-cell power, of full load | at most 50% | 20.3% | 19.2% (2.408 of 12.548 mW) |
+| Flops behind clock gates | at least 90% | 95.1% | 98.6%, 43 of 43 planned gates, the core gate and 9 macro gates |
+| Idle standard-cell power, of full load (release 1.1) | at most 5% | 14.1% | 3.5% (0.434 of 12.548 mW) |
+| Idle block power, macros included (release 1.1) | at most 3.0 mW | 30.1 mW | 1.594 mW (estimate) |
+| Sustained block power, macros included (release 1.1) | at most 32.7 mW | 40.9 mW | 23.467 mW (estimate) |
+| Sign-off verdict | SIGNOFF PASS | PASS (run 008), PASS with the release bars (run 009) | PASS (run 011), PASS with the release bars (run 012) |
 
-Power is standard-cell power at the typical corner on the routed netlist with
-its parasitics, from the testbench's sustained, idle and partial-load runs
+Power is counted at the typical corner on the routed netlist with its
+parasitics, from the testbench's sustained, idle and partial-load runs
 (`views/power/`). The macros have a typical view only, so every figure that
-rests on their timing or power is an estimate, and glitch power is not
-counted.
+rests on their timing or power, the block powers among them, is an
+estimate, and glitch power is not counted.
 
 ## What is closed and what is open
 
-Run 008, the whole sign-off run on the routed block built from a clean
-checkout, gives SIGNOFF PASS ame_top with 30 checks passed, the rebuilt
-views, the outline goal and the four planted faults of this design among
-them, and frozen, antenna, levels and record not applicable
-(`runs/008_signoff.rst`). The project's own checks pass on the same layout:
-floorplan and outline, the M7 reservation measured on every routed wire,
-via and cut, the shift through all 16 scan chains, the SLVT share, the
-gating plan and gated share, the proof of the placed netlist against the
-RTL, the four-state reset simulation on the RTL and on the final netlist,
-the three power ratios and the view checks. Global routing ends with no
-overflow (`runs/005_macro_row.rst`), and the ECO stage runs in every build
-(`runs/007_eco_planted.rst`). The block is flat, so flat timing across a
-hierarchy does not apply. The RTL is frozen, and the outline is fixed at
-238.842 x 149.310 um (section 7.1 of the block specification).
-The list of open items, `signoff/pending`, is empty; the sign-off command
-accepts one such list, so there is no `tb/pending`.
+Run 011, the whole sign-off run on the routed block built from a clean
+checkout of commit 36d46a7, gives SIGNOFF PASS ame_top with 29 checks
+passed, the rebuilt views, the outline goal and the four planted faults of
+this design among them, and lock, frozen, antenna, levels and record not
+applicable (`runs/011_signoff.rst`). The project's own checks pass on the
+same layout: floorplan and outline, the M7 reservation measured on every
+routed wire, via and cut, the placed core and macro gates, the shift
+through all 16 scan chains, the SLVT share, the gating plan with the core
+gate, the always-on group and the macro gates, the proof of the placed
+netlist against the RTL, the four-state reset simulation on the RTL and on
+the final netlist from all-X, with both resets and with each reset alone,
+the power check against the specification's and the release's targets, and
+the view checks. Global routing ends with no overflow and the ECO stage
+changes nothing (`runs/010_sleep_layout.rst`). The block is flat, so flat
+timing across a hierarchy does not apply. The list of open items,
+`tb/pending`, is empty.
 
 Open items and known weaknesses:
 
 - The SRAM macros have a typical view only, so every timing, power and IR
   figure that rests on them is an estimate; glitch power is not counted.
-- The block takes 1.20% of the 2% static IR budget on VSS (0.96% on VDD),
-  since the supply stacks were thinned to two rows of cuts to free M6 over
-  the macros; the encoder top keeps the rest (integration notes, section 4).
-- Idle power is 14.1% of full load against 15%, a margin of 0.9 points;
-  the descriptor slot is clocked while empty and the macros' clocks are not
-  gated.
-- The rtl check rests 213 of 21,238 compare points on random cycles.
-- The ECO stage's own extraction reads setup about 12 ps worse and hold
-  0.5 ps better than the sign-off's.
-- The Liberty setup tables are about 2 ps optimistic at 40 ps of input slew
-  on `res_ready`; the models carry no derates, uncertainty or driver.
+- Hold at FF is +11.3 ps against the +10 ps that the block keeps, and
+  setup at SS +24.7 ps against +20 ps. The SRAM clocks arrive up to
+  about 185 ps after the registers' mean at SS, since each macro gate drives
+  its macro's pin itself (`runs/010_sleep_layout.rst`).
+- M6 keeps a fifth of its capacity back at global routing, against a
+  quarter on the other layers; with a quarter, four gcell edges at the pin
+  face of `u_ref_l1_even` overflowed by one track each, with tracks free
+  (`runs/010_sleep_layout.rst`).
+- The descriptor slot (99 flops) is clocked at idle, because `desc_ready`
+  keeps its release 1.0 behaviour (design review, case T4); it takes about
+  a third of the idle standard-cell power.
+- Mutant 15 of the sign-off draw (`u_wake.org_seen` stuck at 1, so the core
+  never sleeps) is caught only by the sleep and wake testbench, which does
+  not count at a release; mutants 25 and 95 survive every bench, as 24 and
+  95 did in release 1.0 (`doc/verification.rst`, sections 3 and 3.1). No
+  bench pins the idle count of 16 exactly, since every sleep follows a
+  crossing transfer whose end is not seen at the ports.
+- The rtl check rests 108 of 21,311 compare points on random cycles.
+- The ECO stage's own extraction reads setup about 6 to 12 ps worse and
+  hold about 0.5 to 1 ps better than the sign-off's.
+- The Liberty setup tables are about 2 ps optimistic at 40 ps of input slew;
+  the models carry no derates, uncertainty or driver.
 - The M7 check reads no pins or macro obstructions on M7 and measures no
-  end-of-line rule; the gating plan is checked by gate name, not by proving
-  each flop behind its stage's gate.
-- The netlist reset simulation starts both resets together from all-X and
-  then applies each alone; each reset alone from all-X was not run.
+  end-of-line rule.
 - The sign-off's `sdc` fault takes about 40 minutes of each whole run.
-- Mutants 24 and 95 of the sign-off draw survive, while the draw's score
-  passes (29 of 30, and 19 of 20 in control logic). 24 is believed
-  equivalent, but the equivalence checker ended undecided on it
-  (`make mutant-proof`); 95 is not seen at any port. No bench assertion was
-  added for them, because the sign-off's design check fails a bench that
-  reaches inside the design (`doc/verification.rst`, section 3). Mutants 99
-  and 104 are caught by the `core_reset` run, and the sign-off command's own
-  proof finds 105 equivalent.
 
 ## Layout of the repository
 
@@ -111,12 +120,12 @@ Open items and known weaknesses:
 | `doc/` | block specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog of `ame_top`, one module per file; `rtl/models/` holds simulation models of the macros and the clock gate |
 | `model/` | bit-exact Python reference model and the vector generator |
-| `tb/` | self-checking top-level testbench |
-| `tests/` | project tests; `tests/cases/` holds the generated vectors and hand-written inputs |
+| `tb/` | self-checking top-level testbench; `tb/pending`, the list of open items |
+| `tests/` | project tests; `tests/sleep/` the sleep and wake testbench; `tests/cases/` holds the generated vectors and hand-written inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, macro placement, M7 reservation, power grid, clock tree and ECO stage, stage settings; `flow/views/` the view writers |
 | `scripts/` | own checks (floorplan and M7 reservation, SLVT share, clock gating, scan, power, views) and the timing read-out |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table and records |
 | `views/` | committed hand-off views of the routed block: LEF, Liberty at SS and FF, SDC by mode; `views/power/` the three power reports |
 | `tools/` | everything that names the tools: make include, synthesis script, tool notes |
