@@ -107,7 +107,7 @@ the power check against the release's targets, and the view checks.
 * Power is counted from the testbench's activity with zero-delay
   simulation, so glitch power is not counted.
 * Setup at SS is +24.7 ps and hold at FF +11.3 ps, against the +20 ps and
-  +10 ps that the block keeps. The SRAM clocks arrive up to about 160 ps
+  +10 ps that the block keeps. The SRAM clocks arrive up to about 185 ps
   after the registers' mean at SS, since each macro gate drives its macro's
   pin itself.
 * M6 keeps a fifth of its capacity back at global routing and the other
