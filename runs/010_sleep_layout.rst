@@ -126,6 +126,29 @@ unless named)::
                                  32.4  u_wake/desc_held -> u_seq/current_valid/SI
                                  32.4  u_apb/hold_cu_count[6] -> u_seq/cu_count[5]/SI
 
+The ten worst setup paths at SS and the five worst hold paths at FF, read
+the same way on the layout of 94313a4 (slack in ps; depth counts logic cells
+between the registers, buf their buffers and inverters)::
+
+    Setup at SS, functional mode
+    17.2  reg to reg       18    7  slowest stage AO32x1 45 ps            u_seq/cu_bi -> u_update/g_list[0].g_divider[0].saturate
+    17.8  reg to reg       22    8  slowest stage FAx1 49 ps              u_seq/cu_bi -> u_bipred/record_word[79]
+    19.2  reg to reg       22    1  slowest stage OR5x1 50 ps             u_corr/g_lane[1].g_term[3].value[1] -> u_update/g_list[1].g_divider[3].remainder[39]
+    20.0  reg to reg       22    1  slowest stage OR5x1 50 ps             u_corr/g_lane[1].g_term[3].value[1] -> u_update/g_list[1].g_divider[3].remainder[38]
+    22.9  reg to reg       15    4  slowest stage FAx1 84 ps              u_update/g_list[0].g_divider[0].low[0] -> u_update/upd_mv[10]
+    23.3  reg to reg       22    8  slowest stage OA331x1 50 ps           u_seq/cu_bi -> u_bipred/record_word[140]
+    23.5  reg to reg       19    5  slowest stage AO32x1 50 ps            u_seq/cu_bi -> u_update/g_list[0].g_divider[1].saturate
+    25.3  reg to reg       18    4  slowest stage OA331x1 49 ps           u_seq/cu_bi -> u_update/g_list[1].g_divider[1].saturate
+    25.7  reg to reg       19    5  slowest stage XOR2x2 59 ps            u_satd/active -> u_satd/block[1][2][14]
+    26.0  reg to reg       22    8  slowest stage OA331x1 50 ps           u_seq/cu_bi -> u_bipred/record_word[142]
+
+    Hold at FF, functional mode
+    12.1  reg to reg        0    0  data 41 ps, capture clock +24 ps      u_interp/g_column[2].u_column/pred[9] -> u_interp/g_column[0].u_column/vertical_select[19]/SI
+    12.7  reg to reg        0    0  data 41 ps, capture clock +24 ps      u_interp/g_column[2].u_column/pred[10] -> u_interp/g_column[0].u_column/vertical_select[39]/SI
+    12.9  reg to reg        0    0  data 40 ps, capture clock +23 ps      u_interp/g_column[2].u_column/pred[6] -> u_interp/g_column[0].u_column/history[3][3]/SI
+    13.3  reg to reg        0    0  data 42 ps, capture clock +24 ps      u_interp/g_column[2].u_column/pred[8] -> u_interp/g_column[0].u_column/vertical_select[26]/SI
+    14.0  reg to reg        0    0  data 39 ps, capture clock +24 ps      u_fetch/org_write_address[0] -> u_fetch/aligned_first/SI
+
 The ten worst setup paths at SS are register to register, +17.2 to +26.0 ps
 in the flow's extraction: the bi flag ``u_seq/cu_bi`` into the update's
 saturation and the record word, the correlation terms into the dividers'
