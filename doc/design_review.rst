@@ -251,3 +251,70 @@ was first simulated against the release 1.0 testbench.
        first edge. Only ``ref_ready`` and ``org_ready`` are ANDed with
        ``awake``. The slot is then clocked at idle (99 flops).
      - The twelve release 1.0 runs; the sleep and wake bench (run 011)
+
+4. Release 1.2
+==============
+
+Rows U1 to U5 give the failing cases found in the plan of release 1.2, that
+is the spare clusters, the revision byte and the metal-only change path,
+with the fix that the specification takes and the check or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The floorplan step removes every cell that drives nothing and gives
+       every tie load a new tie cell of its own, so the unconnected partner
+       of each revision bit would vanish and a later revision would need new
+       base layers.
+     - high
+     - Sixteen revision cells in eight TIEHI and TIELO pairs under
+       ``u_apb/u_revision``, kept through synthesis, protected from both
+       steps at the floorplan and placed FIXED in abutting pairs. The
+       spares' tie cells and tie nets are protected in the same way.
+     - The revision-cell check (``scripts/check_spares.py``), seen to fail
+       with one partner removed (``tests/test_check_spares.py``)
+   * - U2
+     - The change path routed on M1 and claimed to touch only the changed
+       nets, while the incremental router also moves neighbouring wires and
+       clock trunks. Hold at FF is only 1.3 ps above its +10 ps, so a moved
+       neighbour can break it unseen.
+     - medium
+     - The changed nets route on M2 to M7 with the M7 reservation kept, as
+       in the base flow. The record of a change lists every net that the
+       router touched and the setup and hold of the whole block at both
+       corners before and after.
+     - The rehearsal's run record (``runs/``)
+   * - U3
+     - A rehearsal signed off with a subset of the checks ends PARTIAL and
+       leaves out the checks that a metal change most often breaks.
+     - medium
+     - A changed block counts only on a whole SIGNOFF PASS of its own
+       configuration together with the project's routed checks (M7
+       reservation, floorplan, gating, scan, four-state reset) on the
+       changed database.
+     - The rehearsal's whole sign-off run (``runs/``)
+   * - U4
+     - Spares are told apart by name. A spare that a change puts to use
+       keeps its name, so it would stay out of the scan stitching and the
+       gating count, and the cluster check would still take it as unused.
+     - low
+     - A cell is an unused spare by its connections, every input on its
+       cluster's tie and every output open, in the scan stitching, the
+       gating count and the cluster check.
+     - The cluster and gating checks on the rehearsal's changed database
+   * - U5
+     - About 50 clusters cannot bring every site within 15 um of a cluster
+       centre, and about 56 are needed.
+     - low
+     - The count is derived from the grid, 59 clusters for a radius of
+       14.7 um (block specification, section 8.2), and the cluster check
+       expects it.
+     - The cluster check's largest distance on the routed layout

@@ -362,3 +362,128 @@ error. Setup above zero slew is therefore held to 1% of the clock period.
 The checks leave out the hold arcs, the early delays, the combinational
 arcs, the shift constraints and the netlists. Each check has tests that feed
 it a broken view and see it fail.
+
+9. Spare cells and metal-only changes
+=====================================
+
+The block carries clusters of spare cells over the whole core and a
+revision byte that is set by metal, so that a fault found after the base
+layers are fixed can be mended by a change of the metal layers alone
+(block specification, section 8).
+
+9.1 Spare clusters
+------------------
+
+Every standard-cell site of the core lies within 15 um of a cluster
+centre. Of the 59 clusters, 33 stand as 11 columns by 3 rows over the
+logic band, and 26 in single columns on the centre lines of the free rows
+below it, in the two end slots, the five pin channels and the rows over the
+original's macro. The block specification, section 8.2, gives the regions
+and the count of each. The spare cluster list (``doc/spare_clusters.rst``)
+is generated from the routed layout and gives every cluster's name and
+centre.
+
+Each cluster holds 21 LVT cells, placed FIXED, as the table lists with the
+pins that a change list names. A cell is named
+``spare_<column>_<row>_<kind><n>``, for example ``spare_07_2_nand3``, and
+the two tie nets of a cluster are ``spare_<column>_<row>_low`` and
+``spare_<column>_<row>_high``.
+
+=============  =========================  ==============  ======  ==========
+Names          Cell                       Inputs          Output  Inputs on
+=============  =========================  ==============  ======  ==========
+nand0 to 3     ``NAND2x1_ASAP7_75t_L``    A, B            Y       ``_low``
+nor0 to 3      ``NOR2x1_ASAP7_75t_L``     A, B            Y       ``_high``
+inv0, inv1     ``INVx1_ASAP7_75t_L``      A               Y       ``_low``
+aoi0, aoi1     ``AOI22x1_ASAP7_75t_L``    A1, A2, B1, B2  Y       ``_low``
+oai0, oai1     ``OAI22x1_ASAP7_75t_L``    A1, A2, B1, B2  Y       ``_high``
+xor0           ``XOR2x1_ASAP7_75t_L``     A, B            Y       ``_low``
+buf0, buf1     ``BUFx2_ASAP7_75t_L``      A               Y       ``_low``
+flop0, flop1   ``SDFHx1_ASAP7_75t_L``     CLK, D, SE, SI  QN      ``_low``
+tielo0         ``TIELOx1_ASAP7_75t_L``    none            L       drives
+                                                                  ``_low``
+tiehi0         ``TIEHIx1_ASAP7_75t_L``    none            H       drives
+                                                                  ``_high``
+=============  =========================  ==============  ======  ==========
+
+Outputs of unused spares are open, and the spare flops' clocks are tied
+low, so the clusters draw leakage only and put no load on the clock tree.
+Unused spare flops are not on the scan chains of section 7. A spare that a
+change puts to use keeps its name and counts as logic in every check.
+
+9.2 Revision cells
+------------------
+
+The revision byte of ``ID`` (interface specification, section 4) comes from
+sixteen tie cells under ``u_apb/u_revision``. Bit ``N`` has a
+``TIEHIx1_ASAP7_75t_L`` named ``u_high`` and a ``TIELOx1_ASAP7_75t_L`` named
+``u_low`` in the generate block ``bit_pair[N]``. The cell of the bit's value
+drives the bit's net and the other has its output open, so release 1.2 has
+``u_high`` driving bit 0 and ``u_low`` driving bits 1 to 7. The cells stand
+FIXED in eight pairs beside the APB register block near the north edge, the
+two cells of a pair abutting in one row. The spare cluster list gives each
+cell's flat name, as synthesis writes it, and its place.
+
+9.3 Making a change
+-------------------
+
+A metal-only change is kept under ``eco/NAME/``, with the RTL patch, its
+specification change and a change list, and is built by
+``make eco-metal ECO_NAME=NAME``. The change list holds one action a line,
+in the forms of the table below, with the instance and net names of the
+routed database.
+
+=====================================  ==========================================
+Line                                   Action
+=====================================  ==========================================
+``create NET``                         adds a net with no pins
+``connect INSTANCE PIN NET``           joins a pin of the instance to the net
+``disconnect INSTANCE PIN``            lifts a pin of the instance off its net
+=====================================  ==========================================
+
+To flip a revision bit, the driving cell's output is disconnected and its
+partner's output is connected to the bit's net. A spare gate is put to use
+by disconnecting its inputs from the cluster's tie net and connecting them
+and its output to the nets of the fix.
+
+The stage applies the list to a copy of the release's routed database,
+routes the touched nets again on M2 to M7 and writes the changed block's
+database, netlists, SPEF and GDS. Cells, places, orientations, fill and
+the power grid stay as in the release, so the outline, the pins and the
+reserved M7 tracks of the abstract do not change. The block's own M7 wires
+can move, so the M7 obstructions of the abstract and the timing models must
+be rebuilt from the changed database before the top takes it.
+
+9.4 Checking a change
+---------------------
+
+A changed block has a sign-off configuration of its own, with the
+release's limits and a frozen table. It is accepted only when the whole
+sign-off run of that configuration ends SIGNOFF PASS and the project's
+routed checks pass on the changed database. The checks that bear on a
+metal-only change are listed below.
+
+=====================  ======================================================
+Check                  Rule
+=====================  ======================================================
+frozen                 base layers, pins and outline equal those of the
+                       release's routed database
+whole sign-off         SIGNOFF PASS of the change's own configuration, with
+                       the patched expectations in its testbench
+M7 reservation         no shape of the block on a reserved M7 track or within
+                       the M7 spacing of it
+floorplan              outline, macro row and pins as the block
+                       specification, section 7, sets them
+gating, scan           used spares counted as logic, and a used spare flop
+                       either on the nearest chain between two of its flops
+                       or listed as unscanned with the reason
+four-state reset       the reset simulation on the changed netlist
+cluster                59 complete clusters, unused spares tied to their own
+                       cluster and open, every site within 15 um of a cluster
+                       centre, used spares reported with what they join
+revision cells         sixteen cells in abutting FIXED pairs, and the byte
+                       that the change sets
+=====================  ======================================================
+
+The stage's report lists every net that the router touched and the setup
+and hold of the whole block at both corners before and after the change.

@@ -292,7 +292,13 @@ Offset   Name         Access  Reset       Fields
 0x004    THRESHOLD    RW      0x00000040  15:0 energy threshold ``T`` of the update
 0x008    CU_COUNT     RO      0x00000000  15:0 results returned since core reset, wraps
 0x00C    ERROR_COUNT  RO      0x00000000  7:0 results with the error bit, wraps
-0x010    ID           RO      0x414D4501  block and revision
+0x010    ID           RO      0x414D4501  31:8 block, 0x414D45; 7:0 revision
 =======  ===========  ======  ==========  ===========================================
 
 Unused bits of a register read as 0 and ignore writes.
+
+The revision field of ``ID`` is set by metal. Each of its bits is driven by
+one cell of a pair of tie cells, a TIEHI for 1 or a TIELO for 0, and the
+other cell of the pair stands unconnected beside it, so a metal-only change
+can set any value. Release 1.2 reads 0x414D4501 (revision 0x01). A later
+metal-only revision changes bits 7:0 alone.

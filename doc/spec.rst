@@ -454,6 +454,17 @@ reports on the routed netlist with its parasitics. The macros' figures rest
 on their typical view and are estimates. The cells are LVT, with SLVT
 allowed up to 28% of cells.
 
+Release 1.2 holds the block, with its spare and revision cells, to these
+targets: setup slack at SS of +20 ps or better, hold slack at FF of +10 ps
+or better, no global-route overflow, no DRC marker, static IR drop at most
+2% per rail, SLVT at most 28% of cells, at most 100,000 cells and at most
+4,626 cycles for a 32x32 bi CU. Its power targets are idle standard-cell
+power at most 5% and partial-load power at most 50% of full load, idle
+block power at most 3.0 mW and sustained block power at most 32.7 mW, both
+with the macros and with the spares' leakage counted, and at least 90% of
+functional flops behind clock gates. Unused spare flops are left out of
+that share (section 8.1).
+
 7. Floorplan and power grid
 ===========================
 
@@ -573,3 +584,181 @@ extraction rules have one corner, so both corners take the same parasitics.
 On the layout of run 005 the stage's extraction gave setup 12.2 ps worse
 than the sign-off's and hold 0.5 ps better, so the hold margin is 11 ps, one
 more than the +10 ps that the block keeps at FF.
+
+8. Spare cells and metal-only changes
+=====================================
+
+A fault found after the base layers are fixed can only be mended in the
+metal layers. The block therefore carries clusters of unused cells over the
+whole core, and the revision byte of the ``ID`` register is set by metal, so
+that software can tell a part changed in this way from the release.
+
+8.1 Spare clusters
+------------------
+
+A cluster holds 19 unused logic cells and the two tie cells that hold their
+inputs, all LVT, as the table lists.
+
+=======  =========================  =====  ============================
+Kind     Cell                       Count  Inputs on
+=======  =========================  =====  ============================
+nand     ``NAND2x1_ASAP7_75t_L``    4      TIELO
+nor      ``NOR2x1_ASAP7_75t_L``     4      TIEHI
+inv      ``INVx1_ASAP7_75t_L``      2      TIELO
+aoi      ``AOI22x1_ASAP7_75t_L``    2      TIELO
+oai      ``OAI22x1_ASAP7_75t_L``    2      TIEHI
+xor      ``XOR2x1_ASAP7_75t_L``     1      TIELO
+buf      ``BUFx2_ASAP7_75t_L``      2      TIELO
+flop     ``SDFHx1_ASAP7_75t_L``     2      TIELO (CLK, D, SE and SI)
+tielo    ``TIELOx1_ASAP7_75t_L``    1      none
+tiehi    ``TIEHIx1_ASAP7_75t_L``    1      none
+Total                               21
+=======  =========================  =====  ============================
+
+The flop is the design's own register type after the scan swap. The cells
+of one cluster take 2.51 um2.
+
+Every input of a spare is on a tie cell of its own cluster and never on a
+rail. The NOR2 and OAI22 inputs are on its TIEHI, and all other inputs on
+its TIELO. Outputs are left open. A spare therefore never toggles, and the
+spare flops put no load on the clock tree.
+
+The floorplan stage places the clusters after the power grid and before any
+logic, with status FIXED, and no later stage moves, resizes or removes them.
+At the floorplan the flow removes cells that drive nothing and gives every
+tie load a tie cell of its own. Either step would undo the clusters, so the
+spares, their tie cells and their tie nets are protected from both and stand
+unchanged in the routed database. Unused spare flops are left off the scan
+chains and out of the share of flops behind clock gates.
+
+A cell counts as an unused spare when every input is on its cluster's tie
+net and every output is open, whatever its name. The scan stitching,
+the gating count and the cluster check tell spares apart in this way,
+because a spare that a metal change puts to use keeps its name and must then
+count as logic.
+
+8.2 Cluster grid
+----------------
+
+Every standard-cell site of the core must lie within 15 um of a cluster
+centre, measured from the centre of the site to the mean of the centres of
+the cluster's cells. The sites are those of every row, as the rows are cut
+round the macros and their halos. Cells sit on sites and rows, so a
+cluster's centre can stand up to about 0.3 um from its grid point, and the
+grid is laid out for a radius of 14.7 um.
+
+The logic band above the macro row spans x 1.998 to 236.844 um and y 87.184
+to 147.150 um, which is 234.846 x 59.966 um. A grid of nx columns and ny rows
+divides it into tiles of (234.846 / nx) x (59.966 / ny) um with a cluster
+at the centre of each, and covers the band when half the diagonal of a tile
+is at most 14.7 um. The grids with the fewest clusters are compared below.
+
+======  ========  =============  ===================
+Grid    Clusters  Tile (um)      Half-diagonal (um)
+======  ========  =============  ===================
+10 x 3  30        23.48 x 19.99  15.42
+8 x 4   32        29.36 x 14.99  16.48
+11 x 3  33        21.35 x 19.99  14.62
+======  ========  =============  ===================
+
+The band takes the 11 x 3 grid, the smallest that covers it.
+
+Below the band, rows remain only in the free regions between the macros,
+bounded by the macros' 1.0 um halos. Macros that stand back to back are two
+halos apart and leave no row between them. Each region takes one column of
+clusters on its centre line, as many as bring every site of the region
+within 14.7 um of a cluster, the band's clusters included. The top of a
+region is its highest site that the band's clusters do not reach, and its n
+clusters stand at the middles of n equal parts of the span from its south
+edge to that top. The regions are listed from west to east.
+
+================================  ==================  ==========  ========  ========
+Region                            x (um)              South (um)  Top (um)  Clusters
+================================  ==================  ==========  ========  ========
+West end slot                     1.998 to 10.181     2.160       86.805    3
+Channel 1, list-0 banks           28.901 to 38.901    2.160       83.295    3
+Channel 2, list-1 banks           76.341 to 86.341    2.160       85.995    4
+Channel 3, west of the original   105.061 to 115.061  2.160       86.805    4
+Rows over the original            115.061 to 133.781  45.184      86.805    2
+Channel 4, record low halves      152.501 to 162.501  2.160       85.995    4
+Channel 5, record high halves     199.941 to 209.941  2.160       83.295    3
+East end slot                     228.661 to 236.844  2.160       86.805    3
+================================  ==================  ==========  ========  ========
+
+The block holds 33 + 26 = 59 clusters, which is 1,239 cells and 148 um2 of
+cell area, 0.4% of the core. With every cluster on its grid point, the
+largest distance from a site to the nearest cluster is 14.68 um, at the
+north-west corner of the west end slot. The cluster check expects 59
+clusters and measures the largest distance on the routed layout, from the
+placed clusters' centres, against 15 um.
+
+8.3 Names
+---------
+
+A spare cell is named ``spare_<column>_<row>_<kind><n>``, with the kind of
+the table in section 8.1 and ``n`` counting from 0 within the kind, for
+example ``spare_07_2_nand3`` or ``spare_07_2_flop1``. Columns are numbered
+with two digits from 00, west to east over the whole core by the x of the
+cluster centre, the band's columns and the regions' together. Rows are
+numbered from 0, south to north within a column. The tie nets of a cluster
+are ``spare_<column>_<row>_low`` and ``spare_<column>_<row>_high``.
+
+8.4 Revision byte
+-----------------
+
+Bits 7:0 of ``ID`` come from eight pairs of tie cells in ``ame_revision``
+(instance ``u_apb/u_revision``), one generate block per bit holding a
+``TIEHIx1_ASAP7_75t_L`` named ``u_high`` and a ``TIELOx1_ASAP7_75t_L`` named
+``u_low``. The cell of the bit's value drives the bit's net, and its partner
+stands beside it with its output unconnected, so any bit can be flipped by
+metal alone. The two states of a bit are shown below.
+
+=====  ==============  ===========
+Bit    Drives the net  Output open
+=====  ==============  ===========
+1      ``u_high``      ``u_low``
+0      ``u_low``       ``u_high``
+=====  ==============  ===========
+
+Release 1.2 sets the byte to 0x01, so ``ID`` reads 0x414D4501 as before.
+Synthesis keeps all sixteen cells, and the floorplan protects them as it
+protects the spares' ties. They are placed FIXED beside the APB register
+block in eight pairs, the two cells of a pair abutting in one row. The
+revision-cell check finds them on the routed layout by the instance path
+``u_apb/u_revision`` and their masters, and reads each bit from the cell
+that drives its net.
+
+8.5 Metal-only changes
+----------------------
+
+A change after the base layers are fixed is kept under ``eco/NAME/`` in
+three parts: the RTL patch, the change to this specification and the
+interface specification, and a change list that names the spare or
+revision cells, their pins and the nets they join. A changed part also
+moves the revision byte.
+
+The metal-only stage applies the change list to a copy of a release's
+routed database. It removes the wires of every net that the list touches
+and routes those nets again incrementally on M2 to M7, as the base flow
+routes, with the M7 reservation kept. It writes the changed block's
+database, netlists, SPEF and GDS. Cells, places, orientations, fill and the
+power grid stay exactly as in the start database, and the stage fails if any
+of them differs. The incremental router can also move wires of neighbouring
+nets, clock nets among them, so the stage reports every net whose wires
+changed and the setup and hold of the whole block at both corners, before
+and after the change.
+
+A spare flop put to use is stitched by metal into the nearest scan chain,
+between two of its flops, and the scan check runs on the changed chain.
+Where shift timing does not allow this, the flop is listed as unscanned,
+with the reason.
+
+A changed block has a sign-off configuration of its own with the release's
+limits and a frozen table that holds its base layers, pins and outline to
+the release's routed database. Its function differs from the release, so its
+testbench carries the patched expectations and the locked copy of the
+release's testbench does not apply. The changed block counts as signed off
+only when the whole sign-off run of that configuration ends SIGNOFF PASS and
+the project's routed checks pass on the changed database: the M7
+reservation, floorplan, gating and scan checks, the four-state reset
+simulation, and the cluster and revision-cell checks.
