@@ -34,6 +34,13 @@ COLUMN_GATES = ["u_interp/g_column[{column}].u_column/u_cg_" + stage
 LANES = 2
 LISTS = 2
 
+# An unused spare flop has its clock, data and scan pins on tie cells and its
+# output open. It is told apart by these connections, never by its name, so
+# a spare that a change has put to use is counted like any other flop.
+TIE = re.compile(r"^TIE(HI|LO)")
+SPARE_TIED_PINS = ("CLK", "D", "SE", "SI")
+FLOP_OUTPUTS = ("Q", "QN")
+
 # Core sleep gate and macro gates. Every clk flop outside the always-on group
 # must be behind the core gate, and each macro's clock must come through
 # buffers from its own wrapper's gate.
@@ -89,6 +96,36 @@ def clock_path(net, driver):
 def module_of(name):
     parts = name.lstrip("\\").split("/")
     return parts[0] if len(parts) > 1 else "the top"
+
+
+# ---------------------------------------------------------------------------
+# Unused spare flops
+# ---------------------------------------------------------------------------
+def read_ports(path):
+    """Names of the top module's ports, without their bit ranges."""
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    ports = set()
+    for declaration in re.findall(r"\b(?:input|output|inout)\b([^;]*);", text):
+        declaration = re.sub(r"\[[^\]]*\]", " ", declaration)
+        ports.update(name.strip().lstrip("\\") for name in declaration.split(",") if name.strip())
+    return ports
+
+
+def unused_spares(instances, ports):
+    tie_nets = {net for cell, pins in instances.values() if TIE.match(cell) for net in pins.values() if net}
+    uses = {}
+    for _, pins in instances.values():
+        for net in pins.values():
+            uses[net] = uses.get(net, 0) + 1
+    spares = set()
+    for name, (cell, pins) in instances.items():
+        if not FLOP.match(cell) or not all(pins.get(pin) in tie_nets for pin in SPARE_TIED_PINS):
+            continue
+        outputs = [pins[pin] for pin in FLOP_OUTPUTS if pins.get(pin)]
+        if any(uses[net] > 1 or re.sub(r"\[.*", "", net.lstrip("\\")) in ports for net in outputs):
+            continue
+        spares.add(name)
+    return spares
 
 
 # ---------------------------------------------------------------------------
@@ -192,7 +229,9 @@ def main():
 
     # A gate can feed further gates, so a flop counts behind each gate up
     # its clock path.
-    flops = [(name, pins) for name, (cell, pins) in instances.items() if FLOP.match(cell)]
+    spares = unused_spares(instances, read_ports(args.netlist))
+    flops = [(name, pins) for name, (cell, pins) in instances.items() if FLOP.match(cell) and name not in spares]
+    print(f"clock_gating: {len(spares)} unused spare flops left out (clock, data and scan pins tied, output open)")
     if not flops:
         print("clock_gating: no flops found", file=sys.stderr)
         return 1

@@ -6,6 +6,8 @@ import pathlib
 import subprocess
 import sys
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "netlists"
 
@@ -198,3 +200,44 @@ def test_flop_clocked_from_logic_fails(tmp_path):
     result = gating_plan(netlist)
     assert result.returncode == 1
     assert "FAIL, 1 flops take a clock from neither port through gates and buffers, such as u_satd/odd" in result.stdout
+
+
+# ---------------------------------------------------------------------------
+# Spare flops in the gated share
+# ---------------------------------------------------------------------------
+SPARE_TIE = "  TIELOx1_ASAP7_75t_L spare_00_0_tielo0 (.L(spare_00_0_low));"
+TIED = ".D(spare_00_0_low), .SE(spare_00_0_low), .SI(spare_00_0_low)"
+
+
+def spare_netlist(path, *flops):
+    """gated_ok.v with the cluster's tie and the given flop lines."""
+    text = (CASES / "gated_ok.v").read_text()
+    path.write_text(text.replace("endmodule", "\n".join((SPARE_TIE,) + flops) + "\nendmodule"))
+    return path
+
+
+UNUSED = f"  SDFHx1_ASAP7_75t_L spare_00_0_flop0 (.CLK(spare_00_0_low), {TIED});"
+UNUSED_UNNAMED = f"  SDFHx1_ASAP7_75t_L \\u_fix/r9  (.CLK(spare_00_0_low), {TIED}, .QN());"
+
+
+@pytest.mark.parametrize("flop, share, left_out", [
+    (f"  SDFHx1_ASAP7_75t_L spare_00_0_flop1 (.CLK(spare_00_0_low), {TIED});", "flops 4 gated 3", 2),
+    (UNUSED_UNNAMED, "flops 4 gated 3", 2),
+    (f"  SDFHx1_ASAP7_75t_L spare_00_0_flop1 (.CLK(gclk_buf), {TIED}, .QN(fix));", "flops 5 gated 4", 1),
+    (f"  SDFHx1_ASAP7_75t_L spare_00_0_flop1 (.CLK(clk), .D(n3), .SE(spare_00_0_low), .SI(spare_00_0_low));",
+     "flops 5 gated 3", 1),
+    # tied, but its output drives logic
+    (f"  SDFHx1_ASAP7_75t_L spare_00_0_flop1 (.CLK(spare_00_0_low), {TIED}, .QN(n1));", "flops 5 gated 3", 1),
+])
+def test_clock_gating_counts_spare_flops_by_connection(tmp_path, flop, share, left_out):
+    result = run("check_clock_gating.py", spare_netlist(tmp_path / "spares.v", UNUSED, flop), "--min-gated-pct", "50")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert f"clock_gating: {share}" in result.stdout, result.stdout
+    assert f"clock_gating: {left_out} unused spare flops left out" in result.stdout, result.stdout
+
+
+def test_clock_gating_fails_on_used_spare_outside_the_gates(tmp_path):
+    flop = f"  SDFHx1_ASAP7_75t_L spare_00_0_flop1 (.CLK(clk), {TIED}, .QN(fix));"
+    result = run("check_clock_gating.py", spare_netlist(tmp_path / "spares.v", UNUSED, flop), "--min-gated-pct", "70")
+    assert result.returncode == 1
+    assert "FIGURE gated_flops_pct 60.00" in result.stdout and "FAIL, 60.00% below 70.0%" in result.stdout
