@@ -7,6 +7,7 @@
     "rtl/ame_sram_256x128.sv",
     "rtl/ame_sram_256x64.sv",
     "rtl/ame_wake.sv",
+    "rtl/ame_revision.sv",
     "rtl/ame_apb.sv",
     "rtl/ame_seq.sv",
     "rtl/ame_sbvec.sv",

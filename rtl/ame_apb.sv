@@ -27,9 +27,22 @@ module ame_apb (
     output logic        crossing_busy
 );
 
-    localparam logic [31:0] ID_VALUE         = 32'h414D_4501;
+    localparam logic [23:0] ID_VALUE         = 24'h414D_45;
+    localparam logic [7:0]  REVISION         = 8'h01;
     localparam logic [1:0]  ITERATIONS_RESET = 2'd3;
     localparam logic [15:0] THRESHOLD_RESET  = 16'h0040;
+
+    // -----------------------------------------------------------------------
+    // Revision byte
+    // -----------------------------------------------------------------------
+
+    logic [7:0] revision;
+
+    ame_revision #(
+        .VALUE (REVISION)
+    ) u_revision (
+        .revision (revision)
+    );
 
     // -----------------------------------------------------------------------
     // Register decode
@@ -108,7 +121,7 @@ module ame_apb (
             read_value = {24'd0, error_count_copy};
         end
         if (select_id) begin
-            read_value = ID_VALUE;
+            read_value = {ID_VALUE, revision};
         end
     end
 
