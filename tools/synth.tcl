@@ -64,6 +64,13 @@ link_design
 set rtl_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $rtl_gates]} { set_dont_touch $rtl_gates }
 
+# The revision tie pairs stay whole, the unconnected cell of each pair too.
+set revision_cells [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $revision_cells] != 16} {
+  error "expected the 16 revision tie cells, found [llength $revision_cells]"
+}
+set_dont_touch $revision_cells
+
 # ------------------------------------------------------------------------------
 # Constraints and build
 # ------------------------------------------------------------------------------
