@@ -53,7 +53,7 @@ export MACRO_PLACEMENT_TCL    = flow/macro_place.tcl
 export MACRO_ROWS_HALO_X      = 1.0
 export MACRO_ROWS_HALO_Y      = 1.0
 export PDN_TCL                = flow/pdn.tcl
-export POST_PDN_TCL           = flow/m7_landings.tcl
+export POST_PDN_TCL           = flow/post_pdn.tcl
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -46,3 +46,23 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %s um, core %s um" \
         $cell_area $macro_area [lrange $::env(DIE_AREA) 2 3] $::env(CORE_AREA)]
 puts [format "Floorplan: utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# ------------------------------------------------------------------------------
+# Revision cells
+# ------------------------------------------------------------------------------
+# The floorplan step next removes cells that drive nothing and gives every tie
+# load a tie cell of its own. Both would undo the revision pairs, whose
+# unconnected halves must stay for a metal-only change.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {![string match {u_apb/u_revision/*} [string map {\\ {}} [$inst getName]]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+  }
+  incr revision_cells
+}
+if {$revision_cells != 16} {
+  utl::error FLW 913 "Expected 16 revision cells under u_apb/u_revision, found $revision_cells"
+}

@@ -33,14 +33,36 @@ proc clock_source {net} {
   return $source
 }
 
+# An unused spare has every input on a tie cell and every output open. A
+# spare that a change has put to use is a flop like any other.
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { return 0 }
+    } else {
+      if {$net eq "NULL"} { return 0 }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    }
+  }
+  return 1
+}
+
 # ------------------------------------------------------------------------------
 # Scan flops by clock
 # ------------------------------------------------------------------------------
 set flops(clk)  {}
 set flops(pclk) {}
 set by_name [dict create]
+set unused_spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[unused_spare $inst]} {
+    incr unused_spares
+    continue
+  }
   set clock [clock_source [[$inst findITerm CLK] getNet]]
   if {$clock ni {clk pclk}} {
     utl::error FLW 940 "[plain_name $inst]: clock source '$clock' is neither clk nor pclk"
@@ -190,7 +212,7 @@ close $report
 
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} { lappend lengths [llength $order($chain)] }
-puts "Scan chains: [llength $flops(clk)] clk and [llength $flops(pclk)] pclk flops, lengths $lengths"
+puts "Scan chains: [llength $flops(clk)] clk and [llength $flops(pclk)] pclk flops, lengths $lengths, $unused_spares unused spares left off"
 
 # The port buffers are new instances, so their supply pins join the grid here.
 global_connect
