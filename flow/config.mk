@@ -81,3 +81,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 # extraction of the routed layout takes 3 to 5 ps of it back and the ECO
 # stage holds 11 ps.
 export HOLD_SLACK_MARGIN      = 17
+
+# Setup is repaired to 25 ps beyond the constraints, for the release's own
+# 20 ps at sign-off. Without it the repair stopped wherever it reached 0,
+# and the broadcast of the CU's bi flag came out at 16 ps once the spare
+# clusters had moved the placement.
+export SETUP_SLACK_MARGIN     = 25

@@ -206,6 +206,59 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM clock arrival
+# ------------------------------------------------------------------------------
+# From the net ahead of the nearest leaf, the SRAM clocks still came out up to
+# 185 ps after the registers' mean, and the hold buffers on the SRAM inputs
+# then made up most of the cells that the gates had added. Each gate moves up
+# the tree, one buffer or two inverters at a time, while its SRAM clock is
+# more than 40 ps late, and stops before it would be more than 40 ps early,
+# which the read paths pay for.
+set sram_window 40
+set core_mean [mean_clock_arrival_ps $core_pins]
+
+# The net one buffer or two inverters nearer the root, or "" at the root
+proc tree_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} { return [[$inst findITerm A] getNet] }
+  if {![regexp {^(INV|CKINV)} $master]} { return "" }
+  set above [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$above eq "NULL" || ![regexp {^(INV|CKINV)} [[[$above getInst] getMaster] getName]]} { return "" }
+  return [[[$above getInst] findITerm A] getNet]
+}
+
+foreach entry $::sram_gates {
+  lassign $entry name gate_name root
+  set sram_pin "$name/clk"
+  set gate_clock [[$block findInst $gate_name] findITerm CLK]
+  set start [[$gate_clock getNet] getName]
+  set late [expr {[mean_clock_arrival_ps [list $sram_pin]] - $core_mean}]
+  set steps 0
+  while {$late > $sram_window} {
+    set current [$gate_clock getNet]
+    set parent [tree_parent $current]
+    if {$parent eq ""} break
+    $gate_clock disconnect
+    $gate_clock connect $parent
+    estimate_parasitics -placement
+    set earlier [expr {[mean_clock_arrival_ps [list $sram_pin]] - $core_mean}]
+    if {$earlier < -$sram_window} {
+      $gate_clock disconnect
+      $gate_clock connect $current
+      estimate_parasitics -placement
+      break
+    }
+    set late $earlier
+    incr steps
+  }
+  puts [format "SRAM clock: %s %.1f ps from the register mean, %d steps up from %s to %s" \
+          $name $late $steps $start [[$gate_clock getNet] getName]]
+}
+
+# ------------------------------------------------------------------------------
 # Weak tree buffers
 # ------------------------------------------------------------------------------
 # The tree builder drove the few registers at the bottom of a macro channel
