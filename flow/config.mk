@@ -64,7 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Chains are stitched on the global placement, before the repair
 # buffers scan_en.
-export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/post_global_place.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
