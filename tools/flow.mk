@@ -21,7 +21,7 @@ RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 SDC_FILES      = $(wildcard constraints/*.sdc)
 
 # Scripts by the stage that runs them; the floorplan takes all others.
-PLACE_SCRIPTS  = flow/scan_stitch.tcl
+PLACE_SCRIPTS  = flow/scan_stitch.tcl flow/post_global_place.tcl
 CTS_SCRIPTS    = flow/cts_prepare.tcl flow/cts_repair.tcl
 FINAL_SCRIPTS  = flow/write_def.tcl flow/layout_image.tcl
 FLOW_SCRIPTS   = flow/config.mk $(filter-out $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard flow/*.tcl))
