@@ -6,9 +6,10 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/mutant_proof.mk
 include tools/views.mk
+include tools/pictures.mk
 
 .PHONY: all synth floorplan place cts grt route eco eco-plant final gds image count-cells check-floorplan check-routed \
-        check-vt check-gating scan-check model bench signoff power-reports ci readme-image congestion-map clean
+        check-vt check-gating check-spares scan-check model bench signoff power-reports ci readme-image clean
 
 all: place
 
@@ -50,6 +51,17 @@ check-routed: $(BUILD)/final.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def \
 	    --config flow/config.mk --platform $(PLATFORM_DIR) --clock-gates
 
+# Spare clusters and revision pairs on the routed layout: the cluster count
+# that the specification derives from the grid, each cluster's cells, the
+# largest distance from a site to a cluster, ties, open outputs, none on a
+# chain, and the revision byte.
+SPARE_CLUSTERS = 59
+REVISION       = 0x01
+
+check-spares: $(BUILD)/final.def
+	python3 scripts/check_spares.py --def $(BUILD)/final.def --chains $(BUILD)/scan_chains.txt \
+	    --platform $(PLATFORM_DIR) --clusters $(SPARE_CLUSTERS) --max-distance 15 --revision $(REVISION)
+
 # SLVT cells may be at most 28% of the cells, and at least 90% of the flops
 # must sit behind a clock gate, both on the final netlist. Every pipeline
 # stage, list and interpolator column must keep its own gate.
@@ -88,7 +100,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check views
 	signoff run signoff/ame_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-floorplan check-routed check-vt check-gating equiv reset-check \
+	$(MAKE) --no-print-directory check-floorplan check-routed check-spares check-vt check-gating equiv reset-check \
 	    reset-check-netlist
 	$(MAKE) --no-print-directory power-check POWER_NETLIST=$(BUILD)/final.v \
 	    POWER_SPEF=$(ORFS_RESULTS)/6_final.spef POWER_DIR=$(BUILD)/power > $(BUILD)/power_summary.txt 2>&1; \
@@ -128,11 +140,6 @@ readme-image: $(BUILD)/final.def
 	    IMAGE_FILE=doc/images/ame_top.png IMAGE_WIDTH=640 \
 	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/readme_image.log 2>&1
 
-# Overflowing gcell edges of the global route over the floorplan.
-congestion-map: $(BUILD)/final.def $(BUILD)/congestion.rpt
-	mkdir -p doc/images
-	python3 scripts/congestion_map.py --def $(BUILD)/final.def --report $(BUILD)/congestion.rpt \
-	    --out doc/images/ame_top_congestion.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration
