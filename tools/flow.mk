@@ -24,7 +24,7 @@ SDC_FILES      = $(wildcard constraints/*.sdc)
 PLACE_SCRIPTS  = flow/scan_stitch.tcl flow/post_global_place.tcl
 CTS_SCRIPTS    = flow/cts_prepare.tcl flow/cts_repair.tcl
 FINAL_SCRIPTS  = flow/write_def.tcl flow/layout_image.tcl
-FLOW_SCRIPTS   = flow/config.mk $(filter-out $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_SCRIPTS   = flow/config.mk $(filter-out $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(FINAL_SCRIPTS) flow/eco_metal.tcl,$(wildcard flow/*.tcl))
 
 # ------------------------------------------------------------------------------
 # Stage stamps
