@@ -437,20 +437,19 @@ foreach action $actions {
     }
   }
 }
-foreach object [lsort -unique $protected] {
-  $object setDoNotTouch 1
-}
-
 # Every touched net keeps one driver for its loads, and loses its wires; a
 # net left with no pin goes.
 set touched_names {}
+set removed {}
 foreach net [lsort -unique [lsearch -all -inline -not -exact $touched NULL]] {
   set name [$net getName]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
+    lappend removed $net
     lappend touched_names "$name (removed, no pin left)"
     continue
   }
@@ -458,6 +457,9 @@ foreach net [lsort -unique [lsearch -all -inline -not -exact $touched NULL]] {
     fail "net [plain $name] has [llength [drivers $net]] drivers for its [llength [loads $net]] loads"
   }
   lappend touched_names $name
+}
+foreach object [lsort -unique $protected] {
+  if {$object ni $removed} { $object setDoNotTouch 1 }
 }
 
 # ------------------------------------------------------------------------------
@@ -538,6 +540,29 @@ extract_routed after
 define_scenes after
 set timing_after [figures]
 
+# The paths that end at the registers and ports that the change joins.
+set change_pins {}
+dict for {name role} $joined {
+  set inst [$block findInst $name]
+  foreach iterm [signal_pins $inst out] {
+    if {[$iterm getNet] eq "NULL"} continue
+    foreach bterm [[$iterm getNet] getBTerms] { lappend change_pins [get_ports [$bterm getName]] }
+  }
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  foreach pin {D SI} {
+    if {[$inst findITerm $pin] ne "NULL"} { lappend change_pins [get_pins "[plain $name]/$pin"] }
+  }
+}
+set change_slack {}
+foreach scene $scenes {
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -scenes $scene -path_delay $side -to [concat {*}$change_pins] \
+                        -sort_by_slack -group_path_count 1] 0]
+    dict set change_slack $scene $side [expr {$path eq "" ? {- -} :
+      [list [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]}]
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Chain file
 # ------------------------------------------------------------------------------
@@ -595,9 +620,11 @@ dict for {name role} $joined {
       set gap [distance_um $here [centre $bterm]]
       if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
     }
-    set gap [expr {$nearest eq "" ? "" : [format " %.1f" $nearest]}]
-    lappend entries "[[$iterm getMTerm] getName] [plain [$net getName]]$gap"
+    set entry "[[$iterm getMTerm] getName] [plain [$net getName]]"
+    if {$nearest ne ""} { append entry [format " (%.1f)" $nearest] }
+    lappend entries $entry
   }
+  if {![llength $entries]} { lappend entries "open" }
   lassign $here x y
   puts $report [format "  %-36s %-20s %-5s at %7.2f %7.2f  %s" [plain $name] [[$inst getMaster] getName] $role \
                   [expr {$x / $units}] [expr {$y / $units}] [join $entries ", "]]
@@ -650,6 +677,19 @@ foreach scene $scenes {
                   $hold_before $hold_after $setup_pin $hold_pin]
 }
 puts $report ""
+
+if {[llength $change_pins]} {
+  puts $report "Worst slack in ps at the registers and ports that the change joins, after:"
+  puts $report [format "  %-12s %9s %9s  %s" scene setup hold endpoints]
+  foreach scene $scenes {
+    lassign [dict get $change_slack $scene max] setup setup_pin
+    lassign [dict get $change_slack $scene min] hold hold_pin
+    if {$setup ne "-"} { set setup [format %.2f $setup] }
+    if {$hold ne "-"} { set hold [format %.2f $hold] }
+    puts $report [format "  %-12s %9s %9s  %s, %s" $scene $setup $hold $setup_pin $hold_pin]
+  }
+  puts $report ""
+}
 
 foreach insert $inserts {
   lassign $insert chain index spare - previous next
