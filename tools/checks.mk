@@ -82,7 +82,7 @@ READOUT_LIBS_slow  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LV
 READOUT_LIBS_fast  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_*.lib*) \
                             $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_*.lib*)) $(READOUT_MACROS)
 
-.PHONY: timing-readout
+.PHONY: timing-readout sram-clocks
 timing-readout: $(BUILD)/final.odb
 	rm -rf $(READOUT_DIR) && mkdir -p $(READOUT_DIR)
 	for corner in slow fast; do \
@@ -94,3 +94,15 @@ timing-readout: $(BUILD)/final.odb
 	      > $(READOUT_DIR)/$$corner.log 2>&1 || { tail -20 $(READOUT_DIR)/$$corner.log; exit 1; }; \
 	done
 	python3 scripts/timing_readout.py $(READOUT_DIR) | tee $(READOUT_DIR)/readout.txt
+
+# SRAM clock arrival against the mean of the clk registers, per corner
+sram-clocks: $(BUILD)/final.odb
+	mkdir -p $(READOUT_DIR)
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo $(READOUT_SPEF_SLOW) || echo $(READOUT_SPEF_FAST)); \
+	  libs=$$([ $$corner = slow ] && echo "$(READOUT_LIBS_slow)" || echo "$(READOUT_LIBS_fast)"); \
+	  env READOUT_CORNER=$$corner READOUT_ODB=$(BUILD)/final.odb READOUT_SPEF=$$spef READOUT_LIBS="$$libs" \
+	      $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/sram_clocks.tcl \
+	      > $(READOUT_DIR)/sram_$$corner.log 2>&1 || { tail -20 $(READOUT_DIR)/sram_$$corner.log; exit 1; }; \
+	  grep '^SRAM clocks' $(READOUT_DIR)/sram_$$corner.log; \
+	done
