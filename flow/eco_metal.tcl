@@ -158,9 +158,15 @@ proc scan_path {previous next} {
 # ------------------------------------------------------------------------------
 # Change list
 # ------------------------------------------------------------------------------
-# One action a line. An instance may be written {driver NET}, the cell that
-# drives NET, and a net {pin INSTANCE PIN}, the net on that pin; both are
-# looked up in the start database before anything changes.
+# One action a line:
+#   create NET
+#   connect INSTANCE PIN NET        moves the pin off any net it is on
+#   disconnect INSTANCE PIN
+#   scan SPARE after FLOP           stitches a spare flop behind FLOP
+#   move INSTANCE DX DY             in um; the stage then fails, for tests only
+# An instance may be written {driver NET}, the cell that drives NET, and a net
+# {pin INSTANCE PIN}, the net on that pin; both are looked up in the start
+# database before anything changes.
 proc find_inst {ref where} {
   if {[llength $ref] == 2 && [lindex $ref 0] eq "driver"} {
     set source [drivers [find_net [lindex $ref 1] $where]]
