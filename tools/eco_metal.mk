@@ -22,7 +22,8 @@ ECO_METAL_RTL      = $(addprefix $(ECO_METAL_SRC)/,$(RTL_FILES))
 ECO_METAL_VARIANT  = eco_$(ECO_NAME)
 ECO_METAL_RESULTS  = $(ECO_METAL_DIR)/orfs/results/asap7/$(DESIGN_NAME)/$(ECO_METAL_VARIANT)
 
-.PHONY: eco-metal eco-metal-source eco-metal-layout eco-metal-scan eco-metal-check eco-metal-frozen-fault
+.PHONY: eco-metal eco-metal-source eco-metal-layout eco-metal-scan eco-metal-check eco-metal-faults \
+        eco-metal-frozen-fault eco-metal-driver-fault
 
 eco-metal: eco-metal-source eco-metal-layout
 
@@ -142,3 +143,17 @@ eco-metal-frozen-fault: $(ECO_METAL_DIR)/design.json
 	    --out $(ECO_METAL_FAULT)/signoff_frozen > $(ECO_METAL_FAULT)/signoff_frozen.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL) |^ +fail|^SIGNOFF' $(ECO_METAL_FAULT)/signoff_frozen.log; \
 	    test $$status -eq 1 && grep -q '^ *fail base_layers' $(ECO_METAL_FAULT)/signoff_frozen.log
+
+# The change list with tests/eco/two_drivers.txt added joins a spare output to
+# a driven net, which the stage must refuse.
+ECO_METAL_DRIVERS = $(ECO_METAL_DIR)_two_drivers
+
+eco-metal-driver-fault:
+	rm -rf $(ECO_METAL_DRIVERS) && mkdir -p $(ECO_METAL_DRIVERS)
+	cat $(ECO_METAL_LIST) tests/eco/two_drivers.txt > $(ECO_METAL_DRIVERS)/changes.txt
+	@if $(call run_eco_metal,$(ECO_METAL_DRIVERS)/changes.txt,$(ECO_METAL_DRIVERS)/stage); then \
+	  echo "eco-metal-driver-fault: the stage took a net with two drivers"; exit 1; fi
+	@grep -E '^ +net .* drivers|^ECO-METAL' $(ECO_METAL_DRIVERS)/stage/eco_metal.rpt
+	@grep -q 'has 2 drivers' $(ECO_METAL_DRIVERS)/stage/eco_metal.rpt
+
+eco-metal-faults: eco-metal-frozen-fault eco-metal-driver-fault
