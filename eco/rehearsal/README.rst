@@ -66,6 +66,9 @@ shift mode stays as in the release.
 ``make eco-metal ECO_NAME=rehearsal`` builds the change against the routed
 release in ``BUILD`` and writes everything to ``build/ame_top_rehearsal``.
 ``make eco-metal-check`` adds the scan check on the changed chain and the
-sign-off groups frozen, design and bench. The change counts as signed off
+sign-off groups frozen, design and bench. ``make eco-metal-faults`` adds a
+line that moves one cell and a line that gives a net two drivers to copies
+of the change list, and expects the stage to refuse both and the frozen
+check to fail on the moved cell. The change counts as signed off
 only after a whole run of ``signoff/ame_top_rehearsal.toml`` ends SIGNOFF
 PASS and the project's routed checks pass on the changed database.
