@@ -31,10 +31,7 @@ INTERFACES = ("desc_", "ref_", "org_", "res_", "apb_")
 # add the effects of clock and data slew separately, which is exact at zero
 # slew only: at 40 ps on both, res_ready's setup came out 2 ps short of the
 # timed block. Setup at a slew above zero is therefore held to 1% of the
-# period, as a slack is. So is a setup arc that is stricter than the timed
-# block: in release 1.2 res_ready's model asks 3.2 ps more setup at SS than
-# the routed block at zero slew, which costs the top margin but hides no
-# miss. An arc looser than the block keeps the tight tolerance.
+# period, as a slack is.
 ARC_TOLERANCE = 0.01
 ARC_FLOOR_PS = 0.5
 
@@ -811,8 +808,8 @@ def read_timing(path):
     return rows
 
 
-def tolerance(kind, slew, timed, period, model=None):
-    if kind == "setup" and (slew > 0 or (model is not None and model >= timed)):
+def tolerance(kind, slew, timed, period):
+    if kind == "setup" and slew > 0:
         return ARC_TOLERANCE * period
     return max(ARC_TOLERANCE * abs(timed), ARC_FLOOR_PS)
 
@@ -855,7 +852,7 @@ def check_liberty(report, corner, model, rows):
                 compared += 1
                 apart = abs(model_worst[0] - timed_worst[1])
                 deviation = max(deviation, apart)
-                if apart > tolerance(kind, slew, timed_worst[1], here[0]["period"], model_worst[0]):
+                if apart > tolerance(kind, slew, timed_worst[1], here[0]["period"]):
                     faults.append(f"{interface} worst {kind} at {slew:g} ps, {load:g} fF: model {model_worst[0]:.2f} ps "
                                   f"({model_worst[2]}), routed block {timed_worst[1]:.2f} ps ({timed_worst[2]})")
         first = [row for row in mine if (row["slew"], row["load"]) == points[0]]

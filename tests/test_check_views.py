@@ -135,7 +135,7 @@ def table(name, template, values):
     return [f"        {name}({template}) {{", f"          values({rows});", "        }"]
 
 
-def write_liberty(path, changed=None, missing=None, setup_shift=5.0):
+def write_liberty(path, changed=None, missing=None):
     lines = ["library (ame_top_SS) {", "  time_unit : \"1ps\";", "  capacitive_load_unit (1,fF);",
              "  lu_table_template(check) {", "    variable_1 : related_pin_transition;",
              "    variable_2 : constrained_pin_transition;", "    index_1(\"0, 40\");", "    index_2(\"0, 40\");",
@@ -146,7 +146,7 @@ def write_liberty(path, changed=None, missing=None, setup_shift=5.0):
              "  cell (\"ame_top\") {"]
     for prefix, source, sink, clock, _, setup, delay in INTERFACES:
         if changed == source:
-            setup = tuple(value + setup_shift for value in setup)
+            setup = tuple(value + 5.0 for value in setup)
         if changed == sink:
             delay = tuple(value * 1.05 for value in delay)
         lines += [f"    pin(\"{source}\") {{", "      direction : input;", "      capacitance : 0.5;"]
@@ -261,20 +261,7 @@ def test_missing_m7_obstruction_fails(views):
 # Timing model
 # ------------------------------------------------------------------------------
 def test_changed_setup_arc_fails(views):
-    write_liberty(views["block.lib"], changed="res_ready", setup_shift=-5.0)
-    result = run(views)
-    assert failed(result, "liberty SS"), result.stdout
-    assert "res_ worst setup at 0 ps" in result.stdout
-
-
-def test_stricter_setup_arc_within_one_percent_passes(views):
-    write_liberty(views["block.lib"], changed="res_ready", setup_shift=5.0)
-    result = run(views)
-    assert not failed(result, "liberty SS"), result.stdout
-
-
-def test_stricter_setup_arc_beyond_one_percent_fails(views):
-    write_liberty(views["block.lib"], changed="res_ready", setup_shift=12.0)
+    write_liberty(views["block.lib"], changed="res_ready")
     result = run(views)
     assert failed(result, "liberty SS"), result.stdout
     assert "res_ worst setup at 0 ps" in result.stdout
