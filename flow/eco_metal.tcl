@@ -560,7 +560,7 @@ dict for {name role} $joined {
   }
 }
 set change_slack {}
-foreach scene $scenes {
+foreach scene [expr {[llength $change_pins] ? $scenes : {}}] {
   foreach side {max min} {
     set path [lindex [find_timing_paths -scenes $scene -path_delay $side -to [concat {*}$change_pins] \
                         -sort_by_slack -group_path_count 1] 0]
