@@ -50,9 +50,10 @@ Cluster          Cells used                         Joins
                                                     ``res_data[126]``, 6.6 um
 ===============  =================================  ===========================
 
-Only ``QN`` leaves ``SDFHx1``, so the flop stores the complement of the
-flag and its ``QN`` drives the port buffer of ``res_data[126]``, which
-leaves the old register. Revision bits 0 and 1 move to the other cell of
+The flop stores the flag itself, since every register keeps the polarity
+of the RTL for the equivalence checks. Only ``QN`` leaves ``SDFHx1``, so
+``inv1`` turns it back into the flag for the port buffer of
+``res_data[126]``, which leaves the old register. Revision bits 0 and 1 move to the other cell of
 their pairs, and the cell that leaves a bit takes its partner's open net.
 
 The flop is stitched into chain 14 after bit 122 of the result register. It

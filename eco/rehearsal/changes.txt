@@ -48,14 +48,15 @@ connect spare_17_0_nand0 Y eco_index_two_n
 connect spare_17_0_nor0  A eco_three_runs_n
 connect spare_17_0_nor0  B eco_index_two_n
 connect spare_17_0_nor0  Y eco_last_best
-connect spare_17_0_inv1  A eco_last_best
-connect spare_17_0_inv1  Y eco_last_best_n
 
-# SDFHx1 has QN alone, so the register stores the complement. It takes the
-# gated clock leaf of bits 122 and 123 and loads whenever the word does.
+# The register takes the gated clock leaf of bits 122 and 123, so it loads
+# whenever the word does. It stores the flag itself, as every register keeps
+# the polarity of the RTL, and an inverter restores the flag from QN.
 connect spare_17_0_flop0 CLK {pin u_seq/res_data[122]$_DFFE_PP_ CLK}
-connect spare_17_0_flop0 D   eco_last_best_n
-connect spare_17_0_flop0 QN  eco_result_last_best
+connect spare_17_0_flop0 D   eco_last_best
+connect spare_17_0_flop0 QN  eco_last_best_n
+connect spare_17_0_inv1  A   eco_last_best_n
+connect spare_17_0_inv1  Y   eco_result_last_best
 
 # The port buffer of res_data[126] leaves the old register, whose bit stays 0.
 connect {driver res_data[126]} A eco_result_last_best
