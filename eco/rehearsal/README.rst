@@ -50,8 +50,8 @@ Cluster          Cells used                         Joins
                                                     ``res_data[126]``, 6.6 um
 ===============  =================================  ===========================
 
-The flop stores the flag itself, since every register keeps the polarity
-of the RTL for the equivalence checks. Only ``QN`` leaves ``SDFHx1``, so
+The flop stores the flag itself, since every register of the block keeps
+the polarity of the RTL. Only ``QN`` leaves ``SDFHx1``, so
 ``inv1`` turns it back into the flag for the port buffer of
 ``res_data[126]``, which leaves the old register. Revision bits 0 and 1 move to the other cell of
 their pairs, and the cell that leaves a bit takes its partner's open net.
@@ -73,3 +73,9 @@ of the change list, and expects the stage to refuse both and the frozen
 check to fail on the moved cell. The change counts as signed off
 only after a whole run of ``signoff/ame_top_rehearsal.toml`` ends SIGNOFF
 PASS and the project's routed checks pass on the changed database.
+
+The equivalence of the changed netlist with the patched RTL must be proved
+without the hints of the release's synthesis. Those hints hold the release's
+revision byte, and with them the proof ended INCONCLUSIVE even for the
+revision change alone. Without them it is EQUIVALENT, with the flag stored
+at either polarity.
