@@ -43,11 +43,11 @@ the cells that it joins.
 ===============  =================================  ===========================
 Cluster          Cells used                         Joins
 ===============  =================================  ===========================
-``spare_13_1``   ``nand0``                          bits 120 and 121, 6.7 and
+``spare_13_1``   ``nand0``                          bits 120 and 121, 7.2 and
                                                     7.3 um
-``spare_17_0``   ``inv0``, ``nand0``, ``nor0``,     bits 122 and 123, 7.8 and
-                 ``inv1``, ``flop0``                7.9 um; port buffer of
-                                                    ``res_data[126]``, 6.6 um
+``spare_17_0``   ``inv0``, ``nand0``, ``nor0``,     bits 122 and 123, 8.1 um
+                 ``inv1``, ``flop0``                each; port buffer of
+                                                    ``res_data[126]``, 6.5 um
 ===============  =================================  ===========================
 
 The flop stores the flag itself, since every register of the block keeps
@@ -57,9 +57,9 @@ the polarity of the RTL. Only ``QN`` leaves ``SDFHx1``, so
 their pairs, and the cell that leaves a bit takes its partner's open net.
 
 The flop is stitched into chain 14 after bit 122 of the result register. It
-takes that register's output and scan enable, and the rest of the old scan
-path, hold buffers included, follows it to the next flop, so that hold in
-shift mode stays as in the release.
+takes that register's output and scan enable, and drives the rest of the old
+scan path to the next flop, with any hold buffers that stand on it, so that
+hold on the scan path stays as in the release.
 
 3. Building and checking
 ========================

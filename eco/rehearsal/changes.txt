@@ -25,9 +25,9 @@ connect u_apb/u_revision/bit_pair[1].u_low  L {pin u_apb/u_revision/bit_pair[1].
 # ------------------------------------------------------------------------------
 # The flag is 1 when the next value of result bits 123:120 is 2'd2, 2'd3. The
 # D pins of those four registers carry that value. Cluster 13_1 is the nearest
-# to bits 120 and 121 (centres 6.7 and 7.3 um apart), and cluster 17_0 to
-# bits 122 and 123 (7.8 and 7.9 um) and to the port buffer of res_data[126]
-# (6.6 um).
+# to bits 120 and 121 (centres 7.2 and 7.3 um apart), and cluster 17_0 to
+# bits 122 and 123 (8.1 um each) and to the port buffer of res_data[126]
+# (6.5 um).
 create eco_three_runs_n
 create eco_index_bit0_n
 create eco_index_two_n
@@ -65,5 +65,5 @@ connect {driver res_data[126]} A eco_result_last_best
 # Scan
 # ------------------------------------------------------------------------------
 # Into chain 14 after bit 122: SE and SI from that register, and the rest of
-# its scan path, hold buffers included, behind the new register.
+# its scan path, with any hold buffers on it, behind the new register.
 scan spare_17_0_flop0 after u_seq/res_data[122]$_DFFE_PP_
