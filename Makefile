@@ -7,6 +7,7 @@ include tools/checks.mk
 include tools/mutant_proof.mk
 include tools/views.mk
 include tools/pictures.mk
+include tools/eco_metal.mk
 
 .PHONY: all synth floorplan place cts grt route eco eco-plant final gds image count-cells check-floorplan check-routed \
         check-vt check-gating check-spares scan-check model bench signoff power-reports ci readme-image clean

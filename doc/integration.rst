@@ -437,9 +437,17 @@ routed database.
 Line                                   Action
 =====================================  ==========================================
 ``create NET``                         adds a net with no pins
-``connect INSTANCE PIN NET``           joins a pin of the instance to the net
+``connect INSTANCE PIN NET``           joins a pin of the instance to the net,
+                                       off any net that it was on
 ``disconnect INSTANCE PIN``            lifts a pin of the instance off its net
+``scan SPARE after FLOP``              stitches a spare flop into FLOP's chain
+                                       right behind FLOP
 =====================================  ==========================================
+
+A net may also be written ``{pin INSTANCE PIN}``, the net on that pin, and
+an instance ``{driver NET}``, the cell that drives the net, both as they
+stand before the change. These forms keep a list readable where synthesis
+gave a net no stable name.
 
 To flip a revision bit, the driving cell's output is disconnected and its
 partner's output is connected to the bit's net. A spare gate is put to use
