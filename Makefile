@@ -10,7 +10,7 @@ include tools/pictures.mk
 include tools/eco_metal.mk
 
 .PHONY: all synth floorplan place cts grt route eco eco-plant final gds image count-cells check-floorplan check-routed \
-        check-vt check-gating check-spares scan-check model bench signoff power-reports ci readme-image clean
+        check-vt check-gating check-spares eco-metal-own-checks scan-check model bench signoff power-reports ci readme-image clean
 
 all: place
 
@@ -83,6 +83,26 @@ scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	    --cells $(PLATFORM_DIR)/verilog/stdcell \
 	    --models rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv rtl/models/ICGx1_ASAP7_75t_L.sv
 	$(call simulate_scan,$(SCAN_DIR))
+
+# The routed checks on a metal-only change (tools/eco_metal.mk builds it):
+# outline, pins, M7 reservation and gate places against the release's
+# floorplan, the clusters with the used spares and the change's revision
+# byte, gating, SLVT share, the changed scan chains and the four-state reset
+# of the changed netlist, for example
+#   make eco-metal-own-checks ECO_NAME=rehearsal ECO_REVISION=0x02
+ECO_REVISION ?=
+
+eco-metal-own-checks: $(ECO_METAL_DIR)/final.odb
+	@test -n "$(ECO_REVISION)" || { echo "eco-metal-own-checks: give ECO_REVISION, the change's revision byte"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(ECO_METAL_DIR)/final.def --floorplan-def $(BUILD)/floorplan.def \
+	    --config flow/config.mk --platform $(PLATFORM_DIR) --clock-gates
+	python3 scripts/check_spares.py --def $(ECO_METAL_DIR)/final.def --chains $(ECO_METAL_DIR)/scan_chains.txt \
+	    --platform $(PLATFORM_DIR) --clusters $(SPARE_CLUSTERS) --max-distance 15 --revision $(ECO_REVISION)
+	python3 scripts/check_clock_gating.py $(ECO_METAL_DIR)/final.v --min-gated-pct 90 --plan --columns $(INTERP_WIDTH)
+	python3 scripts/check_vt_mix.py $(ECO_METAL_DIR)/final.v --max-slvt-pct 28
+	$(MAKE) --no-print-directory eco-metal-scan
+	$(MAKE) --no-print-directory reset-check-netlist RESET_NETLIST=$(ECO_METAL_DIR)/final.v \
+	    RESET_NETLIST_DIR=$(ECO_METAL_DIR)/reset_netlist
 
 # ------------------------------------------------------------------------------
 # Model, bench and sign-off
