@@ -6,16 +6,16 @@ ame_top,bench_load_from_ns,4129
 ame_top,bench_load_to_ns,40813
 ame_top,bench_partial_from_ns,8215
 ame_top,bench_partial_to_ns,40930
-ame_top,cell_area_um2,7458.12
+ame_top,cell_area_um2,7340.71
 ame_top,core_area_um2,34050.3
 ame_top,die_area_um2,35661.5
 ame_top,excepted_endpoints,1494
 ame_top,exceptions,11
-ame_top,hold_slack_ns,0.011268
+ame_top,hold_slack_ns,0.011521
 ame_top,max_delays_ns,0.889
 ame_top,period_ns,0.889
-ame_top,power_mw,40.5202
-ame_top,setup_slack_ns,0.024703
-ame_top,synth_cells,40324
+ame_top,power_mw,40.4193
+ame_top,setup_slack_ns,0.047762
+ame_top,synth_cells,40366
 ame_top,timed_endpoints,29174
-ame_top,wire_length_um,326593
+ame_top,wire_length_um,335916
