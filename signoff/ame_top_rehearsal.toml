@@ -135,7 +135,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 # Power
 # ------------------------------------------------------------------------------
 [power]
-workload = "test=workload +cases=$eco/cases"
+workload = "test=workload,cases=cases"
 from_ns  = "load_from_ns"
 to_ns    = "load_to_ns"
 
