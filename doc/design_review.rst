@@ -280,7 +280,9 @@ it.
        steps at the floorplan and placed FIXED in abutting pairs. The
        spares' tie cells and tie nets are protected in the same way.
      - The revision-cell check (``scripts/check_spares.py``), seen to fail
-       with one partner removed (``tests/test_check_spares.py``)
+       with one partner removed (``tests/test_check_spares.py``); on the
+       routed layout of run 015 all eight pairs stand, byte 0x01, and the
+       floorplan step removed none
    * - U2
      - The change path routed on M1 and claimed to touch only the changed
        nets, while the incremental router also moves neighbouring wires and
@@ -291,7 +293,9 @@ it.
        in the base flow. The record of a change lists every net that the
        router touched and the setup and hold of the whole block at both
        corners before and after.
-     - The rehearsal's run record (``runs/``)
+     - Run 016: 19 nets rerouted, none that the change list did not touch,
+       and whole-block setup and hold at both corners unchanged by the
+       change
    * - U3
      - A rehearsal signed off with a subset of the checks ends PARTIAL and
        leaves out the checks that a metal change most often breaks.
@@ -300,7 +304,8 @@ it.
        configuration together with the project's routed checks (M7
        reservation, floorplan, gating, scan, four-state reset) on the
        changed database.
-     - The rehearsal's whole sign-off run (``runs/``)
+     - Run 016: the rehearsal's whole sign-off run and the project's
+       routed checks on the changed database
    * - U4
      - Spares are told apart by name. A spare that a change puts to use
        keeps its name, so it would stay out of the scan stitching and the
@@ -310,6 +315,8 @@ it.
        cluster's tie and every output open, in the scan stitching, the
        gating count and the cluster check.
      - The cluster and gating checks on the rehearsal's changed database
+       (run 016): six used spares counted as logic, the used flop gated
+       and on chain 14
    * - U5
      - About 50 clusters cannot bring every site within 15 um of a cluster
        centre, and about 56 are needed.
@@ -317,4 +324,5 @@ it.
      - The count is derived from the grid, 59 clusters for a radius of
        14.7 um (block specification, section 8.2), and the cluster check
        expects it.
-     - The cluster check's largest distance on the routed layout
+     - The cluster check's largest distance on the routed layout: 14.873 um
+       in run 015

@@ -290,7 +290,25 @@ No control output unknown after both        ``tests/reset/ame_reset_x_tb.sv``,
 resets and after each alone, RTL            ``tests/reset/test_reset_check.py``
 No control output unknown after both        ``tests/reset/ame_reset_x_tb.sv``,
 resets and after each alone, netlist        ``tests/reset/test_reset_check_netlist.py``
+Spare clusters: count, kinds, largest       ``scripts/check_spares.py``,
+distance to a site, ties, open outputs,     ``tests/test_check_spares.py``
+no spare on a chain
+Revision pairs and the revision byte        ``scripts/check_spares.py``,
+                                            ``tests/test_check_spares.py``
+Unused spare flops out of the gating        ``scripts/check_clock_gating.py``,
+share, used ones counted                    ``tests/test_own_checks.py``
+Hand-off views against the routed block     ``scripts/check_views.py``,
+                                            ``tests/test_check_views.py``
+Metal-only change keeps cells and places,   ``flow/eco_metal.tcl``,
+one driver a net                            ``make eco-metal-faults`` (run 016)
 ==========================================  ============================================
+
+A cell counts as an unused spare by its connections alone: every input on
+a tie cell of its own cluster and every output open. The cluster and gating
+checks are seen to fail on spares put to use with tied inputs, on a spare
+input on a supply, on a spare tied by another cluster's tie, on a missing
+cluster or kind, on a distance over the limit, on a spare flop on a chain,
+on a removed revision partner and on a wrong revision byte.
 
 The power check holds the three power reports to the specification's
 ratios of standard-cell power and to the release 1.1 targets of the block

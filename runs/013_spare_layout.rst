@@ -75,7 +75,7 @@ cells, and the scan links another 907. In release 1.1 each macro gate took
 its clock from the net ahead of the nearest register leaf, and the SRAM
 clocks arrived well after the registers. Release 1.2's final netlist holds
 1,255 spare and revision cells and still has 1,471 cells fewer than 1.1's;
-without the spares it has 2,207 more than release 1.0's.
+without the spares it has 952 more than release 1.0's.
 
 3. SRAM clock points
 ====================
@@ -84,10 +84,11 @@ Commit 5ad617c moves each macro gate's clock up the tree after the tree is
 built, one buffer or two inverters at a time, while its SRAM clock on
 estimated wires is more than 40 ps after the mean of the core registers.
 On the release candidate the clock-tree step reports estimates of +20.1
-to +39.2 ps, for example::
+to +39.2 ps, each gate five steps up the tree, for example::
 
-    SRAM clock: u_org\/u_ram 20.1 ps from the register mean, 2 steps up ...
-    SRAM clock: u_ref_l0_odd\/u_ram 39.2 ps from the register mean, 3 steps up ...
+    SRAM clock: u_org\/u_ram 20.1 ps from the register mean, 5 steps up from clknet_8_1__f__07724_ to clknet_3_0__f__07724_
+    SRAM clock: u_rec_a_hi\/u_ram 24.1 ps from the register mean, 5 steps up from clknet_8_2__f__07724_ to clknet_leaf_2__07724_
+    SRAM clock: u_ref_l0_odd\/u_ram 39.2 ps from the register mean, 5 steps up from clknet_8_0__f__07724_ to clknet_3_0__f__07724_
 
 ``make sram-clocks`` times each SRAM clock pin on a routed layout, with the
 flow's extraction, against the mean of the 6,561 ``clk`` register clock

@@ -144,3 +144,33 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - 54,907
      - 7,458
+   * - :doc:`013_spare_layout`
+     - 1822e9a
+     - layouts of release 1.2, sign-off timing checks
+     - +47.8
+     - 0
+     - +11.5
+     - 0 edges
+     - 0
+     - 53,436
+     - 7,341
+   * - :doc:`014_signoff_port_buffer`
+     - 115db1c
+     - sign-off, whole, stopped (FAIL: electrical)
+     - passed (not kept)
+     - 0
+     - passed (not kept)
+     - 0 edges
+     - 0
+     - -
+     - -
+   * - :doc:`015_signoff`
+     - 1822e9a
+     - sign-off, whole, recorded (PASS)
+     - +47.8
+     - 0
+     - +11.5
+     - 0 edges
+     - 0
+     - 53,436
+     - 7,341

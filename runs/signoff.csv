@@ -19,3 +19,23 @@ ame_top,setup_slack_ns,0.047762
 ame_top,synth_cells,40366
 ame_top,timed_endpoints,29174
 ame_top,wire_length_um,335916
+ame_top_rehearsal,bench_cu_cycles,4586
+ame_top_rehearsal,bench_idle_from_ns,4307
+ame_top_rehearsal,bench_idle_to_ns,9641
+ame_top_rehearsal,bench_load_from_ns,4129
+ame_top_rehearsal,bench_load_to_ns,40813
+ame_top_rehearsal,bench_partial_from_ns,8215
+ame_top_rehearsal,bench_partial_to_ns,40930
+ame_top_rehearsal,cell_area_um2,7340.71
+ame_top_rehearsal,core_area_um2,34050.3
+ame_top_rehearsal,die_area_um2,35661.5
+ame_top_rehearsal,excepted_endpoints,1496
+ame_top_rehearsal,exceptions,11
+ame_top_rehearsal,hold_slack_ns,0.011521
+ame_top_rehearsal,max_delays_ns,0.889
+ame_top_rehearsal,period_ns,0.889
+ame_top_rehearsal,power_mw,40.4193
+ame_top_rehearsal,setup_slack_ns,0.047762
+ame_top_rehearsal,synth_cells,40509
+ame_top_rehearsal,timed_endpoints,29178
+ame_top_rehearsal,wire_length_um,336047
