@@ -7,14 +7,133 @@ Meaford-AME releases
 #####################
 
 Each release is named by the commit from which ``make signoff`` builds it.
-Release 1.1 adds the core sleep gate and the macro clock gates for idle and
-full-load power and keeps everything else of release 1.0. Release 1.0 still
-builds from commit 02bd02a.
+Release 1.2 adds spare cells, a metal-programmable revision byte and the
+metal-only change stage, and takes the SRAM clocks from earlier in the
+tree. Release 1.1 added the core sleep gate and the macro clock gates for
+idle and full-load power. Release 1.1 still builds from commit 385aed6 and
+release 1.0 from commit 02bd02a.
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 What changed and why
+------------------------
+
+Release 1.1 had no spare cells, and the revision byte of ``ID`` was a
+constant that synthesis folded into the read multiplexer. A fix found after
+the base layers were fixed would have needed every layer again, and a
+changed part could not have been told from the old one by software.
+Release 1.2 keeps the function, the outline, the pins, the floorplan and
+the clock structure of release 1.1 and adds:
+
+* 59 spare clusters of 21 LVT cells, placed and fixed at the floorplan on a
+  grid derived so that every standard-cell site lies within 15 um of a
+  cluster centre (block specification, section 8.2), with inputs on their
+  cluster's ties and outputs open;
+* the revision byte from eight tie-cell pairs beside the APB registers, one
+  cell of each pair driving its bit and the other open (interface
+  specification, section 4); ``ID`` still reads 0x414D4501;
+* the metal-only change stage, ``make eco-metal ECO_NAME=NAME``, with its own
+  sign-off configuration per change and the project's routed checks
+  (integration notes, section 9).
+
+Release 1.1's final netlist had 3,678 cells more than release 1.0's, 2,523
+of them hold buffers on the SRAM inputs, because each SRAM clock arrived
+126 to 151 ps after the registers' mean at SS. The macro gates now take
+their clock from a point of the tree early enough that the SRAM clocks
+arrive 29 to 41 ps after the mean, and the SRAM input hold buffers fell
+from 5,211 to 2,164. The repairs aim at 25 ps of setup slack, and every
+port net is cut back to one buffer after the first global placement
+(runs 013 and 014).
+
+1.2 Sign-off
+------------
+
+A clean checkout of commit 1822e9a, with an empty build folder, built the
+layout by ``make signoff`` and the whole recorded sign-off run ended::
+
+    SIGNOFF PASS ame_top: 30 passed; not applicable: frozen, antenna, levels, record
+
+That run is run 015 in ``runs/``, with the final DEF ``e5b001447fbd`` (md5).
+The project's own checks passed on it. The commits after 1822e9a change the
+documents, the rehearsed change, its sign-off configuration and scripts
+that no build of the release reads.
+
+The table sets the release's targets against run 015; the block figures are
+estimates and count the spare clusters' leakage.
+
+=============================================  ==========  ===============
+Target                                         Limit       Run 015
+=============================================  ==========  ===============
+Setup slack, SS                                +20 ps      +47.8 ps
+Hold slack, FF                                 +10 ps      +11.5 ps
+Idle standard-cell power, of full load         5%          3.56%
+Idle block power, macros included              3.0 mW      1.604 mW
+Sustained block power, macros included         32.7 mW     23.366 mW
+Partial-load standard-cell power, of full      50%         18.87%
+load
+Flops behind clock gates                       90%         98.6%
+Largest distance from a site to a spare        15 um       14.873 um
+cluster centre
+=============================================  ==========  ===============
+
+1.3 Contents and views
+----------------------
+
+The release holds the items of release 1.0 (section 3.2), with the sleep
+and wake testbench of release 1.1, the metal-only change stage
+(``tools/eco_metal.mk``, ``flow/eco_metal.tcl``), the rehearsed change
+(``eco/rehearsal/``) and its sign-off configuration
+(``signoff/ame_top_rehearsal.toml``), and the spare cluster list
+(``doc/spare_clusters.rst``), which the encoder's integration needs for a
+later metal-only change. ``views/`` and ``views/power/`` were rebuilt from
+the release 1.2 layout. The built views of run 015 have these checksums
+(SHA-256); the GDS holds its stream-out time, so its checksum changes with
+every build.
+
+=============================  ==================================================================
+File                           SHA-256
+=============================  ==================================================================
+``ame_top.gds``                5c201fefdffbac344fbeda5740abf3059bb3d14b2f75379f92b2d6b04decaf74
+``ame_top.v``                  303a098b3783087be78fb428871f031a7b3981ba3a1c60943af26ae9e220a4dd
+``ame_top_physical.v``         c66cefb374bb85e47772e90597b3c62c3f43af8691e01314aac00271a40056bc
+``ame_top_SS.spef``            9a2bfdc1b18d32cfc143bc7890c92b4886d59a3a43d1fe1757ea6fe8030fa586
+``ame_top_FF.spef``            9a2bfdc1b18d32cfc143bc7890c92b4886d59a3a43d1fe1757ea6fe8030fa586
+=============================  ==================================================================
+
+1.4 Checks that ran
+-------------------
+
+The sign-off command ran every check of section 3.3 on the release 1.2
+layout. The project's own checks ran on the same layout: the floorplan and
+M7 reservation, the placed core and macro gates, the spare clusters and
+revision pairs, the shift through all 16 scan chains, the SLVT share, the
+gating plan, the proof of the placed netlist against the RTL, the
+four-state reset simulation on the RTL and on the final netlist, the power
+check and the view checks. The metal-only change path was rehearsed on a
+copy (run 016) and is not part of the release's function.
+
+1.5 Known limits
+----------------
+
+* The limits of release 1.1 (section 2.5) hold, except that setup at SS is
+  now +47.8 ps and the SRAM clocks arrive 29 to 41 ps after the registers'
+  mean; hold at FF is +11.5 ps against the +10 ps that the block keeps.
+* The largest distance from a site to a spare cluster is 14.873 um against
+  the 15 um rule, at the top of the west end slot.
+* The SLVT share rose to 7.72%, since the port buffers that the flow now
+  keeps are SLVT.
+* A changed block's netlist is proved against its patched RTL by the
+  sign-off's own checks; the project's ``make equiv`` on it ends undecided
+  with the release synthesis's hints (run 016).
+* The metal-only stage's comparisons of M7 obstructions, supply shapes and
+  antennas before and after a change have not been seen to fail on a bad
+  input.
+
+2. Release 1.1
+==============
+
+2.1 What changed and why
 ------------------------
 
 The power reports of release 1.0 (run 008) showed where the block's power
@@ -39,7 +158,7 @@ macro gate beside its macro's clock pin, M6 keeps a fifth of its capacity
 back at global routing, and hold is repaired to 17 ps before routing
 (run 010).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.1 is the design at commit 385aed6. A clean checkout of it, with
@@ -66,10 +185,10 @@ Flops behind clock gates                       90%         98.6%
 =============================================  ==========  ===============
 
 
-1.3 Contents and views
+2.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.0 (section 2.2), with the sleep
+The release holds the items of release 1.0 (section 3.2), with the sleep
 and wake testbench (``tests/sleep``) and its vectors added. ``views/`` and
 ``views/power/`` were rebuilt from the release 1.1 layout. The built views
 of the release run have these checksums (SHA-256); the GDS holds its
@@ -85,10 +204,10 @@ File                           SHA-256
 ``ame_top_FF.spef``            f6a4f9cadb056b89259ae1220b1c67b65a19761ee7e4d0a2b480ad5a67103a4e
 =============================  ==================================================================
 
-1.4 Checks that ran
+2.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 2.3 on the release 1.1
+The sign-off command ran every check of section 3.3 on the release 1.1
 layout, with the sleep and wake testbench counted for coverage and mutants
 in the recorded run. The project's own checks ran on the same layout: the
 floorplan and M7 reservation, the placed core and macro gates, the shift
@@ -98,7 +217,7 @@ netlist against the RTL, the four-state reset simulation from all-X with
 both resets and with each reset alone, on the RTL and on the final netlist,
 the power check against the release's targets, and the view checks.
 
-1.5 Known limits
+2.5 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,
@@ -130,10 +249,10 @@ the power check against the release's targets, and the view checks.
   rule.
 * The power reports use the flow's own extraction.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands ``ame_top`` to chip integration as a hard macro: the
@@ -150,7 +269,7 @@ That run is run 009 in ``runs/``. Its figures lie within 2% of those that
 run 008, the recorded whole run on the same layout, wrote to
 ``runs/signoff.csv``. The commits after 02bd02a change documents only.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release holds the following, all built from the repository by
@@ -194,7 +313,7 @@ corners is extracted from the final DEF with the kit's RC rules and the
 sign-off's cut resistances; the kit has one set of rules, so the two files
 are equal.
 
-2.3 Checks that ran
+3.3 Checks that ran
 -------------------
 
 The sign-off command ran every check on the routed block: function (bench,
@@ -212,7 +331,7 @@ the final netlist, the three power reports and the view checks. Each own
 check has a test that shows it failing on a bad input
 (``doc/verification.rst``, section 4).
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,

@@ -174,3 +174,13 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - 53,436
      - 7,341
+   * - :doc:`016_rehearsal`
+     - b1a525b
+     - metal-only change on a copy, sign-off, whole, recorded (PASS)
+     - +47.8
+     - 0
+     - +11.5
+     - 0 edges
+     - 0
+     - 53,436
+     - 7,341
