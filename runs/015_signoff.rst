@@ -53,7 +53,13 @@ The table compares the figures with run 011, the recorded run of release
 1.1. Block power counts the macros and is an estimate. The mean register
 clock arrival and the SRAM clocks come from ``make sram-clocks`` on the
 flow's extraction, and the hold buffers from the final netlists (run 013,
-sections 2 and 3). Run 011 did not record the sign-off's clock skew.
+sections 2 and 3). Run 011 did not record the sign-off's clock skew. The
+read-out rows come from ``make timing-readout`` on the flow's extraction,
+for release 1.1 on the same layout in run 010. The latest ``clk`` pin is an
+SRAM at SS in both releases, 112 ps earlier in release 1.2; the largest
+setup and hold skew is that of the core gate's enable path, from the
+always-on group to the clock pin of ``u_cg_core``, which has over 130 ps of
+slack.
 
 ====================================  ==================  ==================
 Figure                                Run 011 (1.1)       Run 015 (1.2)
@@ -63,6 +69,9 @@ Hold slack, FF                        +11.3 ps            +11.5 ps
 Setup slack, SS, shift                +284 ps             +275 ps
 Port register skew, SS                24.1 ps             22.7 ps
 Register clock skew, SS (sign-off)    not recorded        39.9 ps
+clk latency, SS (read-out)            245.0 to 462.7      247.3 to 350.4
+clk latency, FF (read-out)            142.2 to 254.5      145.2 to 206.3
+clk setup / hold skew, SS (read-out)  335.4 / 255.0       336.0 / 254.2
 Mean register clock arrival, SS       279.9 ps            285.7 ps
 SRAM clocks after the register mean   +126 to +151 ps     +29 to +41 ps
 Global route overflow                 0                   0
