@@ -49,15 +49,22 @@ port net is cut back to one buffer after the first global placement
 1.2 Sign-off
 ------------
 
-A clean checkout of commit 1822e9a, with an empty build folder, built the
+Release 1.2 is the design at commit bb43a10. A clean checkout of it, with
+an empty build folder, built the layout by ``make signoff`` with the release
+bars, and the whole sign-off run ended::
+
+    SIGNOFF PASS ame_top: 31 passed; not applicable: frozen, antenna, levels
+
+That run is run 017 in ``runs/``; its figures lie within the record's bars
+of run 015, and it gave the same final DEF. Before it, a clean checkout of
+commit 1822e9a, with an empty build folder, built the
 layout by ``make signoff`` and the whole recorded sign-off run ended::
 
     SIGNOFF PASS ame_top: 30 passed; not applicable: frozen, antenna, levels, record
 
 That run is run 015 in ``runs/``, with the final DEF ``e5b001447fbd`` (md5).
-The project's own checks passed on it. The commits after 1822e9a change the
-documents, the rehearsed change, its sign-off configuration and scripts
-that no build of the release reads.
+The project's own checks passed on both runs. The commits after bb43a10
+change documents only.
 
 The table sets the release's targets against run 015; the block figures are
 estimates and count the spare clusters' leakage.

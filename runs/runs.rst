@@ -184,3 +184,13 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - 53,436
      - 7,341
+   * - :doc:`017_release`
+     - bb43a10
+     - sign-off, whole, release bars (PASS)
+     - +47.8
+     - 0
+     - +11.5
+     - 0 edges
+     - 0
+     - 53,436
+     - 7,341

@@ -18,7 +18,7 @@ descriptor pins west, result pins east, and APB, clocks and test north.
 
 ## Release 1.2
 
-This is release 1.2 of `ame_top`. It adds
+This is release 1.2 of `ame_top`, the design at commit bb43a10. It adds
 what a production block carries for metal-only changes and keeps the
 function, the outline, the pins, the floorplan and the clock structure of
 release 1.1:
@@ -47,7 +47,10 @@ builds from commit 385aed6 and release 1.0 from commit 02bd02a.
 
 The figures below come from the whole sign-off run 015 on commit 1822e9a,
 made by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an
-empty build folder (`runs/015_signoff.rst`).
+empty build folder (`runs/015_signoff.rst`); run 017 repeated it with the
+release bars on the release commit bb43a10 and ended SIGNOFF PASS ame_top
+with 31 checks passed (`runs/017_release.rst`). The commits after bb43a10
+change documents only.
 
 ![Placement with the spare clusters and revision pairs](doc/images/ame_top_spares.png)
 
@@ -78,7 +81,7 @@ check holds; the spare clusters' leakage is counted in them.
 | Idle block power, macros included (release) | at most 3.0 mW | 1.594 mW (estimate) | 1.604 mW (estimate) |
 | Sustained block power, macros included (release) | at most 32.7 mW | 23.467 mW (estimate) | 23.366 mW (estimate) |
 | Spare clusters (release 1.2) | every site within 15 um of a cluster centre | none | 59 clusters, largest distance 14.873 um |
-| Sign-off verdict | SIGNOFF PASS | PASS (run 011), PASS with the release bars (run 012) | PASS (run 015) |
+| Sign-off verdict | SIGNOFF PASS | PASS (run 011), PASS with the release bars (run 012) | PASS (run 015), PASS with the release bars (run 017) |
 
 Power is counted at the typical corner on the routed netlist with its
 parasitics, from the testbench's sustained, idle and partial-load runs
