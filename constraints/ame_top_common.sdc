@@ -64,8 +64,8 @@ port_budget $pclk_outside 4000    {apb_psel apb_penable apb_pwrite
 # ------------------------------------------------------------------------------
 # rst_n and presetn are asserted asynchronously and reach the registers only
 # through their reset synchronizers (or the test bypass), so each is bounded
-# to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n presetn}]
+# to one core period of the grade and has no hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ------------------------------------------------------------------------------
@@ -73,9 +73,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # ------------------------------------------------------------------------------
 # The two clocks are asynchronous. Every path between them ends in a two-flop
 # synchronizer or in a register that a synchronized handshake holds stable,
-# so it is bounded to one core period instead of one edge of either clock.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks clk]
+# so it is bounded to one core period of the grade instead of one edge of
+# either clock.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 
 # Between asynchronous clocks a hold check has no edge to refer to; the
 # synchronizer resolves any arrival.

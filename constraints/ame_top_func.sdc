@@ -5,8 +5,12 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name clk  -period 889   [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+# The speed grade sets the core period: 889 ps for the 1.125 GHz grade and
+# 800 ps for the 1.25 GHz grade. Every other line is shared.
+source constraints/ame_top_period.sdc
+
+create_clock -name clk  -period $clk_period [get_ports clk]
+create_clock -name pclk -period 10000       [get_ports pclk]
 
 # ------------------------------------------------------------------------------
 # Test controls

@@ -762,3 +762,69 @@ only when the whole sign-off run of that configuration ends SIGNOFF PASS and
 the project's routed checks pass on the changed database: the M7
 reservation, floorplan, gating and scan checks, the four-state reset
 simulation, and the cluster and revision-cell checks.
+
+9. Speed grades
+===============
+
+The block is offered in two grades of one layout: the mission grade at
+1.125 GHz (889 ps) and a faster grade at 1.25 GHz (800 ps). Both grades
+share one netlist, one GDS and one set of views. The layout is built and
+closed against 800 ps and signed off twice on the same build, as
+``ame_top`` at 889 ps and as ``ame_top_g125`` at 800 ps, each under its own
+limits and its own design description, whose ``clk`` period sets the
+testbench, the power workload and the IR analysis of that grade.
+
+9.1 Clock and throughput
+------------------------
+
+Only the core period and the bound on the crossings and the asynchronous
+resets (one core period) differ between the grades. The constraints read
+the period from ``CLK_PERIOD_PS`` (``constraints/ame_top_period.sdc``), so
+every other line is shared. The slow corner, the derates, the setup and
+hold uncertainty, ``pclk``, the shift mode and the margins (setup +20 ps at
+SS, hold +10 ps at FF) are the same at both grades. The table gives the
+pixel rate of one instance at the measured 4,586 cycles a 32x32 bi CU.
+
+=================  =======  ==============  ==========================
+Grade              Period   Pixel rate      Against 249 Mpixel/s
+=================  =======  ==============  ==========================
+1.125 GHz          889 ps   251 Mpixel/s    +0.9%
+1.25 GHz           800 ps   279 Mpixel/s    +12.1%
+=================  =======  ==============  ==========================
+
+At 4,626 cycles, the limit of both grades, the faster grade still gives
+277 Mpixel/s.
+
+9.2 Port paths
+--------------
+
+The port budgets stay in absolute picoseconds from the register mean,
+because the encoder top's flops and wires outside the block do not speed
+up with the grade. The block's own share of each port path is the period
+less the outside budget, and it shrinks with the period.
+
+==================================  ========  ===============  ===============
+Interface                           Outside   Block, 889 ps    Block, 800 ps
+==================================  ========  ===============  ===============
+Descriptor in                       350 ps    539 ps           450 ps
+Reference and original fill in      400 ps    489 ps           400 ps
+Results out                         445 ps    444 ps           355 ps
+APB (``pclk``)                      4 ns      6 ns             6 ns
+==================================  ========  ===============  ===============
+
+Every port register stays within 5% of the period of the register mean at
+every corner, 40 ps at 800 ps, and takes no useful skew.
+
+9.3 Power
+---------
+
+The power runs of the testbench are analysed at each grade's period, and
+every power target holds at both: idle standard-cell power at most 15% of
+full load (the release's own bar 5%), partial load at most 50%, idle block
+power at most 3.0 mW, sustained block power at most 32.7 mW, and at least
+90% of the functional flops behind clock gates. Dynamic power rises with
+the clock, by 11% from 1.125 to 1.25 GHz, and an SLVT cell leaks about ten
+times as much as its LVT twin at the typical corner, so SLVT is used only
+where a path needs it. The measured figures of each grade stand in the
+run records and in ``views/power/``; block figures that rest on the macros'
+typical view are estimates.

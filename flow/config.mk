@@ -10,6 +10,10 @@ export DESIGN_NICKNAME        = ame_top
 export PLATFORM               = asap7
 export SDC_FILE               = constraints/ame_top_func.sdc
 
+# One layout serves both speed grades, so it is closed against the faster
+# grade's 800 ps; sign-off times it at 889 ps as well.
+export CLK_PERIOD_PS          = 800
+
 # ------------------------------------------------------------------------------
 # Libraries and corners
 # ------------------------------------------------------------------------------

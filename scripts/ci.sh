@@ -37,6 +37,10 @@ step pytest python3 -m pytest -q tests --ignore=tests/flow
 step signoff_function signoff run signoff/ame_top.toml --only lock,design,bench,coverage,mutants \
   -j 8 --out build/ci/signoff_function
 
+# The 1.25 GHz grade runs the testbench at its own period.
+step signoff_function_g125 signoff run signoff/ame_top_g125.toml --only lock,design,bench \
+  -j 8 --out build/ci/signoff_function_g125
+
 # ------------------------------------------------------------------------------
 # Flow through placement, then its checks
 # ------------------------------------------------------------------------------
@@ -47,6 +51,8 @@ step floorplan make check-floorplan
 step equivalence make equiv
 step signoff_early signoff run signoff/ame_top.toml --early build/ame_top/place.def \
   --out build/ci/signoff_early
+step signoff_early_g125 signoff run signoff/ame_top_g125.toml --early build/ame_top/place.def \
+  --out build/ci/signoff_early_g125
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -390,8 +390,15 @@ def measure_all(args):
         if not path.is_file():
             raise CheckError(f"{path} not found")
 
-    # file lists
-    design = json.loads((ROOT / "design.json").read_text())
+    # file lists and the grade's core period
+    design = json.loads((ROOT / args.design).read_text())
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(periods) != 1:
+        raise CheckError(f"{args.design} gives no single clk period")
+    period_ns = periods[0]
+    period_ps = round(period_ns * 1000)
+    grade = [f"+period_ns={period_ns}"]
+    print(f"power_check: clk at {period_ps} ps from {args.design}")
     models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "models").glob("*.sv"))
     bench = design["bench"]["files"]
     rtl_list = out / "rtl.f"
@@ -421,7 +428,7 @@ def measure_all(args):
         # window from the RTL
         rtl_log = out / f"{measure}.rtl.log"
         code, seconds = run_logged(simulate + ["-f", str(rtl_list), "--top", design["bench"]["top"],
-                                               f"+test={run}"], rtl_log)
+                                               f"+test={run}", *grade], rtl_log)
         if code != 0:
             raise CheckError(f"RTL run {run} exited {code}, see {rtl_log}")
         first, last = window(rtl_log, measure)
@@ -431,7 +438,7 @@ def measure_all(args):
         raw = out / f"{measure}.raw.vcd"
         gate_log = out / f"{measure}.gate.log"
         code, seconds = run_logged(simulate + ["-f", str(gate_list), "--top", POWER_TOP, f"+test={run}",
-                                               f"+dump_file={raw}", f"+window_from_ns={first}",
+                                               *grade, f"+dump_file={raw}", f"+window_from_ns={first}",
                                                f"+window_to_ns={last}"], gate_log)
         if code != 0:
             raise CheckError(f"gate-level run {run} exited {code}, see {gate_log}")
@@ -448,6 +455,7 @@ def measure_all(args):
         report = out / measure
         env = dict(os.environ, DESIGN_NAME=design["top"], PLATFORM_DIR=str(args.platform),
                    POWER_NETLIST=str(netlist_copy), POWER_SPEF=str(spef or ""), POWER_SDC=SDC,
+                   CLK_PERIOD_PS=str(period_ps),
                    POWER_SCOPE=DUMP_SCOPE, POWER_VCD=str(dump), POWER_REPORT=str(report))
         power_log = out / f"{measure}.power.log"
         code, seconds = run_logged(analyze + [str(ROOT / "scripts" / "power_report.tcl")], power_log, env)
@@ -482,6 +490,8 @@ def main():
     parser.add_argument("--kit", type=pathlib.Path, nargs="*", default=[])
     parser.add_argument("--simulate", help="simulator command, without files and top")
     parser.add_argument("--analyze", help="power tool command, without the script")
+    parser.add_argument("--design", default="design.json",
+                        help="design description of the grade, whose clk period the runs take")
     args = parser.parse_args()
     if args.spef is not None and str(args.spef) in ("", "."):
         args.spef = None

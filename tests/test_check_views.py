@@ -318,6 +318,6 @@ def test_finishing_an_sdc_without_environment_fails(tmp_path):
     raw = tmp_path / "raw.sdc"
     raw.write_text("current_design ame_top\ncreate_clock -name clk -period 889 [get_ports {clk}]\n")
     result = subprocess.run([sys.executable, FINISH, "sdc", str(raw), str(tmp_path / "out.sdc"), "--source", "x",
-                             "--mode", "func"], capture_output=True, text=True)
+                             "--mode", "func", "--period", "889"], capture_output=True, text=True)
     assert result.returncode != 0
     assert "set_driving_cell or set_load" in result.stderr
