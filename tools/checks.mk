@@ -11,11 +11,14 @@ MODEL_FILES    = $(sort $(wildcard rtl/models/*.sv))
 # Power at idle and partial load
 # ------------------------------------------------------------------------------
 # The synthesized netlist is the default. For the routed design give its
-# netlist and SPEF, for example
+# netlist and SPEF, and for the 1.25 GHz grade its design description, for
+# example
 #   make power-check POWER_NETLIST=path/6_final.v POWER_SPEF=path/6_final.spef
+#   POWER_DESIGN=design_g125.json
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 POWER_SPEF    ?=
 POWER_DIR     ?= build/power
+POWER_DESIGN  ?= design.json
 KIT_MODELS     = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
@@ -23,7 +26,7 @@ KIT_MODELS     = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*
 # leaves them out, so the netlist simulates with zero delay.
 power-check: $(POWER_NETLIST)
 	python3 scripts/power_check.py --netlist $(POWER_NETLIST) --spef "$(POWER_SPEF)" \
-	    --out $(POWER_DIR) --platform $(PLATFORM_DIR) --kit $(KIT_MODELS) \
+	    --out $(POWER_DIR) --platform $(PLATFORM_DIR) --kit $(KIT_MODELS) --design $(POWER_DESIGN) \
 	    --simulate "$(POPPY) sim -nospecify --threads $(NUM_CORES) --build-threads $(NUM_CORES)" \
 	    --analyze "$(LAYPNR) -threads $(NUM_CORES) -exit -no_splash"
 
@@ -106,3 +109,22 @@ sram-clocks: $(BUILD)/final.odb
 	      > $(READOUT_DIR)/sram_$$corner.log 2>&1 || { tail -20 $(READOUT_DIR)/sram_$$corner.log; exit 1; }; \
 	  grep '^SRAM clocks' $(READOUT_DIR)/sram_$$corner.log; \
 	done
+
+# Setup paths by family and cause at a stage: place (estimated wires, ideal
+# clocks), cts (estimated wires, built tree) or final (the flow's extraction),
+# for example make path-families FAMILY_STAGE=place
+FAMILY_STAGE     ?= place
+FAMILY_SLACK_MAX ?= 0
+FAMILY_DIR       ?= $(BUILD)/families
+
+.PHONY: path-families
+path-families: $(BUILD)/$(FAMILY_STAGE).odb
+	mkdir -p $(FAMILY_DIR)
+	env FAMILY_LIBS="$(READOUT_LIBS_slow)" FAMILY_ODB=$(BUILD)/$(FAMILY_STAGE).odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FAMILY_SPEF=$(if $(filter final,$(FAMILY_STAGE)),$(ORFS_RESULTS)/6_final.spef) \
+	    FAMILY_PROPAGATED=$(if $(filter place,$(FAMILY_STAGE)),0,1) FAMILY_SLACK_MAX=$(FAMILY_SLACK_MAX) \
+	    FAMILY_JSON=$(FAMILY_DIR)/$(FAMILY_STAGE).json \
+	    $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/path_families.tcl \
+	    > $(FAMILY_DIR)/$(FAMILY_STAGE).log 2>&1 || { tail -20 $(FAMILY_DIR)/$(FAMILY_STAGE).log; exit 1; }
+	grep -E '^(tns|wns)' $(FAMILY_DIR)/$(FAMILY_STAGE).log
+	python3 scripts/path_families.py $(FAMILY_DIR)/$(FAMILY_STAGE).json | tee $(FAMILY_DIR)/$(FAMILY_STAGE).txt

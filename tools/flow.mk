@@ -20,6 +20,11 @@ RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 SDC_FILES      = $(wildcard constraints/*.sdc)
 
+# The constraints read the core period of the grade from the environment;
+# synthesis and layout close against flow/config.mk's.
+CLK_PERIOD_PS ?= $(shell sed -n 's/^export CLK_PERIOD_PS *= *//p' flow/config.mk)
+export CLK_PERIOD_PS
+
 # Scripts by the stage that runs them; the floorplan takes all others.
 PLACE_SCRIPTS  = flow/scan_stitch.tcl flow/post_global_place.tcl
 CTS_SCRIPTS    = flow/cts_prepare.tcl flow/cts_repair.tcl
@@ -45,7 +50,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_SETTINGS = INTERP_WIDTH=$(INTERP_WIDTH) $(shell $(GATESYN) --version)
+SYNTH_SETTINGS = INTERP_WIDTH=$(INTERP_WIDTH) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(shell $(GATESYN) --version)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	$(call update_stamp,$@,tools/synth.tcl tools/flow.mk $(RTL_FILES) $(SDC_FILES),$(SYNTH_SETTINGS))
@@ -73,7 +78,7 @@ ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
                  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) VERILOG_FILES="$(RTL_FILES)" \
                  DONT_USE_CELLS="$(ORFS_DONT_USE)"
-LAYOUT_SETTINGS = $(shell $(LAYPNR) -version 2>&1 | head -1)
+LAYOUT_SETTINGS = CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(shell $(LAYPNR) -version 2>&1 | head -1)
 
 # laypnr writes the DEF that OpenROAD, the checks and signoff read.
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_splash flow/write_def.tcl > $(2).log 2>&1

@@ -33,7 +33,7 @@ views_libs     = $(foreach vt,LVT SLVT,$(sort $(wildcard $(VIEWS_NLDM)/asap7sc7p
 VIEWS_FILES    = $(VIEWS_DIR)/ame_top.gds $(VIEWS_DIR)/ame_top.v $(VIEWS_DIR)/ame_top_physical.v \
                  $(VIEWS_DIR)/ame_top.lef \
                  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ame_top_$(corner).spef $(VIEWS_DIR)/ame_top_$(corner).lib) \
-                 $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/ame_top_$(mode).sdc)
+                 $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/ame_top_$(mode).sdc $(VIEWS_DIR)/ame_top_g125_$(mode).sdc)
 VIEWS_TIMING   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/timing_$(corner).tsv)
 
 LAYPNR_VIEWS   = $(LAYPNR) -threads $(VIEWS_THREADS) -exit -no_splash
@@ -80,11 +80,21 @@ $(VIEWS_DIR)/ame_top_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/ame_top_%.spef $(SDC_FILES
 	    $(LAYPNR_VIEWS) flow/views/liberty.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	python3 scripts/finish_view.py liberty $@.raw $@ --source "$(VIEWS_SOURCE)" --corner $* --mode func
 
-$(VIEWS_DIR)/ame_top_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/ame_top_SS.spef $(SDC_FILES) flow/views/sdc.tcl scripts/finish_view.py
+# The Liberty models serve both grades; each grade has its own mode
+# constraints: ame_top_MODE.sdc at 889 ps and ame_top_g125_MODE.sdc at 800 ps.
+# $(1) core period in ps, $(2) mode
+define write_sdc_view
 	LIB_FILES="$(call views_libs,SS)" ODB_FILE=$(VIEWS_ODB) SPEF_FILE=$(VIEWS_DIR)/ame_top_SS.spef \
-	    SDC_FILE=constraints/$(DESIGN_NAME)_$*.sdc OUT_FILE=$@.raw \
+	    SDC_FILE=constraints/$(DESIGN_NAME)_$(2).sdc OUT_FILE=$@.raw CLK_PERIOD_PS=$(1) \
 	    $(LAYPNR_VIEWS) flow/views/sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	python3 scripts/finish_view.py sdc $@.raw $@ --source "$(VIEWS_SOURCE)" --mode $*
+	python3 scripts/finish_view.py sdc $@.raw $@ --source "$(VIEWS_SOURCE)" --mode $(2) --period $(1)
+endef
+
+$(VIEWS_DIR)/ame_top_g125_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/ame_top_SS.spef $(SDC_FILES) flow/views/sdc.tcl scripts/finish_view.py
+	$(call write_sdc_view,800,$*)
+
+$(VIEWS_DIR)/ame_top_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/ame_top_SS.spef $(SDC_FILES) flow/views/sdc.tcl scripts/finish_view.py
+	$(call write_sdc_view,889,$*)
 
 # ------------------------------------------------------------------------------
 # Check against the routed block
