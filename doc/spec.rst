@@ -275,8 +275,12 @@ as it leaves unit 4.
 Unit 5 reads a subblock's four record words once all four are written,
 takes one pixel a cycle in bi mode (two in uni mode), and forms the
 products over two stages in carry-save form ahead of 40-bit accumulators
-that close in one cycle. The update divides by restoring steps, one
-quotient bit a cycle with early saturation, in eight parallel dividers.
+that close in one cycle. The update divides by non-restoring steps, one
+quotient bit a cycle with early saturation, in eight parallel dividers. A
+non-restoring step adds or subtracts the energy by the sign of the partial
+remainder, which is known at the clock edge, and gives the same quotient
+bits as restoring division, whose select after the subtraction did not fit
+in the 800 ps loop (section 9.4).
 
 ``INTERP_WIDTH`` (4 or 2) sets the number of interpolator columns. At 2 an
 iteration takes 36 cycles a subblock, about 8,050 cycles for a 32x32 bi CU,
@@ -828,3 +832,20 @@ times as much as its LVT twin at the typical corner, so SLVT is used only
 where a path needs it. The measured figures of each grade stand in the
 run records and in ``views/power/``; block figures that rest on the macros'
 typical view are estimates.
+
+9.4 Closure at 800 ps
+---------------------
+
+The layout is read by path family at its first placement at 800 ps, before
+any change, and each family is closed at its cause (run 018). The update's
+dividers are a loop of their own: a restoring step subtracts the energy and
+then selects the difference or the shifted remainder by the borrow, the
+last bit of the subtraction, across 47 register inputs. At the first
+placement this was the worst family (43 endpoints, -46.4 ps). The
+non-restoring step keeps the step count and the quotient, and leaves a
+42-bit addition in the loop. The other families close by sizing and
+threshold voltage. The repairs of the flow draw on SLVT wherever it is
+faster, so the ECO stage takes every SLVT cell back to LVT on the routed
+wires wherever the worst path through it keeps 25 ps, and the port buffers
+go back to LVT after the clock tree wherever their port paths keep 30 ps.
+No register takes useful skew.

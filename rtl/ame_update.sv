@@ -108,36 +108,43 @@ module ame_update (
             logic        zero_next;
             logic        saturate_next;
 
-            logic [39:0] remainder;
+            logic [40:0] partial;
             logic [6:0]  low;
             logic        negative;
             logic        zero;
             logic        saturate;
+            logic [41:0] shifted;
+            logic [41:0] operand;
             logic [41:0] trial;
-            logic        borrow;
 
-            // the magnitude waits one cycle in the remainder register
+            // the magnitude waits one cycle in the partial remainder register
             assign correlation = acc_c[40 * (4 * list + k) +: 40];
             assign energy      = acc_e[40 * (4 * list + k) +: 40];
             assign magnitude   = correlation[39] ? -correlation : correlation;
             assign shift       = 4'd4 + 4'(cu_bi) + ((k >= 2) ? width_log : 4'd0);
-            assign numerator   = 50'(remainder) << shift;
+            assign numerator   = 50'(partial[39:0]) << shift;
 
             // a step is 0 at or below the energy threshold
             assign zero_next     = (energy[39:16] == 24'd0) && (energy[15:0] <= cfg_threshold);
             assign saturate_next = (numerator[49:7] >= 43'(energy));
 
-            // Restoring division, one quotient bit a cycle. Quotients of
-            // 128 and more saturate at once, so seven steps remain, and
-            // the numerator bits below 2^7 shift out as quotient bits
-            // shift in.
-            assign trial  = {1'b0, remainder, low[6]} - {2'b0, energy};
-            assign borrow = trial[41];
+            // Non-restoring division, one quotient bit a cycle. Quotients
+            // of 128 and more saturate at once, so seven steps remain, and
+            // the numerator bits below 2^7 shift out as quotient bits shift
+            // in. A negative partial remainder stands for itself plus the
+            // energy, so the next step adds the energy instead of
+            // subtracting it, and each quotient bit equals that of restoring
+            // division. The sign is known at the clock edge, which keeps the
+            // restoring mux after the subtraction out of the 800 ps loop.
+            assign shifted = {partial, low[6]};
+            assign operand = partial[40] ? {2'b0, energy} : ~{2'b0, energy};
+            assign trial   = shifted + operand + 42'(!partial[40]);
 
-            // a kept difference is below the energy, so bit 40 is zero
+            // the partial remainder stays within plus and minus the energy,
+            // so bit 41 repeats bit 40
             logic unused_trial;
 
-            assign unused_trial = trial[40];
+            assign unused_trial = trial[41];
 
             logic [6:0] quotient;
             logic [7:0] signed_quotient;
@@ -149,20 +156,16 @@ module ame_update (
             // The clock gate holds every register between these loads.
             always_ff @(posedge clk_divide[list]) begin
                 if (start) begin
-                    remainder <= magnitude;
-                    negative  <= correlation[39];
-                    zero      <= zero_next;
+                    partial  <= {1'b0, magnitude};
+                    negative <= correlation[39];
+                    zero     <= zero_next;
                 end else if (setup) begin
-                    remainder <= numerator[46:7];
-                    low       <= numerator[6:0];
-                    saturate  <= saturate_next;
+                    partial  <= {1'b0, numerator[46:7]};
+                    low      <= numerator[6:0];
+                    saturate <= saturate_next;
                 end else if (stepping) begin
-                    if (!borrow) begin
-                        remainder <= trial[39:0];
-                    end else begin
-                        remainder <= {remainder[38:0], low[6]};
-                    end
-                    low <= {low[5:0], ~borrow};
+                    partial <= trial[40:0];
+                    low     <= {low[5:0], ~trial[40]};
                 end else begin
                     {negative, low} <= signed_quotient;
                 end
