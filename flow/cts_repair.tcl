@@ -302,6 +302,34 @@ unset_case_analysis [get_ports {scan_en scan_in[*]}]
 repair_timing_helper
 set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
 
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Stock port buffering draws the buffers from the SLVT library, and they are
+# kept from the first global placement on, so no repair resizes them. Each
+# goes back to LVT where its port path keeps 5 ps more than the repair's
+# margin. The ECO stage recovers the other SLVT cells on the routed wires.
+set port_margin [expr {$::env(SETUP_SLACK_MARGIN) + 5}]
+set swapped 0
+set kept_slvt 0
+foreach inst [get_cells -filter "ref_name =~ BUF*_ASAP7_75t_SL"] {
+  set db_inst [$block findInst [get_full_name $inst]]
+  if {![$db_inst isDoNotTouch]} continue
+  set slvt_master [get_property $inst ref_name]
+  set lvt_master  [string map {_ASAP7_75t_SL _ASAP7_75t_L} $slvt_master]
+  $db_inst setDoNotTouch 0
+  replace_cell $inst [lindex [get_lib_cells */$lvt_master] 0]
+  set slack [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
+  if {$slack < $port_margin} {
+    replace_cell $inst [lindex [get_lib_cells */$slvt_master] 0]
+    incr kept_slvt
+  } else {
+    incr swapped
+  }
+  $db_inst setDoNotTouch 1
+}
+puts "Port buffers: $swapped back to LVT, $kept_slvt kept in SLVT for their port paths"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

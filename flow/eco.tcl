@@ -120,35 +120,81 @@ puts $report [format "Margins: setup %s ps, hold %s ps" $setup_margin $hold_marg
 write_figures $report "Before:" $before
 
 # ------------------------------------------------------------------------------
-# No miss
-# ------------------------------------------------------------------------------
-if {![llength $targets]} {
-  puts $report "ECO: no change, every scene meets its margins and every limit holds"
-  close $report
-  write_db $::env(ECO_OUTPUT)
-  puts "ECO: no change"
-  exit
-}
-puts $report "Misses: [join $targets {, }]"
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Fillers give way to the new and larger cells and come back once they stand.
 set cells_before [cells]
-remove_fillers
-global_route -start_incremental
+if {[llength $targets]} {
+  puts $report "Misses: [join $targets {, }]"
+  remove_fillers
+  global_route -start_incremental
 
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-detailed_placement
-check_placement
-global_route -end_incremental
-detailed_route -output_drc [file join $eco_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc [file join $eco_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  extract_routed repaired
+  foreach scene $scenes {
+    set mode [expr {[string match func* $scene] ? "func" : "shift"}]
+    set libs [expr {[string match *slow $scene] ? $slow_libs : $fast_libs}]
+    define_scene $scene -mode $mode -liberty $libs -spef repaired
+  }
+} else {
+  puts $report "No miss: no repair"
+}
+
+# ------------------------------------------------------------------------------
+# Threshold voltage recovery
+# ------------------------------------------------------------------------------
+# The repairs of the flow draw on SLVT wherever it is faster, also where the
+# routed paths turn out to have slack, and an SLVT cell leaks about ten times
+# as much as its LVT twin. On the routed wires each SLVT cell of the data
+# paths goes back to LVT at the same size, from the one with the most slack
+# down, and stays there if the worst path through it keeps the recovery
+# margin. Every path whose delay the swap changes runs through that cell, so
+# its own slack decides. The twins share their footprint and pins, so the
+# wires stay, and an LVT cell is slower, so hold only gains.
+set vt_margin $::env(ECO_VT_MARGIN)
+
+proc slvt_count {} {
+  set count 0
+  foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [get_property $inst ref_name]]} { incr count }
+  }
+  return $count
+}
+
+set slvt_before [slvt_count]
+set candidates {}
+foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+  set db_inst [$block findInst [get_full_name $inst]]
+  if {[$db_inst isDoNotTouch] || [string match ICG* [get_property $inst ref_name]]} continue
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  if {[llength $output] != 1 || [sta::is_clock $output]} continue
+  set slack [get_property $output slack_max]
+  if {$slack eq "" || $slack < $vt_margin} continue
+  lappend candidates [list $slack $inst $output]
+}
+set recovered 0
+foreach entry [lsort -real -decreasing -index 0 $candidates] {
+  lassign $entry slack inst output
+  set slvt_master [get_property $inst ref_name]
+  replace_cell $inst [lindex [get_lib_cells */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $slvt_master]] 0]
+  if {[get_property $output slack_max] < $vt_margin} {
+    replace_cell $inst [lindex [get_lib_cells */$slvt_master] 0]
+  } else {
+    incr recovered
+  }
+}
+puts $report [format "Threshold voltage recovery at %s ps: %d of %d SLVT cells back to LVT, %d SLVT left" \
+                $vt_margin $recovered $slvt_before [slvt_count]]
 
 # ------------------------------------------------------------------------------
 # Changes
