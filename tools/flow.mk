@@ -139,25 +139,26 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
-# The ECO stage times the routed database in both modes at both corners and
-# repairs what misses; with nothing to repair it writes the database as it
-# was. Its result takes the place of the stock routed database.
+# The ECO stage times the routed database in both modes at both corners,
+# repairs what misses and then takes SLVT cells with slack back to LVT. Its
+# result takes the place of the stock routed database.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 11
+ECO_VT_MARGIN    ?= 25
 ECO_INPUT        ?= $(BUILD)/route.odb
 ECO_DIR          ?= $(BUILD)/eco
 
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call update_stamp,$@,$(ECO_INPUT) flow/eco.tcl $(SDC_FILES) flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call update_stamp,$@,$(ECO_INPUT) flow/eco.tcl $(SDC_FILES) flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_VT_MARGIN))
 
 # $(1) input database, $(2) output database, $(3) folder of the reports
 run_eco = rm -rf $(2) $(3) && mkdir -p $(3) && \
           env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_DIR=$(3) \
-              ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+              ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
               $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(3)/eco.log 2>&1 \
           || { tail -20 $(3)/eco.log; exit 1; }; \
           test -f $(2) || { echo "ECO wrote no database"; exit 1; }; \
-          grep '^ECO' $(3)/eco.rpt; \
+          grep -E '^(ECO|Threshold)' $(3)/eco.rpt; \
           grep -qE '^ECO: (no change|every miss repaired)' $(3)/eco.rpt
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
