@@ -170,13 +170,18 @@ power-reports: $(foreach grade,$(GRADES),$(BUILD)/power_summary_$(grade).txt)
 
 views: $(VIEWS_FILES) check-views
 
-# The README's picture, drawn small from the final DEF.
-readme-image: $(BUILD)/final.def
-	mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final.def \
-	    IMAGE_FILE=doc/images/ame_top.png IMAGE_WIDTH=640 \
-	    openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/readme_image.log 2>&1
+# The README's layout picture and the placement by threshold voltage, drawn
+# from the final DEF and named after the run that made the layout, for
+# example make readme-image PICTURE_RUN="run 019"
+PICTURE_RUN ?=
 
+readme-image: $(BUILD)/final.def
+	@test -n "$(PICTURE_RUN)" || { echo "readme-image: give PICTURE_RUN, for example PICTURE_RUN=\"run 019\""; exit 1; }
+	mkdir -p doc/images
+	python3 scripts/layout_picture.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
+	    --out doc/images/ame_top.png --title "ame_top, routed layout of $(PICTURE_RUN), supplies left out"
+	python3 scripts/layout_picture.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) --slvt \
+	    --out doc/images/ame_top_slvt.png --title "ame_top placement by threshold voltage, $(PICTURE_RUN)"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
