@@ -578,16 +578,21 @@ An ECO stage then times the routed database in both modes (``func`` and
 ``shift``) at both corners, each mode with its own constraints, on the
 routed layout's extracted parasitics, with the derates of the constraints
 (5%, and 10% on the SRAM macros). It repairs any path under its margins
-(setup 5 ps, hold 11 ps) and any slew, capacitance or fanout violation by
-sizing and buffering, routes the changed nets incrementally, extracts and
-times the result again, and lists every added and resized cell in its
-report. The stage fails if anything is still under its margins after the
-repair. With nothing to repair it writes the database unchanged and says
-so. Its result replaces the routed database for the final stages. The
-extraction rules have one corner, so both corners take the same parasitics.
-On the layout of run 005 the stage's extraction gave setup 12.2 ps worse
-than the sign-off's and hold 0.5 ps better, so the hold margin is 11 ps, one
-more than the +10 ps that the block keeps at FF.
+(setup 28 ps, aimed at 30 ps, and hold 11 ps) and any slew, capacitance or
+fanout violation by sizing and buffering, routes the changed nets
+incrementally, and then takes every SLVT cell of the data paths back to
+LVT wherever the worst path through it keeps 30 ps (section 9.4). It
+extracts and times the result again and lists every added and resized cell
+in its report. The stage fails if anything is still under its margins.
+Its result replaces the routed database for the final stages. The
+extraction rules have one corner, so both corners take the same
+parasitics. On the layout of run 005 the stage's extraction gave setup
+12.2 ps worse than the sign-off's and hold 0.5 ps better, so the hold
+margin is 11 ps, one more than the +10 ps that the block keeps at FF. At
+800 ps the sign-off read the worst port path 4.6 ps worse than the stage
+(run 019), so the setup margin is 28 ps for the +20 ps that both grades
+keep at SS, and the stage's hold repair cannot take a path's setup slack
+below it.
 
 8. Spare cells and metal-only changes
 =====================================
@@ -846,6 +851,6 @@ non-restoring step keeps the step count and the quotient, and leaves a
 42-bit addition in the loop. The other families close by sizing and
 threshold voltage. The repairs of the flow draw on SLVT wherever it is
 faster, so the ECO stage takes every SLVT cell back to LVT on the routed
-wires wherever the worst path through it keeps 25 ps, and the port buffers
+wires wherever the worst path through it keeps 30 ps, and the port buffers
 go back to LVT after the clock tree wherever their port paths keep 30 ps.
 No register takes useful skew.

@@ -129,9 +129,11 @@ if {[llength $targets]} {
   remove_fillers
   global_route -start_incremental
 
+  # The setup repair stopped up to 0.1 ps short of the slack that it aimed
+  # at, so it aims 2 ps beyond the margin that the stage is judged by.
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_timing -setup -setup_margin [expr {$setup_margin + 2}] -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 2}]
 
   detailed_placement
   check_placement
