@@ -142,9 +142,9 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # The ECO stage times the routed database in both modes at both corners,
 # repairs what misses and then takes SLVT cells with slack back to LVT. Its
 # result takes the place of the stock routed database.
-ECO_SETUP_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 28
 ECO_HOLD_MARGIN  ?= 11
-ECO_VT_MARGIN    ?= 25
+ECO_VT_MARGIN    ?= 30
 ECO_INPUT        ?= $(BUILD)/route.odb
 ECO_DIR          ?= $(BUILD)/eco
 
