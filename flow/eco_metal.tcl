@@ -164,6 +164,13 @@ proc scan_path {previous next} {
 #   disconnect INSTANCE PIN
 #   scan SPARE after FLOP           stitches a spare flop behind FLOP
 #   move INSTANCE DX DY             in um; the stage then fails, for tests only
+#   unobstruct LAYER                drops the first obstruction on LAYER, for
+#                                   tests only
+#   strip NET                       drops the first shape of supply NET, for
+#                                   tests only
+#   antenna_rules RATIO             after routing, gives every routing layer
+#                                   a side-area ratio of RATIO and every input
+#                                   pin a gate area, for tests only
 # An instance may be written {driver NET}, the cell that drives NET, and a net
 # {pin INSTANCE PIN}, the net on that pin; both are looked up in the start
 # database before anything changes.
@@ -204,7 +211,7 @@ proc find_iterm {inst pin where} {
 }
 
 set change_file $::env(ECO_METAL_CHANGES)
-set arity   {create 2 connect 4 disconnect 3 scan 4 move 4}
+set arity   {create 2 connect 4 disconnect 3 scan 4 move 4 unobstruct 2 strip 2 antenna_rules 2}
 set new_nets {}
 set actions {}
 set number 0
@@ -251,6 +258,25 @@ foreach line [split [read $channel] \n] {
     }
     move {
       lappend actions [list move [find_inst [lindex $line 1] $where] {*}[lrange $line 2 3]]
+    }
+    unobstruct {
+      set layer [lindex $line 1]
+      set found ""
+      foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer} { set found $obstruction; break }
+      }
+      if {$found eq ""} { error "$where: no obstruction on $layer" }
+      lappend actions [list unobstruct $found]
+    }
+    strip {
+      set net [$block findNet [lindex $line 1]]
+      if {$net eq "NULL" || ![$net isSpecial] || ![llength [$net getSWires]]} {
+        error "$where: no supply net [lindex $line 1]"
+      }
+      lappend actions [list strip [lindex [[lindex [$net getSWires] 0] getWires] 0]]
+    }
+    antenna_rules {
+      set antenna_ratio [lindex $line 1]
     }
   }
 }
@@ -434,6 +460,12 @@ foreach action $actions {
       lappend inserts [list $chain $index [plain [$spare getName]] [expr {(1 + $inverters) % 2}] \
                          [plain [$previous getName]] [plain [$next getName]]]
     }
+    unobstruct {
+      odb::dbObstruction_destroy [lindex $action 1]
+    }
+    strip {
+      odb::dbSBox_destroy [lindex $action 1]
+    }
     move {
       lassign $action - inst dx dy
       lassign [$inst getLocation] x y
@@ -482,6 +514,26 @@ if {[file exists [file join $eco_dir route_drc.rpt]]} {
 }
 if {$violations} {
   fail "the router left $violations violations"
+}
+# The kit's LEF holds no antenna rule and no gate area, so on its own the
+# check counts nothing. A planted rule shows that a rise fails the stage.
+if {[info exists antenna_ratio]} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+      set rule [$layer createDefaultAntennaRule]
+      $rule setPAR $antenna_ratio
+      $rule setPSR $antenna_ratio
+    }
+  }
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+          [$mterm createDefaultAntennaModel] addGateAreaEntry 0.01
+        }
+      }
+    }
+  }
 }
 set antennas_after [check_antennas]
 if {$antennas_after > $antennas_before} {

@@ -5,7 +5,7 @@ Meaford-AME rehearsal metal-only change
 1. Change
 =========
 
-The rehearsal is a metal-only change of release 1.2 that is built on a copy
+The rehearsal is a metal-only change of release 1.3 that is built on a copy
 and never released. It sets the revision byte of ``ID`` to 0x02, so that
 ``ID`` reads 0x414D4502, and adds a last-best flag in bit 126 of the result
 word. The flag is 1 for a CU that ran three iterations and found the third
@@ -22,10 +22,10 @@ File                  Content
                       0x414D4502
 ``model.patch``       the flag in the reference model's result word
 ``tb.patch``          ID 0x414D4502 in the testbench
-``changes.txt``       the change list on release 1.2's routed database
+``changes.txt``       the change list on release 1.3's routed database
 ====================  ======================================================
 
-The result register of release 1.2 already holds bit 126 as a register that
+The result register of the release already holds bit 126 as a register that
 only ever loads 0. The fix leaves that register alone and gives the flag a
 register of its own, built from a spare flop, so that the register names of
 the RTL and the changed netlist still pair up. The flag register loads on
@@ -36,43 +36,51 @@ therefore agrees with the word at every edge, reset included.
 2. Cells used
 =============
 
-Two spare clusters are used, the nearest to the registers that they join.
-The table gives the cells and the distance from each cluster's centre to
-the cells that it joins.
+All six cells come from one spare cluster, ``spare_09_0``, the nearest to
+result bits 120 to 123. The table gives the cells and the distance from
+each pin to what it joins, as the stage reports it.
 
-===============  =================================  ===========================
-Cluster          Cells used                         Joins
-===============  =================================  ===========================
-``spare_13_1``   ``nand0``                          bits 120 and 121, 7.2 and
-                                                    7.3 um
-``spare_17_0``   ``inv0``, ``nand0``, ``nor0``,     bits 122 and 123, 8.1 um
-                 ``inv1``, ``flop0``                each; port buffer of
-                                                    ``res_data[126]``, 6.5 um
-===============  =================================  ===========================
+===================  =================  =======================================
+Cell                 Kind               Joins
+===================  =================  =======================================
+``nand0``            NAND2              D of bits 120 and 121, 13.6 and 11.6 um
+``inv0``             INV                D of bit 122, 10.8 um
+``nand1``            NAND2              D of bit 123, 10.5 um
+``nor0``             NOR2               the two NAND2 outputs
+``flop0``            scan flop          SE 5.0 um and SI 10.2 um of bit 122
+``inv1``             INV                the port buffer of ``res_data[126]``,
+                                        on the east edge
+===================  =================  =======================================
 
 The flop stores the flag itself, since every register of the block keeps
-the polarity of the RTL. Only ``QN`` leaves ``SDFHx1``, so
-``inv1`` turns it back into the flag for the port buffer of
-``res_data[126]``, which leaves the old register. Revision bits 0 and 1 move to the other cell of
-their pairs, and the cell that leaves a bit takes its partner's open net.
+the polarity of the RTL. Only ``QN`` leaves ``SDFHx1``, so ``inv1`` turns
+it back into the flag for the port buffer of ``res_data[126]``, which leaves
+the old register. The result registers sit in the middle of the logic band
+and the port buffer on the east edge, so the flag's last net is about
+120 um long. Revision bits 0 and 1 move to the other cell of their pairs,
+and the cell that leaves a bit takes its partner's open net.
 
-The flop is stitched into chain 14 after bit 122 of the result register. It
-takes that register's output and scan enable, and drives the rest of the old
-scan path to the next flop, with any hold buffers that stand on it, so that
-hold on the scan path stays as in the release.
+The flop is stitched into the chain of bit 122 of the result register,
+after that register. It takes that register's output and scan enable, and
+drives the rest of the old scan path to the next flop, with any hold
+buffers that stand on it, so that hold on the scan path stays as in the
+release.
 
 3. Building and checking
 ========================
 
 ``make eco-metal ECO_NAME=rehearsal`` builds the change against the routed
-release in ``BUILD`` and writes everything to ``build/ame_top_rehearsal``.
-``make eco-metal-check`` adds the scan check on the changed chain and the
-sign-off groups frozen, design and bench. ``make eco-metal-faults`` adds a
-line that moves one cell and a line that gives a net two drivers to copies
-of the change list, and expects the stage to refuse both and the frozen
-check to fail on the moved cell. The change counts as signed off
-only after a whole run of ``signoff/ame_top_rehearsal.toml`` ends SIGNOFF
-PASS and the project's routed checks pass on the changed database.
+release in ``BUILD`` and writes everything to ``build/ame_top_rehearsal``,
+with a design description for each grade. ``make eco-metal-check`` adds the
+scan check on the changed chain and the sign-off groups frozen, design and
+bench of both grades. ``make eco-metal-faults`` adds to copies of the change
+list a line that moves one cell, one that gives a net two drivers, one that
+opens a reserved M7 track, one that removes a VDD shape and one that plants
+antenna rules, and expects the stage to refuse each and the frozen check to
+fail on the moved cell. The change counts as signed off only after a whole
+run of ``signoff/ame_top_rehearsal.toml`` (889 ps) and one of
+``signoff/ame_top_g125_rehearsal.toml`` (800 ps) each end SIGNOFF PASS and
+the project's routed checks pass on the changed database.
 
 The equivalence of the changed netlist with the patched RTL must be proved
 without the hints of the release's synthesis. Those hints hold the release's

@@ -1,7 +1,7 @@
 # ==============================================================================
-# changes.txt                 Rehearsal change list on release 1.2
+# changes.txt                 Rehearsal change list on release 1.3
 # ==============================================================================
-# Names are those of release 1.2's routed database. A net written
+# Names are those of release 1.3's routed database. A net written
 # {pin INSTANCE PIN} is the net on that pin, and an instance written
 # {driver NET} is the cell that drives the net, both as they stand before
 # the change.
@@ -24,10 +24,9 @@ connect u_apb/u_revision/bit_pair[1].u_low  L {pin u_apb/u_revision/bit_pair[1].
 # Last-best flag
 # ------------------------------------------------------------------------------
 # The flag is 1 when the next value of result bits 123:120 is 2'd2, 2'd3. The
-# D pins of those four registers carry that value. Cluster 13_1 is the nearest
-# to bits 120 and 121 (centres 7.2 and 7.3 um apart), and cluster 17_0 to
-# bits 122 and 123 (8.1 um each) and to the port buffer of res_data[126]
-# (6.5 um).
+# D pins of those four registers carry that value. Cluster 09_0 is the
+# nearest to all four, and every cell of the flag comes from it; the flag
+# then runs to the port buffer of res_data[126] on the east edge.
 create eco_three_runs_n
 create eco_index_bit0_n
 create eco_index_two_n
@@ -35,28 +34,28 @@ create eco_last_best
 create eco_last_best_n
 create eco_result_last_best
 
-connect spare_13_1_nand0 A {pin u_seq/res_data[120]$_DFFE_PP_ D}
-connect spare_13_1_nand0 B {pin u_seq/res_data[121]$_DFFE_PP_ D}
-connect spare_13_1_nand0 Y eco_three_runs_n
+connect spare_09_0_nand0 A {pin u_seq/res_data[120]$_DFFE_PP_ D}
+connect spare_09_0_nand0 B {pin u_seq/res_data[121]$_DFFE_PP_ D}
+connect spare_09_0_nand0 Y eco_three_runs_n
 
-connect spare_17_0_inv0  A {pin u_seq/res_data[122]$_DFFE_PP_ D}
-connect spare_17_0_inv0  Y eco_index_bit0_n
-connect spare_17_0_nand0 A {pin u_seq/res_data[123]$_DFFE_PP_ D}
-connect spare_17_0_nand0 B eco_index_bit0_n
-connect spare_17_0_nand0 Y eco_index_two_n
+connect spare_09_0_inv0  A {pin u_seq/res_data[122]$_DFFE_PP_ D}
+connect spare_09_0_inv0  Y eco_index_bit0_n
+connect spare_09_0_nand1 A {pin u_seq/res_data[123]$_DFFE_PP_ D}
+connect spare_09_0_nand1 B eco_index_bit0_n
+connect spare_09_0_nand1 Y eco_index_two_n
 
-connect spare_17_0_nor0  A eco_three_runs_n
-connect spare_17_0_nor0  B eco_index_two_n
-connect spare_17_0_nor0  Y eco_last_best
+connect spare_09_0_nor0  A eco_three_runs_n
+connect spare_09_0_nor0  B eco_index_two_n
+connect spare_09_0_nor0  Y eco_last_best
 
 # The register takes the gated clock leaf of bits 122 and 123, so it loads
 # whenever the word does. It stores the flag itself, as every register keeps
 # the polarity of the RTL, and an inverter restores the flag from QN.
-connect spare_17_0_flop0 CLK {pin u_seq/res_data[122]$_DFFE_PP_ CLK}
-connect spare_17_0_flop0 D   eco_last_best
-connect spare_17_0_flop0 QN  eco_last_best_n
-connect spare_17_0_inv1  A   eco_last_best_n
-connect spare_17_0_inv1  Y   eco_result_last_best
+connect spare_09_0_flop0 CLK {pin u_seq/res_data[122]$_DFFE_PP_ CLK}
+connect spare_09_0_flop0 D   eco_last_best
+connect spare_09_0_flop0 QN  eco_last_best_n
+connect spare_09_0_inv1  A   eco_last_best_n
+connect spare_09_0_inv1  Y   eco_result_last_best
 
 # The port buffer of res_data[126] leaves the old register, whose bit stays 0.
 connect {driver res_data[126]} A eco_result_last_best
@@ -64,6 +63,6 @@ connect {driver res_data[126]} A eco_result_last_best
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# Into chain 14 after bit 122: SE and SI from that register, and the rest of
-# its scan path, with any hold buffers on it, behind the new register.
-scan spare_17_0_flop0 after u_seq/res_data[122]$_DFFE_PP_
+# Into the chain of bit 122, after that register: SE and SI from it, and the
+# rest of its scan path, with any hold buffers on it, behind the new register.
+scan spare_09_0_flop0 after u_seq/res_data[122]$_DFFE_PP_
