@@ -16,6 +16,7 @@ ECO_METAL_SDC     ?= $(ORFS_RESULTS)/6_final.sdc
 ECO_METAL_CHAINS  ?= $(BUILD)/scan_chains.txt
 ECO_METAL_DIR     ?= $(BUILD)_$(ECO_NAME)
 ECO_METAL_CONFIG  ?= signoff/ame_top_$(ECO_NAME).toml
+ECO_METAL_CONFIGS ?= $(ECO_METAL_CONFIG) signoff/ame_top_g125_$(ECO_NAME).toml
 
 ECO_METAL_SRC      = $(ECO_METAL_DIR)/src
 ECO_METAL_RTL      = $(addprefix $(ECO_METAL_SRC)/,$(RTL_FILES))
@@ -23,7 +24,7 @@ ECO_METAL_VARIANT  = eco_$(ECO_NAME)
 ECO_METAL_RESULTS  = $(ECO_METAL_DIR)/orfs/results/asap7/$(DESIGN_NAME)/$(ECO_METAL_VARIANT)
 
 .PHONY: eco-metal eco-metal-source eco-metal-layout eco-metal-scan eco-metal-check eco-metal-faults \
-        eco-metal-frozen-fault eco-metal-driver-fault
+        eco-metal-frozen-fault
 
 eco-metal: eco-metal-source eco-metal-layout
 
@@ -31,9 +32,11 @@ eco-metal: eco-metal-source eco-metal-layout
 # Patched sources, vectors and synthesis
 # ------------------------------------------------------------------------------
 # The change's patches apply to copies of rtl/, model/, tb/ and doc/. The
-# patched model writes the bench vectors, and the patched design.json names
-# the copies, so that the sign-off of the change runs its own testbench.
-ECO_METAL_SOURCES = $(ECO_METAL_PATCHES) design.json $(RTL_FILES) $(wildcard model/*.py) tb/ame_tb.sv \
+# patched model writes the bench vectors, and the patched design description
+# of each grade names the copies, so that the sign-off of the change runs its
+# own testbench at each grade's period.
+ECO_METAL_DESIGNS = design.json design_g125.json
+ECO_METAL_SOURCES = $(ECO_METAL_PATCHES) $(ECO_METAL_DESIGNS) $(RTL_FILES) $(wildcard model/*.py) tb/ame_tb.sv \
                     doc/spec.rst doc/interface.rst tools/eco_metal.mk
 
 $(ECO_METAL_DIR)/source.stamp: FORCE
@@ -49,13 +52,15 @@ $(ECO_METAL_DIR)/design.json: $(ECO_METAL_DIR)/source.stamp
 	done
 	python3 $(ECO_METAL_SRC)/model/gen_cases.py --out $(ECO_METAL_DIR)/cases --quiet
 	python3 $(ECO_METAL_SRC)/model/gen_sleep_cases.py --out $(ECO_METAL_DIR)/cases > /dev/null
-	python3 -c 'import json, sys; src, out = sys.argv[1:]; d = json.load(open("design.json")); \
-	  d["files"] = [f"{src}/{name}" for name in d["files"]]; \
-	  d["spec"], d["model"] = src + "/" + d["spec"], src + "/" + d["model"]; \
-	  d["bench"]["files"] = [f"{src}/{name}" for name in d["bench"]["files"]]; \
-	  d["bench"]["data"] = [f"{out}/cases"]; \
-	  d["bench"]["plusargs"] = [f"{args} +cases={out}/cases" for args in d["bench"]["plusargs"]]; \
-	  json.dump(d, open(f"{out}/design.json", "w"), indent=2)' $(ECO_METAL_SRC) $(ECO_METAL_DIR)
+	for grade in $(ECO_METAL_DESIGNS); do \
+	  python3 -c 'import json, sys; src, out, name = sys.argv[1:]; d = json.load(open(name)); \
+	    d["files"] = [f"{src}/{file}" for file in d["files"]]; \
+	    d["spec"], d["model"] = src + "/" + d["spec"], src + "/" + d["model"]; \
+	    d["bench"]["files"] = [f"{src}/{file}" for file in d["bench"]["files"]]; \
+	    d["bench"]["data"] = [f"{out}/cases"]; \
+	    d["bench"]["plusargs"] = [f"{args} +cases={out}/cases" for args in d["bench"]["plusargs"]]; \
+	    json.dump(d, open(f"{out}/{name}", "w"), indent=2)' $(ECO_METAL_SRC) $(ECO_METAL_DIR) $$grade || exit 1; \
+	done
 
 eco-metal-source: $(ECO_METAL_DIR)/design.json
 	$(MAKE) --no-print-directory $(ECO_METAL_DIR)/synth/$(DESIGN_NAME).v SYNTH_DIR=$(ECO_METAL_DIR)/synth \
@@ -111,17 +116,23 @@ eco-metal-layout: $(ECO_METAL_DIR)/final.odb
 # Checks of the change
 # ------------------------------------------------------------------------------
 # The scan check on the changed chains, then the sign-off groups that need no
-# whole run. The whole sign-off of the change is
+# whole run, at each grade. The whole sign-off of the change is one run of
+# each grade's configuration, for example
 #   signoff run $(ECO_METAL_CONFIG) -D eco=$(ECO_METAL_DIR) -D release=$(BUILD)
-ECO_METAL_SIGNOFF = signoff run $(ECO_METAL_CONFIG) -D eco=$(ECO_METAL_DIR) -D release=$(BUILD)
+# and the change counts only when both pass.
+ECO_METAL_SIGNOFF_ARGS = -D eco=$(ECO_METAL_DIR) -D release=$(BUILD)
 
 eco-metal-scan: $(ECO_METAL_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_METAL_DIR)/final.v \
 	    SCAN_CHAINS=$(ECO_METAL_DIR)/scan_chains.txt SCAN_DIR=$(ECO_METAL_DIR)/scan_check
 
 eco-metal-check: eco-metal eco-metal-scan
-	$(ECO_METAL_SIGNOFF) --only frozen --out $(ECO_METAL_DIR)/signoff_frozen
-	$(ECO_METAL_SIGNOFF) --only design,bench --out $(ECO_METAL_DIR)/signoff_bench
+	for config in $(ECO_METAL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config $(ECO_METAL_SIGNOFF_ARGS) --only frozen --out $(ECO_METAL_DIR)/$${name}_frozen || exit 1; \
+	  signoff run $$config $(ECO_METAL_SIGNOFF_ARGS) --only design,bench --out $(ECO_METAL_DIR)/$${name}_bench \
+	      || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Frozen layers, seen to fail
@@ -138,22 +149,30 @@ eco-metal-frozen-fault: $(ECO_METAL_DIR)/design.json
 	@grep -E '^ECO-METAL' $(ECO_METAL_FAULT)/stage/eco_metal.rpt
 	@grep -q 'changed from' $(ECO_METAL_FAULT)/stage/eco_metal.rpt
 	$(call write_def,$(ECO_METAL_FAULT)/stage/eco.odb,$(ECO_METAL_FAULT)/final.def)
-	cp $(ECO_METAL_DIR)/design.json $(ECO_METAL_FAULT)/design.json
+	cp $(foreach design,$(ECO_METAL_DESIGNS),$(ECO_METAL_DIR)/$(design)) $(ECO_METAL_FAULT)/
 	@signoff run $(ECO_METAL_CONFIG) -D eco=$(ECO_METAL_FAULT) -D release=$(BUILD) --only frozen -v \
 	    --out $(ECO_METAL_FAULT)/signoff_frozen > $(ECO_METAL_FAULT)/signoff_frozen.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL) |^ +fail|^SIGNOFF' $(ECO_METAL_FAULT)/signoff_frozen.log; \
 	    test $$status -eq 1 && grep -q '^ *fail base_layers' $(ECO_METAL_FAULT)/signoff_frozen.log
 
-# The change list with tests/eco/two_drivers.txt added joins a spare output to
-# a driven net, which the stage must refuse.
-ECO_METAL_DRIVERS = $(ECO_METAL_DIR)_two_drivers
+# The change list with one of these added must be refused by the stage with
+# the message given: a spare output joined to a driven net, a reserved M7
+# track opened, a VDD shape removed, and antenna rules planted after routing
+# (the kit has none, so the count would stay 0).
+ECO_METAL_STAGE_FAULTS = two_drivers:has.2.drivers m7_obstruction_dropped:routing.obstructions.changed \
+                         supply_shape_dropped:supply.net.VDD.changed antenna_rule_planted:antenna.violations.rose
 
-eco-metal-driver-fault:
-	rm -rf $(ECO_METAL_DRIVERS) && mkdir -p $(ECO_METAL_DRIVERS)
-	cat $(ECO_METAL_LIST) tests/eco/two_drivers.txt > $(ECO_METAL_DRIVERS)/changes.txt
-	@if $(call run_eco_metal,$(ECO_METAL_DRIVERS)/changes.txt,$(ECO_METAL_DRIVERS)/stage); then \
-	  echo "eco-metal-driver-fault: the stage took a net with two drivers"; exit 1; fi
-	@grep -E '^ +net .* drivers|^ECO-METAL' $(ECO_METAL_DRIVERS)/stage/eco_metal.rpt
-	@grep -q 'has 2 drivers' $(ECO_METAL_DRIVERS)/stage/eco_metal.rpt
+# $(1) name of the fault, $(2) the stage's message, dots for spaces
+define eco_metal_stage_fault
+.PHONY: eco-metal-fault-$(1)
+eco-metal-fault-$(1):
+	rm -rf $(ECO_METAL_DIR)_$(1) && mkdir -p $(ECO_METAL_DIR)_$(1)
+	cat $(ECO_METAL_LIST) tests/eco/$(1).txt > $(ECO_METAL_DIR)_$(1)/changes.txt
+	@if $$(call run_eco_metal,$(ECO_METAL_DIR)_$(1)/changes.txt,$(ECO_METAL_DIR)_$(1)/stage); then \
+	  echo "eco-metal-fault-$(1): the stage took it"; exit 1; fi
+	@grep -E '^ECO-METAL' $(ECO_METAL_DIR)_$(1)/stage/eco_metal.rpt
+	@grep -q '$(2)' $(ECO_METAL_DIR)_$(1)/stage/eco_metal.rpt
+endef
+$(foreach fault,$(ECO_METAL_STAGE_FAULTS),$(eval $(call eco_metal_stage_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))))))
 
-eco-metal-faults: eco-metal-frozen-fault eco-metal-driver-fault
+eco-metal-faults: eco-metal-frozen-fault $(foreach fault,$(ECO_METAL_STAGE_FAULTS),eco-metal-fault-$(word 1,$(subst :, ,$(fault))))
