@@ -326,3 +326,70 @@ it.
        expects it.
      - The cluster check's largest distance on the routed layout: 14.873 um
        in run 015
+
+5. Release 1.3
+==============
+
+Rows V1 to V5 give the failing cases found in the plan of release 1.3, the
+1.25 GHz grade of the same layout, with the fix that the specification
+takes and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The sign-off runs the testbench, its power workload and the IR
+       analysis at the ``clk`` period of the design description. With one
+       description for both grades, one of them is simulated at the other's
+       period against its own constraints, and its power and IR checks
+       fail.
+     - medium
+     - Each grade has its own configuration and design description
+       (``design.json`` at 0.889 ns, ``design_g125.json`` at 0.800 ns).
+       The constraints read the period from ``CLK_PERIOD_PS``, which each
+       configuration's modes set, so every other line is shared.
+     - Run 020: the whole sign-off of both configurations on one build
+   * - V2
+     - A metal-only change signed off only under the mission's limits can
+       leave a path closed at +20 ps at 800 ps with negative slack, and
+       still pass at 889 ps.
+     - medium
+     - One configuration of a change per grade, each with its own limits
+       and the same frozen table (``signoff/ame_top_change.toml``); a
+       change counts only when both pass.
+     - Run 021: the rehearsal rebuilt on release 1.3 and signed off whole
+       at both grades
+   * - V3
+     - Moving the macro gates up the tree to save hold buffers costs slew
+       on the upper tree nets, which a variant of release 1.2 left as five
+       misses.
+     - low
+     - The SRAM clock points of release 1.2 stay.
+     - The SRAM clock read-out and the worst setup paths at 800 ps in runs
+       019 and 020
+   * - V4
+     - The update's restoring divider resolves one bit a cycle in a loop;
+       at 800 ps its step misses, and a register inside the loop changes
+       the step count and the quotient.
+     - low
+     - The step is non-restoring: the sign of the partial remainder, known
+       at the clock edge, chooses between adding and subtracting the
+       energy, and the select after the subtraction leaves the loop. The
+       step count, the quotient and the cycle count stay.
+     - The locked testbench and ``bench_cu_cycles`` (4,586) on the release
+       1.3 RTL; the divider family at the first placement, -46.4 ps in run
+       018, gone in run 019
+   * - V5
+     - Useful skew limited by hold alone can move a port register, such as
+       a fill write register in a channel, more than 40 ps, 5% of 800 ps,
+       from the register mean.
+     - low
+     - No register takes useful skew; the tree is built with a skew bound
+       of 40 ps and only the repairs' sizing and buffering close the paths.
+     - The sign-off's port register skew at 800 ps in run 020
