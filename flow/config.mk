@@ -49,6 +49,7 @@ export FOOTPRINT_TCL          = flow/pins.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export FASTROUTE_TCL          = flow/routing_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL   = flow/pre_global_route.tcl
 
 # ------------------------------------------------------------------------------
 # Macros, taps and power grid
