@@ -13,8 +13,16 @@ Meaford-AME integration notes
 The die is 238.842 x 149.310 um with its origin at the lower left corner.
 It is delivered as GDS, a LEF abstract, Liberty views at the slow and fast
 corners, a flat netlist with and without physical cells, SPEF at both
-corners and the SDC of each mode (section 8). The nine SRAM macros stand in
-one row along the south edge, and the logic fills the band above them.
+corners and the SDC of each mode at each speed grade (section 8). The nine
+SRAM macros stand in one row along the south edge, and the logic fills the
+band above them.
+
+One layout serves two speed grades: 1.125 GHz (889 ps), the mission grade,
+signed off as ``ame_top``, and 1.25 GHz (800 ps), signed off as
+``ame_top_g125``. The GDS, LEF, Liberty, netlists and SPEF are the same for
+both; only the SDC views differ, in the core period and the bound on the
+crossings and resets. A top that clocks the block at 1.25 GHz takes the
+``ame_top_g125_*.sdc`` views.
 
 2. Pins
 =======
@@ -93,8 +101,8 @@ macros have a typical view only.
 5. Clocks, modes and resets
 ===========================
 
-``clk`` (1.125 GHz, 889 ps) and ``pclk`` (100 MHz) are asynchronous to each
-other. The block has two modes: ``func``, with ``scan_en`` and ``test_mode``
+``clk`` (1.125 GHz, 889 ps, or 1.25 GHz, 800 ps, in the faster grade) and
+``pclk`` (100 MHz) are asynchronous to each other. The block has two modes: ``func``, with ``scan_en`` and ``test_mode``
 held at 0, and ``shift``, with both at 1 and both clocks at 10 ns. Clock
 uncertainty is 27 ps for setup and 8 ps for hold in both modes. The port
 timing counts from the mean clock arrival at the block's port registers, so
@@ -149,8 +157,11 @@ scan, shift  ``clk`` or   4 ns       ``scan_in``, ``scan_out``
              ``pclk``
 ===========  ===========  =========  ====================================
 
-The resets are bounded to one core period from the port, with no hold
-check.
+The budgets are the same at both grades, because the top's flops and wires
+outside the block do not speed up with the grade, so the block's own share
+of each port path is the period less the budget (block specification,
+section 9.2). The resets are bounded to one core period of the grade from
+the port, with no hold check.
 
 7. Test
 =======
@@ -192,9 +203,14 @@ File                        Committed    Content
 ``ame_top_FF.lib``          yes          timing model, fast corner
 ``ame_top_SS.spef``         no           parasitics, slow corner
 ``ame_top_FF.spef``         no           parasitics, fast corner
-``ame_top_func.sdc``        yes          constraints, functional mode
-``ame_top_shift.sdc``       yes          constraints, scan shift
+``ame_top_func.sdc``        yes          constraints, functional mode, 889 ps
+``ame_top_shift.sdc``       yes          constraints, scan shift, 1.125 GHz grade
+``ame_top_g125_func.sdc``   yes          constraints, functional mode, 800 ps
+``ame_top_g125_shift.sdc``  yes          constraints, scan shift, 1.25 GHz grade
 ==========================  ===========  =======================================
+
+The Liberty views hold no period, since their arcs and checks are those of
+the routed block, so they serve both grades.
 
 8.1 Abstract
 ------------
@@ -304,8 +320,11 @@ the escaped slashes of flat instance names.
 ---------------
 
 ``ame_top_func.sdc`` and ``ame_top_shift.sdc`` are the block's mode
-constraints as the sign-off read them on the routed block, written out
-resolved: they need none of the block's sourced files. Clocks are propagated.
+constraints of the 1.125 GHz grade as the sign-off read them on the routed
+block, written out resolved: they need none of the block's sourced files.
+``ame_top_g125_func.sdc`` and ``ame_top_g125_shift.sdc`` are the same at
+800 ps and differ from them only in the ``clk`` period and the
+``set_max_delay`` of the crossings and resets. Clocks are propagated.
 The port delays keep the budgets of section 6 and count from a reference
 register, the one nearest the mean clock arrival at the slow corner, named by
 ``-reference_pin``. The derates (5%, and 10% on the SRAM macros) and the
@@ -418,7 +437,7 @@ The revision byte of ``ID`` (interface specification, section 4) comes from
 sixteen tie cells under ``u_apb/u_revision``. Bit ``N`` has a
 ``TIEHIx1_ASAP7_75t_L`` named ``u_high`` and a ``TIELOx1_ASAP7_75t_L`` named
 ``u_low`` in the generate block ``bit_pair[N]``. The cell of the bit's value
-drives the bit's net and the other has its output open, so release 1.2 has
+drives the bit's net and the other has its output open, so releases 1.2 and 1.3 have
 ``u_high`` driving bit 0 and ``u_low`` driving bits 1 to 7. The cells stand
 FIXED in eight pairs beside the APB register block near the north edge, the
 two cells of a pair abutting in one row. The spare cluster list gives each
@@ -465,10 +484,13 @@ be rebuilt from the changed database before the top takes it.
 9.4 Checking a change
 ---------------------
 
-A changed block has a sign-off configuration of its own, with the
-release's limits and a frozen table. It is accepted only when the whole
-sign-off run of that configuration ends SIGNOFF PASS and the project's
-routed checks pass on the changed database. The checks that bear on a
+A changed block has a sign-off configuration of its own for each speed
+grade, ``ame_top_NAME.toml`` at 889 ps and ``ame_top_g125_NAME.toml`` at
+800 ps, each with its grade's limits and the same frozen table. It is
+accepted only when the whole sign-off runs of both configurations end
+SIGNOFF PASS and the project's routed checks pass on the changed database,
+since a spare gate and its wire on a path closed at 800 ps can still pass
+at 889 ps. The checks that bear on a
 metal-only change are listed below.
 
 =====================  ======================================================
@@ -476,8 +498,8 @@ Check                  Rule
 =====================  ======================================================
 frozen                 base layers, pins and outline equal those of the
                        release's routed database
-whole sign-off         SIGNOFF PASS of the change's own configuration, with
-                       the patched expectations in its testbench
+whole sign-off         SIGNOFF PASS of the change's own configuration at each
+                       grade, with the patched expectations in its testbench
 M7 reservation         no shape of the block on a reserved M7 track or within
                        the M7 spacing of it
 floorplan              outline, macro row and pins as the block

@@ -258,6 +258,18 @@ wake bench finds the last awake cycle by probing, so a count of 15 or 17
 would pass it. Only the power reports and the description of section 3.5
 of the interface specification bind the count.
 
+3.2 Release 1.3
+---------------
+
+Release 1.3 changes the RTL in one place: the update's dividers take
+non-restoring steps (block specification, section 9.4). The coverage and
+mutant checks ran again on the changed RTL (``signoff run --only
+coverage,mutants``). Coverage stayed at 99.7% of lines and 99.5% of
+branches by the design's own bench, and the draw left the survivors 25 and
+95 of release 1.2, with 15 caught by the sleep and wake bench alone. No
+survivor lies in the dividers. The locked testbench's twelve runs pass
+unchanged at both grades' periods, with ``cu_cycles`` 4,586.
+
 4. Own checks
 =============
 
@@ -301,7 +313,18 @@ Hand-off views against the routed block     ``scripts/check_views.py``,
                                             ``tests/test_check_views.py``
 Metal-only change keeps cells and places,   ``flow/eco_metal.tcl``,
 one driver a net                            ``make eco-metal-faults`` (run 016)
+Metal-only change keeps the M7              ``flow/eco_metal.tcl``,
+obstructions, the supply shapes and the     ``make eco-metal-faults`` (run 019)
+antenna count
 ==========================================  ============================================
+
+The kit's LEF holds no antenna rule and no gate area, so the stage's
+antenna count is 0 on every database of this block. The stage's test plants
+rules after routing (``tests/eco/antenna_rule_planted.txt``) and fails on the
+rise from 0 to 49,783; the M7 test opens one reserved track (1,244
+obstructions before, 1,243 after) and the supply test removes one VDD
+shape. The power check runs at each grade's period, the clock of its
+design description, against the same targets (run 020).
 
 A cell counts as an unused spare by its connections alone: every input on
 a tie cell of its own cluster and every output open. The cluster and gating

@@ -9,7 +9,10 @@ Runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty; hold is at the fast corner. Before the clock tree, clocks are
-ideal. A dash marks a figure that the stage does not give.
+ideal. A dash marks a figure that the stage does not give. Runs up to 017
+are timed at 889 ps; runs 018 and 019 at the 1.25 GHz grade's 800 ps, and
+the whole sign-offs from run 020 on give the 800 ps figure, the tighter of
+the two grades, with the 889 ps one in their records.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +197,23 @@ ideal. A dash marks a figure that the stage does not give.
      - 0
      - 53,436
      - 7,341
+   * - :doc:`018_first_placement_800`
+     - f82c268
+     - release 1.2 at 800 ps: first placement; attempt 1 to GDS, sign-off timing at 800 ps
+     - -46.4 placed; +34.4 routed
+     - -918.2 placed; 0 routed
+     - +15.8
+     - 0 edges
+     - 0
+     - 55,355
+     - 7,479
+   * - :doc:`019_closure_800`
+     - 850700e
+     - attempts 2 and 3, layout of release 1.3, sign-off timing at 800 ps
+     - +29.6
+     - 0
+     - +15.5
+     - 0 edges
+     - 0
+     - 55,478
+     - 7,523

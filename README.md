@@ -16,6 +16,17 @@ the south edge, flipped so that their read data pins face the logic band
 halves of record sides A and B), the logic band above them, fill and
 descriptor pins west, result pins east, and APB, clocks and test north.
 
+## Release 1.3 in work
+
+Release 1.3 adds a 1.25 GHz grade (800 ps) of the same layout, signed off
+as `ame_top_g125` beside `ame_top` at 889 ps (`doc/spec.rst`, section 9).
+Its RTL, flow, constraints, views and pictures are on `main`, and its
+layout passes the sign-off's timing groups at 800 ps (+29.6 ps setup at
+SS, +15.5 ps hold at FF, `runs/019_closure_800.rst`); its whole sign-off
+runs are not yet recorded. Until they are, release 1.2 below, at commit
+bb43a10, stays the release, and the figures and open items below are
+release 1.2's. The pictures and views already show the release 1.3 layout.
+
 ## Release 1.2
 
 This is release 1.2 of `ame_top`, the design at commit bb43a10. It adds
