@@ -109,9 +109,12 @@ Every sleep follows a crossing transfer, the count of the last result or
 the configuration after a write or a reset, and the end of that transfer
 is not seen at the ports. The last awake cycle after a result therefore
 depends on the ``pclk`` phase at which the result was taken. The two clocks
-line up again every 10,000 cycles of 889 ps, so wake_edge takes its results
-10,000 cycles apart and finds the last awake cycle by bisection between
-cycles 16 and 130. On the RTL with core sleep it is cycle 46. The 16 idle
+line up again every 10,000 cycles of 889 ps and every 25 cycles of 800 ps,
+so wake_edge takes its results a whole number of those periods apart, and
+at least 10,000 cycles, and finds the last awake cycle by bisection between
+cycles 16 and 130. At 800 ps the testbench first took the 25 cycles alone
+as the distance between two takes and failed with no result held for the
+take (run 020). On the RTL with core sleep it is cycle 46. The 16 idle
 cycles themselves are not checked exactly, and an idle count of 15 or 17
 would move that cycle and pass. The wake after a write or an APB reset is
 checked only in that a probe in the window finds the core awake.

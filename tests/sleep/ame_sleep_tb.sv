@@ -861,10 +861,15 @@ module ame_sleep_tb;
   endtask
 
   // ------------------------------------------------------------------ locked takes
-  // pclk and clk line up again every phase_cycles cycles (10,000 at 889 ps).
-  // Results taken that far apart start their count transfers at the same
-  // pclk phase, so each transfer ends in the same cycle after its take and
-  // the block falls asleep in the same cycle.
+  // pclk and clk line up again every pclk_ps / gcd(clk_ps, pclk_ps) cycles:
+  // every 10,000 cycles at 889 ps and every 25 at 800 ps. Locked takes lie a
+  // whole number of those apart, and at least LOCK_CYCLES, so that the CU
+  // offered after a take has returned its result by the next one. Results
+  // taken so start their count transfers at the same pclk phase, so each
+  // transfer ends in the same cycle after its take and the block falls
+  // asleep in the same cycle.
+  localparam int LOCK_CYCLES = 10000;
+
   longint phase_cycles;
   longint locked_take;
 
@@ -883,7 +888,7 @@ module ame_sleep_tb;
       a    = b;
       b    = rest;
     end
-    return longint'(pclk_ps / a);
+    return ((LOCK_CYCLES + pclk_ps / a - 1) / (pclk_ps / a)) * (pclk_ps / a);
   endfunction
 
   // Takes the held result one phase after the last locked take, offers 'cu'
