@@ -77,6 +77,10 @@ reset-check-netlist:
 # can be given, for example
 #   make timing-readout READOUT_SPEF_SLOW=build/signoff/ame_top/parasitics/SS.spef
 READOUT_DIR       ?= $(BUILD)/readout
+# The grade's period reaches the read-out's constraints alone, so that a
+# read-out at 889 ps leaves the layout built at 800 ps as it is, for example
+# make timing-readout READOUT_PERIOD_PS=889
+READOUT_PERIOD_PS ?= $(CLK_PERIOD_PS)
 READOUT_SPEF_SLOW ?= $(ORFS_RESULTS)/6_final.spef
 READOUT_SPEF_FAST ?= $(ORFS_RESULTS)/6_final.spef
 READOUT_MACROS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -92,7 +96,7 @@ timing-readout: $(BUILD)/final.odb
 	  spef=$$([ $$corner = slow ] && echo $(READOUT_SPEF_SLOW) || echo $(READOUT_SPEF_FAST)); \
 	  libs=$$([ $$corner = slow ] && echo "$(READOUT_LIBS_slow)" || echo "$(READOUT_LIBS_fast)"); \
 	  env READOUT_DIR=$(READOUT_DIR) READOUT_CORNER=$$corner READOUT_ODB=$(BUILD)/final.odb \
-	      READOUT_SPEF=$$spef READOUT_LIBS="$$libs" \
+	      READOUT_SPEF=$$spef READOUT_LIBS="$$libs" CLK_PERIOD_PS=$(READOUT_PERIOD_PS) \
 	      $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/timing_readout.tcl \
 	      > $(READOUT_DIR)/$$corner.log 2>&1 || { tail -20 $(READOUT_DIR)/$$corner.log; exit 1; }; \
 	done
