@@ -114,7 +114,10 @@ so wake_edge takes its results a whole number of those periods apart, and
 at least 10,000 cycles, and finds the last awake cycle by bisection between
 cycles 16 and 130. At 800 ps the testbench first took the 25 cycles alone
 as the distance between two takes and failed with no result held for the
-take (run 020). On the RTL with core sleep it is cycle 46. The 16 idle
+take (run 020). It also offered the first descriptor after power-on only
+once both resets had been released, which at 800 ps is five cycles after
+``rst_n``; the offer is now made in the cycle after ``rst_n`` rises at both
+grades. On the RTL with core sleep it is cycle 46. The 16 idle
 cycles themselves are not checked exactly, and an idle count of 15 or 17
 would move that cycle and pass. The wake after a write or an APB reset is
 checked only in that a probe in the window finds the core awake.

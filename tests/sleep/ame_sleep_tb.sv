@@ -734,7 +734,9 @@ module ame_sleep_tb;
 
   // Both resets from time zero. With 'first_cu' >= 0 its descriptor is
   // offered from the first cycle after rst_n rises, and the delay to the
-  // cycle that takes it is kept for the core reset during sleep.
+  // cycle that takes it is kept for the core reset during sleep. The offer
+  // is made in the core's branch, since presetn can rise several cycles
+  // later (at 800 ps five), and an offer after both would start late.
   task automatic power_on(input int first_cu);
     int inst;
     #0.1;
@@ -749,6 +751,8 @@ module ame_sleep_tb;
         core_release = cycle;
         core_live    = 1'b1;
         note("rst_n released");
+        if (first_cu >= 0)
+          inst = offer(first_cu, core_release + 1, AFTER_DESC, AFTER_DESC);
       end
       begin
         repeat (4) @(negedge pclk);
@@ -757,7 +761,6 @@ module ame_sleep_tb;
       end
     join
     if (first_cu >= 0) begin
-      inst = offer(first_cu, core_release + 1, AFTER_DESC, AFTER_DESC);
       wait_taken(inst);
       power_take = inst_desc_cycle[inst] - core_release;
       note($sformatf("first descriptor taken %0d cycles after rst_n rose", power_take));
