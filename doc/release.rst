@@ -7,16 +7,136 @@ Meaford-AME releases
 #####################
 
 Each release is named by the commit from which ``make signoff`` builds it.
-Release 1.2 adds spare cells, a metal-programmable revision byte and the
-metal-only change stage, and takes the SRAM clocks from earlier in the
-tree. Release 1.1 added the core sleep gate and the macro clock gates for
-idle and full-load power. Release 1.1 still builds from commit 385aed6 and
-release 1.0 from commit 02bd02a.
+Release 1.3 adds a 1.25 GHz grade of the same layout, signed off beside the
+mission's 1.125 GHz. Release 1.2 added spare cells, a metal-programmable
+revision byte and the metal-only change stage, and took the SRAM clocks
+from earlier in the tree. Release 1.1 added the core sleep gate and the
+macro clock gates for idle and full-load power. Release 1.2 still builds
+from commit bb43a10, release 1.1 from commit 385aed6 and release 1.0 from
+commit 02bd02a.
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 What changed and why
+------------------------
+
+Release 1.2 closed the mission's 889 ps at SS with +47.8 ps of setup slack,
+so the block is offered in a faster grade. Release 1.3 is one netlist, one
+layout and one set of views, built and closed against 800 ps and signed off
+as ``ame_top`` at 889 ps and as ``ame_top_g125`` at 800 ps (block
+specification, section 9). The outline, pins, macro places, floorplan,
+power grid, M7 reservation, spare clusters and revision cells are those of
+release 1.2. The changes:
+
+* the constraints read the core period from ``CLK_PERIOD_PS``; each grade
+  has its locked limits, its own design description and its own SDC views;
+* the update's dividers take non-restoring steps, since the restoring step
+  was the worst path family at the first placement at 800 ps (runs 018 and
+  019); function, quotient and cycle count are unchanged;
+* the port buffers go back to LVT after the clock tree, and the ECO stage
+  takes every other SLVT cell back to LVT on the routed wires wherever the
+  worst path through it keeps 30 ps, with its setup margin at 28 ps;
+* the global route counts M6 in full (run 019, section 3);
+* a metal-only change has a sign-off configuration per grade, and the
+  stage's M7 obstruction, supply shape and antenna comparisons are seen to
+  fail on a bad input;
+* the sleep and wake testbench takes its locked results at least 10,000
+  cycles apart at any period (run 020).
+
+1.2 Sign-off
+------------
+
+A clean checkout of commit f6d0618, with an empty build folder, built the
+layout by ``make signoff SIGNOFF_ARGS=--record`` (run 020, final DEF
+``e2a55d4d118e``), and the whole sign-off of the 889 ps grade ended::
+
+    SIGNOFF PASS ame_top: 30 passed; not applicable: frozen, antenna, levels, record
+
+The 800 ps grade failed twice on the sleep and wake testbench, which took
+its locked results and its first descriptor after power-on at the 889 ps
+grade's timing; after the testbench's two fixes (commits 1d8bf91 and
+494b4e1, no input of the build) the whole run of the same build ended::
+
+    SIGNOFF PASS ame_top_g125: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's own checks passed on the build, the power check at each
+grade. The table sets the release's targets against run 020 at each grade;
+the block figures are estimates.
+
+=============================================  ==========  ============  ============
+Target                                         Limit       889 ps        800 ps
+=============================================  ==========  ============  ============
+Setup slack, SS                                +20 ps      +118.6 ps     +29.6 ps
+Hold slack, FF                                 +10 ps      +15.5 ps      +15.5 ps
+Port register skew, SS                         5% of the   34.0 ps       34.0 ps
+                                               period
+Static IR drop, worst rail                     2%          0.66%         0.72%
+Idle standard-cell power, of full load         5%          3.46%         3.35%
+Idle block power, macros included              3.0 mW      1.594 mW      1.626 mW
+Sustained block power, macros included         32.7 mW     23.464 mW     25.934 mW
+Partial-load standard-cell power, of full      50%         18.32%        18.25%
+load
+Flops behind clock gates                       90%         98.6%         98.6%
+SLVT share of cells                            28%         3.92%         3.92%
+Largest distance from a site to a spare        15 um       14.873 um     14.873 um
+cluster centre
+=============================================  ==========  ============  ============
+
+1.3 Contents and views
+----------------------
+
+The release holds the items of release 1.2 (section 2.3) with the grade's
+configuration (``signoff/ame_top_g125.toml``, its locked limits and
+``design_g125.json``), the shared configuration parts
+(``signoff/ame_top_block.toml``, ``signoff/ame_top_change.toml``) and the
+rehearsal's configuration at each grade. ``views/`` holds the LEF, the
+Liberty models at SS and FF, which serve both grades, and the SDC of each
+mode at each grade; ``views/`` and ``views/power/`` were rebuilt from the
+release 1.3 layout, and ``views/power/`` holds the three power reports of
+each grade. The built views of run 020 have these checksums (SHA-256); the
+GDS holds its stream-out time, so its checksum changes with every build.
+
+=============================  ==================================================================
+File                           SHA-256
+=============================  ==================================================================
+``ame_top.gds``                2626e9b1480e723ae37271cfb77b46d8f5b9abff0a276449fdece6d62e41bfad
+``ame_top.v``                  5f7623a15cfaf0edf8f86c6b06239e63c4bfb81d6a70b39aa6daa74b0eba3ea7
+``ame_top_physical.v``         2dd0b4cf8b3228c00aad9d03b72aa3213ef0ecb24cc59636397986a649e01a7c
+``ame_top_SS.spef``            3d17c3f451ed311c2c6766afdab41433ae53735bc69397bebc2c56c07348c243
+``ame_top_FF.spef``            3d17c3f451ed311c2c6766afdab41433ae53735bc69397bebc2c56c07348c243
+=============================  ==================================================================
+
+1.4 Checks that ran
+-------------------
+
+The sign-off command ran every check of section 4.3 on the release 1.3
+layout at each grade, the planted faults in the 889 ps configuration. The
+project's own checks ran on the same layout: the floorplan and M7
+reservation, the placed core and macro gates, the spare clusters and
+revision pairs, the shift through all 16 scan chains, the SLVT share, the
+gating plan, the proof of the placed netlist against the RTL, the
+four-state reset simulation on the RTL and on the final netlist, the power
+check at each grade's period and the view checks. The metal-only change
+path was rehearsed on a copy at both grades (run 021) and is not part of
+the release's function.
+
+1.5 Known limits
+----------------
+
+* The limits of release 1.2 (section 2.5) hold, except that the metal-only
+  stage's comparisons are now seen to fail, the SLVT share is 3.92% and
+  hold at FF is +15.5 ps.
+* The port register skew is 34.0 ps against the 40 ps of the faster grade.
+* The ECO stage adds about 1,400 hold buffers after routing, and reads the
+  worst port path at 800 ps 5 to 7 ps better than the sign-off.
+* The global route counts M6 in full while the placement's estimate keeps
+  a fifth of it back.
+
+2. Release 1.2
+==============
+
+2.1 What changed and why
 ------------------------
 
 Release 1.1 had no spare cells, and the revision byte of ``ID`` was a
@@ -46,7 +166,7 @@ from 5,211 to 2,164. The repairs aim at 25 ps of setup slack, and every
 port net is cut back to one buffer after the first global placement
 (runs 013 and 014).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.2 is the design at commit bb43a10. A clean checkout of it, with
@@ -84,10 +204,10 @@ Largest distance from a site to a spare        15 um       14.873 um
 cluster centre
 =============================================  ==========  ===============
 
-1.3 Contents and views
+2.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.0 (section 3.2), with the sleep
+The release holds the items of release 1.0 (section 4.2), with the sleep
 and wake testbench of release 1.1, the metal-only change stage
 (``tools/eco_metal.mk``, ``flow/eco_metal.tcl``), the rehearsed change
 (``eco/rehearsal/``) and its sign-off configuration
@@ -108,10 +228,10 @@ File                           SHA-256
 ``ame_top_FF.spef``            9a2bfdc1b18d32cfc143bc7890c92b4886d59a3a43d1fe1757ea6fe8030fa586
 =============================  ==================================================================
 
-1.4 Checks that ran
+2.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 3.3 on the release 1.2
+The sign-off command ran every check of section 4.3 on the release 1.2
 layout. The project's own checks ran on the same layout: the floorplan and
 M7 reservation, the placed core and macro gates, the spare clusters and
 revision pairs, the shift through all 16 scan chains, the SLVT share, the
@@ -120,10 +240,10 @@ four-state reset simulation on the RTL and on the final netlist, the power
 check and the view checks. The metal-only change path was rehearsed on a
 copy (run 016) and is not part of the release's function.
 
-1.5 Known limits
+2.5 Known limits
 ----------------
 
-* The limits of release 1.1 (section 2.5) hold, except that setup at SS is
+* The limits of release 1.1 (section 3.5) hold, except that setup at SS is
   now +47.8 ps and the SRAM clocks arrive 29 to 41 ps after the registers'
   mean; hold at FF is +11.5 ps against the +10 ps that the block keeps.
 * The largest distance from a site to a spare cluster is 14.873 um against
@@ -137,10 +257,10 @@ copy (run 016) and is not part of the release's function.
   antennas before and after a change have not been seen to fail on a bad
   input.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 The power reports of release 1.0 (run 008) showed where the block's power
@@ -165,7 +285,7 @@ macro gate beside its macro's clock pin, M6 keeps a fifth of its capacity
 back at global routing, and hold is repaired to 17 ps before routing
 (run 010).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.1 is the design at commit 385aed6. A clean checkout of it, with
@@ -192,10 +312,10 @@ Flops behind clock gates                       90%         98.6%
 =============================================  ==========  ===============
 
 
-2.3 Contents and views
+3.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.0 (section 3.2), with the sleep
+The release holds the items of release 1.0 (section 4.2), with the sleep
 and wake testbench (``tests/sleep``) and its vectors added. ``views/`` and
 ``views/power/`` were rebuilt from the release 1.1 layout. The built views
 of the release run have these checksums (SHA-256); the GDS holds its
@@ -211,10 +331,10 @@ File                           SHA-256
 ``ame_top_FF.spef``            f6a4f9cadb056b89259ae1220b1c67b65a19761ee7e4d0a2b480ad5a67103a4e
 =============================  ==================================================================
 
-2.4 Checks that ran
+3.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 3.3 on the release 1.1
+The sign-off command ran every check of section 4.3 on the release 1.1
 layout, with the sleep and wake testbench counted for coverage and mutants
 in the recorded run. The project's own checks ran on the same layout: the
 floorplan and M7 reservation, the placed core and macro gates, the shift
@@ -224,7 +344,7 @@ netlist against the RTL, the four-state reset simulation from all-X with
 both resets and with each reset alone, on the RTL and on the final netlist,
 the power check against the release's targets, and the view checks.
 
-2.5 Known limits
+3.5 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,
@@ -256,10 +376,10 @@ the power check against the release's targets, and the view checks.
   rule.
 * The power reports use the flow's own extraction.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands ``ame_top`` to chip integration as a hard macro: the
@@ -276,7 +396,7 @@ That run is run 009 in ``runs/``. Its figures lie within 2% of those that
 run 008, the recorded whole run on the same layout, wrote to
 ``runs/signoff.csv``. The commits after 02bd02a change documents only.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release holds the following, all built from the repository by
@@ -320,7 +440,7 @@ corners is extracted from the final DEF with the kit's RC rules and the
 sign-off's cut resistances; the kit has one set of rules, so the two files
 are equal.
 
-3.3 Checks that ran
+4.3 Checks that ran
 -------------------
 
 The sign-off command ran every check on the routed block: function (bench,
@@ -338,7 +458,7 @@ the final netlist, the three power reports and the view checks. Each own
 check has a test that shows it failing on a bad input
 (``doc/verification.rst``, section 4).
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,

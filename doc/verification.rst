@@ -327,7 +327,7 @@ antenna count
 The kit's LEF holds no antenna rule and no gate area, so the stage's
 antenna count is 0 on every database of this block. The stage's test plants
 rules after routing (``tests/eco/antenna_rule_planted.txt``) and fails on the
-rise from 0 to 49,783; the M7 test opens one reserved track (1,244
+rise from 0 to 49,878 (run 021); the M7 test opens one reserved track (1,244
 obstructions before, 1,243 after) and the supply test removes one VDD
 shape. The power check runs at each grade's period, the clock of its
 design description, against the same targets (run 020).

@@ -217,3 +217,13 @@ the two grades, with the 889 ps one in their records.
      - 0
      - 55,478
      - 7,523
+   * - :doc:`020_signoff`
+     - f6d0618, 494b4e1
+     - sign-off, whole, both grades, recorded (PASS at 889 ps and at 800 ps)
+     - +29.6 (800 ps); +118.6 (889 ps)
+     - 0
+     - +15.5
+     - 0 edges
+     - 0
+     - 55,478
+     - 7,523

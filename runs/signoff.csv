@@ -6,19 +6,39 @@ ame_top,bench_load_from_ns,4129
 ame_top,bench_load_to_ns,40813
 ame_top,bench_partial_from_ns,8215
 ame_top,bench_partial_to_ns,40930
-ame_top,cell_area_um2,7340.71
+ame_top,cell_area_um2,7523.4
 ame_top,core_area_um2,34050.3
 ame_top,die_area_um2,35661.5
 ame_top,excepted_endpoints,1494
 ame_top,exceptions,11
-ame_top,hold_slack_ns,0.011521
+ame_top,hold_slack_ns,0.015526
 ame_top,max_delays_ns,0.889
 ame_top,period_ns,0.889
-ame_top,power_mw,40.4193
-ame_top,setup_slack_ns,0.047762
-ame_top,synth_cells,40366
-ame_top,timed_endpoints,29174
-ame_top,wire_length_um,335916
+ame_top,power_mw,40.516
+ame_top,setup_slack_ns,0.118574
+ame_top,synth_cells,40836
+ame_top,timed_endpoints,29210
+ame_top,wire_length_um,336382
+ame_top_g125,bench_cu_cycles,4586
+ame_top_g125,bench_idle_from_ns,3876
+ame_top_g125,bench_idle_to_ns,8676
+ame_top_g125,bench_load_from_ns,3715
+ame_top_g125,bench_load_to_ns,36727
+ame_top_g125,bench_partial_from_ns,7393
+ame_top_g125,bench_partial_to_ns,36833
+ame_top_g125,cell_area_um2,7523.4
+ame_top_g125,core_area_um2,34050.3
+ame_top_g125,die_area_um2,35661.5
+ame_top_g125,excepted_endpoints,1494
+ame_top_g125,exceptions,11
+ame_top_g125,hold_slack_ns,0.015526
+ame_top_g125,max_delays_ns,0.8
+ame_top_g125,period_ns,0.8
+ame_top_g125,power_mw,42.9696
+ame_top_g125,setup_slack_ns,0.029574
+ame_top_g125,synth_cells,40836
+ame_top_g125,timed_endpoints,29210
+ame_top_g125,wire_length_um,336382
 ame_top_rehearsal,bench_cu_cycles,4586
 ame_top_rehearsal,bench_idle_from_ns,4307
 ame_top_rehearsal,bench_idle_to_ns,9641
