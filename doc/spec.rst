@@ -20,8 +20,9 @@ the control points of the iteration with the lowest SATD, with that SATD.
 
 The block is one flat ASAP7 level, top module ``ame_top``, with nine SRAM
 macros and about 50,000 standard cells. The core clock ``clk`` runs at
-1.125 GHz (889 ps) and the APB clock ``pclk`` at 100 MHz, asynchronous to
-it. Ports, formats and registers are specified in the interface
+1.125 GHz (889 ps), or at 1.25 GHz (800 ps) in the faster speed grade of
+the same layout (section 9), and the APB clock ``pclk`` at 100 MHz,
+asynchronous to it. Ports, formats and registers are specified in the interface
 specification (``doc/interface.rst``). The encoder carries eight instances.
 
 2. Throughput and clock
@@ -328,7 +329,8 @@ estimate, and sign-off derates them by 10%.
 5. Clocks, resets and test
 ==========================
 
-``clk`` runs at 889 ps and ``pclk`` at 10 ns, asynchronous to each other.
+``clk`` runs at 889 ps (800 ps in the faster grade) and ``pclk`` at 10 ns,
+asynchronous to each other.
 The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run
 at 10 ns with ``scan_en`` and ``test_mode`` at 1. Setup uncertainty is
 27 ps and hold 8 ps for every clock in both modes.

@@ -227,3 +227,13 @@ the two grades, with the 889 ps one in their records.
      - 0
      - 55,478
      - 7,523
+   * - :doc:`021_rehearsal`
+     - 494b4e1
+     - metal-only change on a copy, sign-off, whole, both grades, recorded (PASS)
+     - +29.6 (800 ps); +118.6 (889 ps)
+     - 0
+     - +15.5
+     - 0 edges
+     - 0
+     - 55,478
+     - 7,523
