@@ -61,8 +61,21 @@ grade's timing; after the testbench's two fixes (commits 1d8bf91 and
     SIGNOFF PASS ame_top_g125: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The project's own checks passed on the build, the power check at each
-grade. The table sets the release's targets against run 020 at each grade;
-the block figures are estimates.
+grade. Release 1.3 is the design at commit 9835589. A clean checkout, with
+an empty build folder filled at commit 494b4e1 and moved to 9835589 (the
+commits between change documents only), ran ``make signoff
+SIGNOFF_ARGS=--release``, and both grades ended SIGNOFF PASS with the
+release bars (run 022)::
+
+    SIGNOFF PASS ame_top: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS ame_top_g125: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It gave the same final DEF as run 020, and its figures lie within the
+record's bars. CI (``.ci/run``, a fresh clone of 9835589, empty ``HOME``)
+passed its 10 steps in 8.0 minutes. The commits after 9835589 change
+documents and run records only. The rehearsed metal-only change passed the
+whole sign-off at both grades (run 021). The table sets the release's
+targets against run 020 at each grade; the block figures are estimates.
 
 =============================================  ==========  ============  ============
 Target                                         Limit       889 ps        800 ps

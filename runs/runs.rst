@@ -237,3 +237,13 @@ the two grades, with the 889 ps one in their records.
      - 0
      - 55,478
      - 7,523
+   * - :doc:`022_release`
+     - 9835589
+     - sign-off, whole, release bars, both grades (PASS)
+     - +29.6 (800 ps); +118.6 (889 ps)
+     - 0
+     - +15.5
+     - 0 edges
+     - 0
+     - 55,478
+     - 7,523

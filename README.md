@@ -20,7 +20,7 @@ APB, clocks and test north.
 
 ## Release 1.3
 
-This is release 1.3 of `ame_top`. It adds
+This is release 1.3 of `ame_top`, the design at commit 9835589. It adds
 a 1.25 GHz grade to release 1.2 on the same outline, pins, floorplan, power
 grid, M7 reservation, spare clusters and revision cells. The one netlist,
 GDS and set of views are signed off twice: as `ame_top` under the
@@ -57,8 +57,12 @@ from commit bb43a10, release 1.1 from 385aed6 and release 1.0 from 02bd02a.
 The figures below come from run 020, `make signoff SIGNOFF_ARGS=--record`
 on a clean checkout of commit f6d0618 with an empty build folder; the
 800 ps configuration ran whole again on the same build after two fixes of
-the sleep and wake testbench (`runs/020_signoff.rst`). The run with the
-release bars on this release's commit follows in `runs/`.
+the sleep and wake testbench (`runs/020_signoff.rst`). Run 022 repeated it
+with the release bars on the release commit 9835589, in a clean checkout
+whose empty build folder was filled at commit 494b4e1 (the commits between
+change documents only), and ended SIGNOFF PASS for both grades
+(`runs/022_release.rst`). The commits
+after 9835589 change documents and run records only.
 
 ![Placement by threshold voltage](doc/images/ame_top_slvt.png)
 
@@ -88,7 +92,7 @@ release's own targets, which release 1.3 keeps at both grades.
 | Idle block power, macros included (release) | at most 3.0 mW | 1.604 mW (estimate) | 1.594 mW (estimate) | 1.626 mW (estimate) |
 | Sustained block power, macros included (release) | at most 32.7 mW | 23.366 mW (estimate) | 23.464 mW (estimate) | 25.934 mW (estimate) |
 | Spare clusters (release 1.2) | every site within 15 um of a cluster centre | 14.873 um | 14.873 um | same layout |
-| Sign-off verdict | SIGNOFF PASS | PASS (run 015), PASS with the release bars (run 017) | PASS (run 020) | PASS (run 020, second run after the testbench fixes) |
+| Sign-off verdict | SIGNOFF PASS | PASS (run 015), PASS with the release bars (run 017) | PASS (run 020), PASS with the release bars (run 022) | PASS (run 020, second run after the testbench fixes), PASS with the release bars (run 022) |
 
 Power is counted at the typical corner on the routed netlist with its
 parasitics, from the testbench's sustained, idle and partial-load runs at
@@ -107,8 +111,9 @@ The flop is stitched into scan chain 6. The stage kept every cell, place and
 fill cell, the M7 obstructions and the supply shapes, and rerouted 19 nets,
 one of them (a `pclk` leaf) not named by the change list. The project's
 routed checks passed on the changed database. The change has a sign-off
-configuration at each grade, and counts only when both pass; the whole
-runs of both follow in `runs/`. The stage refused each of
+configuration at each grade, and counts only when both pass: both ended
+SIGNOFF PASS with 29 checks, their slack within 0.01 ps of the release's
+at both grades. The stage refused each of
 five bad change lists: a moved cell, a net with two drivers, an opened
 reserved M7 track, a removed VDD shape and planted antenna rules.
 
@@ -119,7 +124,9 @@ of commit f6d0618, gives SIGNOFF PASS ame_top with 30 checks passed, the
 lock, the rebuilt views, the outline goal and the four planted faults among
 them, and SIGNOFF PASS ame_top_g125 with 29 checks passed, on its second
 run after the sleep and wake testbench was fixed for the 800 ps period
-(`runs/020_signoff.rst`). The project's own checks pass on the same layout:
+(`runs/020_signoff.rst`). Run 022 on the release commit 9835589 ended
+SIGNOFF PASS for both grades with the release bars, nothing open and every
+recorded figure within its bar (`runs/022_release.rst`). The project's own checks pass on the same layout:
 floorplan and outline, the M7 reservation measured on every routed wire,
 via and cut, the placed core and macro gates, the spare clusters and
 revision pairs, the shift through all 16 scan chains, the SLVT share, the
