@@ -283,27 +283,28 @@ mode and have no setup or clock-to-output arc: the unread inputs
 ``apb_pslverr``, which are constant or follow the APB inputs only.
 
 The table gives the worst arc of each interface at zero slew and no load
-outside the pin, in ps, from the views of the release 1.1 layout (final DEF
-``52f528ca2123``), as ``scripts/liberty_summary.py`` prints them. Setup and
+outside the pin, in ps, from the views of the release 1.3 layout (final DEF
+``e2a55d4d118e``), as ``scripts/liberty_summary.py`` prints them. Setup and
 hold are the largest of the interface's inputs, clock-to-output the latest
-and earliest of its outputs.
+and earliest of its outputs. The arcs hold no period, so the views serve
+both grades.
 
 =========  ======  ======  ========  ========  ======  ======  ========  ========
 Interface  SS                                  FF
 ---------  ----------------------------------  ----------------------------------
 \          Setup   Hold    Latest    Earliest  Setup   Hold    Latest    Earliest
 =========  ======  ======  ========  ========  ======  ======  ========  ========
-desc\_     4.8     185.4   504.7     408.1     -0.5    110.3   274.1     230.1
-ref\_      25.1    167.0   551.8     397.3     7.3     107.6   311.2     224.3
-org\_      25.6    186.8   448.8     410.6     4.1     112.9   252.7     232.1
-res\_      -43.4   176.6   505.6     337.9     -21.9   100.4   290.0     198.9
-apb\_      317.6   -3.3    276.9     171.9     163.3   4.7     149.9     95.3
+desc\_     -32.3   207.8   580.4     500.2     -25.2   122.7   315.6     287.2
+ref\_      -24.1   220.0   555.9     493.0     -40.5   135.5   332.7     279.0
+org\_      -43.3   202.2   551.5     471.8     -35.5   131.0   303.2     273.0
+res\_      -44.6   151.3   521.1     407.2     -31.2   94.5    289.8     242.0
+apb\_      331.8   -8.3    289.4     166.9     168.5   2.8     155.8     95.2
 =========  ======  ======  ========  ========  ======  ======  ========  ========
 
-The insertion delay of ``clk`` at zero slew, rise and fall, is 246 to 429 ps
-at SS and 144 to 238 ps at FF, the latest pins being the SRAM macros' clock
-pins behind their gates; that of ``pclk`` is 58 to 69 ps at SS and 35 to
-40 ps at FF.
+The insertion delay of ``clk`` at zero slew, rise and fall, is 251 to 347 ps
+at SS and 149 to 230 ps at FF, the latest pins being the SRAM macros' clock
+pins behind their gates; that of ``pclk`` is 51 to 59 ps at SS and 32 to
+37 ps at FF.
 
 8.3 Parasitics
 --------------
