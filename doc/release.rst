@@ -42,7 +42,8 @@ release 1.2. The changes:
   stage's M7 obstruction, supply shape and antenna comparisons are seen to
   fail on a bad input;
 * the sleep and wake testbench takes its locked results at least 10,000
-  cycles apart at any period (run 020).
+  cycles apart at any period, and offers the first descriptor after
+  power-on in the cycle after ``rst_n`` rises (run 020).
 
 1.2 Sign-off
 ------------
