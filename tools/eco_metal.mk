@@ -71,7 +71,7 @@ eco-metal-source: $(ECO_METAL_DIR)/design.json
 # ------------------------------------------------------------------------------
 # $(1) folder that holds the run's stock flow
 eco_metal_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=flow/config.mk WORK_HOME=$(1)/orfs FLOW_HOME=$(FLOW_HOME) \
+                 DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(1)/orfs FLOW_HOME=$(FLOW_HOME) \
                  FLOW_VARIANT=$(ECO_METAL_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
                  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS="$(ORFS_DONT_USE)"
 
@@ -85,7 +85,7 @@ run_eco_metal = rm -rf $(2) && mkdir -p $(2) && cp $(ECO_METAL_START) $(2)/start
                     > $(2)/eco_metal.log 2>&1
 
 ECO_METAL_INPUTS = $(ECO_METAL_START) $(ECO_METAL_SDC) $(ECO_METAL_CHAINS) $(ECO_METAL_LIST) flow/eco_metal.tcl \
-                   flow/routing_layers.tcl $(SDC_FILES) flow/config.mk tools/eco_metal.mk
+                   flow/routing_layers.tcl $(SDC_FILES) $(LAYOUT_FILES) tools/eco_metal.mk
 
 $(ECO_METAL_DIR)/layout.stamp: FORCE
 	$(call update_stamp,$@,$(ECO_METAL_INPUTS),$(LAYOUT_SETTINGS))

@@ -14,22 +14,36 @@ NUM_CORES      = 4
 LAYOUT_CORES   = 8
 
 DESIGN_NAME    = ame_top
-BUILD         ?= build/$(DESIGN_NAME)
+
+# Two layouts of the one synthesized netlist: ame_top on the specification's
+# outline and ame_top_compact, each with its own settings and build folder,
+# for example make final LAYOUT=ame_top_compact
+LAYOUT        ?= ame_top
+LAYOUT_CONFIG  = $(if $(filter ame_top,$(LAYOUT)),flow/config.mk,flow/config_$(patsubst ame_top_%,%,$(LAYOUT)).mk)
+BUILD         ?= build/$(LAYOUT)
+
+# A layout setting, the last assignment in the layout's settings and the
+# file that they include.
+layout_setting = $(shell sed -n 's/^\(export \)*$(1) *= *//p' flow/config.mk $(LAYOUT_CONFIG) | tail -1)
 INTERP_WIDTH  ?= 4
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 SDC_FILES      = $(wildcard constraints/*.sdc)
 
-# The constraints read the core period of the grade from the environment;
-# synthesis and layout close against flow/config.mk's.
-CLK_PERIOD_PS ?= $(shell sed -n 's/^export CLK_PERIOD_PS *= *//p' flow/config.mk)
+# The constraints read the core period of the grade from the environment.
+# Synthesis closes against flow/config.mk's, and each layout against its own.
+SYNTH_PERIOD_PS := $(shell sed -n 's/^export CLK_PERIOD_PS *= *//p' flow/config.mk)
+ifndef CLK_PERIOD_PS
+CLK_PERIOD_PS   := $(call layout_setting,CLK_PERIOD_PS)
+endif
 export CLK_PERIOD_PS
 
 # Scripts by the stage that runs them; the floorplan takes all others.
 PLACE_SCRIPTS  = flow/scan_stitch.tcl flow/post_global_place.tcl
 CTS_SCRIPTS    = flow/cts_prepare.tcl flow/cts_repair.tcl
 FINAL_SCRIPTS  = flow/write_def.tcl flow/layout_image.tcl
-FLOW_SCRIPTS   = flow/config.mk $(filter-out $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(FINAL_SCRIPTS) flow/eco_metal.tcl,$(wildcard flow/*.tcl))
+LAYOUT_FILES   = flow/config.mk $(filter-out flow/config.mk,$(LAYOUT_CONFIG))
+FLOW_SCRIPTS   = $(LAYOUT_FILES) $(filter-out $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(FINAL_SCRIPTS) flow/eco_metal.tcl,$(wildcard flow/*.tcl))
 
 # ------------------------------------------------------------------------------
 # Stage stamps
@@ -48,9 +62,12 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-SYNTH_DIR     ?= $(BUILD)/synth
+# Every layout takes the netlist that synthesis writes into ame_top's build
+# folder.
+SYNTH_BUILD   ?= $(if $(filter ame_top,$(LAYOUT)),$(BUILD),build/$(DESIGN_NAME))
+SYNTH_DIR     ?= $(SYNTH_BUILD)/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_SETTINGS = INTERP_WIDTH=$(INTERP_WIDTH) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(shell $(GATESYN) --version)
+SYNTH_SETTINGS = INTERP_WIDTH=$(INTERP_WIDTH) CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) $(shell $(GATESYN) --version)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	$(call update_stamp,$@,tools/synth.tcl tools/flow.mk $(RTL_FILES) $(SDC_FILES),$(SYNTH_SETTINGS))
@@ -58,7 +75,7 @@ $(SYNTH_DIR)/synth.stamp: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json is missing or empty"; exit 1; }
 	rm -f $@
-	env DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	env DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) \
 	    NUM_CORES=$(NUM_CORES) SYNTH_PARAMETERS="INTERP_WIDTH=$(INTERP_WIDTH)" \
 	    VERILOG_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/$(DESIGN_NAME)_func.sdc \
 	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -74,7 +91,7 @@ ORFS_HOME      = $(BUILD)/orfs
 ORFS_RESULTS   = $(ORFS_HOME)/results/asap7/$(DESIGN_NAME)/base
 ORFS_DONT_USE := $(shell sed -n 's/^export DONT_USE_CELLS *= *//p' flow/config.mk)
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_HOME) FLOW_HOME=$(FLOW_HOME) \
+                 DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(ORFS_HOME) FLOW_HOME=$(FLOW_HOME) \
                  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
                  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) VERILOG_FILES="$(RTL_FILES)" \
                  DONT_USE_CELLS="$(ORFS_DONT_USE)"
@@ -104,7 +121,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 
 # The tree's stage reads the mode constraints again after the tree.
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call update_stamp,$@,$(BUILD)/place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) flow/config.mk $(CTS_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
+	$(call update_stamp,$@,$(BUILD)/place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) $(LAYOUT_FILES) $(CTS_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	rm -f $@ $(BUILD)/cts.def
@@ -114,7 +131,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 
 # Global routing is judged on its own before the detailed router runs.
 $(BUILD)/grt.stamp: $(BUILD)/cts.odb FORCE
-	$(call update_stamp,$@,$(BUILD)/cts.odb $(ORFS_RESULTS)/4_cts.sdc flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS))
+	$(call update_stamp,$@,$(BUILD)/cts.odb $(ORFS_RESULTS)/4_cts.sdc $(LAYOUT_FILES) tools/flow.mk,$(LAYOUT_SETTINGS))
 
 # The router writes no congestion report when nothing overflows, so the old
 # reports go first; the overflow itself is read from the final congestion
@@ -132,7 +149,7 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp
 	@awk '{ print "Global route overflow (H / V / total):", $$(NF-4), $$(NF-2), $$NF }' $(BUILD)/grt_overflow.txt
 
 $(BUILD)/route.stamp: $(BUILD)/grt.odb FORCE
-	$(call update_stamp,$@,$(BUILD)/grt.odb $(ORFS_RESULTS)/5_1_grt.sdc flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS))
+	$(call update_stamp,$@,$(BUILD)/grt.odb $(ORFS_RESULTS)/5_1_grt.sdc $(LAYOUT_FILES) tools/flow.mk,$(LAYOUT_SETTINGS))
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	rm -f $@
@@ -149,7 +166,7 @@ ECO_INPUT        ?= $(BUILD)/route.odb
 ECO_DIR          ?= $(BUILD)/eco
 
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call update_stamp,$@,$(ECO_INPUT) flow/eco.tcl $(SDC_FILES) flow/config.mk tools/flow.mk,$(LAYOUT_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_VT_MARGIN))
+	$(call update_stamp,$@,$(ECO_INPUT) flow/eco.tcl $(SDC_FILES) $(LAYOUT_FILES) tools/flow.mk,$(LAYOUT_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_VT_MARGIN))
 
 # $(1) input database, $(2) output database, $(3) folder of the reports
 run_eco = rm -rf $(2) $(3) && mkdir -p $(3) && \
@@ -181,7 +198,7 @@ eco-plant: $(BUILD)/route.odb
 # The final database keeps the M7 reservation; the stock final DEF, from
 # which the GDS is streamed, has it removed.
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
-	$(call update_stamp,$@,$(BUILD)/eco.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
+	$(call update_stamp,$@,$(BUILD)/eco.odb $(ORFS_RESULTS)/5_route.sdc $(LAYOUT_FILES) $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	rm -f $@ $(BUILD)/final.def $(BUILD)/final.v

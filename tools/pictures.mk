@@ -19,7 +19,7 @@ congestion-map: $(BUILD)/grt.odb
 	    $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/congestion_dump.tcl \
 	    > $(PICTURES_DIR)/congestion_dump.log 2>&1 || { tail -20 $(PICTURES_DIR)/congestion_dump.log; exit 1; }
 	python3 scripts/congestion_map.py --dump $(PICTURES_DIR)/congestion.txt \
-	    --out doc/images/ame_top_congestion.png
+	    --out doc/images/$(LAYOUT)_congestion.png
 
 # ------------------------------------------------------------------------------
 # Spare clusters and revision cells
@@ -27,7 +27,7 @@ congestion-map: $(BUILD)/grt.odb
 spare-image: $(BUILD)/final.def
 	mkdir -p doc/images
 	python3 scripts/spare_image.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
-	    --out doc/images/ame_top_spares.png
+	    --out doc/images/$(LAYOUT)_spares.png
 
 # The list names the run that made the layout, for example
 #   make spare-list SPARE_RUN="run 013"
