@@ -42,7 +42,7 @@ image: $(BUILD)/final.png
 # ------------------------------------------------------------------------------
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
-	    --config flow/config.mk --platform $(PLATFORM_DIR)
+	    --config $(LAYOUT_CONFIG) --platform $(PLATFORM_DIR)
 
 # The same targets on the routed layout, where the M7 obstructions must still
 # stand and every M7 wire, via and cut, signal or supply, must keep its
@@ -50,13 +50,13 @@ check-floorplan: $(BUILD)/place.odb
 # macro gates.
 check-routed: $(BUILD)/final.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def \
-	    --config flow/config.mk --platform $(PLATFORM_DIR) --clock-gates
+	    --config $(LAYOUT_CONFIG) --platform $(PLATFORM_DIR) --clock-gates
 
 # Spare clusters and revision pairs on the routed layout: the cluster count
 # that the specification derives from the grid, each cluster's cells, the
 # largest distance from a site to a cluster, ties, open outputs, none on a
 # chain, and the revision byte.
-SPARE_CLUSTERS = 59
+SPARE_CLUSTERS = $(call layout_setting,SPARE_CLUSTERS)
 REVISION       = 0x01
 
 check-spares: $(BUILD)/final.def
@@ -95,7 +95,7 @@ ECO_REVISION ?=
 eco-metal-own-checks: $(ECO_METAL_DIR)/final.odb
 	@test -n "$(ECO_REVISION)" || { echo "eco-metal-own-checks: give ECO_REVISION, the change's revision byte"; exit 1; }
 	python3 scripts/check_floorplan.py --def $(ECO_METAL_DIR)/final.def --floorplan-def $(BUILD)/floorplan.def \
-	    --config flow/config.mk --platform $(PLATFORM_DIR) --clock-gates
+	    --config $(LAYOUT_CONFIG) --platform $(PLATFORM_DIR) --clock-gates
 	python3 scripts/check_spares.py --def $(ECO_METAL_DIR)/final.def --chains $(ECO_METAL_DIR)/scan_chains.txt \
 	    --platform $(PLATFORM_DIR) --clusters $(SPARE_CLUSTERS) --max-distance 15 --revision $(ECO_REVISION)
 	python3 scripts/check_clock_gating.py $(ECO_METAL_DIR)/final.v --min-gated-pct 90 --plan --columns $(INTERP_WIDTH)

@@ -35,8 +35,11 @@ export DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# floorplan.tcl states the frozen die and core; the check holds the placed
+# Fixed at RTL freeze: a 1.6:1 die sized for 53% utilization of the frozen
+# netlist. floorplan.tcl applies the outline, and the check holds the placed
 # design to these targets.
+export FLOORPLAN_DIE_AREA     = 0.000 0.000 238.842 149.310
+export FLOORPLAN_CORE_AREA    = 1.998 2.160 236.844 147.150
 UTILIZATION_TARGET            = 53
 ASPECT_TARGET                 = 1.6
 export PRE_FLOORPLAN_TCL      = flow/floorplan.tcl
@@ -64,6 +67,9 @@ export POST_PDN_TCL           = flow/post_pdn.tcl
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.60
+
+# Spare clusters that flow/spare_cells.tcl derives from this outline's grid
+SPARE_CLUSTERS                = 59
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

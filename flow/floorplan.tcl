@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl               Fixed outline of ame_top and its measured area
+# floorplan.tcl               Fixed outline of the layout and its measured area
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -32,11 +32,11 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# Fixed at RTL freeze: a 1.6:1 die sized for 53% utilization of the frozen
-# netlist, with the core on the site and row grid and its south edge on the
-# M4 track grid. The measured area above is only reported.
-set ::env(DIE_AREA)  "0.000 0.000 238.842 149.310"
-set ::env(CORE_AREA) "1.998 2.160 236.844 147.150"
+# Each layout states its die and core in its settings, on the site and row
+# grid with the core's south edge on the M4 track grid. The measured area
+# above is only reported.
+set ::env(DIE_AREA)  $::env(FLOORPLAN_DIE_AREA)
+set ::env(CORE_AREA) $::env(FLOORPLAN_CORE_AREA)
 
 # The floorplan step takes exactly one way of sizing.
 unset -nocomplain ::env(CORE_UTILIZATION)

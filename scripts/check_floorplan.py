@@ -2,7 +2,7 @@
 # ==============================================================================
 # check_floorplan.py          Placed layout against the floorplan targets
 # ==============================================================================
-"""Holds a placed DEF and the flow settings to the floorplan of ame_top.
+"""Holds a placed DEF and the flow settings to the floorplan of a layout of ame_top.
 
 Usage: check_floorplan.py --def PLACED --floorplan-def FLOORPLAN --config CONFIG --platform DIR
 """
@@ -21,9 +21,8 @@ import sys
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.01
 
-# Die of the frozen outline, width and height in um (block specification,
-# section 7.1), held to the DEF's database unit.
-FROZEN_DIE_UM = (238.842, 149.310)
+# The die that the layout's settings state (FLOORPLAN_DIE_AREA), held to the
+# DEF's database unit.
 DIE_TOLERANCE_UM = 0.0005
 
 WEST_INTERFACES = ("desc_", "ref_", "org_")
@@ -59,11 +58,16 @@ NET_ATTRIBUTES = ("USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "P
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-def read_config(path, platform):
-    """Variables of a make include, with $(PLATFORM_DIR) resolved."""
-    settings = {}
+def read_config(path, platform, settings=None):
+    """Variables of a make include and the files it includes, with
+    $(PLATFORM_DIR) resolved. An include is found from the working folder."""
+    settings = {} if settings is None else settings
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
+        included = re.match(r"\s*include\s+(\S+)", line)
+        if included:
+            read_config(included.group(1), platform, settings)
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).split("#")[0].strip()
@@ -636,7 +640,7 @@ def check_utilization(report, library, floorplan, settings):
     measured = 100.0 * (cell_area + macro_area) / core_area
     faults = []
     if abs(measured - target) > UTILIZATION_TOLERANCE:
-        faults.append(f"{measured:.2f}% against {target:.0f}% +- {UTILIZATION_TOLERANCE}")
+        faults.append(f"{measured:.2f}% against {target:g}% +- {UTILIZATION_TOLERANCE}")
     report.result("utilization", faults, f"{measured:.2f}% of {core_area:.0f} um2 at floorplan")
 
 
@@ -646,9 +650,11 @@ def check_outline(report, layout, settings):
     height = layout.die[3] - layout.die[1]
     aspect = width / height
     faults = []
-    if abs(width - FROZEN_DIE_UM[0]) > DIE_TOLERANCE_UM or abs(height - FROZEN_DIE_UM[1]) > DIE_TOLERANCE_UM:
-        faults.append(f"die {width:.3f} x {height:.3f} um against the frozen "
-                      f"{FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
+    die = [float(value) for value in settings["FLOORPLAN_DIE_AREA"].split()]
+    frozen = (die[2] - die[0], die[3] - die[1])
+    if abs(width - frozen[0]) > DIE_TOLERANCE_UM or abs(height - frozen[1]) > DIE_TOLERANCE_UM:
+        faults.append(f"die {width:.3f} x {height:.3f} um against the layout's "
+                      f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
     if abs(aspect / target - 1.0) > ASPECT_TOLERANCE:
         faults.append(f"die {width:.3f} x {height:.3f} um is {aspect:.3f}:1 against {target:.2f}:1")
     report.result("outline", faults, f"{width:.3f} x {height:.3f} um, {aspect:.4f}:1")

@@ -10,6 +10,7 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 CONFIG = os.path.join(ROOT, "flow", "config.mk")
+COMPACT_CONFIG = os.path.join(ROOT, "flow", "config_compact.mk")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 DBU = 1000
@@ -30,9 +31,9 @@ def dbu(value):
 class Layout:
     """A floorplan with the real macro row, port sides and M7 reservation."""
 
-    def __init__(self):
+    def __init__(self, core=(234.846, 144.990), utilization=0.53):
         self.margin_x, self.margin_y = 1.998, 2.16
-        self.core_width, self.core_height = 234.846, 144.990
+        self.core_width, self.core_height = core
         self.die = (0.0, 0.0, self.core_width + 2 * self.margin_x, self.core_height + 2 * self.margin_y)
         self.macros = {}
         row = [("u_ref_l0_even", "fakeram_256x128", "S"), ("u_ref_l0_odd", "fakeram_256x128", "FS"),
@@ -48,7 +49,7 @@ class Layout:
             self.macros[name] = [master, x, self.margin_y + 0.024, orientation]
             x += MACRO_WIDTH
         macro_area = sum(MACRO_WIDTH * MACRO_HEIGHTS[m[0]] for m in self.macros.values())
-        self.cells = round((0.53 * self.core_width * self.core_height - macro_area) / CELL_AREA)
+        self.cells = round((utilization * self.core_width * self.core_height - macro_area) / CELL_AREA)
         self.pins = {"desc_valid": "west", "ref_data[0]": "west", "org_ready": "west", "res_valid": "east",
                      "clk": "north", "apb_psel": "north", "scan_in[0]": "north"}
         tracks = int(self.die[2] * DBU - M7_FIRST) // M7_PITCH + 1
@@ -76,7 +77,14 @@ class Layout:
         right, top = left + self.core_width, bottom + self.core_height
         first_macro = min(m[1] for m in self.macros.values())
         sites = lambda width: int(round(width / 0.054))
-        lines.append(f"ROW ROW_0 asap7sc7p5t {dbu(left)} {dbu(bottom)} N DO {int((first_macro - 1.0 - left) / 0.054)} BY 1 STEP 54 0 ;")
+        # a bottom row in the west end slot, or in the first channel where
+        # the row leaves no end slot
+        end_slot = int((first_macro - 1.0 - left) / 0.054)
+        if end_slot > 0:
+            lines.append(f"ROW ROW_0 asap7sc7p5t {dbu(left)} {dbu(bottom)} N DO {end_slot} BY 1 STEP 54 0 ;")
+        else:
+            channel = first_macro + MACRO_WIDTH + 1.0
+            lines.append(f"ROW ROW_0 asap7sc7p5t {dbu(channel)} {dbu(bottom)} N DO {sites(10.0)} BY 1 STEP 54 0 ;")
         lines.append(f"ROW ROW_1 asap7sc7p5t {dbu(left)} {dbu(top - 0.27)} N DO {sites(right - left)} BY 1 STEP 54 0 ;")
         lines.append(f"TRACKS X {M7_FIRST} DO {self.m7_tracks} STEP {M7_PITCH} LAYER M7 ;")
         lines.append("VIAS 1 ;")
@@ -134,14 +142,19 @@ class Layout:
             handle.write("\n".join(lines) + "\n")
 
 
-def run_check(directory, layout, floorplan=None, extra=()):
+# The compact layout's core holds the macro row without end slots.
+def compact_layout():
+    return Layout(core=(216.486, 133.380), utilization=0.626)
+
+
+def run_check(directory, layout, floorplan=None, extra=(), config=CONFIG):
     placed_path = os.path.join(directory, "place.def")
     floorplan_path = os.path.join(directory, "floorplan.def")
     layout.write(placed_path)
     (floorplan or layout).write(floorplan_path)
     return subprocess.run([sys.executable, CHECK, "--def", placed_path, "--floorplan-def", floorplan_path,
-                           "--config", CONFIG, "--platform", PLATFORM, *extra],
-                          capture_output=True, text=True)
+                           "--config", config, "--platform", PLATFORM, *extra],
+                          capture_output=True, text=True, cwd=ROOT)
 
 
 # ------------------------------------------------------------------------------
@@ -151,6 +164,21 @@ def test_good_layout_passes(tmp_path):
     result = run_check(tmp_path, Layout())
     assert result.returncode == 0, result.stdout + result.stderr
     assert "7 passed, 0 failed" in result.stdout
+
+
+def test_compact_layout_passes_its_own_settings(tmp_path):
+    result = run_check(tmp_path, compact_layout(), config=COMPACT_CONFIG)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "7 passed, 0 failed" in result.stdout
+
+
+# Each layout against the other's settings: outline and utilization fail.
+@pytest.mark.parametrize("layout, config", [(compact_layout, CONFIG), (Layout, COMPACT_CONFIG)])
+def test_layout_fails_the_other_layouts_settings(tmp_path, layout, config):
+    result = run_check(tmp_path, layout(), config=config)
+    assert result.returncode != 0
+    assert "FAIL  outline: die" in result.stdout, result.stdout
+    assert "FAIL  utilization" in result.stdout, result.stdout
 
 
 def test_every_m7_shape_is_measured(tmp_path):

@@ -1,0 +1,30 @@
+# ==============================================================================
+# config_compact.mk           Layout settings for ame_top_compact
+# ==============================================================================
+
+# The compact layout takes ame_top's settings and differs only below.
+include flow/config.mk
+
+# ------------------------------------------------------------------------------
+# Period
+# ------------------------------------------------------------------------------
+# The compact layout carries the 1.125 GHz grade alone.
+export CLK_PERIOD_PS          = 889
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The core is exactly as wide as the macro row without end slots, and the die
+# is 1.6:1 on the row grid with ame_top's margins.
+export FLOORPLAN_DIE_AREA     = 0.000 0.000 220.482 137.700
+export FLOORPLAN_CORE_AREA    = 1.998 2.160 218.484 135.540
+UTILIZATION_TARGET            = 63
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# Derived from the logic band's share of the placed cells, so that the band
+# takes them at global placement instead of spilling into the channels.
+export PLACE_DENSITY          = 0.68
+
+SPARE_CLUSTERS                = 48
