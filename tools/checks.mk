@@ -52,7 +52,7 @@ reset-check:
 # models and the project's macro and clock-gate models. Every flop starts at
 # X, and the testbench holds scan_en and test_mode low.
 RESET_NETLIST     ?= $(BUILD)/final.v
-RESET_NETLIST_DIR ?= build/reset_netlist
+RESET_NETLIST_DIR ?= $(BUILD)/reset_netlist
 
 reset-check-netlist:
 	@test -f "$(RESET_NETLIST)" || { echo "reset-check-netlist: no netlist $(RESET_NETLIST)"; exit 1; }
