@@ -10,7 +10,8 @@ include tools/pictures.mk
 include tools/eco_metal.mk
 
 .PHONY: all synth floorplan place cts grt route eco eco-plant final gds image count-cells check-floorplan check-routed \
-        check-vt check-gating check-spares eco-metal-own-checks scan-check model bench signoff power-reports ci readme-image clean
+        check-vt check-gating check-spares eco-metal-own-checks scan-check model bench signoff signoff-layout \
+        check-other-settings build-record cell-growth power-reports ci readme-image clean
 
 all: place
 
@@ -113,52 +114,106 @@ model:
 bench:
 	signoff run signoff/ame_top.toml --only design,bench --out build/signoff/bench
 
-# The whole sign-off of the final layout at both grades, after the scan check
-# and the views, whose committed part the sign-off compares with this build.
-# Each run takes about half an hour and up to 36 GB, so the two run one after
-# the other and nothing else large should run beside them. Both grades and
-# the own checks run whatever an earlier one gave, and the target fails if
-# any of them failed.
-SIGNOFF_JOBS = 8
+# The whole sign-off of both layouts: ame_top at both grades and the compact
+# layout at 889 ps, each after its scan check and views, whose committed part
+# the sign-off compares with the build, and each followed by the own checks
+# and the power check of every configuration. Each sign-off run takes about
+# half an hour and up to 36 GB, so they run one after the other and nothing
+# else large should run beside them. Every step runs whatever an earlier one
+# gave, and the target fails if any of them failed. Leave BUILD unset, since
+# each layout builds in its own folder.
+SIGNOFF_JOBS  = 8
 SIGNOFF_ARGS ?=
-GRADES        = ame_top ame_top_g125
+LAYOUTS       = ame_top ame_top_compact
+CONFIGS       = $(if $(filter ame_top,$(LAYOUT)),ame_top ame_top_g125,$(LAYOUT))
+design_of     = $(if $(filter ame_top,$(1)),design.json,design_$(patsubst ame_top_%,%,$(1)).json)
 
-signoff: $(BUILD)/final.def $(BUILD)/final.gds scan-check views
+signoff:
 	status=0; \
-	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for layout in $(LAYOUTS); do \
+	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-other-settings || status=1; \
+	exit $$status
+
+signoff-layout: $(BUILD)/final.def $(BUILD)/final.gds scan-check views
+	status=0; \
+	$(MAKE) --no-print-directory build-record || status=1; \
+	for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml -D build=$(BUILD) $(if $(filter ame_top,$(LAYOUT)),,-D synth=$(SYNTH_DIR)) \
+	      -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan check-routed check-spares check-vt check-gating equiv reset-check \
 	    reset-check-netlist || status=1; \
-	for grade in $(GRADES); do \
+	for config in $(CONFIGS); do \
 	  $(MAKE) --no-print-directory power-check POWER_NETLIST=$(BUILD)/final.v POWER_SPEF=$(ORFS_RESULTS)/6_final.spef \
-	      POWER_DIR=$(BUILD)/power/$$grade POWER_DESIGN=$$(test $$grade = ame_top_g125 && echo design_g125.json || echo design.json) \
-	      > $(BUILD)/power_summary_$$grade.txt 2>&1 || status=1; \
-	  cat $(BUILD)/power_summary_$$grade.txt; \
+	      POWER_DIR=$(BUILD)/power/$$config \
+	      POWER_DESIGN=$$(test $$config = ame_top_g125 && echo design_g125.json || echo $(call design_of,$(LAYOUT))) \
+	      > $(BUILD)/power_summary_$$config.txt 2>&1 || status=1; \
+	  cat $(BUILD)/power_summary_$$config.txt; \
 	done; \
 	exit $$status
 
-# The three power reports of each grade of the last make signoff, for the
-# hand-off, named after the run that made them, for example
+# The layout's build record: the synthesized netlist that it took, its
+# period, its final DEF and its SLVT share.
+build-record: $(BUILD)/final.def $(BUILD)/final.v
+	{ echo "layout $(LAYOUT) at $(CLK_PERIOD_PS) ps"; \
+	  echo "synthesized netlist SHA-256 $$(sha256sum $(SYNTH_NETLIST) | cut -d' ' -f1)"; \
+	  echo "final DEF MD5 $$(md5sum $(BUILD)/final.def | cut -d' ' -f1)"; \
+	  python3 scripts/check_vt_mix.py $(BUILD)/final.v --max-slvt-pct 28 | grep '^FIGURE'; } > $(BUILD)/build_record.txt
+	cat $(BUILD)/build_record.txt
+
+# Cells that the layout added to the synthesized netlist, by kind and by the
+# stage that added them
+cell-growth: $(BUILD)/final.v
+	python3 scripts/cell_growth.py --synth $(SYNTH_NETLIST) --netlist $(BUILD)/final.v --def $(BUILD)/final.def \
+	    --eco-report $(ECO_DIR)/eco.rpt $(foreach stage,floorplan place cts,--stage-def $(stage)=$(BUILD)/$(stage).def)
+
+# Each layout's routed floorplan and spare checks against the other layout's
+# settings must fail: outline, utilization and cluster count come from the
+# layout, not from the checks.
+check-other-settings: build/ame_top/final.def build/ame_top_compact/final.def
+	@for layout in $(LAYOUTS); do \
+	  other=$$(test $$layout = ame_top && echo ame_top_compact || echo ame_top); \
+	  config=$$(test $$other = ame_top && echo flow/config.mk || echo flow/config_compact.mk); \
+	  clusters=$$(sed -n 's/^SPARE_CLUSTERS *= *//p' $$config); \
+	  if python3 scripts/check_floorplan.py --def build/$$layout/final.def --floorplan-def build/$$layout/floorplan.def \
+	      --config $$config --platform $(PLATFORM_DIR) > build/$$layout/other_floorplan.txt 2>&1; then \
+	    echo "check-other-settings: FAIL, $$layout passed the floorplan check with $$other's settings"; exit 1; fi; \
+	  grep '^FAIL' build/$$layout/other_floorplan.txt | sed "s/^/$$layout with $$other's settings: /"; \
+	  if python3 scripts/check_spares.py --def build/$$layout/final.def --chains build/$$layout/scan_chains.txt \
+	      --platform $(PLATFORM_DIR) --clusters $$clusters --max-distance 15 --revision $(REVISION) \
+	      > build/$$layout/other_spares.txt 2>&1; then \
+	    echo "check-other-settings: FAIL, $$layout passed the spare check with $$other's $$clusters clusters"; exit 1; fi; \
+	  grep '^FAIL' build/$$layout/other_spares.txt | sed "s/^/$$layout with $$other's settings: /"; \
+	done
+	@echo "check-other-settings: PASS, each layout fails the other's floorplan and spare figures"
+
+# The three power reports of each configuration of the last make signoff,
+# for the hand-off, named after the run that made them, for example
 # make power-reports POWER_RUN=007
 POWER_RUN ?=
+POWER_CONFIGS = ame_top:ame_top ame_top:ame_top_g125 ame_top_compact:ame_top_compact
 
-power-reports: $(foreach grade,$(GRADES),$(BUILD)/power_summary_$(grade).txt)
+power-reports:
 	@test -n "$(POWER_RUN)" || { echo "power-reports: give POWER_RUN"; exit 1; }
 	mkdir -p views/power
-	for grade in $(GRADES); do \
+	for pair in $(POWER_CONFIGS); do \
+	  layout=$${pair%%:*}; config=$${pair##*:}; \
+	  test -f build/$$layout/power_summary_$$config.txt || { echo "power-reports: no summary of $$config"; exit 1; }; \
 	  for measure in full idle partial; do \
 	    { echo "Generated by make power-check (scripts/power_check.py) in make signoff, run $(POWER_RUN)."; \
-	      cat $(BUILD)/power/$$grade/power_$$measure.rpt; } > views/power/$${grade}_$$measure.rpt; \
+	      cat build/$$layout/power/$$config/power_$$measure.rpt; } > views/power/$${config}_$$measure.rpt; \
 	  done; \
 	done
 	{ echo "Generated by make power-check (scripts/power_check.py) in make signoff, run $(POWER_RUN)."; \
 	  echo "Specification targets: idle at most 15% and partial load at most 50% of full-load standard-cell power."; \
 	  echo "Release targets: idle standard-cell power at most 5% of full load, idle block power with the"; \
-	  echo "macros at most 3.0 mW and sustained block power with the macros at most 32.7 mW, at each grade. The"; \
-	  echo "block figures are estimates, because the macros have a typical view only."; \
-	  for grade in $(GRADES); do \
-	    echo; echo "$$grade"; grep -E '^(FIGURE|power_check)' $(BUILD)/power_summary_$$grade.txt; \
+	  echo "macros at most 3.0 mW and sustained block power with the macros at most 32.7 mW, in every"; \
+	  echo "configuration. The block figures are estimates, because the macros have a typical view only."; \
+	  for pair in $(POWER_CONFIGS); do \
+	    layout=$${pair%%:*}; config=$${pair##*:}; \
+	    echo; echo "$$config"; grep -E '^(FIGURE|power_check)' build/$$layout/power_summary_$$config.txt; \
 	  done; } > views/power/summary.txt
 
 # ------------------------------------------------------------------------------

@@ -393,3 +393,83 @@ takes and the check or run that covers it.
      - No register takes useful skew; the tree is built with a skew bound
        of 40 ps and only the repairs' sizing and buffering close the paths.
      - The sign-off's port register skew at 800 ps in run 020
+
+6. Release 1.4
+==============
+
+Rows W1 to W4 give the failing cases found in the plan of release 1.4, the
+compact derivative ``ame_top_compact`` of the same netlist, with the fix
+that the specification takes and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The view writers take the abstract's name from the top module, so
+       the derivative's LEF, Liberty, GDS and netlist would each hold a
+       cell ``ame_top`` of 220.482 x 137.700 um, and a chip library that
+       also reads release 1.3's ``ame_top`` of 238.842 x 149.310 um gets
+       two cells of one name. A renamed module breaks the locked
+       testbench's netlist runs, and the views step would also write
+       800 ps constraints for a layout without that grade.
+     - medium
+     - The derivative is signed off as module ``ame_top``, and its
+       hand-off views carry the cell name ``ame_top_compact``. The renamed
+       netlist is proved equal to the signed-off one, and the renamed GDS
+       and LEF are checked against the routed database. No 800 ps SDC is
+       written.
+     - The derivative's view check and the proof of its renamed netlist,
+       in the release 1.4 sign-off run
+   * - W2
+     - The flow's core period is 800 ps and is part of the synthesis
+       stamp. The derivative would either close at 800 ps, keeping every
+       SLVT cell of that grade while the ECO stage stops on a grade that
+       the derivative does not carry, or be synthesized again at 889 ps,
+       which is no longer the frozen netlist.
+     - medium
+     - Both layouts take one synthesized netlist, synthesized always at
+       the synthesis period of the settings of ``ame_top``. The
+       derivative's layout stages, ECO stage and SLVT recovery run at
+       889 ps with the same margins.
+     - The derivative's build record (SHA-256 of the synthesized netlist
+       equal to release 1.3's, SLVT share) and its whole sign-off, in the
+       release 1.4 sign-off run
+   * - W3
+     - The band is 48.4 um high, not the 49.4 um first estimated, and its
+       pins get 43.4 um of edge against 55.0 um on ``ame_top``. With the
+       channels as empty as in release 1.3, routed cells fill 62 to 69% of
+       the band, and about 56% at global placement against a density
+       target of 0.60 with inflation, so cells spill into the channels and
+       over the original. The M6 crossings over the macros then do not
+       stay as in release 1.3, as the plan claimed.
+     - medium
+     - The figures are corrected (block specification, section 10.2). The
+       placement density is derived from the band's share of the cells,
+       0.66 to 0.70 (section 10.3). At global route the run record gives
+       the channels' fill, the channel cells that drive sinks in the band
+       and the M6 use over the macros, each against release 1.3.
+     - ``runs/023`` with those figures; the whole sign-off with no
+       overflow, in the release 1.4 sign-off run
+   * - W4
+     - The floorplan check held the die to 238.842 x 149.310 um and the
+       utilization to 53% within 1 point, and the spare check expected 59
+       clusters, so the derivative, at 63% with 48 clusters, would fail both in
+       CI and in ``make signoff``. The requirements' 53% at RTL freeze
+       has no answer for the derivative.
+     - low
+     - The checks read the die, the utilization target and the cluster
+       count from each layout's settings (``flow/config.mk`` for
+       ``ame_top``, ``flow/config_compact.mk`` for the derivative), and
+       release 1.3 keeps its own. The specification gives the derivative's
+       outline and utilization as its own target, and ``ame_top`` keeps
+       the specification's 53% (section 10.1).
+     - The floorplan and spare checks of both layouts, each seen to fail
+       once on the other layout's figures (``tests/test_check_floorplan.py``,
+       and the release run on the real layouts); a clean build of
+       ``ame_top`` gives release 1.3's final DEF (md5 ``e2a55d4d118e``)

@@ -24,6 +24,19 @@ both; only the SDC views differ, in the core period and the bound on the
 crossings and resets. A top that clocks the block at 1.25 GHz takes the
 ``ame_top_g125_*.sdc`` views.
 
+The compact derivative, ``ame_top_compact``, is a second layout of the same
+netlist on a die of 220.482 x 137.700 um, signed off at 889 ps only (block
+specification, section 10). It is instantiated as the cell
+``ame_top_compact``, and the top module of its netlist carries that name.
+Its ports, the edges and order of its pins, its port budgets, supplies and
+clocks, and the pattern of its M7 reservation are those of ``ame_top``.
+Its outline and pin positions differ: the west and east pins lie between
+y 90.16 and 133.54 um, and 1,149 reserved M7 tracks cross it. It has no
+1.25 GHz grade, so a top that clocks a block at 1.25 GHz must place
+``ame_top``. The supply figures of section 4 were measured on ``ame_top``,
+and the derivative's own static drop is measured at its sign-off. A chip
+library can hold both cells.
+
 2. Pins
 =======
 
@@ -182,7 +195,9 @@ netlist, the SPEF and ``ame_top_shift.sdc``.
 
 The views describe the routed block of the current layout and are built by
 ``make views`` from the final routed database into ``views/`` of the build
-folder (``build/ame_top/views`` by default). The same target runs the view
+folder (``build/ame_top/views`` by default). ``make views
+LAYOUT=ame_top_compact`` builds those of the compact derivative into
+``build/ame_top_compact/views`` (section 8.7). The same target runs the view
 checks of section 8.6. The LEF, Liberty and SDC files are committed under
 ``views/``, and the sign-off compares them with a fresh build, Liberty
 figures within 1% or 0.5 ps. Every committed view names the routed layout
@@ -382,6 +397,36 @@ error. Setup above zero slew is therefore held to 1% of the clock period.
 The checks leave out the hold arcs, the early delays, the combinational
 arcs, the shift constraints and the netlists. Each check has tests that feed
 it a broken view and see it fail.
+
+8.7 Views of the compact derivative
+-----------------------------------
+
+Each block has its own committed views, as listed below.
+
+=====================  =====================================  ================
+Block                  Committed views                        Grades
+=====================  =====================================  ================
+``ame_top``            ``views/ame_top.*``,                   889 and 800 ps
+                       ``views/ame_top_g125_*.sdc``,
+                       ``views/power/ame_top_*.rpt``
+``ame_top_compact``    ``views/ame_top_compact.*``,           889 ps only
+                       ``views/power/ame_top_compact_*.rpt``
+=====================  =====================================  ================
+
+The derivative's views are the set of the table in section 8 with
+``ame_top_compact`` in place of ``ame_top`` in every file name, less the
+two ``ame_top_g125`` constraint files. Of these, the LEF, the Liberty
+views at SS and FF and the functional and shift constraints at 889 ps are
+committed, and the GDS, the netlists and the SPEF are not. The power reports of the full,
+idle and partial loads stand under ``views/power/``.
+
+The derivative is signed off as module ``ame_top``, because the locked
+testbench and the sign-off's netlist runs instantiate that name. Its
+hand-off views carry the cell name ``ame_top_compact`` instead: the LEF
+macro, the Liberty cell, the GDS cell and the netlist's top module. The
+renamed netlist is proved equal to the signed-off one, and the renamed LEF
+and GDS are checked against the routed database, in addition to the checks
+of section 8.6. No 800 ps constraints are written for the derivative.
 
 9. Spare cells and metal-only changes
 =====================================

@@ -25,6 +25,11 @@ the same layout (section 9), and the APB clock ``pclk`` at 100 MHz,
 asynchronous to it. Ports, formats and registers are specified in the interface
 specification (``doc/interface.rst``). The encoder carries eight instances.
 
+The block is delivered in two layouts of one synthesized netlist:
+``ame_top`` on the outline of section 7, in both speed grades, and the
+compact derivative ``ame_top_compact``, on a smaller outline and at 889 ps
+only (section 10).
+
 2. Throughput and clock
 =======================
 
@@ -498,9 +503,10 @@ Utilization at the floorplan     53.1%
 
 The RTL is frozen at these areas, and the outline is fixed from here on. A
 change of the RTL now needs a reason from a report, a review or a failing
-test. The floorplan script states the die (0, 0) to (238.842, 149.310) and
-the core (1.998, 2.160) to (236.844, 147.150) as coordinates, so that a
-rebuild cannot move them, and the floorplan check fails on any other die.
+test. The layout's settings state the die (0, 0) to (238.842, 149.310) and
+the core (1.998, 2.160) to (236.844, 147.150) as coordinates, which the
+floorplan script applies, so that a rebuild cannot move them, and the
+floorplan check fails on any other die.
 A 256x128 macro is 16.72 x 84 um,
 so the nine macros fit one row along the south edge, under 58% of the core
 height, and leave a logic band of about 60 um above them.
@@ -856,3 +862,216 @@ faster, so the ECO stage takes every SLVT cell back to LVT on the routed
 wires wherever the worst path through it keeps 30 ps, and the port buffers
 go back to LVT after the clock tree wherever their port paths keep 30 ps.
 No register takes useful skew.
+
+10. Compact derivative
+======================
+
+``ame_top_compact`` is a second layout of the synthesized netlist of
+``ame_top``, on the smallest 1.6:1 outline that holds the macro row of
+section 7.2 as it is. It is laid out and signed off at 889 ps only. The
+layout of ``ame_top`` (sections 7 and 8) and its two grades (section 9)
+stay as they are. The derivative is signed off under limits of its own,
+which are those of this specification at 889 ps with a die area of at most
+30,500 um2 in place of the outline of section 7.1.
+
+10.1 Outline
+------------
+
+The width of the core is set by the macro row, whose parts are listed
+below.
+
+===================  =====  ==========  ==========
+Part                 Count  Width (um)  Total (um)
+===================  =====  ==========  ==========
+Macros               9      16.72       150.48
+Pin channels         5      12          60.00
+Back-to-back gaps    3      2           6.00
+Row                                     216.48
+===================  =====  ==========  ==========
+
+A back-to-back gap is the two 1 um halos of the macros on either side. The
+channels keep their 12 um, because the buses that leave each channel
+northwards set that width. The core of ``ame_top`` is 234.846 um wide and
+holds the row with an end slot of 9.18 um at each end. The derivative has
+no end slots, and its core is the row rounded up to the site grid, 4,009
+sites of 0.054 um or 216.486 um. With the margins of ``ame_top`` (1.998 um
+east and west, 2.160 um south and north) the die is 220.482 um wide, which
+is 4,083 sites. At 1.6:1 on the 0.27 um row grid the die is 510 rows or
+137.700 um high. One row more (137.970 um, 30,420 um2) would also meet the
+area goal, and the lower height is taken. The two outlines compare as
+follows.
+
+============================  ========================  ========================
+Figure                        ``ame_top_compact``       ``ame_top``
+============================  ========================  ========================
+Die width x height            220.482 x 137.700 um      238.842 x 149.310 um
+Die area                      30,360 um2                35,661 um2
+Aspect                        1.601                     1.600
+Core, lower left              (1.998, 2.160)            (1.998, 2.160)
+Core, upper right             (218.484, 135.540)        (236.844, 147.150)
+Core width x height           216.486 x 133.380 um      234.846 x 144.990 um
+Core area                     28,875 um2                34,050 um2
+Utilization at the floorplan  62.98%                    53.4%
+============================  ========================  ========================
+
+The derivative's die is 14.9% smaller. The floorplan script measures both
+layouts in the same way, each flop at the size of its scan twin (section
+7.1), and finds 6,248.4 um2 of cells and 11,938.1 um2 of macros in the
+netlist of release 1.3.
+
+The derivative's utilization target is 63%, within the floorplan check's
+tolerance of 1 point. It is the derivative's own target and answers no
+requirement at RTL freeze. ``ame_top`` keeps the 53% at RTL freeze of
+section 7.1. The floorplan check and the cluster check read the die, the
+utilization target and the cluster count from each layout's settings, so
+each layout is held to its own figures.
+
+10.2 Logic band and pins
+------------------------
+
+The macro row stands 0.024 um above the core's south edge, at y 2.184 um,
+and is 84.0 um tall. With its 1 um halo the logic band starts at y
+87.184 um and runs to the core's top. The west and east pins keep the rule
+of ``ame_top``: they span the edge from 4 um above the tallest macro (y
+90.16 um) to 2 um below the core's top. The band and the pin edges compare
+as follows.
+
+============================  ========================  ========================
+Figure                        ``ame_top_compact``       ``ame_top``
+============================  ========================  ========================
+Band, y                       87.184 to 135.540 um      87.184 to 147.150 um
+Band width x height           216.486 x 48.356 um       234.846 x 59.966 um
+Band area                     10,468 um2                14,083 um2
+West and east pins, y         90.16 to 133.54 um        90.16 to 145.15 um
+Pin edge                      43.38 um                  54.99 um
+============================  ========================  ========================
+
+The pins stand on the same edges in the same order as on ``ame_top``: 303
+on the west edge, 130 on the east edge and 119 on the north edge.
+
+10.3 Placement density
+----------------------
+
+At global placement the derivative places 6,423 um2 of cells. If the
+regions below the band took the 255 um2 that a first estimate gave them,
+the band would have to take about 6,170 um2, 59% of its area, before the
+placer inflates cells for routability by about 10 to 15%, and a target
+density of 0.66 to 0.70 would follow. The derivative's placement density
+is 0.68 from that share, against the 0.60 of ``ame_top``.
+
+The first layout of the derivative showed that the regions below the band
+take far more than that estimate. The band held 46% of its area at global
+placement and 50% at global route, and the channels held 1,396 um2 of
+cells at global placement, 33% of their rows (``ame_top``: 36% and 23%).
+The cells below the band that drive a load in the band stayed at about
+460 on both layouts, so the channel cells add no crossings over the
+macros. These figures, M6 usage over the macros and the band's horizontal
+usage are recorded in run 023.
+
+10.4 Spare grid
+---------------
+
+The cluster grid follows the rules of section 8.2 for a radius of 14.7 um,
+so that every site lies within 15 um of a cluster centre. The band is
+216.486 x 48.356 um, and the grids with the fewest clusters are compared
+below.
+
+======  ========  =============  ===================
+Grid    Clusters  Tile (um)      Half-diagonal (um)
+======  ========  =============  ===================
+12 x 2  24        18.04 x 24.18  15.08
+13 x 2  26        16.65 x 24.18  14.68
+9 x 3   27        24.05 x 16.12  14.48
+======  ========  =============  ===================
+
+The band takes the 13 x 2 grid. Below the band the derivative has no end
+slots, and each remaining region takes one column of clusters as in
+section 8.2, as listed below.
+
+================================  ====================  ========
+Region                            x (um)                Clusters
+================================  ====================  ========
+Channel 1, list-0 banks           19.721 to 29.721      4
+Channel 2, list-1 banks           67.161 to 77.161      4
+Channel 3, west of the original   95.881 to 105.881     4
+Rows over the original            105.881 to 124.601    2
+Channel 4, record low halves      143.321 to 153.321    4
+Channel 5, record high halves     190.761 to 200.761    4
+================================  ====================  ========
+
+The rows over the original run from y 45.184 to 87.184 um, and the
+channels from the core's south edge. The derivative holds 26 + 22 = 48
+clusters, which is 1,008 spare cells, against the 59 clusters of
+``ame_top``. The cluster check expects 48 clusters on the derivative.
+Clusters are named as in section 8.3, and the revision pairs stand under
+the APB read data pins as on ``ame_top``.
+
+10.5 Power grid and IR
+----------------------
+
+The power grid of section 7.3 is placed from the track grid, so the
+derivative carries the same pattern: M1 and M2 rails, M5 straps between
+reserved M7 tracks, M6, M8 and M9 straps, and the M5 to M8 stacks. One M7
+track in three is reserved, 1,149 of the outline's 3,445 tracks.
+
+The static IR drop must stay within 2% per rail, with the macro powers of
+section 7.3. Scaled from the 0.66% of ``ame_top`` at 889 ps by the ratio
+of the areas, about 0.8% is expected. The sign-off measures it.
+
+10.6 Period, flow and netlist
+-----------------------------
+
+Synthesis runs once, at the synthesis period of the settings of
+``ame_top`` (800 ps), and both layouts take its netlist. That netlist is
+the one of release 1.3 (SHA-256 beginning ``4ba0df570fed``). The
+derivative's placement, clock tree, routing, ECO stage and SLVT recovery
+run at 889 ps with the margins of ``ame_top``, which are listed below.
+
+=====================================  ======
+Step                                   Margin
+=====================================  ======
+Setup repair, placement to routing     25 ps
+Hold repair, before routing            17 ps
+ECO stage, setup                       28 ps
+ECO stage, hold                        11 ps
+SLVT back to LVT, worst path kept      30 ps
+=====================================  ======
+
+The derivative carries no 1.25 GHz grade, and no 800 ps constraints are
+written for it. It is signed off as module ``ame_top``, because the locked
+testbench and the sign-off's netlist runs instantiate that name. Its
+hand-off views carry the cell name ``ame_top_compact``, so that a chip
+library can hold both blocks (integration notes, section 8.7).
+
+10.7 Targets
+------------
+
+The derivative is held to the targets in the table at 889 ps. The measured
+figures stand in the README and the release notes.
+
+=================================================  ============================
+Target                                             Limit
+=================================================  ============================
+Setup at SS (0.63 V, 100 C, 5% OCV)                +20 ps or better
+Hold at FF                                         +10 ps or better
+Scan shift at 100 MHz                              met
+Port register skew at SS, from the register mean   44 ps (5% of the period),
+                                                   no useful skew
+Throughput, 32x32 bi CU, three iterations          at most 4,626 cycles
+Cells                                              at most 100,000
+SLVT share of cells                                at most 28%
+Die area                                           at most 30,500 um2
+Utilization at the floorplan                       63%, within 1 point
+Spare clusters                                     48, every site within 15 um
+                                                   of a cluster centre
+Global route                                       no overflow
+Router violations and DRC markers                  none
+Static IR drop, worst rail                         at most 2%
+Idle standard-cell power, of full load             at most 15% (release: 5%)
+Partial-load standard-cell power, of full load     at most 50%
+Idle block power, macros included                  at most 3.0 mW
+Sustained block power, macros included             at most 32.7 mW
+Functional flops behind clock gates                at least 90%
+=================================================  ============================
+
+The block powers rest on the macros' typical view and are estimates.

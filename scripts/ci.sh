@@ -37,9 +37,12 @@ step pytest python3 -m pytest -q tests --ignore=tests/flow
 step signoff_function signoff run signoff/ame_top.toml --only lock,design,bench,coverage,mutants \
   -j 8 --out build/ci/signoff_function
 
-# The 1.25 GHz grade runs the testbench at its own period.
+# The 1.25 GHz grade runs the testbench at its own period, and the compact
+# layout against its own limits.
 step signoff_function_g125 signoff run signoff/ame_top_g125.toml --only lock,design,bench \
   -j 8 --out build/ci/signoff_function_g125
+step signoff_function_compact signoff run signoff/ame_top_compact.toml --only lock,design,bench \
+  -j 8 --out build/ci/signoff_function_compact
 
 # ------------------------------------------------------------------------------
 # Flow through placement, then its checks
@@ -53,6 +56,16 @@ step signoff_early signoff run signoff/ame_top.toml --early build/ame_top/place.
   --out build/ci/signoff_early
 step signoff_early_g125 signoff run signoff/ame_top_g125.toml --early build/ame_top/place.def \
   --out build/ci/signoff_early_g125
+
+# ------------------------------------------------------------------------------
+# Compact layout through placement, from the same netlist
+# ------------------------------------------------------------------------------
+step place_compact make place LAYOUT=ame_top_compact
+step place_check_compact make place-check LAYOUT=ame_top_compact
+step floorplan_compact make check-floorplan LAYOUT=ame_top_compact
+step equivalence_compact make equiv LAYOUT=ame_top_compact
+step signoff_early_compact signoff run signoff/ame_top_compact.toml --early build/ame_top_compact/place.def \
+  --out build/ci/signoff_early_compact
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,241 @@
+# ==============================================================================
+# test_cell_growth.py         Cell growth by kind on small hand-written layouts
+# ==============================================================================
+import json
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "cell_growth.py")
+
+PORTS = {"clk": "input", "scan_en": "input", "scan_in": "input", "a": "input", "y": "output",
+         "scan_out": "output"}
+
+# Synthesized cells: name, master, pins
+SYNTH = {
+    "u_r/q$_DFF_P_": ("DFFHQNx1_ASAP7_75t_L", {"CLK": "clk", "D": "n_and", "QN": "q1"}),
+    "u_r/p$_DFF_P_": ("DFFHQNx1_ASAP7_75t_L", {"CLK": "clk", "D": "n_d2", "QN": "q2"}),
+    "_10_": ("AND2x2_ASAP7_75t_L", {"A": "a", "B": "q1", "Y": "n_and"}),
+    "_11_": ("BUFx2_ASAP7_75t_L", {"A": "q2", "Y": "n_d2"}),
+    "_12_": ("OR2x2_ASAP7_75t_L", {"A": "q1", "B": "q2", "Y": "n_or"}),
+    "_13_": ("TIELOx1_ASAP7_75t_L", {"L": "y"}),
+    "u_m/u_ram": ("fakeram_256x64", {"clk": "clk", "addr_in": ["n_or", "q2"], "rd_out": ["r0"]}),
+}
+
+# The routed layout: the synthesized cells but _11_ and the tie, and the added
+# cells below.
+ADDED = {
+    "clkbuf_0_clk": ("BUFx4_ASAP7_75t_L", {"A": "clk", "Y": "clk_l"}),
+    "free_clock_root": ("BUFx12f_ASAP7_75t_L", {"A": "clk", "Y": "free_clock"}),
+    "icg_added_0": ("ICGx1_ASAP7_75t_L", {"CLK": "clk_l", "ENA": "q1", "SE": "se1", "GCLK": "gclk"}),
+    "input1": ("BUFx2_ASAP7_75t_L", {"A": "a", "Y": "a_buf"}),
+    "hold2": ("BUFx2_ASAP7_75t_L", {"A": "a_buf", "Y": "a_int"}),          # at ports (input)
+    "hold3": ("BUFx2_ASAP7_75t_L", {"A": "q1", "Y": "h3"}),
+    "hold4": ("BUFx2_ASAP7_75t_L", {"A": "h3", "Y": "si2"}),               # both on a scan link
+    "hold5": ("BUFx4_ASAP7_75t_L", {"A": "n_or", "Y": "addr0"}),           # into the SRAM
+    "hold6": ("BUFx2_ASAP7_75t_L", {"A": "q2", "Y": "n_d2"}),              # register to register
+    "hold7": ("BUFx2_ASAP7_75t_L", {"A": "q2", "Y": "y_pre"}),             # at ports (output)
+    "output8": ("BUFx2_ASAP7_75t_L", {"A": "y_pre", "Y": "y"}),
+    "scan_en_buffer": ("BUFx2_ASAP7_75t_L", {"A": "scan_en", "Y": "scan_en_b"}),
+    "rebuffer9": ("BUFx4_ASAP7_75t_L", {"A": "scan_en_b", "Y": "se1"}),    # scan_en tree
+    "rebuffer10": ("BUFx2_ASAP7_75t_L", {"A": "n_and", "Y": "n_and_b"}),   # setup repair
+    "rebuffer14": ("BUFx2_ASAP7_75t_L", {"A": "n_and", "Y": "n_and_c"}),   # placement
+    "remap11": ("AND2x2_ASAP7_75t_L", {"A": "a_int", "B": "n_and_b", "Y": "n_rm"}),
+    "load_slew12": ("BUFx2_ASAP7_75t_L", {"A": "n_rm", "Y": "n_ls"}),
+    "port_buffer_0": ("BUFx3_ASAP7_75t_L", {"A": "n_ls", "Y": "n_pb"}),
+    "scan_in_buffer_0": ("BUFx2_ASAP7_75t_L", {"A": "scan_in", "Y": "si1"}),
+    "scan_out_buffer_0": ("BUFx2_ASAP7_75t_L", {"A": "q2", "Y": "scan_out"}),
+    "spare_00_0_nand0": ("NAND2x1_ASAP7_75t_L", {"A": "spare_00_0_low", "B": "spare_00_0_low", "Y": "s0"}),
+    "spare_00_0_tielo0": ("TIELOx1_ASAP7_75t_L", {"L": "spare_00_0_low"}),
+    "u_r/q$_DFF_P__1": ("TIELOx1_ASAP7_75t_L", {"L": "tie1"}),
+    "mystery13": ("BUFx2_ASAP7_75t_L", {"A": "n_and_c", "Y": "n_my"}),
+}
+FINAL = {name: cell for name, cell in SYNTH.items() if name not in ("_11_", "_13_")}
+FINAL["u_r/q$_DFF_P_"] = ("SDFHx1_ASAP7_75t_L", {"CLK": "clk_l", "D": "n_and", "QN": "q1", "SI": "si1",
+                                                  "SE": "se1"})
+FINAL["u_r/p$_DFF_P_"] = ("SDFHx1_ASAP7_75t_L", {"CLK": "clk_l", "D": "n_d2", "QN": "q2", "SI": "si2",
+                                                  "SE": "se1"})
+FINAL["u_m/u_ram"] = ("fakeram_256x64", {"clk": "gclk", "addr_in": ["addr0", "q2"], "rd_out": ["r0"]})
+FINAL.update(ADDED)
+PHYSICAL = {"TAP_TAPCELL_ROW_0_1": "TAPCELL_ASAP7_75t_L", "PHY_EDGE_ROW_0_Left_1": "TAPCELL_ASAP7_75t_L",
+            "FILLER_0_1": "FILLER_ASAP7_75t_L", "FILLER_0_2": "FILLERxp5_ASAP7_75t_L",
+            "FILLER_0_3": "DECAPx4_ASAP7_75t_L"}
+
+
+def escaped(name):
+    return f"\\{name} " if any(c in name for c in "/$[].") else name
+
+
+def verilog(cells, module="ame_top", ports=PORTS):
+    lines = [f"module {module} ({', '.join(ports)});"]
+    lines += [f"  {direction} {port};" for port, direction in ports.items()]
+    nets = sorted({n for _, pins in cells.values() for v in pins.values() for n in ([v] if isinstance(v, str) else v)}
+                  - set(ports))
+    lines += [f"  wire {escaped(net)};" for net in nets]
+    for name, (master, pins) in cells.items():
+        connections = ", ".join(f".{pin}({escaped(v) if isinstance(v, str) else '{' + ', '.join(v) + '}'})"
+                                for pin, v in pins.items())
+        lines.append(f"  {master} {escaped(name)} ({connections});")
+    return "\n".join(lines + ["endmodule", ""])
+
+
+def def_name(name):
+    return name.replace("/", "\\/").replace("[", "\\[").replace("]", "\\]")
+
+
+def def_file(cells, physical=None, design="ame_top", announce=None):
+    physical = physical or {}
+    lines = ["VERSION 5.8 ;", f"DESIGN {design} ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"COMPONENTS {announce or len(cells) + len(physical)} ;"]
+    for name, master in list(physical.items()) + [(n, c[0]) for n, c in cells.items()]:
+        lines.append(f"    - {def_name(name)} {master} + PLACED ( 0 0 ) N ;")
+    lines += ["END COMPONENTS", f"PINS {len(PORTS)} ;"]
+    lines += [f"    - {p} + NET {p} + DIRECTION {d.upper()} + USE SIGNAL ;" for p, d in PORTS.items()]
+    lines += ["END PINS"]
+    nets = {}
+    for name, (_, pins) in cells.items():
+        for pin, value in pins.items():
+            for index, net in enumerate([value] if isinstance(value, str) else value):
+                bus_pin = pin if isinstance(value, str) else f"{pin}[{len(value) - 1 - index}]"
+                nets.setdefault(net, []).append(f"( {def_name(name)} {bus_pin} )")
+    for port in PORTS:
+        nets.setdefault(port, []).insert(0, f"( PIN {port} )")
+    lines.append(f"NETS {len(nets)} ;")
+    for net, terms in nets.items():
+        lines.append(f"    - {def_name(net)} {' '.join(terms)} + USE SIGNAL")
+        lines.append("      + ROUTED M2 ( 100 200 ) ( 300 * ) NEW M3 ( 300 200 ) VIA23 ;")
+    return "\n".join(lines + ["END NETS", "END DESIGN", ""])
+
+
+def eco_report(added):
+    lines = ["ECO on build/ame_top/route.odb", "Margins: setup 28 ps, hold 11 ps",
+             f"Changes: {len(added)} added, 0 resized, 0 removed, 0 moved"]
+    return "\n".join(lines + [f"  Added {name} BUFx2_ASAP7_75t_L" for name in added] + ["ECO: every miss repaired", ""])
+
+
+@pytest.fixture
+def build(tmp_path):
+    (tmp_path / "synth.v").write_text(verilog(SYNTH))
+    (tmp_path / "final.v").write_text(verilog(FINAL))
+    (tmp_path / "final.def").write_text(def_file(FINAL, PHYSICAL))
+    (tmp_path / "eco.rpt").write_text(eco_report(["hold5", "hold7"]))
+    floorplan = {n: c for n, c in FINAL.items() if n in SYNTH or n.startswith("spare_") or n == "u_r/q$_DFF_P__1"}
+    place = dict(floorplan, **{n: FINAL[n] for n in ("input1", "output8", "scan_en_buffer", "rebuffer9",
+                                                    "rebuffer14", "load_slew12", "port_buffer_0",
+                                                    "scan_in_buffer_0", "scan_out_buffer_0", "mystery13")})
+    cts = dict(place, **{n: c for n, c in FINAL.items() if n not in ("hold5", "hold7", "hold6")})
+    for stage, cells in (("floorplan", floorplan), ("place", place), ("cts", cts)):
+        (tmp_path / f"{stage}.def").write_text(def_file(cells))
+    return tmp_path
+
+
+def run(*args):
+    return subprocess.run([sys.executable, SCRIPT, *map(str, args)], capture_output=True, text=True)
+
+
+def counts(result):
+    return {kind["kind"]: kind["count"] for kind in result["kinds"]}
+
+
+def test_kinds_from_the_netlist(build):
+    done = run("--synth", build / "synth.v", "--netlist", build / "final.v", "--json")
+    assert done.returncode == 0, done.stderr
+    result = json.loads(done.stdout)
+    kinds = counts(result)
+    assert result["growth"] == len(FINAL) - len(SYNTH) == len(ADDED) - 2
+    assert result["added"] == len(ADDED) and result["removed"] == 2
+    assert kinds["tree buffers and inverters (clkbuf_*)"] == 1
+    assert kinds["always-on root and delay chain (free_clock_*)"] == 1
+    assert kinds["clock gates added (ICG*)"] == 1
+    assert kinds["into SRAM macro inputs"] == 1
+    assert kinds["on scan links (SI)"] == 2
+    assert kinds["at ports"] == 2
+    assert kinds["register to register, other"] == 1
+    assert kinds["rebuffer* (placement's buffers included)"] == 2   # rebuffer10 and rebuffer14
+    assert "rebuffer at placement (rebuffer*)" not in kinds
+    assert kinds["logic rebuilt (remap*)"] == 1
+    assert kinds["slew buffers (load_slew*)"] == 1
+    assert kinds["input buffers (input*)"] == kinds["output buffers (output*)"] == 1
+    assert kinds["buffers put back at the pins (port_buffer_*)"] == 1
+    assert kinds["scan in and out buffers (scan_in/out_buffer_*)"] == 2
+    assert kinds["scan_en buffer (scan_en_buffer)"] == kinds["scan_en tree buffers"] == 1
+    assert kinds["one tie per load (TIEHI/TIELO)"] == 1
+    assert kinds["spare cluster cells (spare_*)"] == 2
+    assert kinds["mystery*"] == 1
+    assert result["groups"]["other"]["count"] == 1
+    assert result["removed_synthesized"]["by_kind"] == {"buffers and inverters": 1, "tie cells": 1, "other cells": 0}
+    assert sum(g["count"] for g in result["groups"].values()) + result["removed_synthesized"]["count"] \
+        == result["growth"]
+    assert result["physical_only"] is None
+
+
+def test_def_gives_the_same_kinds_and_counts_physical_cells(build):
+    from_netlist = json.loads(run("--synth", build / "synth.v", "--netlist", build / "final.v", "--json").stdout)
+    for extra in (["--def", build / "final.def"], ["--netlist", build / "final.v", "--def", build / "final.def"]):
+        done = run("--synth", build / "synth.v", *extra, "--json")
+        assert done.returncode == 0, done.stderr
+        result = json.loads(done.stdout)
+        assert counts(result) == counts(from_netlist)
+        assert result["physical_only"] == {"tap and end cap cells": 2, "fill cells": 2, "decap cells": 1}
+        assert result["growth"] == from_netlist["growth"]
+
+
+def test_stages_from_the_eco_report_and_stage_defs(build):
+    done = run("--synth", build / "synth.v", "--netlist", build / "final.v", "--eco-report", build / "eco.rpt",
+               "--json")
+    result = json.loads(done.stdout)
+    assert result["hold_by_stage"] == {"before eco": 4, "eco": 2}
+    done = run("--synth", build / "synth.v", "--netlist", build / "final.v", "--eco-report", build / "eco.rpt",
+               *[f"--stage-def={s}={build / s}.def" for s in ("floorplan", "place", "cts")], "--json")
+    assert done.returncode == 0, done.stderr
+    result = json.loads(done.stdout)
+    kinds = {kind["kind"]: kind for kind in result["kinds"]}
+    assert result["hold_by_stage"] == {"cts": 3, "after cts": 1, "eco": 2}
+    assert kinds["rebuffer (rebuffer*)"]["stages"] == {"cts": 1}
+    assert kinds["rebuffer at placement (rebuffer*)"]["stages"] == {"place": 1}
+    assert kinds["one tie per load (TIEHI/TIELO)"]["stages"] == {"floorplan": 1}
+    assert result["stages"] == ["floorplan", "place", "cts", "after cts", "eco"]
+
+
+def test_table(build):
+    done = run("--synth", build / "synth.v", "--def", build / "final.def", "--eco-report", build / "eco.rpt")
+    assert done.returncode == 0, done.stderr
+    assert "  mystery*" in done.stdout
+    assert "hold buffers by stage: before eco 4, eco 2" in done.stdout
+    assert "fill cells 2" in done.stdout
+
+
+BAD = {
+    "missing final netlist": lambda b: ["--netlist", b / "none.v"],
+    "no final given": lambda b: [],
+    "unparsed statement": lambda b: ["--netlist", b / "garbled.v"],
+    "synthesized netlist again": lambda b: ["--netlist", b / "synth.v"],
+    "another design": lambda b: ["--netlist", b / "other_design.v"],
+    "short COMPONENTS": lambda b: ["--def", b / "short.def"],
+    "netlist and DEF differ": lambda b: ["--netlist", b / "final.v", "--def", b / "other.def"],
+    "ECO report miscounts": lambda b: ["--netlist", b / "final.v", "--eco-report", b / "bad.rpt"],
+    "ECO report of another build": lambda b: ["--netlist", b / "final.v", "--eco-report", b / "foreign.rpt"],
+    "no scan_en port": lambda b: ["--netlist", b / "no_scan_en.v"],
+    "stage DEF of another design": lambda b: ["--netlist", b / "final.v", f"--stage-def=place={b / 'foreign.def'}"],
+    "stage DEF without a file": lambda b: ["--netlist", b / "final.v", "--stage-def=place"],
+}
+
+
+@pytest.mark.parametrize("case", sorted(BAD))
+def test_fails_on_a_bad_input(build, case):
+    garbled = "  BUFx2_ASAP7_75t_L broken (.A(x);\nendmodule"        # one parenthesis short
+    (build / "garbled.v").write_text(verilog(FINAL).replace("endmodule", garbled))
+    (build / "other_design.v").write_text(verilog(FINAL, module="other_top"))
+    (build / "short.def").write_text(def_file(FINAL, PHYSICAL, announce=len(FINAL) + len(PHYSICAL) + 3))
+    (build / "other.def").write_text(def_file({n: c for n, c in FINAL.items() if n != "hold6"}))
+    (build / "bad.rpt").write_text(eco_report(["hold5", "hold7"]).replace("Changes: 2 added", "Changes: 3 added"))
+    (build / "foreign.rpt").write_text(eco_report(["hold99"]))
+    (build / "foreign.def").write_text(def_file(FINAL, design="other_top"))
+    (build / "no_scan_en.v").write_text(verilog(FINAL, ports={p: d for p, d in PORTS.items() if p != "scan_en"}))
+    done = run("--synth", build / "synth.v", *BAD[case](build))
+    assert done.returncode != 0
+    assert done.stderr.startswith("cell_growth: ") or "usage" in done.stderr
+    assert done.stdout == ""
