@@ -2,12 +2,18 @@
 # ==============================================================================
 # check_views.py              Hand-off views against the routed layout
 # ==============================================================================
-"""Holds the LEF abstract and the Liberty models of ame_top to the routed block.
+"""Holds the LEF abstract, the Liberty models and the GDS of a layout of ame_top
+to the routed block, and every view to the layout's cell name.
 
-Usage: check_views.py --lef LEF --def DEF --tech-lef TECH
+Usage: check_views.py --cell NAME --lef LEF --def DEF --tech-lef TECH
                       [--liberty CORNER=LIB --timing CORNER=TSV ...]
+                      [--netlist V ...] [--spef SPEF ...] [--sdc SDC ...]
+                      [--gds GDS [--gds-reference GDS]]
 
 Checks:
+  cell name       the LEF's MACRO and FOREIGN, each Liberty's cell (in library
+                  NAME_CORNER), the one module of each netlist, each SPEF's
+                  *DESIGN and each SDC's current_design name the cell NAME
   lef pins        the abstract's outline, pins, directions, layers and shapes
                   equal the routed DEF's, and it obstructs M1 to M8 but not M9
   m7 reservation  no M7 obstruction lies on a reserved track (every third from
@@ -17,6 +23,10 @@ Checks:
   liberty CORNER  the worst input setup and the latest clock-to-output of each
                   interface agree with the separate timing of the routed block,
                   and every timed port has its arc
+  gds             the GDS has one top cell, named NAME, whose bounding box is
+                  the DEF's die, and equals the reference GDS (the build's)
+                  cell for cell and shape for shape but for the top cell's
+                  name; it reads the GDS with KLayout's Python module
 """
 
 import argparse
@@ -151,6 +161,7 @@ class Abstract:
         with open(path) as stream:
             tokens = lef_tokens(stream.read())
         self.name = None
+        self.foreign = None
         self.size = None
         self.pins = {}
         self.obstructions = defaultdict(list)
@@ -168,6 +179,9 @@ class Abstract:
             if token == "SIZE":
                 self.size = (float(tokens[index + 1]), float(tokens[index + 3]))
                 index += 5
+            elif token == "FOREIGN":
+                self.foreign = tokens[index + 1]
+                index += 2
             elif token == "PIN":
                 index = self._pin(tokens, index + 1)
             elif token == "OBS":
@@ -620,6 +634,8 @@ class Model:
         if len(cells) != 1:
             raise CheckError(f"{path} holds {len(cells)} cells, not one")
         self.cell = cells[0]
+        self.library_name = library.args[0] if library.args else None
+        self.cell_name = self.cell.args[0] if self.cell.args else None
         self.pins = {}
         pins = self.cell.children("pin") + [pin for bus in self.cell.children("bus") for pin in bus.children("pin")]
         for pin in pins:
@@ -789,6 +805,163 @@ def check_coverage(report, abstract, layout):
     report.result("m7 coverage", faults, f"{len(shapes)} M7 wire and via shapes of the layout obstructed")
 
 
+# ------------------------------------------------------------------------------
+# Cell name
+# ------------------------------------------------------------------------------
+VERILOG_MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)", re.M)
+
+
+def netlist_modules(path):
+    with open(path) as stream:
+        return [name.lstrip("\\") for name in VERILOG_MODULE.findall(stream.read())]
+
+
+def spef_design(path):
+    """The *DESIGN name of a SPEF header, or None."""
+    with open(path) as stream:
+        for number, line in enumerate(stream):
+            if line.startswith("*DESIGN "):
+                return line[len("*DESIGN "):].strip().strip('"')
+            if number > 40 or line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                break
+    return None
+
+
+def sdc_designs(path):
+    with open(path) as stream:
+        return [line.split()[1] if len(line.split()) > 1 else "" for line in stream
+                if line.split()[:1] == ["current_design"]]
+
+
+def check_names(report, cell, abstract, models, netlists, spefs, sdcs):
+    faults = []
+    named = 0
+    if abstract.name != cell:
+        faults.append(f"the LEF's MACRO is {abstract.name}, wanted {cell}")
+    if abstract.foreign is not None and abstract.foreign != cell:
+        faults.append(f"the LEF's FOREIGN is {abstract.foreign}, wanted {cell}")
+    named += 1
+    for corner, model in sorted(models.items()):
+        if model.cell_name != cell:
+            faults.append(f"the {corner} Liberty's cell is {model.cell_name}, wanted {cell}")
+        if model.library_name != f"{cell}_{corner}":
+            faults.append(f"the {corner} Liberty's library is {model.library_name}, wanted {cell}_{corner}")
+        named += 1
+    for path in netlists:
+        modules = netlist_modules(path)
+        if modules != [cell]:
+            faults.append(f"{path} holds modules {modules[:4]}, wanted {cell} alone")
+        named += 1
+    for path in spefs:
+        design = spef_design(path)
+        if design != cell:
+            faults.append(f"{path} has *DESIGN {design}, wanted {cell}")
+        named += 1
+    for path in sdcs:
+        designs = sdc_designs(path)
+        wrong = [name for name in designs if name != cell]
+        if wrong:
+            faults.append(f"{path} has current_design {wrong[0]}, wanted {cell}")
+        named += 1
+    report.result("cell name", faults, f"{named} views name the cell {cell}")
+
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+def read_gds(path):
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        raise CheckError("the GDS check needs KLayout's Python module klayout.db, which this Python lacks")
+    layout = kdb.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise CheckError(f"{path}: {error}")
+    return kdb, layout
+
+
+def count_shapes(layout):
+    return sum(cell.shapes(layer).size() for cell in layout.each_cell() for layer in layout.layer_indexes())
+
+
+def gds_differences(kdb, reference, candidate, limit=20):
+    """Differences that KLayout's layout comparison reports, as text."""
+    found = []
+    diff = kdb.LayoutDiff()
+    where = {"cell": None, "layer": None}
+
+    def note(text):
+        if len(found) < limit:
+            place = f"cell {where['cell']}" + (f", layer {where['layer']}" if where["layer"] else "")
+            found.append(f"{place}: {text}")
+
+    def begin_cell(cell_a, cell_b):
+        where["cell"] = (cell_a or cell_b).name
+        where["layer"] = None
+
+    def begin_layer(info, index_a, index_b):
+        where["layer"] = info.to_s()
+
+    diff.on_begin_cell = begin_cell
+    diff.on_begin_layer = begin_layer
+    diff.on_dbu_differs = lambda dbu_a, dbu_b: note(f"database unit {dbu_a} in the reference, {dbu_b} here")
+    diff.on_cell_in_a_only = lambda cell: found.append(f"cell {cell.name} of the reference is missing")
+    diff.on_cell_in_b_only = lambda cell: found.append(f"cell {cell.name} is not in the reference")
+    diff.on_layer_in_a_only = lambda info: found.append(f"layer {info.to_s()} of the reference is missing")
+    diff.on_layer_in_b_only = lambda info: found.append(f"layer {info.to_s()} is not in the reference")
+    diff.on_bbox_differs = lambda box_a, box_b: note(f"bounding box {box_b} against {box_a} in the reference")
+    for kind in ("box", "polygon", "path", "text", "edge"):
+        setattr(diff, f"on_{kind}_in_a_only",
+                lambda shape, prop, kind=kind: note(f"{kind} {shape} of the reference is missing"))
+        setattr(diff, f"on_{kind}_in_b_only",
+                lambda shape, prop, kind=kind: note(f"{kind} {shape} is not in the reference"))
+    placed = lambda layout, instance: f"instance of {layout.cell(instance.cell_index).name} at {instance.trans}"
+    diff.on_instance_in_a_only = lambda instance, prop: note(f"{placed(reference, instance)} of the reference is missing")
+    diff.on_instance_in_b_only = lambda instance, prop: note(f"{placed(candidate, instance)} is not in the reference")
+    # The comparison reports each difference only in its verbose mode.
+    equal = diff.compare(reference, candidate, kdb.LayoutDiff.Verbose)
+    if not equal and not found:
+        found.append("KLayout's layout comparison finds the layouts different")
+    return equal, found
+
+
+def check_gds(report, cell, path, reference_path, layout):
+    faults = []
+    kdb, gds = read_gds(path)
+    tops = [top.name for top in gds.top_cells()]
+    summary = f"top cell {cell}"
+    if tops != [cell]:
+        faults.append(f"top cells {tops[:4]}, wanted {cell} alone")
+    else:
+        top = gds.top_cell()
+        box = top.bbox()
+        die = tuple(layout.um(value) for value in layout.die)
+        have = (box.left * gds.dbu, box.bottom * gds.dbu, box.right * gds.dbu, box.top * gds.dbu)
+        if any(abs(a - b) > 1e-6 for a, b in zip(have, die)):
+            faults.append("top cell bounding box ({:.4f} {:.4f}) ({:.4f} {:.4f}) um against the die "
+                          "({:.4f} {:.4f}) ({:.4f} {:.4f}) um".format(*have, *die))
+        summary += f", bounding box {have[2] - have[0]:.3f} x {have[3] - have[1]:.3f} um as the die"
+    if reference_path:
+        _, reference = read_gds(reference_path)
+        reference_tops = reference.top_cells()
+        if len(reference_tops) != 1:
+            faults.append(f"the reference {reference_path} has {len(reference_tops)} top cells, not one")
+        elif tops == [cell]:
+            # The reference's top cell takes the view's name; then nothing may differ.
+            original = reference_tops[0].name
+            if original != cell and reference.has_cell(cell):
+                faults.append(f"the reference {reference_path} already has a cell {cell}")
+            else:
+                reference_tops[0].name = cell
+                _, differences = gds_differences(kdb, reference, gds)
+                faults += differences
+                summary += (f", {gds.cells()} cells and {count_shapes(gds)} shapes equal to the reference's"
+                            f" (top cell {original})")
+    report.result("gds", faults, summary)
+
+
 def read_timing(path):
     rows = []
     with open(path) as stream:
@@ -888,12 +1061,20 @@ def pairs(values, what):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--cell", required=True, help="the cell name that every view must carry")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--timing", action="append", default=[])
+    parser.add_argument("--netlist", action="append", default=[])
+    parser.add_argument("--spef", action="append", default=[])
+    parser.add_argument("--sdc", action="append", default=[])
+    parser.add_argument("--gds")
+    parser.add_argument("--gds-reference")
     args = parser.parse_args()
+    if args.gds_reference and not args.gds:
+        parser.error("--gds-reference needs --gds")
 
     report = Report()
     try:
@@ -909,8 +1090,12 @@ def main():
         check_coverage(report, abstract, layout)
         print(f"FIGURE lef_pins {pin_count}")
         print(f"FIGURE m7_obstructions {m7_count}")
+        models = {corner: Model(path) for corner, path in libraries.items()}
+        check_names(report, args.cell, abstract, models, args.netlist, args.spef, args.sdc)
+        if args.gds:
+            check_gds(report, args.cell, args.gds, args.gds_reference, layout)
         for corner in sorted(libraries):
-            figures = check_liberty(report, corner, Model(libraries[corner]), read_timing(timings[corner]))
+            figures = check_liberty(report, corner, models[corner], read_timing(timings[corner]))
             for interface, values in figures.items():
                 for name, value in values.items():
                     shown = "-" if value is None else f"{value:.1f}"

@@ -10,4 +10,6 @@ read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 source flow/views/constraints.tcl
 
-write_timing_model -library_name ame_top_$::env(CORNER) -cell_name ame_top $::env(LIB_FILE)
+# The model carries the cell name of the layout, in a library of that name and
+# the corner.
+write_timing_model -library_name $::env(CELL_NAME)_$::env(CORNER) -cell_name $::env(CELL_NAME) $::env(LIB_FILE)
