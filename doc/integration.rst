@@ -381,7 +381,17 @@ m7 coverage      every M7 wire and via shape of the final DEF lies inside an
 liberty SS, FF   the worst setup and the latest clock-to-output of each
                  interface agree with the routed block, and every timed port
                  has its arc
+cell name        the LEF's MACRO and FOREIGN, each Liberty's cell and library,
+                 the module of both netlists, the SPEF's design and the SDC's
+                 current design name the layout's cell
+gds              one top cell of that name, its bounding box the final DEF's
+                 die, and cell for cell and shape for shape the build's final
+                 GDS apart from the top cell's name
 ===============  ==============================================================
+
+For a layout other than ``ame_top``, ``make check-views`` also proves both
+renamed netlists equal to the final netlist, register by register, with
+the SRAM macros compared at their pins.
 
 For the Liberty check, each corner's ports are timed in a separate session on
 the final database with that corner's SPEF and the functional constraints, as
@@ -395,7 +405,8 @@ separately, which is exact only at zero slew: at 40 ps the worst setup of
 error. Setup above zero slew is therefore held to 1% of the clock period.
 
 The checks leave out the hold arcs, the early delays, the combinational
-arcs, the shift constraints and the netlists. Each check has tests that feed
+arcs and the shift constraints, and compare the netlists with the final
+netlist only where they are renamed. Each check has tests that feed
 it a broken view and see it fail.
 
 8.7 Views of the compact derivative

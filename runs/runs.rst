@@ -12,7 +12,8 @@ uncertainty; hold is at the fast corner. Before the clock tree, clocks are
 ideal. A dash marks a figure that the stage does not give. Runs up to 017
 are timed at 889 ps; runs 018 and 019 at the 1.25 GHz grade's 800 ps, and
 the whole sign-offs from run 020 on give the 800 ps figure, the tighter of
-the two grades, with the 889 ps one in their records.
+the two grades, with the 889 ps one in their records. Runs of the compact
+layout, ame_top_compact, are timed at its only period, 889 ps.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +248,13 @@ the two grades, with the 889 ps one in their records.
      - 0
      - 55,478
      - 7,523
+   * - :doc:`023_compact_first_layout`
+     - db8bc0c
+     - ame_top_compact at 889 ps, routed with the ECO stage, sign-off timing groups
+     - +34.5 (889 ps)
+     - 0
+     - +11.5
+     - 0 edges
+     - 0
+     - 57,526
+     - -
