@@ -1037,6 +1037,16 @@ ECO stage, hold                        11 ps
 SLVT back to LVT, worst path kept      30 ps
 =====================================  ======
 
+The clock tree takes one step of its own. On the compact outline the tree
+builder hung the register gates and leaves in the channels deep in the
+tree, and their registers came 60 to 80 ps after the band's, port
+registers among them. After the tree, each register gate and leaf buffer
+whose registers are more than 20 ps after the register mean moves up the
+tree, one buffer at a time, and stops before it would be 20 ps early, as
+the SRAM clock gates do within 40 ps. This took the port register
+skew from 62.5 ps to 22.1 ps at SS (run 024). ``ame_top`` does not take
+the step, so its layout stays that of release 1.3.
+
 The derivative carries no 1.25 GHz grade, and no 800 ps constraints are
 written for it. It is signed off as module ``ame_top``, because the locked
 testbench and the sign-off's netlist runs instantiate that name. Its

@@ -28,3 +28,11 @@ UTILIZATION_TARGET            = 63
 export PLACE_DENSITY          = 0.68
 
 SPARE_CLUSTERS                = 48
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Register gates whose registers the tree clocks more than this after the
+# register mean move up the tree (cts_repair.tcl). Port registers may stand
+# 44 ps from their mean.
+export CTS_GATE_WINDOW_PS     = 20

@@ -259,6 +259,73 @@ foreach entry $::sram_gates {
 }
 
 # ------------------------------------------------------------------------------
+# Late gated branches
+# ------------------------------------------------------------------------------
+# On the compact outline the tree builder hung the gates of the registers in
+# the channels two leaves down the tree, behind subtrees of their own, and
+# those registers came out 60 to 80 ps after the register mean, 62 port
+# registers among them. The ungated registers there hang on leaves at the
+# end of chains of single BUFx2. Where the layout's settings give a window,
+# each register gate and each leaf buffer moves up the tree like the SRAM
+# gates while the mean of its registers is later than the window, and stops
+# before it would be as much early.
+proc in_tree_of {net root} {
+  while {$net ne ""} {
+    if {$net eq $root} { return 1 }
+    set net [tree_parent $net]
+  }
+  return 0
+}
+
+if {[info exists ::env(CTS_GATE_WINDOW_PS)]} {
+  set gate_window $::env(CTS_GATE_WINDOW_PS)
+  set sram_gate_names [lmap entry $::sram_gates { lindex $entry 1 }]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[$inst getName] in $sram_gate_names} continue
+      set gate_clock [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+    } elseif {[string match BUF* $master] && [string match clkbuf_leaf_* [$inst getName]]} {
+      set gate_clock [$inst findITerm A]
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    set start [$gate_clock getNet]
+    if {$start eq "NULL" || $start eq $core_root || ![in_tree_of $start $core_root]} continue
+    set pins [lrange [tree_flop_pins [$output getNet]] 0 7]
+    if {![llength $pins]} continue
+    set late [expr {[mean_clock_arrival_ps $pins] - $core_mean}]
+    set steps 0
+    while {$late > $gate_window} {
+      set current [$gate_clock getNet]
+      set parent [tree_parent $current]
+      if {$parent eq "" || $parent eq $core_root} break
+      $gate_clock disconnect
+      $gate_clock connect $parent
+      estimate_parasitics -placement
+      set earlier [expr {[mean_clock_arrival_ps $pins] - $core_mean}]
+      if {$earlier < -$gate_window} {
+        $gate_clock disconnect
+        $gate_clock connect $current
+        estimate_parasitics -placement
+        break
+      }
+      set late $earlier
+      incr steps
+    }
+    if {$steps} {
+      incr moved
+      puts [format "Late branch: %s %.1f ps from the register mean, %d steps up from %s to %s" \
+              [$inst getName] $late $steps [$start getName] [[$gate_clock getNet] getName]]
+    }
+  }
+  puts "Late branches: $moved gates and leaves moved up the tree, window $gate_window ps"
+}
+
+# ------------------------------------------------------------------------------
 # Weak tree buffers
 # ------------------------------------------------------------------------------
 # The tree builder drove the few registers at the bottom of a macro channel

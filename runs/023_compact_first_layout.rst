@@ -118,6 +118,33 @@ router with no violation. The ECO stage read the routed database::
     Changes: 937 added, 1768 resized, 0 removed, 0 moved
     ECO: every miss repaired
 
+The timing read-out of the routed layout (``make timing-readout
+LAYOUT=ame_top_compact``, the flow's final extraction, one corner a
+session) gave these ten worst setup endpoints at SS and five worst hold
+endpoints at FF (ps)::
+
+    setup  depth  start -> end
+     30.1     19  u_seq/job_tag[0] -> u_sbvec/slope_x[16]
+     30.1     16  u_update/g_list[0].g_divider[3].partial[40] -> u_update/g_list[0].g_divider[3].low[0]
+     30.2     17  u_seq/cu_bi -> u_update/g_list[1].g_divider[0].saturate
+     30.2     18  u_update/g_list[0].g_divider[0].low[0] -> u_update/upd_mv[26]
+     30.3     21  u_satd/row_res[1] -> u_satd/block[2][2][14]
+     30.4     19  u_satd/row_res[35] -> u_satd/block[1][2][14]
+     30.4     19  u_satd/row_res[35] -> u_satd/block[3][0][14]
+     30.4     19  u_bipred/history_far[21] -> u_bipred/record_word[78]
+     30.5     21  u_satd/row_res[0] -> u_satd/block[2][0][13]
+     30.5     19  u_bipred/history_far[37] -> u_bipred/record_word[141]
+
+    hold   data, capture clock   start -> end
+     12.9  43, +26               u_bipred/record_word[128] -> u_bipred/held[1][15]/SI
+     15.8  41, +28               u_interp/g_column[0].u_column/history[4][11] -> u_fetch/write_data[84]/SI
+     15.8  31, +28               u_sbvec/vec_fx[0] -> u_sbvec/vec_iy[5]/SI
+     16.3  34, +27               u_interp/g_column[0].u_column/vertical_rows[0][14] -> ...vertical_rows[2][14]/SI
+     16.4  32, +6                u_apb/hold_threshold[8] -> u_apb/hold_threshold[0]/SI
+
+Setup is held at the ECO stage's 28 ps margin across the families, and the
+five worst hold endpoints are scan links.
+
 The project's routed checks passed on the compact layout: floorplan with
 the clock gates (utilization 63.44%, 8 passed), spares (48 clusters,
 largest distance 14.791 um, byte 0x01), SLVT 0.70% of 57,517 cells, and

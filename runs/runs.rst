@@ -258,3 +258,13 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 57,526
      - -
+   * - :doc:`024_compact_port_skew`
+     - b9533bc
+     - ame_top_compact sign-off, whole (clocks failed), then late clock branches moved up the tree, timing groups
+     - +34.1 (889 ps)
+     - 0
+     - +10.5
+     - 0 edges
+     - 0
+     - 56,356
+     - -
