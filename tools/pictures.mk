@@ -24,10 +24,14 @@ congestion-map: $(BUILD)/grt.odb
 # ------------------------------------------------------------------------------
 # Spare clusters and revision cells
 # ------------------------------------------------------------------------------
+# The picture shows one cluster close up, SPARE_CLUSTER, which must exist in
+# the layout's grid.
+SPARE_CLUSTER ?= spare_07_2
+
 spare-image: $(BUILD)/final.def
 	mkdir -p doc/images
 	python3 scripts/spare_image.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
-	    --out doc/images/$(LAYOUT)_spares.png
+	    --cluster $(SPARE_CLUSTER) --out doc/images/$(LAYOUT)_spares.png
 
 # The list names the run that made the layout, for example
 #   make spare-list SPARE_RUN="run 013"
