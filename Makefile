@@ -225,18 +225,21 @@ power-reports:
 
 views: $(VIEWS_FILES) check-views
 
-# The README's layout picture and the placement by threshold voltage, drawn
-# from the final DEF and named after the run that made the layout, for
-# example make readme-image PICTURE_RUN="run 019"
+# The layout picture of a layout, a small one for the README and the
+# placement by threshold voltage, drawn from the final DEF and named after
+# the run that made the layout, for example
+# make readme-image PICTURE_RUN="run 019" LAYOUT=ame_top_compact
 PICTURE_RUN ?=
 
 readme-image: $(BUILD)/final.def
 	@test -n "$(PICTURE_RUN)" || { echo "readme-image: give PICTURE_RUN, for example PICTURE_RUN=\"run 019\""; exit 1; }
 	mkdir -p doc/images
 	python3 scripts/layout_picture.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
-	    --out doc/images/ame_top.png --title "ame_top, routed layout of $(PICTURE_RUN), supplies left out"
+	    --out doc/images/$(LAYOUT).png --title "$(LAYOUT), routed layout of $(PICTURE_RUN), supplies left out"
+	python3 scripts/layout_picture.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) --width 1100 \
+	    --out doc/images/$(LAYOUT)_small.png --title "$(LAYOUT), $(PICTURE_RUN)"
 	python3 scripts/layout_picture.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) --slvt \
-	    --out doc/images/ame_top_slvt.png --title "ame_top placement by threshold voltage, $(PICTURE_RUN)"
+	    --out doc/images/$(LAYOUT)_slvt.png --title "$(LAYOUT) placement by threshold voltage, $(PICTURE_RUN)"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
