@@ -32,10 +32,10 @@ SDC_FILES      = $(wildcard constraints/*.sdc)
 
 # The constraints read the core period of the grade from the environment.
 # Synthesis closes against flow/config.mk's, and each layout against its own.
+# The layout's value overrides one in the environment, so that a make for
+# one layout called from a make for the other does not take the caller's.
 SYNTH_PERIOD_PS := $(shell sed -n 's/^export CLK_PERIOD_PS *= *//p' flow/config.mk)
-ifndef CLK_PERIOD_PS
 CLK_PERIOD_PS   := $(call layout_setting,CLK_PERIOD_PS)
-endif
 export CLK_PERIOD_PS
 
 # Scripts by the stage that runs them; the floorplan takes all others.
