@@ -317,6 +317,11 @@ Unused spare flops out of the gating        ``scripts/check_clock_gating.py``,
 share, used ones counted                    ``tests/test_own_checks.py``
 Hand-off views against the routed block     ``scripts/check_views.py``,
                                             ``tests/test_check_views.py``
+Views of the compact layout carry its cell  ``scripts/check_views.py``,
+name, and its renamed GDS equals the        ``tests/test_check_views.py``
+routed layout's
+Each layout fails the other layout's        ``make check-other-settings``,
+outline, utilization and cluster count      ``tests/test_check_floorplan.py``
 Metal-only change keeps cells and places,   ``flow/eco_metal.tcl``,
 one driver a net                            ``make eco-metal-faults`` (run 016)
 Metal-only change keeps the M7              ``flow/eco_metal.tcl``,
@@ -331,6 +336,16 @@ rise from 0 to 49,878 (run 021); the M7 test opens one reserved track (1,244
 obstructions before, 1,243 after) and the supply test removes one VDD
 shape. The power check runs at each grade's period, the clock of its
 design description, against the same targets (run 020).
+
+Both layouts run the same checks, each against its own settings
+(``flow/config.mk`` for ``ame_top``, ``flow/config_compact.mk`` for
+``ame_top_compact``): outline, utilization target and spare cluster count
+come from the layout, and ``make check-other-settings`` runs the routed
+floorplan and spare checks of each layout with the other's settings and
+passes only if every one of them fails. The power check runs once for each
+sign-off configuration, the compact layout at 889 ps. The renamed netlists
+of the compact layout's views are proved equal to its final netlist,
+register by register, with the SRAM macros compared at their pins.
 
 A cell counts as an unused spare by its connections alone: every input on
 a tie cell of its own cluster and every output open. The cluster and gating
