@@ -268,3 +268,13 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 56,356
      - -
+   * - :doc:`025_signoff_period_leak`
+     - 0bbb797
+     - sign-off, whole, three configurations; ame_top and ame_top_g125 PASS, stopped in the compact layout's run (build record at 800 ps)
+     - +29.6 (800 ps); +118.6 (889 ps)
+     - 0
+     - +15.5
+     - 0 edges
+     - 0
+     - 55,478
+     - -
