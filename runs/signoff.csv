@@ -19,6 +19,26 @@ ame_top,setup_slack_ns,0.118574
 ame_top,synth_cells,40836
 ame_top,timed_endpoints,29210
 ame_top,wire_length_um,336382
+ame_top_compact,bench_cu_cycles,4586
+ame_top_compact,bench_idle_from_ns,4307
+ame_top_compact,bench_idle_to_ns,9641
+ame_top_compact,bench_load_from_ns,4129
+ame_top_compact,bench_load_to_ns,40813
+ame_top_compact,bench_partial_from_ns,8215
+ame_top_compact,bench_partial_to_ns,40930
+ame_top_compact,cell_area_um2,7624.48
+ame_top_compact,core_area_um2,28874.9
+ame_top_compact,die_area_um2,30360.4
+ame_top_compact,excepted_endpoints,1494
+ame_top_compact,exceptions,11
+ame_top_compact,hold_slack_ns,0.010515
+ame_top_compact,max_delays_ns,0.889
+ame_top_compact,period_ns,0.889
+ame_top_compact,power_mw,40.7809
+ame_top_compact,setup_slack_ns,0.03411
+ame_top_compact,synth_cells,40836
+ame_top_compact,timed_endpoints,29210
+ame_top_compact,wire_length_um,330693
 ame_top_g125,bench_cu_cycles,4586
 ame_top_g125,bench_idle_from_ns,3876
 ame_top_g125,bench_idle_to_ns,8676
