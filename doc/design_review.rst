@@ -424,8 +424,8 @@ that the specification takes and the check or run that covers it.
        netlist is proved equal to the signed-off one, and the renamed GDS
        and LEF are checked against the routed database. No 800 ps SDC is
        written.
-     - The derivative's view check and the proof of its renamed netlist,
-       in the release 1.4 sign-off run
+     - The derivative's view check and the proof of its renamed netlists,
+       in runs 026 and 027
    * - W2
      - The flow's core period is 800 ps and is part of the synthesis
        stamp. The derivative would either close at 800 ps, keeping every
@@ -438,8 +438,8 @@ that the specification takes and the check or run that covers it.
        derivative's layout stages, ECO stage and SLVT recovery run at
        889 ps with the same margins.
      - The derivative's build record (SHA-256 of the synthesized netlist
-       equal to release 1.3's, SLVT share) and its whole sign-off, in the
-       release 1.4 sign-off run
+       equal to release 1.3's, SLVT share 0.90%) and its whole sign-off,
+       run 026
    * - W3
      - The band is 48.4 um high, not the 49.4 um first estimated, and its
        pins get 43.4 um of edge against 55.0 um on ``ame_top``. With the
@@ -454,8 +454,8 @@ that the specification takes and the check or run that covers it.
        0.66 to 0.70 (section 10.3). At global route the run record gives
        the channels' fill, the channel cells that drive sinks in the band
        and the M6 use over the macros, each against release 1.3.
-     - ``runs/023`` with those figures; the whole sign-off with no
-       overflow, in the release 1.4 sign-off run
+     - Run 023 with those figures; the whole sign-off with no overflow,
+       run 026
    * - W4
      - The floorplan check held the die to 238.842 x 149.310 um and the
        utilization to 53% within 1 point, and the spare check expected 59
@@ -471,5 +471,6 @@ that the specification takes and the check or run that covers it.
        the specification's 53% (section 10.1).
      - The floorplan and spare checks of both layouts, each seen to fail
        once on the other layout's figures (``tests/test_check_floorplan.py``,
-       and the release run on the real layouts); a clean build of
-       ``ame_top`` gives release 1.3's final DEF (md5 ``e2a55d4d118e``)
+       and ``make check-other-settings`` on the real layouts in run 026); a
+       clean build of ``ame_top`` gives release 1.3's final DEF (MD5
+       ``e2a55d4d118e``, run 026)

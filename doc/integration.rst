@@ -2,9 +2,9 @@
 .. integration.rst : notes for integrating ame_top into the encoder
 .. ===========================================================================
 
-##########################
+#############################
 Meaford-AME integration notes
-##########################
+#############################
 
 1. Block
 ========
@@ -61,9 +61,9 @@ east   ``res_ready``,          M6, M4       y 90.77, 90.35
        ``res_valid``
 north  ``scan_in[0:15]``       M5           x 26.27 to 49.93
 north  ``scan_en``,            M5           x 51.52 to 59.44
-       ``test_mode``, ``clk``,
-       ``rst_n``, ``pclk``,
-       ``presetn``
+       ``test_mode``,
+       ``clk``, ``rst_n``,
+       ``pclk``, ``presetn``
 north  ``apb_paddr[0:11]``,    M5           x 61.02 to 187.31
        ``apb_penable``,
        ``apb_prdata[0:31]``,

@@ -7,18 +7,171 @@ Meaford-AME releases
 #####################
 
 Each release is named by the commit from which ``make signoff`` builds it.
-Release 1.3 adds a 1.25 GHz grade of the same layout, signed off beside the
-mission's 1.125 GHz. Release 1.2 added spare cells, a metal-programmable
-revision byte and the metal-only change stage, and took the SRAM clocks
-from earlier in the tree. Release 1.1 added the core sleep gate and the
-macro clock gates for idle and full-load power. Release 1.2 still builds
-from commit bb43a10, release 1.1 from commit 385aed6 and release 1.0 from
-commit 02bd02a.
+Release 1.4 adds a compact second layout of the same netlist at 889 ps.
+Release 1.3 added a 1.25 GHz grade of the same layout, signed off beside
+the mission's 1.125 GHz. Release 1.2 added spare cells, a
+metal-programmable revision byte and the metal-only change stage, and took
+the SRAM clocks from earlier in the tree. Release 1.1 added the core sleep
+gate and the macro clock gates for idle and full-load power. Release 1.4
+builds from commit 5d3e83d, and release 1.3 still builds from commit
+9835589. Release 1.2 still builds from commit bb43a10, release 1.1 from
+commit 385aed6 and release 1.0 from commit 02bd02a.
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 What changed and why
+------------------------
+
+Release 1.4 adds the compact derivative ``ame_top_compact``, a second
+layout of the one synthesized netlist on the smallest 1.6:1 outline that
+holds the macro row as designed: 220.482 x 137.700 um, 30,360 um2, 14.9%
+below ``ame_top`` (block specification, section 10). The encoder carries
+eight instances, so the whitespace of the specification's outline is paid
+eight times. The layout of release 1.3 and both its grades are unchanged,
+and a clean build of ``ame_top`` gives run 020's final DEF. The changes:
+
+* the flow builds the layout named by ``LAYOUT``, each from its own
+  settings (``flow/config.mk``, ``flow/config_compact.mk``) into its own
+  build folder, and synthesis runs once, at ame_top's settings, for both;
+* the outline, utilization target, placement density and spare cluster
+  count come from the layout's settings, and the floorplan and spare
+  checks read them there; each layout fails the other's figures
+  (``make check-other-settings``);
+* the compact layout runs at 889 ps with release 1.3's margins, and after
+  the clock tree it moves register gates and leaf buffers whose registers
+  come more than 20 ps late up the tree (run 024);
+* the compact layout's views carry the cell name ``ame_top_compact``; the
+  renamed netlists are proved equal to the final netlist, and the renamed
+  GDS is compared shape for shape with the routed layout's;
+* ``make signoff`` builds both layouts and runs the three sign-off
+  configurations, the own checks of each layout and the power check of
+  each configuration, and CI places the compact layout and runs its early
+  sign-off;
+* ``make cell-growth`` counts the cells that a layout added to the
+  synthesized netlist, by kind and by stage, and
+  ``scripts/band_figures.py`` reads the band, channel and M6 figures that
+  compare the two layouts (run 023).
+
+1.2 Closure of the compact layout
+---------------------------------
+
+The first layout (run 023) had no global-route overflow, its band took 50%
+of its area in cells at global route (``ame_top``: 38%), and M6 over the
+macros carried fewer wires than on ``ame_top``. Its whole sign-off failed
+on port register skew: 62.5 ps against 44 ps, 62 port registers in the
+channels clocked 60 to 80 ps after the band's registers. Moving the late
+register gates up the tree left 10 ungated port registers over (80.7 ps),
+and moving the late leaf buffers too took the skew to 22.1 ps (run 024).
+The same step cut the hold buffers from 13,075 to 11,855, of which the ECO
+stage added none. The compact layout still carries about 1,800 more hold
+buffers than ``ame_top``, and they do not crowd its band.
+
+The figures show the compact layout, its placement by threshold voltage
+and its spare clusters, all of run 024, whose layout run 026 rebuilt.
+
+.. figure:: images/ame_top_compact.png
+   :width: 100%
+   :alt: Compact layout after routing
+
+   ``ame_top_compact``, routed layout of run 024
+
+.. figure:: images/ame_top_compact_slvt.png
+   :width: 100%
+   :alt: Compact layout by threshold voltage
+
+   ``ame_top_compact`` placement by threshold voltage, run 024
+
+.. figure:: images/ame_top_compact_spares.png
+   :width: 100%
+   :alt: Spare clusters of the compact layout
+
+   ``ame_top_compact`` spare clusters and revision cells, run 024
+
+The congestion map of its first global route is
+``doc/images/ame_top_compact_congestion.png`` (run 023).
+
+1.3 Sign-off
+------------
+
+A clean checkout of commit 92705b2, with an empty build folder, built both
+layouts by ``make signoff SIGNOFF_ARGS=--record`` (run 026). Synthesis gave
+release 1.3's netlist, both layouts took it, and ame_top's final DEF was
+run 020's (``e2a55d4d118e``). The configurations of ame_top ended::
+
+    SIGNOFF PASS ame_top: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS ame_top_g125: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The compact configuration failed its rebuilt check, because commit 0bbb797
+had left the Liberty and SDC views of run 023's layout in ``views/``. After
+commit b2b1152 committed the views that the build wrote, with no input of
+the build changed, the compact configuration ran whole again on the same
+build::
+
+    SIGNOFF PASS ame_top_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The own checks passed on both layouts, the power check in each
+configuration, and ``make check-other-settings`` saw each layout fail the
+other's outline, utilization and cluster count. Release 1.4 is the design
+at commit 5d3e83d, which holds the record of run 026. On the build of run
+026, ``signoff run --release`` passed each configuration with nothing open
+(run 027), ame_top's two at commit e06ad8c and the compact one at 5d3e83d;
+the commits between change the compact layout's committed views and the
+record alone, which ame_top's configurations do not read. The commits after
+5d3e83d change documents, pictures and run records only.
+
+The table sets the compact layout's targets at 889 ps against run 026; the
+figures of ame_top at both grades equal release 1.3's (section 2.2), and
+the block figures are estimates.
+
+=============================================  ==========  ===============
+Target                                         Limit       Run 026
+=============================================  ==========  ===============
+Setup slack, SS                                +20 ps      +34.1 ps
+Hold slack, FF                                 +10 ps      +10.5 ps
+Shift setup slack, SS                          0           +328 ps
+Port register skew, SS                         44 ps       22.1 ps
+Die area                                       30,500 um2  30,360 um2
+Static IR drop, worst rail                     2%          0.85%
+Idle standard-cell power, of full load         5%          3.19%
+Idle block power, macros included              3.0 mW      1.568 mW
+Sustained block power, macros included         32.7 mW     23.733 mW
+Partial-load standard-cell power, of full      50%         18.93%
+load
+Flops behind clock gates                       90%         98.58%
+SLVT share of cells                            28%         0.90%
+Largest distance from a site to a spare        15 um       14.791 um
+cluster centre
+Cycles a 32x32 bi CU                           4,626       4,586
+Cells in the final netlist                     100,000     56,347
+=============================================  ==========  ===============
+
+1.4 Known limits
+----------------
+
+* Hold at FF on the compact layout meets the +10 ps target by 0.5 ps,
+  with release 1.3's margins. The worst endpoint captures in the
+  bi-prediction history rows, whose clock still comes 47 ps after the
+  interpolator's.
+* The compact layout carries 11,855 hold buffers against 10,036 on
+  ``ame_top``, from a wider spread of clock arrivals between the channels
+  and the band.
+* The step that moves late gates and leaves up the tree runs on the
+  compact layout only. It is a candidate for a later revision of
+  ``ame_top``, whose layout release 1.4 keeps unchanged.
+* No metal-only change was rehearsed on the compact layout. The stage takes
+  the layout's settings, but neither its sign-off configuration nor a
+  rehearsal exists for the compact layout.
+* The sign-off's rtl check rests 341 to 352 of 21,335 compare points on
+  random cycles in each configuration (run 026).
+* The spare check is seen failing on the other layout's cluster count on
+  the routed layouts alone (``make check-other-settings``), not in its own
+  tests.
+
+2. Release 1.3
+==============
+
+2.1 What changed and why
 ------------------------
 
 Release 1.2 closed the mission's 889 ps at SS with +47.8 ps of setup slack,
@@ -27,17 +180,27 @@ layout and one set of views, built and closed against 800 ps and signed off
 as ``ame_top`` at 889 ps and as ``ame_top_g125`` at 800 ps (block
 specification, section 9). The outline, pins, macro places, floorplan,
 power grid, M7 reservation, spare clusters and revision cells are those of
-release 1.2. The changes:
+release 1.2. The port budgets stay in absolute picoseconds, so the block's
+own share of the descriptor, fill and result paths shrinks at 800 ps to
+450, 400 and 355 ps. At 4,586 cycles a 32x32 bi CU, one instance gives
+279 Mpixel/s at 1.25 GHz against the 249 Mpixel/s of 8K60. The changes:
 
 * the constraints read the core period from ``CLK_PERIOD_PS``; each grade
-  has its locked limits, its own design description and its own SDC views;
+  has its locked limits, its own SDC views and its own design description,
+  whose period sets the testbench, the power workload and the IR analysis
+  of that grade;
 * the update's dividers take non-restoring steps, since the restoring step
-  was the worst path family at the first placement at 800 ps (runs 018 and
-  019); function, quotient and cycle count are unchanged;
+  was the worst path family at the first placement at 800 ps (43
+  endpoints, -46.4 ps) and a register inside that loop would change the
+  quotient (runs 018 and 019); function, quotient, step count and cycle
+  count are unchanged;
 * the port buffers go back to LVT after the clock tree, and the ECO stage
   takes every other SLVT cell back to LVT on the routed wires wherever the
-  worst path through it keeps 30 ps, with its setup margin at 28 ps;
-* the global route counts M6 in full (run 019, section 3);
+  worst path through it keeps 30 ps, with its setup margin at 28 ps; the
+  SLVT share fell from 7.72% to 3.92%;
+* the global route counts M6 in full, since no cell has a pin on it; with
+  a fifth kept back, one gcell edge was one track over (run 019,
+  section 3);
 * a metal-only change has a sign-off configuration per grade, and the
   stage's M7 obstruction, supply shape and antenna comparisons are seen to
   fail on a bad input;
@@ -45,7 +208,16 @@ release 1.2. The changes:
   cycles apart at any period, and offers the first descriptor after
   power-on in the cycle after ``rst_n`` rises (run 020).
 
-1.2 Sign-off
+The figure shows the placement of run 020 by threshold voltage, with the
+SLVT cells that remain after the recovery.
+
+.. figure:: images/ame_top_slvt.png
+   :width: 100%
+   :alt: Placement by threshold voltage
+
+   ``ame_top`` placement by threshold voltage, run 020
+
+2.2 Sign-off
 ------------
 
 A clean checkout of commit f6d0618, with an empty build folder, built the
@@ -73,10 +245,10 @@ release bars (run 022)::
 
 It gave the same final DEF as run 020, and its figures lie within the
 record's bars. CI (``.ci/run``, a fresh clone of 9835589, empty ``HOME``)
-passed its 10 steps in 8.0 minutes. The commits after 9835589 change
-documents and run records only. The rehearsed metal-only change passed the
-whole sign-off at both grades (run 021). The table sets the release's
-targets against run 020 at each grade; the block figures are estimates.
+passed its 10 steps in 8.0 minutes. The commits from 9835589 to df1e44a
+change documents and run records only, and the later ones belong to
+release 1.4. The table sets the release's targets against run 020 at each
+grade; the block figures are estimates.
 
 =============================================  ==========  ============  ============
 Target                                         Limit       889 ps        800 ps
@@ -97,10 +269,10 @@ Largest distance from a site to a spare        15 um       14.873 um     14.873 
 cluster centre
 =============================================  ==========  ============  ============
 
-1.3 Contents and views
+2.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.2 (section 2.3) with the grade's
+The release holds the items of release 1.2 (section 3.3) with the grade's
 configuration (``signoff/ame_top_g125.toml``, its locked limits and
 ``design_g125.json``), the shared configuration parts
 (``signoff/ame_top_block.toml``, ``signoff/ame_top_change.toml``) and the
@@ -121,36 +293,107 @@ File                           SHA-256
 ``ame_top_FF.spef``            3d17c3f451ed311c2c6766afdab41433ae53735bc69397bebc2c56c07348c243
 =============================  ==================================================================
 
-1.4 Checks that ran
+The repository of release 1.3 holds the folders listed below.
+
+================  ==========================================================
+Folder            Content
+================  ==========================================================
+``doc/``          block specification, interface specification, integration
+                  notes, design review, release notes, spare cluster list
+``rtl/``          SystemVerilog of ``ame_top``, one module per file;
+                  ``rtl/models/`` holds simulation models of the macros, the
+                  clock gate and the tie cells
+``model/``        bit-exact Python reference model and vector generator
+``tb/``           self-checking top-level testbench, and ``tb/pending``, the
+                  list of open items
+``tests/``        project tests; ``tests/sleep/`` holds the sleep and wake
+                  testbench, ``tests/cases/`` the generated vectors and
+                  hand-written inputs
+``constraints/``  SDC by mode (``func``, ``shift``), with the grade's core
+                  period from ``ame_top_period.sdc``
+``flow/``         floorplan, pins, macro placement, M7 reservation, power
+                  grid, spare clusters, clock tree, ECO stage, metal-only
+                  change stage and stage settings; ``flow/views/`` holds the
+                  view writers
+``scripts/``      own checks (floorplan and M7 reservation, spare clusters
+                  and revision cells, SLVT share, clock gating, scan, power,
+                  views), the timing and SRAM clock read-outs and the
+                  pictures
+``signoff/``      sign-off configurations of both grades and of the
+                  rehearsed metal-only change at each grade, the shared
+                  block and change parts, and the locked limits
+``runs/``         run table and records
+``views/``        committed hand-off views of the routed block (LEF, Liberty
+                  at SS and FF, SDC by mode and grade); ``views/power/``
+                  holds the three power reports of each grade
+``eco/``          metal-only changes, each with its RTL, specification,
+                  model and testbench patches and its change list
+``tools/``        everything that names the tools: make include, synthesis
+                  script, tool notes
+================  ==========================================================
+
+2.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 4.3 on the release 1.3
+The sign-off command ran every check of section 5.3 on the release 1.3
 layout at each grade, the planted faults in the 889 ps configuration. The
 project's own checks ran on the same layout: the floorplan and M7
 reservation, the placed core and macro gates, the spare clusters and
 revision pairs, the shift through all 16 scan chains, the SLVT share, the
 gating plan, the proof of the placed netlist against the RTL, the
 four-state reset simulation on the RTL and on the final netlist, the power
-check at each grade's period and the view checks. The metal-only change
-path was rehearsed on a copy at both grades (run 021) and is not part of
-the release's function.
+check at each grade's period and the view checks. The 30 checks of the
+889 ps grade in run 020 include the lock, the rebuilt views, the outline
+goal and the four planted faults. The block is flat, so no timing across a
+hierarchy applies.
 
-1.5 Known limits
+The metal-only change path was rehearsed on a copy at both grades (run 021)
+and is not part of the release's function. The revision byte moves to 0x02,
+and a late fix sets bit 126 of the result word when a CU ran three
+iterations and found the third best. The fix takes a spare flop and five
+spare gates of cluster ``spare_09_0``, 10.5 to 13.6 um from the registers
+they join, and the flop is stitched into scan chain 6. The stage kept every
+cell in its place, the fill cells, the M7 obstructions and the supply
+shapes, and rerouted 19 nets, one of them a ``pclk`` leaf that the change
+list does not name. The project's routed checks passed on the changed
+database. A change counts only when its configurations at both grades
+pass, and both ended SIGNOFF PASS with 29 checks, their slack within
+0.01 ps of the release's. The stage refused each of five bad change lists: a moved cell, a net with
+two drivers, an opened reserved M7 track, a removed VDD shape and planted
+antenna rules.
+
+2.5 Known limits
 ----------------
 
-* The limits of release 1.2 (section 2.5) hold, except that the metal-only
+* The limits of release 1.2 (section 3.5) hold, except that the metal-only
   stage's comparisons are now seen to fail, the SLVT share is 3.92% and
   hold at FF is +15.5 ps.
-* The port register skew is 34.0 ps against the 40 ps of the faster grade.
-* The ECO stage adds about 1,400 hold buffers after routing, and reads the
-  worst port path at 800 ps 5 to 7 ps better than the sign-off.
+* The spare grid was derived for 14.7 um, and the largest distance from a
+  site to a spare cluster stays 14.873 um against 15 um.
+* The port register skew is 34.0 ps against the 40 ps of the faster grade,
+  at a fill write register in a channel. No register takes useful skew.
+* The ECO stage's hold repair adds about 1,400 hold buffers at 800 ps,
+  because the repair after global routing ends on a setup pass that takes
+  hold buffers out (run 019). The stage's own extraction reads the worst
+  port path at 800 ps 4.6 to 6.8 ps better than the sign-off's.
 * The global route counts M6 in full while the placement's estimate keeps
   a fifth of it back.
+* The project's ``make equiv`` on a changed block ends undecided with the
+  release synthesis's hints and passes only without them (run 016). The
+  sign-off's own equivalence checks judge the changed block.
+* The kit has no antenna rules, so the metal-only stage counts no antenna
+  violation on any database, and its comparison is seen to fail only on
+  planted rules.
+* The rtl check rests about 107 of 21,311 compare points on random cycles.
+* The Liberty setup tables are about 2 ps optimistic at 40 ps of input
+  slew (section 5.4).
+* The sign-off's ``sdc`` fault takes about 16 minutes of each whole run of
+  the 889 ps grade, and the planted faults run in that configuration only.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 Release 1.1 had no spare cells, and the revision byte of ``ID`` was a
@@ -180,7 +423,7 @@ from 5,211 to 2,164. The repairs aim at 25 ps of setup slack, and every
 port net is cut back to one buffer after the first global placement
 (runs 013 and 014).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.2 is the design at commit bb43a10. A clean checkout of it, with
@@ -218,10 +461,10 @@ Largest distance from a site to a spare        15 um       14.873 um
 cluster centre
 =============================================  ==========  ===============
 
-2.3 Contents and views
+3.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.0 (section 4.2), with the sleep
+The release holds the items of release 1.0 (section 5.2), with the sleep
 and wake testbench of release 1.1, the metal-only change stage
 (``tools/eco_metal.mk``, ``flow/eco_metal.tcl``), the rehearsed change
 (``eco/rehearsal/``) and its sign-off configuration
@@ -242,10 +485,10 @@ File                           SHA-256
 ``ame_top_FF.spef``            9a2bfdc1b18d32cfc143bc7890c92b4886d59a3a43d1fe1757ea6fe8030fa586
 =============================  ==================================================================
 
-2.4 Checks that ran
+3.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 4.3 on the release 1.2
+The sign-off command ran every check of section 5.3 on the release 1.2
 layout. The project's own checks ran on the same layout: the floorplan and
 M7 reservation, the placed core and macro gates, the spare clusters and
 revision pairs, the shift through all 16 scan chains, the SLVT share, the
@@ -254,10 +497,10 @@ four-state reset simulation on the RTL and on the final netlist, the power
 check and the view checks. The metal-only change path was rehearsed on a
 copy (run 016) and is not part of the release's function.
 
-2.5 Known limits
+3.5 Known limits
 ----------------
 
-* The limits of release 1.1 (section 3.5) hold, except that setup at SS is
+* The limits of release 1.1 (section 4.5) hold, except that setup at SS is
   now +47.8 ps and the SRAM clocks arrive 29 to 41 ps after the registers'
   mean; hold at FF is +11.5 ps against the +10 ps that the block keeps.
 * The largest distance from a site to a spare cluster is 14.873 um against
@@ -271,10 +514,10 @@ copy (run 016) and is not part of the release's function.
   antennas before and after a change have not been seen to fail on a bad
   input.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 The power reports of release 1.0 (run 008) showed where the block's power
@@ -299,7 +542,7 @@ macro gate beside its macro's clock pin, M6 keeps a fifth of its capacity
 back at global routing, and hold is repaired to 17 ps before routing
 (run 010).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.1 is the design at commit 385aed6. A clean checkout of it, with
@@ -326,10 +569,10 @@ Flops behind clock gates                       90%         98.6%
 =============================================  ==========  ===============
 
 
-3.3 Contents and views
+4.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.0 (section 4.2), with the sleep
+The release holds the items of release 1.0 (section 5.2), with the sleep
 and wake testbench (``tests/sleep``) and its vectors added. ``views/`` and
 ``views/power/`` were rebuilt from the release 1.1 layout. The built views
 of the release run have these checksums (SHA-256); the GDS holds its
@@ -345,10 +588,10 @@ File                           SHA-256
 ``ame_top_FF.spef``            f6a4f9cadb056b89259ae1220b1c67b65a19761ee7e4d0a2b480ad5a67103a4e
 =============================  ==================================================================
 
-3.4 Checks that ran
+4.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 4.3 on the release 1.1
+The sign-off command ran every check of section 5.3 on the release 1.1
 layout, with the sleep and wake testbench counted for coverage and mutants
 in the recorded run. The project's own checks ran on the same layout: the
 floorplan and M7 reservation, the placed core and macro gates, the shift
@@ -358,7 +601,7 @@ netlist against the RTL, the four-state reset simulation from all-X with
 both resets and with each reset alone, on the RTL and on the final netlist,
 the power check against the release's targets, and the view checks.
 
-3.5 Known limits
+4.5 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,
@@ -390,10 +633,10 @@ the power check against the release's targets, and the view checks.
   rule.
 * The power reports use the flow's own extraction.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 hands ``ame_top`` to chip integration as a hard macro: the
@@ -410,7 +653,7 @@ That run is run 009 in ``runs/``. Its figures lie within 2% of those that
 run 008, the recorded whole run on the same layout, wrote to
 ``runs/signoff.csv``. The commits after 02bd02a change documents only.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release holds the following, all built from the repository by
@@ -454,7 +697,7 @@ corners is extracted from the final DEF with the kit's RC rules and the
 sign-off's cut resistances; the kit has one set of rules, so the two files
 are equal.
 
-4.3 Checks that ran
+5.3 Checks that ran
 -------------------
 
 The sign-off command ran every check on the routed block: function (bench,
@@ -472,7 +715,7 @@ the final netlist, the three power reports and the view checks. Each own
 check has a test that shows it failing on a bad input
 (``doc/verification.rst``, section 4).
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,

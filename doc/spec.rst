@@ -2,9 +2,9 @@
 .. spec.rst : Meaford-AME block specification
 .. ===========================================================================
 
-#############################
+###############################
 Meaford-AME block specification
-#############################
+###############################
 
 1. Design
 =========
@@ -260,9 +260,9 @@ Unit                        Modules                                   Stages
 4 Bi-prediction             ``ame_bipred``                            2
 5 Correlation and update    ``ame_corr``, ``ame_update``              5
 6 SATD, sequencer, APB      ``ame_satd``, ``ame_seq``, ``ame_apb``    3
-Wrappers                    ``ame_sram_256x128``, ``ame_sram_256x64``,
-                            ``ame_clock_gate``, ``ame_sync``,
-                            ``ame_reset_sync``
+Wrappers                    ``ame_sram_256x128``,
+                            ``ame_sram_256x64``, ``ame_clock_gate``,
+                            ``ame_sync``, ``ame_reset_sync``
 ==========================  ========================================  ======
 
 A subblock is processed one list at a time, list 0 first, and a list takes

@@ -278,3 +278,23 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 55,478
      - -
+   * - :doc:`026_signoff`
+     - 92705b2
+     - sign-off, whole, three configurations (PASS; ame_top_compact on its second run after b2b1152)
+     - +29.6 (800 ps); +118.6 (889 ps); +34.1 (compact, 889 ps)
+     - 0
+     - +15.5; +10.5 (compact)
+     - 0 edges
+     - 0
+     - 55,478; 56,347 (compact)
+     - 7,523; 7,624 (compact)
+   * - :doc:`027_release`
+     - 5d3e83d
+     - sign-off, release bars, three configurations on run 026's build (PASS)
+     - +29.6 (800 ps); +118.6 (889 ps); +34.1 (compact, 889 ps)
+     - 0
+     - +15.5; +10.5 (compact)
+     - 0 edges
+     - 0
+     - 55,478; 56,347 (compact)
+     - 7,523; 7,624 (compact)
