@@ -140,9 +140,10 @@ ORFS_REPORTS   = $(ORFS_HOME)/reports/asap7/$(DESIGN_NAME)/base
 GRT_LOG        = $(ORFS_HOME)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log
 
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
-	rm -f $@ $(BUILD)/congestion.rpt $(BUILD)/grt_overflow.txt $(ORFS_REPORTS)/congestion*.rpt
+	rm -f $@ $(BUILD)/grt.def $(BUILD)/congestion.rpt $(BUILD)/grt_overflow.txt $(ORFS_REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+	$(call write_def,$@,$(BUILD)/grt.def)
 	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(BUILD)/congestion.rpt; \
 	else : > $(BUILD)/congestion.rpt; fi
 	grep -A12 'Final congestion report' $(GRT_LOG) | grep '^Total' > $(BUILD)/grt_overflow.txt
