@@ -164,10 +164,21 @@ build-record: $(BUILD)/final.def $(BUILD)/final.v
 	cat $(BUILD)/build_record.txt
 
 # Cells that the layout added to the synthesized netlist, by kind and by the
-# stage that added them
+# stage that added them. Hold-repair cells are tied to the RSZ-0032 lines of
+# each stage's logs. Area and leakage are taken at the power corner (TT).
+GROWTH_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*) \
+              $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_*.lib*) \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+GROWTH_LOGS = $(ORFS_HOME)/logs/asap7/$(DESIGN_NAME)/base
+
 cell-growth: $(BUILD)/final.v
 	python3 scripts/cell_growth.py --synth $(SYNTH_NETLIST) --netlist $(BUILD)/final.v --def $(BUILD)/final.def \
-	    --eco-report $(ECO_DIR)/eco.rpt $(foreach stage,floorplan place cts,--stage-def $(stage)=$(BUILD)/$(stage).def)
+	    --eco-report $(ECO_DIR)/eco.rpt $(foreach stage,floorplan place cts grt,--stage-def $(stage)=$(BUILD)/$(stage).def) \
+	    --stage-log floorplan=$(GROWTH_LOGS)/2_1_floorplan.log \
+	    --stage-log place=$(GROWTH_LOGS)/3_3_place_gp.log --stage-log place=$(GROWTH_LOGS)/3_4_place_resized.log \
+	    --stage-log cts=$(GROWTH_LOGS)/4_1_cts.log --stage-log grt=$(GROWTH_LOGS)/5_1_grt.log \
+	    --stage-log route=$(GROWTH_LOGS)/5_2_route.log --stage-log eco=$(ECO_DIR)/eco.log \
+	    $(addprefix --liberty ,$(GROWTH_LIBS))
 
 # Each layout's routed floorplan and spare checks against the other layout's
 # settings must fail: outline, utilization and cluster count come from the

@@ -40,10 +40,26 @@ Stages: with --eco-report the cells that the ECO stage added count for
 "eco", the rest for "before eco". With --stage-def a cell counts for the
 first stage from which it stands in every later DEF, else for "after" the
 last; the names' numbers alone do not say where a stage ends.
+
+Hold-repair cells (--stage-log): a buffer or delay cell (BUF*, HB*) named
+hold<N> that first stands in a stage's DEF, tied to the RSZ-0032 lines of
+that stage's logs, which must count at least as many. The final layout is
+stage "route" beside the ECO's own cells. The ECO stage also runs
+repair_design and the setup repair, which may add buffers of other names,
+so only its hold<N> cells count as its hold repair. A hold-repair cell that
+stands in one DEF and not in the next counts as taken out by that stage.
+
+Area and leakage (--liberty) come from the cells' area and
+cell_leakage_power in nW. Where a cell has no cell_leakage_power, as in the
+kit's standard cell libraries, its leakage_power groups without a when
+condition stand in for it, else the mean of its state-dependent ones.
+Static power analysis weights the states by pin activity, so its leakage
+of the same cells reads lower.
 """
 
 import argparse
 import collections
+import gzip
 import hashlib
 import json
 import re
@@ -54,6 +70,10 @@ PHYSICAL = [("tap and end cap cells", re.compile(r"^TAPCELL")), ("fill cells", r
             ("decap cells", re.compile(r"^DECAP"))]
 MACRO = re.compile(r"^fakeram")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
+DELAY = re.compile(r"^(BUF|HB)")
+HOLD_NAME = re.compile(r"hold\d+$")
+HOLD_LOGGED = re.compile(r"^\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.\s*$", re.M)
+BESIDE_HOLD = ["clock tree", "setup repair", "design-rule repair"]
 SCAN_ENABLE = "scan_en"
 
 # Kinds in the order of the table, each (group, label); the patterns go on
@@ -241,16 +261,104 @@ def read_def(path):
     return layout
 
 
-def read_eco_report(path):
-    """Names of the cells that the ECO stage added, from its eco.rpt."""
-    text = read_text(path)
-    changes = re.search(r"^Changes: (\d+) added, \d+ resized, \d+ removed, \d+ moved$", text, re.M)
-    if not text.startswith("ECO on ") or not changes:
-        raise InputError(f"{path}: not an ECO stage report (no 'ECO on' header or 'Changes:' line)")
-    added = re.findall(r"^  Added (\S+) \S+$", text, re.M)
-    if len(added) != int(changes.group(1)):
-        raise InputError(f"{path}: {len(added)} Added lines, the Changes line counts {changes.group(1)}")
-    return {plain(name) for name in added}
+class EcoReport(dict):
+    """Cells that the ECO stage added (name: master), from its eco.rpt, and
+    in .removed those that it took out."""
+
+    def __init__(self, path):
+        text = read_text(path)
+        changes = re.search(r"^Changes: (\d+) added, \d+ resized, (\d+) removed, \d+ moved$", text, re.M)
+        if not text.startswith("ECO on ") or not changes:
+            raise InputError(f"{path}: not an ECO stage report (no 'ECO on' header or 'Changes:' line)")
+        added = re.findall(r"^  Added (\S+) (\S+)$", text, re.M)
+        removed = re.findall(r"^  Removed (\S+) (\S+)$", text, re.M)
+        if len(added) != int(changes.group(1)):
+            raise InputError(f"{path}: {len(added)} Added lines, the Changes line counts {changes.group(1)}")
+        if len(removed) != int(changes.group(2)):
+            raise InputError(f"{path}: {len(removed)} Removed lines, the Changes line counts {changes.group(2)}")
+        super().__init__((plain(name), master) for name, master in added)
+        self.removed = {plain(name): master for name, master in removed}
+
+
+def read_stage_log(path):
+    """Hold buffers that one stage log says its repair inserted."""
+    return sum(int(n) for n in HOLD_LOGGED.findall(read_text(path)))
+
+
+# ---------------------------------------------------------------------------
+# Liberty
+# ---------------------------------------------------------------------------
+POWER_UNITS = {"W": 1e9, "mW": 1e6, "uW": 1e3, "nW": 1.0, "pW": 1e-3, "fW": 1e-6}
+NUMBER = r"([-+]?\d*\.?\d+(?:[eE][-+]?\d+)?)"
+
+
+class Liberty:
+    """Area (um2) and leakage (nW) of the cells of one or more Liberty files."""
+
+    def __init__(self, paths):
+        self.cells = {}    # master: (area, leakage or None)
+        self.source = {}   # master: file
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        try:
+            with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
+                text = handle.read()
+        except (OSError, EOFError) as error:
+            raise InputError(f"{path}: {getattr(error, 'strerror', None) or error}")
+        unit = re.search(r"^\s*leakage_power_unit\s*:\s*\"?\s*(\d*\.?\d+)\s*([munpf]?W)\s*\"?\s*;", text, re.M)
+        if not unit:
+            raise InputError(f"{path}: no leakage_power_unit")
+        scale = float(unit.group(1)) * POWER_UNITS[unit.group(2)]
+        heads = list(re.finditer(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{", text, re.M))
+        if not heads:
+            raise InputError(f"{path}: no cells")
+        for head, following in zip(heads, heads[1:] + [None]):
+            master = head.group(1)
+            body = text[head.end():following.start() if following else len(text)]
+            area = re.search(rf"^\s*area\s*:\s*{NUMBER}\s*;?\s*$", body, re.M)
+            if not area:
+                raise InputError(f"{path}: cell {master} has no area")
+            figures = (float(area.group(1)), self.leakage(body, scale))
+            if master in self.cells and self.cells[master] != figures:
+                raise InputError(f"{path}: cell {master} differs from its other definition in "
+                                 f"{self.source[master]}: give one corner")
+            self.cells[master] = figures
+            self.source.setdefault(master, path)
+
+    @staticmethod
+    def leakage(body, scale):
+        total = re.search(rf"^\s*cell_leakage_power\s*:\s*{NUMBER}\s*;?\s*$", body, re.M)
+        if total:
+            return float(total.group(1)) * scale
+        states, always = collections.Counter(), []
+        for group in re.findall(r"\bleakage_power\s*\(\s*\)\s*\{([^{}]*)\}", body):
+            value = re.search(rf"\bvalue\s*:\s*\"?{NUMBER}\"?\s*(;|$)", group, re.M)
+            if not value:
+                continue
+            when = re.search(r"\bwhen\s*:\s*\"([^\"]*)\"", group)
+            if when:
+                states[when.group(1).replace(" ", "")] += float(value.group(1))
+            else:
+                always.append(float(value.group(1)))
+        if always:
+            return sum(always) * scale
+        if states:
+            return sum(states.values()) / len(states) * scale
+        return None
+
+    def figures(self, cells):
+        """Area and leakage summed over {name: master}."""
+        area = leakage = 0.0
+        for name, master in cells.items():
+            if master not in self.cells:
+                raise InputError(f"master {master} of {name} is in no given Liberty file")
+            if self.cells[master][1] is None:
+                raise InputError(f"{self.source[master]}: cell {master} (of {name}) has no leakage")
+            area += self.cells[master][0]
+            leakage += self.cells[master][1]
+        return {"area_um2": round(area, 4), "leakage_nw": round(leakage, 4)}
 
 
 # ---------------------------------------------------------------------------
@@ -320,7 +428,71 @@ def stage_of(name, eco, stages):
     return None if eco is None else "before eco"
 
 
-def count(synth, final, eco=None, stages=()):
+def hold_repair(synth, final, eco, stages, logs, cause_of, liberty):
+    """Hold-repair cells of each stage, tied to its logs, by cause, and those
+    that a later stage took out."""
+    last = "route" if eco is not None else "final"
+    sequence = [("synthesis", synth.cells)] + list(stages) + [(last, final.cells)]
+    known = [label for label, _ in sequence[1:]] + (["eco"] if eco is not None else [])
+    for label in logs:
+        if label not in known:
+            raise InputError(f"--stage-log {label}: no such stage (stages: {', '.join(known)})")
+
+    # Stage by stage
+    standing, new, taken_out = {}, collections.Counter(), collections.defaultdict(dict)
+    for (_, before), (label, after) in zip(sequence, sequence[1:]):
+        for name in [n for n in standing if n not in after]:
+            by = "eco" if label == last and eco is not None and name in eco.removed else label
+            taken_out[by][name] = before[name]
+            del standing[name]
+        for name, master in after.items():
+            if name in before or not HOLD_NAME.match(name) or not DELAY.match(master):
+                continue
+            origin = "eco" if label == last and eco is not None and name in eco else label
+            standing[name] = origin
+            new[origin] += 1
+
+    # Ties to the logs
+    record = collections.OrderedDict()
+    for label in known:
+        logged = logs.get(label)
+        if label == "eco" and logged is None:
+            record[label] = {"logged": None, "new": new[label]}
+            continue
+        if new[label] and logged is None:
+            raise InputError(f"{new[label]:,} hold cells first stand in stage {label}, "
+                             f"and no --stage-log {label}= ties them to its repair")
+        if new[label] and not logged:
+            raise InputError(f"{new[label]:,} hold cells first stand in stage {label}, "
+                             f"and its logs record no hold insertion (RSZ-0032): something else made them")
+        if logged is not None and new[label] > logged:
+            raise InputError(f"{new[label]:,} hold cells first stand in stage {label}, "
+                             f"its log inserted only {logged:,}: something else made the rest")
+        if logged is not None or new[label]:
+            record[label] = {"logged": logged, "new": new[label]}
+
+    # By cause
+    stage_order = [label for label in known if new[label] or label in taken_out]
+    causes = collections.OrderedDict((cause, {}) for cause in HOLD_CAUSES)
+    for name in standing:
+        causes[cause_of(name)][name] = final.cells[name]
+
+    def row(cells, by_stage=True):
+        entry = {"count": len(cells)}
+        if liberty is not None:
+            entry.update(liberty.figures(cells))
+        if by_stage:
+            stages_of = collections.Counter(standing[name] for name in cells)
+            entry["stages"] = {label: stages_of[label] for label in stage_order if stages_of[label]}
+        return entry
+    rows = [dict(cause=cause, **row(cells)) for cause, cells in causes.items()]
+    return {"causes": rows, "total": row({name: final.cells[name] for name in standing}),
+            "taken_out": {label: row(taken_out[label], False) for label in stage_order if label in taken_out},
+            "taken_out_total": row({n: m for cells in taken_out.values() for n, m in cells.items()}, False),
+            "by_stage": record}
+
+
+def count(synth, final, eco=None, stages=(), logs=None, liberty=None):
     if synth.design != final.design:
         raise InputError(f"{final.path}: design {final.design}, the synthesized netlist's is {synth.design}")
     added = [n for n in final.cells if n not in synth.cells]
@@ -330,8 +502,8 @@ def count(synth, final, eco=None, stages=()):
     if len(synth.cells) - len(removed) < len(synth.cells) / 2:
         raise InputError(f"{final.path}: holds only {len(synth.cells) - len(removed)} of the "
                          f"{len(synth.cells)} synthesized cells: not a layout of {synth.path}")
-    if eco is not None and eco - set(final.cells):
-        missing = sorted(eco - set(final.cells))
+    if eco is not None and set(eco) - set(final.cells):
+        missing = sorted(set(eco) - set(final.cells))
         raise InputError(f"ECO report: {len(missing)} added cells not in the final layout, such as {missing[0]}")
     final.graph()
     hold = {n for n in added if re.match(r"hold\d+$", n)}
@@ -358,10 +530,12 @@ def count(synth, final, eco=None, stages=()):
         return kind or ("other", prefix(name) + "*")
 
     other = collections.defaultdict(collections.Counter)
+    members = collections.defaultdict(dict)
     for name in added:
         stage = stage_of(name, eco, stages)
         kind = kind_of(name, stage)
         (rows if kind in rows else other)[kind][stage or "all"] += 1
+        members[kind][name] = final.cells[name]
     for kind in sorted(other):
         rows[kind] = other[kind]
     taken = collections.OrderedDict((label, 0) for label, _ in REMOVED)
@@ -381,12 +555,23 @@ def count(synth, final, eco=None, stages=()):
 
     def in_order(counts):
         return {stage: counts[stage] for stage in order if counts[stage]}
-    kinds = [{"group": g, "kind": l, "count": sum(c.values()), "share": share(sum(c.values())),
-              "stages": in_order(c)} for (g, l), c in rows.items()]
+    def figures(cells):
+        return {} if liberty is None else liberty.figures(cells)
+    kinds = [dict({"group": g, "kind": l, "count": sum(c.values()), "share": share(sum(c.values()))},
+                  **figures(members[(g, l)]), stages=in_order(c)) for (g, l), c in rows.items()]
     groups = collections.OrderedDict()
     for group in GROUPS:
         total = sum(k["count"] for k in kinds if k["group"] == group)
-        groups[group] = {"count": total, "share": share(total)}
+        cells = {n: m for (g, _), names in members.items() if g == group for n, m in names.items()}
+        groups[group] = dict({"count": total, "share": share(total)}, **figures(cells))
+    beside = collections.OrderedDict((group, dict({"count": groups[group]["count"]}, **figures(
+        {n: m for (g, _), names in members.items() if g == group for n, m in names.items()})))
+        for group in BESIDE_HOLD)
+    standard = {n: m for n, m in final.cells.items() if not MACRO.match(m)}
+    beside["standard cells of the final layout"] = dict({"count": len(standard)}, **figures(standard))
+    repair = None
+    if logs:
+        repair = hold_repair(synth, final, eco, stages, logs, lambda n: hold_cause(final, hold, n), liberty)
     hold_stages = collections.Counter()
     for k in kinds:
         if k["group"] == "hold buffers":
@@ -403,6 +588,8 @@ def count(synth, final, eco=None, stages=()):
         "hold_by_stage": in_order(hold_stages) if (eco is not None or stages) else None,
         "physical_only": physical,
         "stages": order[:-1],
+        "hold_repair": repair,
+        "beside_hold": beside,
     }
 
 
@@ -415,16 +602,22 @@ def table(result):
 
     def stages(counts):
         return ", ".join(f"{k} {v:,}" for k, v in counts.items() if v and k != "all")
+
+    def power(entry):
+        if "area_um2" not in entry:
+            return ""
+        return f" {entry['area_um2']:>11,.2f} {entry['leakage_nw']:>11,.2f}"
+    costed = bool(result["kinds"]) and "area_um2" in result["kinds"][0]
+    heading = f"{'kind':<52} {'count':>8} {'share':>7}" + (f" {'area um2':>11} {'leakage nW':>11}" if costed else "")
     lines = [f"Cell growth of {result['design']}: {result['synthesized']['cells']:,} synthesized cells "
              f"({result['synthesized']['path']}), {result['final']['cells']:,} in the layout "
              f"({result['final']['path']})",
-             f"{'kind':<52} {'count':>8} {'share':>7}  by stage" if result["stages"] else
-             f"{'kind':<52} {'count':>8} {'share':>7}"]
+             heading + "  by stage" if result["stages"] else heading]
     for group, figures in result["groups"].items():
-        lines.append(f"{group:<52} {number(figures['count']):>8} {percent(figures['share']):>7}")
+        lines.append(f"{group:<52} {number(figures['count']):>8} {percent(figures['share']):>7}{power(figures)}")
         for kind in (k for k in result["kinds"] if k["group"] == group):
-            lines.append(f"  {kind['kind']:<50} {number(kind['count']):>8} {percent(kind['share']):>7}  "
-                         f"{stages(kind['stages'])}".rstrip())
+            lines.append(f"  {kind['kind']:<50} {number(kind['count']):>8} {percent(kind['share']):>7}"
+                         f"{power(kind)}  {stages(kind['stages'])}".rstrip())
     taken = result["removed_synthesized"]
     lines.append(f"{'synthesized cells taken out':<52} {number(taken['count']):>8} {percent(taken['share']):>7}")
     for label, n in taken["by_kind"].items():
@@ -438,6 +631,36 @@ def table(result):
     else:
         lines.append("physical-only cells, left out of the growth: " +
                      ", ".join(f"{k} {v:,}" for k, v in result["physical_only"].items()))
+
+    # Hold-repair cells
+    repair = result["hold_repair"]
+    lines.append("")
+    if repair is None:
+        lines.append("hold-repair cells: not tied to stages (no --stage-log)")
+    else:
+        heading = f"{'hold-repair cells, by cause':<52} {'count':>8}" + \
+            (f" {'area um2':>11} {'leakage nW':>11}" if costed else "") + "  by stage"
+        lines.append(heading)
+        for entry in repair["causes"] + [dict(repair["total"], cause="total")]:
+            indent = "" if entry["cause"] == "total" else "  "
+            lines.append(f"{indent}{entry['cause']:<{52 - len(indent)}} {entry['count']:>8,}{power(entry)}  "
+                         f"{stages(entry['stages'])}".rstrip())
+        lines.append(f"{'taken out by a later stage':<52} {repair['taken_out_total']['count']:>8,}"
+                     f"{power(repair['taken_out_total'])}")
+        for label, entry in repair["taken_out"].items():
+            lines.append(f"  {'by ' + label:<50} {entry['count']:>8,}{power(entry)}")
+        for label, entry in repair["by_stage"].items():
+            where = {"eco": "added by the ECO report", "route": "stand in the final layout only",
+                     "final": "stand in the final layout only"}.get(label, "stand in the stage's DEF")
+            logged = "no log" if entry["logged"] is None else f"{entry['logged']:,} inserted by the log"
+            lines.append(f"{label}: {logged}, {entry['new']:,} {where}")
+
+    # Other kinds beside hold
+    lines.append("")
+    lines.append(f"{'other kinds beside hold':<52} {'count':>8}" +
+                 (f" {'area um2':>11} {'leakage nW':>11}" if costed else ""))
+    for label, entry in result["beside_hold"].items():
+        lines.append(f"  {label:<50} {entry['count']:>8,}{power(entry)}")
     return "\n".join(lines)
 
 
@@ -452,6 +675,12 @@ def main(argv=None):
                         help="DEF of an earlier stage, in flow order (floorplan=, place=, cts=); a cell counts "
                              "for the first stage from which it stands in every later one, and a rebuffer "
                              "of stage place for the design-rule repair of placement")
+    parser.add_argument("--stage-log", action="append", default=[], metavar="STAGE=LOG",
+                        help="flow log of a stage (same labels as --stage-def, route for the final layout, "
+                             "eco); its RSZ-0032 lines count the hold buffers that the stage inserted; "
+                             "repeat for a stage of several logs")
+    parser.add_argument("--liberty", action="append", default=[], metavar="FILE",
+                        help="Liberty file (plain or .gz) for the area and leakage of the cells; repeat for each")
     parser.add_argument("--json", action="store_true", help="write the result as JSON")
     args = parser.parse_args(argv)
     try:
@@ -467,14 +696,23 @@ def main(argv=None):
                                  f"such as {differ[0][0]}: not one layout")
             final.physical, final.from_def = placed.physical, True
             final.path = f"{args.netlist}, {args.def_file}"
-        eco = read_eco_report(args.eco_report) if args.eco_report else None
+        eco = EcoReport(args.eco_report) if args.eco_report else None
         stages = []
         for entry in args.stage_def:
             label, _, path = entry.partition("=")
             if not label or not path:
                 raise InputError(f"--stage-def {entry}: expected STAGE=DEF")
-            stages.append((label, set(read_def_components(path, design=final.design))))
-        result = count(synth, final, eco, stages)
+            if label in [s for s, _ in stages] + ["route", "final", "eco"]:
+                raise InputError(f"--stage-def {entry}: stage {label} given twice or reserved")
+            stages.append((label, read_def_components(path, design=final.design)))
+        logs = {}
+        for entry in args.stage_log:
+            label, _, path = entry.partition("=")
+            if not label or not path:
+                raise InputError(f"--stage-log {entry}: expected STAGE=LOG")
+            logs[label] = logs.get(label, 0) + read_stage_log(path)
+        liberty = Liberty(args.liberty) if args.liberty else None
+        result = count(synth, final, eco, stages, logs, liberty)
     except InputError as error:
         print(f"cell_growth: {error}", file=sys.stderr)
         return 2

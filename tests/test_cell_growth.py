@@ -1,6 +1,7 @@
 # ==============================================================================
 # test_cell_growth.py         Cell growth by kind on small hand-written layouts
 # ==============================================================================
+import gzip
 import json
 import os
 import subprocess
@@ -238,4 +239,160 @@ def test_fails_on_a_bad_input(build, case):
     done = run("--synth", build / "synth.v", *BAD[case](build))
     assert done.returncode != 0
     assert done.stderr.startswith("cell_growth: ") or "usage" in done.stderr
+    assert done.stdout == ""
+
+
+# ------------------------------------------------------------------------------
+# Hold-repair cells by stage, area and leakage
+# ------------------------------------------------------------------------------
+LIBERTY = os.path.join(ROOT, "tests", "cases", "cell_growth", "tiny_tt.lib")
+
+# Area (um2) and leakage (nW) of tiny_tt.lib, whose unit is 10 pW
+FIGURES = {"BUFx2_ASAP7_75t_L": (0.1, 2.0), "BUFx3_ASAP7_75t_L": (0.15, 2.5), "BUFx4_ASAP7_75t_L": (0.2, 3.0),
+           "BUFx12f_ASAP7_75t_L": (0.5, 10.0), "AND2x2_ASAP7_75t_L": (0.1, 2.0), "OR2x2_ASAP7_75t_L": (0.1, 1.5),
+           "NAND2x1_ASAP7_75t_L": (0.08, 1.2), "TIELOx1_ASAP7_75t_L": (0.05, 0.1),
+           "DFFHQNx1_ASAP7_75t_L": (0.3, 4.0), "SDFHx1_ASAP7_75t_L": (0.4, 5.0), "ICGx1_ASAP7_75t_L": (0.3, 3.0)}
+
+# hold20 is inserted at cts and taken out again at grt
+HOLD20 = ("BUFx2_ASAP7_75t_L", {"A": "q1", "Y": "h20"})
+
+
+def area(*masters):
+    return pytest.approx(sum(FIGURES[m][0] for m in masters))
+
+
+def leakage(*masters):
+    return pytest.approx(sum(FIGURES[m][1] for m in masters))
+
+
+@pytest.fixture
+def staged(build):
+    cts = {n: c for n, c in FINAL.items() if n not in ("hold5", "hold7", "hold6")}
+    cts["hold20"] = HOLD20
+    (build / "cts.def").write_text(def_file(cts))
+    grt = {n: c for n, c in FINAL.items() if n not in ("hold5", "hold7")}
+    (build / "grt.def").write_text(def_file(grt))
+    logs = {"floorplan": "[INFO RSZ-0042] Inserted 1 tie TIELOx1_ASAP7_75t_L instances.\n",
+            "place": "[INFO RSZ-0038] Inserted 1 buffers in 1 nets.\n",
+            "cts_a": "[INFO RSZ-0046] Found 3 endpoints with hold violations.\n"
+                     "[INFO RSZ-0032] Inserted 3 hold buffers.\n",
+            "cts_b": "[INFO RSZ-0032] Inserted 1 hold buffers.\n",
+            "grt": "[INFO RSZ-0032] Inserted 1 hold buffers.\n[INFO RSZ-0040] Inserted 2 buffers.\n",
+            "route": "[INFO DRT-0199]   Number of violations = 0.\n",
+            "short": "[INFO RSZ-0032] Inserted 2 hold buffers.\n",
+            "none": "[INFO RSZ-0040] Inserted 4 buffers.\n"}
+    for name, text in logs.items():
+        (build / f"{name}.log").write_text(text)
+    text = open(LIBERTY).read()
+    (build / "no_unit.lib").write_text(text.replace('leakage_power_unit : "10pW";', ""))
+    (build / "no_bufx3.lib").write_text(text.replace("BUFx3_ASAP7_75t_L", "BUFx3_ASAP7_75t_R"))
+    (build / "no_cells.lib").write_text(text[:text.index("  /* One total")] + "}\n")
+    with gzip.open(build / "tiny_tt.lib.gz", "wt") as handle:
+        handle.write(text)
+    return build
+
+
+STAGE_LOGS = {"floorplan": ["floorplan"], "place": ["place"], "cts": ["cts_a", "cts_b"], "grt": ["grt"],
+              "route": ["route"]}
+
+
+def staged_run(build, liberty=LIBERTY, logs=STAGE_LOGS, extra=()):
+    arguments = ["--synth", build / "synth.v", "--netlist", build / "final.v", "--def", build / "final.def",
+                 "--eco-report", build / "eco.rpt"]
+    arguments += [f"--stage-def={s}={build / s}.def" for s in ("floorplan", "place", "cts", "grt")]
+    arguments += [f"--stage-log={s}={build / name}.log" for s, names in logs.items() for name in names]
+    arguments += ["--liberty", liberty] if liberty else []
+    return run(*arguments, *extra)
+
+
+def test_hold_repair_by_stage_and_cause(staged):
+    done = staged_run(staged, extra=["--json"])
+    assert done.returncode == 0, done.stderr
+    repair = json.loads(done.stdout)["hold_repair"]
+    causes = {row["cause"]: row for row in repair["causes"]}
+    assert causes["into SRAM macro inputs"]["stages"] == {"eco": 1}                 # hold5
+    assert causes["on scan links (SI)"]["stages"] == {"cts": 2}                     # hold3, hold4
+    assert causes["at ports"]["stages"] == {"cts": 1, "eco": 1}                     # hold2, hold7
+    assert causes["register to register, other"]["stages"] == {"grt": 1}            # hold6
+    assert repair["total"]["count"] == 6 and repair["total"]["stages"] == {"cts": 3, "grt": 1, "eco": 2}
+    assert repair["by_stage"] == {"floorplan": {"logged": 0, "new": 0}, "place": {"logged": 0, "new": 0},
+                                  "cts": {"logged": 4, "new": 4}, "grt": {"logged": 1, "new": 1},
+                                  "route": {"logged": 0, "new": 0}, "eco": {"logged": None, "new": 2}}
+    assert list(repair["taken_out"]) == ["grt"] and repair["taken_out"]["grt"]["count"] == 1
+
+
+def test_hold_repair_area_and_leakage(staged):
+    result = json.loads(staged_run(staged, extra=["--json"]).stdout)
+    repair = result["hold_repair"]
+    causes = {row["cause"]: row for row in repair["causes"]}
+    buf2, buf4 = "BUFx2_ASAP7_75t_L", "BUFx4_ASAP7_75t_L"
+    assert causes["into SRAM macro inputs"]["area_um2"] == area(buf4)
+    assert causes["into SRAM macro inputs"]["leakage_nw"] == leakage(buf4)
+    assert causes["on scan links (SI)"]["leakage_nw"] == leakage(buf2, buf2)
+    assert repair["total"]["area_um2"] == area(buf4, *[buf2] * 5)
+    assert repair["total"]["leakage_nw"] == leakage(buf4, *[buf2] * 5)
+    assert repair["taken_out"]["grt"]["leakage_nw"] == leakage(buf2)
+    kinds = {kind["kind"]: kind for kind in result["kinds"]}
+    assert kinds["logic rebuilt (remap*)"]["leakage_nw"] == leakage("AND2x2_ASAP7_75t_L")
+    assert kinds["tree buffers and inverters (clkbuf_*)"]["area_um2"] == area(buf4)
+    assert result["groups"]["clock tree"]["leakage_nw"] == \
+        leakage(buf4, "BUFx12f_ASAP7_75t_L", "ICGx1_ASAP7_75t_L")
+    beside = result["beside_hold"]
+    standard = [master for name, (master, _) in FINAL.items() if name != "u_m/u_ram"]
+    assert beside["standard cells of the final layout"] == {"count": len(standard), "area_um2": area(*standard),
+                                                            "leakage_nw": leakage(*standard)}
+    assert beside["clock tree"]["count"] == 3 and beside["setup repair"]["count"] == 2
+    assert beside["design-rule repair"]["count"] == 2
+
+
+def test_hold_repair_table_and_gzip(staged):
+    done = staged_run(staged, liberty=staged / "tiny_tt.lib.gz")
+    assert done.returncode == 0, done.stderr
+    assert "cts: 4 inserted by the log, 4 stand in the stage's DEF" in done.stdout
+    assert "eco: no log, 2 added by the ECO report" in done.stdout
+    assert "  by grt " in done.stdout
+    assert "total " in done.stdout and "other kinds beside hold" in done.stdout
+
+
+def test_without_logs_or_liberty(build):
+    result = json.loads(run("--synth", build / "synth.v", "--netlist", build / "final.v", "--json").stdout)
+    assert result["hold_repair"] is None
+    assert "area_um2" not in result["kinds"][0]
+    assert result["beside_hold"]["setup repair"] == {"count": 3}       # rebuffer10, rebuffer14, remap11
+
+
+STAGED_BAD = {
+    "master missing from the Liberty": lambda b: {"liberty": b / "no_bufx3.lib"},
+    "Liberty without leakage unit": lambda b: {"liberty": b / "no_unit.lib"},
+    "Liberty without cells": lambda b: {"liberty": b / "no_cells.lib"},
+    "Liberty file missing": lambda b: {"liberty": b / "none.lib"},
+    "fewer logged than new hold cells": lambda b: {"logs": dict(STAGE_LOGS, cts=["short"])},
+    "no RSZ-0032 line where hold cells appeared": lambda b: {"logs": dict(STAGE_LOGS, grt=["none"])},
+    "no log where hold cells appeared": lambda b: {"logs": {s: n for s, n in STAGE_LOGS.items() if s != "cts"}},
+    "ECO log short of its hold cells": lambda b: {"logs": dict(STAGE_LOGS, eco=["cts_b"])},
+    "log of an unknown stage": lambda b: {"logs": dict(STAGE_LOGS, signoff=["grt"])},
+    "stage log missing": lambda b: {"logs": dict(STAGE_LOGS, grt=["absent"])},
+}
+
+
+STAGED_MESSAGES = {
+    "master missing from the Liberty": "master BUFx3_ASAP7_75t_L of",
+    "Liberty without leakage unit": "no leakage_power_unit",
+    "Liberty without cells": "no cells",
+    "Liberty file missing": "none.lib",
+    "fewer logged than new hold cells": "its log inserted only 2",
+    "no RSZ-0032 line where hold cells appeared": "record no hold insertion",
+    "no log where hold cells appeared": "no --stage-log cts=",
+    "ECO log short of its hold cells": "stage eco, its log inserted only 1",
+    "log of an unknown stage": "--stage-log signoff: no such stage",
+    "stage log missing": "absent.log",
+}
+
+
+@pytest.mark.parametrize("case", sorted(STAGED_BAD))
+def test_hold_repair_fails_on_a_bad_input(staged, case):
+    done = staged_run(staged, **STAGED_BAD[case](staged))
+    assert done.returncode == 2
+    assert done.stderr.startswith("cell_growth: ")
+    assert STAGED_MESSAGES[case] in done.stderr
     assert done.stdout == ""
