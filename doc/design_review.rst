@@ -474,3 +474,79 @@ that the specification takes and the check or run that covers it.
        and ``make check-other-settings`` on the real layouts in run 026); a
        clean build of ``ame_top`` gives release 1.3's final DEF (MD5
        ``e2a55d4d118e``, run 026)
+
+7. Release 1.5
+==============
+
+Rows X1 to X5 give the failing cases found in the plan of release 1.5, the
+recovery of hold-repair cells on both layouts, with the fix that the
+specification takes (section 11) and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A bare scan link at zero skew has about +16 ps of hold at FF, and
+       the tree's repair keeps 17 ps, so nearly every link is buffered
+       whatever its skew; ordering by clock group in placement order
+       leaves half the links capturing after they launch, and a chain that
+       ends deep in the band moves ``scan_out``, which is timed in
+       functional mode.
+     - high
+     - The chains are stitched again after the tree: whole leaves to each
+       chain, leaves and flops latest first, the ends on the flops nearest
+       the scan pins. The links keep a margin of their own, 14 ps, from
+       their measured loss (specification, sections 11.2 and 11.3).
+     - The first read of release 1.4's links (run 028); the scan check
+       and the ``scan_out`` paths at 800 ps on the new order; the
+       hold-repair count by cause (runs 029 and 033)
+   * - X2
+     - The port registers' paths from ``ref_valid`` are ``ame_top``'s
+       worst at 800 ps, and port skew has 6 ps left; the derivative's tree
+       step would move them 20 to 60 ps earlier.
+     - high
+     - The step was run on ``ame_top`` at 800 ps with the port and SRAM
+       launch registers kept in place, and recorded. It is not adopted: it
+       added hold cells and made a port register 78 ps late through the
+       load that it hung on the upper tree (section 11.5).
+     - The tree's stage of ``ame_top`` at 800 ps with and without the
+       step: hold cells, setup by path family and port register skew
+       (run 031)
+   * - X3
+     - The registers that launch into SRAM inputs would need 30 to 50 ps
+       more hold each if moved earlier, about 2,000 to 4,000 buffers.
+     - high
+     - No step moves them on ``ame_top``. On the derivative, keeping them
+       out of its step added hold cells at the tree's stage, so they move
+       with their gates as in release 1.4. The SRAM input hold cells are
+       counted by macro in each record.
+     - SRAM input hold cells by macro in runs 028 to 033
+   * - X4
+     - A lower repair margin moves buffers to the ECO stage instead of
+       removing them, and the ECO stage cannot mend an endpoint that needs
+       both hold and setup at 800 ps.
+     - high
+     - Margins by class and stage from the measured loss; the repair on
+       the global routes is the flow's own, with hold repaired after its
+       setup repair and the scan links left to the ECO stage; the ECO
+       stage recovers SLVT before it repairs (section 11.3). The
+       derivative keeps 17 ps on its register paths.
+     - The loss per class in run 028; each attempt's cells by stage (tree,
+       global routes, ECO) in runs 029 to 032
+   * - X5
+     - The target is counted by name, the kit's hold cells would halve the
+       count with no cause removed, and delay can move into kinds that the
+       count does not see.
+     - medium
+     - Hold-repair cells are found by stage, tied to each stage's log, and
+       counted with area and leakage; the clock tree, setup repair and
+       design-rule repair are reported beside them; the admitted hold
+       cells are stated with their drive at SS (section 11.4).
+     - ``make cell-growth`` on both layouts of release 1.4 (run 028) and of
+       release 1.5 (run 033)

@@ -372,7 +372,8 @@ Every crossing path and both asynchronous resets carry a ``set_max_delay``
 of one core period without clock latency, with their hold checks removed.
 
 Full scan uses 16 chains built from the kit's scan flop: 15 of 437 or 438
-``clk`` flops and one of the 70 ``pclk`` flops. Clock gates are the kit's
+``clk`` flops and one of the 70 ``pclk`` flops, in order of clock arrival
+within each chain (section 11.2). Clock gates are the kit's
 ICG behind ``ame_clock_gate``, with the test enable driven by ``scan_en``.
 In ``test_mode`` each reset port asserts its domain's reset directly,
 bypassing the synchronizer, and the release still follows the synchronizer.
@@ -577,19 +578,21 @@ one track each, with physical tracks free (run 010).
 Placement, the clock tree and global routing repair setup and hold at the
 slow and the fast corner together, with the functional constraints and the
 scan controls freed, so that the scan links get hold repair too. Hold is
-repaired to 17 ps beyond the constraints on estimated wires, because
-extraction of the routed layout takes 3 to 5 ps of it back and the ECO
-stage below holds 11 ps. At 15 ps the layout of run 010 came out of
-routing at +10.3 ps, and the ECO stage added 1,294 hold buffers.
+repaired beyond the constraints by a margin for each class of path and
+stage (section 11.3), because extraction of the routed layout takes some
+of it back and the ECO stage below holds 11 ps. At a single margin of
+15 ps the layout of run 010 came out of routing at +10.3 ps, and the ECO
+stage added 1,294 hold buffers.
 
 An ECO stage then times the routed database in both modes (``func`` and
 ``shift``) at both corners, each mode with its own constraints, on the
 routed layout's extracted parasitics, with the derates of the constraints
 (5%, and 10% on the SRAM macros). It repairs any path under its margins
 (setup 28 ps, aimed at 30 ps, and hold 11 ps) and any slew, capacitance or
-fanout violation by sizing and buffering, routes the changed nets
-incrementally, and then takes every SLVT cell of the data paths back to
-LVT wherever the worst path through it keeps 30 ps (section 9.4). It
+fanout violation by sizing and buffering, and routes the changed nets
+incrementally. Before it repairs, it takes every SLVT cell of the data
+paths back to LVT wherever the worst path through it keeps 30 ps
+(section 9.4), so that its hold repair sees the slower cells. It
 extracts and times the result again and lists every added and resized cell
 in its report. The stage fails if anything is still under its margins.
 Its result replaces the routed database for the final stages. The
@@ -1045,7 +1048,8 @@ whose registers are more than 20 ps after the register mean moves up the
 tree, one buffer at a time, and stops before it would be 20 ps early, as
 the SRAM clock gates do within 40 ps. This took the port register
 skew from 62.5 ps to 22.1 ps at SS (run 024). ``ame_top`` does not take
-the step, so its layout stays that of release 1.3.
+the step (section 11.5). Section 11.3 gives the hold margins of release
+1.5, which replace the single hold margin in the table.
 
 The derivative carries no 1.25 GHz grade, and no 800 ps constraints are
 written for it. It is signed off as module ``ame_top``, because the locked
@@ -1085,3 +1089,128 @@ Functional flops behind clock gates                at least 90%
 =================================================  ============================
 
 The block powers rest on the macros' typical view and are estimates.
+
+11. Hold repair
+===============
+
+Release 1.5 keeps the RTL, the synthesized netlist (SHA-256
+``4ba0df570fed``), the outlines, macro rows, pins, power grid, M7
+reservation, spare grid and revision cells of both layouts, and changes
+the layout from the scan order onwards so that the hold repair inserts
+fewer cells. A hold-repair cell is any cell that a stage's hold repair
+inserts, whatever its name: the clock tree's repair, the repair on the
+global routes and the ECO stage. ``make cell-growth`` counts them by stage
+and cause, with the area and the leakage of the kit's TT Liberty, and ties
+each stage's count to the insertions that its log reports.
+
+11.1 Causes
+-----------
+
+Release 1.4 carries the hold-repair cells in the table, counted by the
+same script (run 028). A cell counts for the first cause that its chain of
+hold cells leads to: an SRAM input, a scan input, a port, else a register.
+
+=================================  =====================  =====================
+Cells                              ``ame_top``            ``ame_top_compact``
+=================================  =====================  =====================
+Into SRAM macro inputs             962                    1,259
+On scan links                      4,909                  5,011
+At ports                           927                    1,464
+Register to register               3,238                  4,121
+Total                              10,036                 11,855
+Area                               823.4 um2              1,007.1 um2
+Leakage (TT)                       16.69 uW               20.85 uW
+Tree, global routes, ECO stage     6,899, 1,791, 1,346    9,749, 2,106, 0
+=================================  =====================  =====================
+
+A scan link has no logic, and at the fast corner its hold slack without
+hold cells is 15 to 16 ps whenever the capturing flop is clocked no later
+than the launching one once the derate of the tree's unshared part is
+counted (1% of the links of ``ame_top`` under 14.8 ps, the median 20.3 ps).
+The chains were stitched by location before the tree, so 25% of the links
+joined flops of different branches, with 8 to 24 ps of derate, and half of
+them captured later than they launched. The tree's repair kept 17 ps on
+every path and so buffered half of the 6,600 links.
+
+11.2 Scan order
+---------------
+
+The chains are stitched again after the clock tree, before its repair
+(``flow/scan_order.tcl``). The ``clk`` flops of the 15 ``clk`` chains are
+grouped by the tree's leaf net that clocks them, the leaves are taken from
+west to east by their centres, and the flops are cut into 15 chains of the
+placement's lengths, so that only the leaves at a cut are split. Within a
+chain the leaves follow each other in order of their mean clock arrival,
+latest first, and within a leaf the flops follow in order of their own
+arrival, latest first. A link inside a leaf then shares all of the tree
+but the leaf's wire, and a link between two leaves passes from the later
+to the earlier. A synchronizer's second stage follows its first stage, and
+a chain neither starts nor ends on either. The flop nearest each chain's
+``scan_in`` pin goes first and the flop nearest its ``scan_out`` pin last,
+so both ends stay at the north edge, where ``scan_out`` is timed in
+functional mode. The ``pclk`` chain keeps its flops and is ordered the
+same way. The chain file that the scan check and the metal-only stage read
+is written by this step.
+
+11.3 Margins
+------------
+
+The repairs keep a margin of hold slack beyond the constraints for the
+slack that later stages lose. Each margin is the ECO stage's 11 ps and the
+95th percentile of the loss that the first read measured for its class of
+path, from the tree's stage (estimated wires) to sign-off, at FF.
+
+=====================  ==============  =============  =========================
+Class                  Loss, 95th pct  Margin         Where
+=====================  ==============  =============  =========================
+Register paths, ports  6.3 ps          17 ps          tree
+Scan links             2.8 ps          14 ps          tree, second pass
+SRAM inputs            16.2 ps         27 ps          tree, 10 ps more clock
+                                                      uncertainty on the macros
+Every class            a few ps        13 ps          global routes
+=====================  ==============  =============  =========================
+
+The tree's repair runs setup first, then hold with the scan links left out
+by a false path on the scan inputs, then hold again on the links alone to
+their margin. The repair on the global routes replaces the stock one
+(``flow/post_global_route.tcl``): design rules, setup, then hold to 13 ps
+with the scan links left out, which the ECO stage holds to 11 ps on the
+routed layout. The ECO stage takes SLVT cells with slack back to LVT
+before it repairs, so that its hold repair sees the slower cells.
+
+11.4 Hold cells
+---------------
+
+The kit's hold cells are left out of every repair by the flow's don't-use
+list, and the hold repairs alone now draw on them. HB4xp67 gives about
+29 ps at FF in 0.102 um2 and leaks 0.36 nW at TT, where a BUFx2 gives
+12 ps in 0.073 um2 and leaks 1.34 nW. Their drive is weak: at SS an
+HB4xp67 takes 50 to 62 ps, and HB3xp67 38 to 49 ps. A hold repair inserts
+a cell only where the path's setup slack keeps its setup margin, and no
+other repair may use them. ``ame_top``, closed at 800 ps, takes HB4xp67
+alone. The derivative at 889 ps also takes HB3xp67. On ``ame_top`` the two
+together drove the ECO stage's setup repair to 560 new cells and 14% SLVT
+(run 032).
+
+11.5 Clock arrival of the channel groups
+----------------------------------------
+
+The derivative's step that moves late register gates and leaf buffers up
+the tree (section 10.6) was run on ``ame_top`` at 800 ps with the port
+registers and the registers that launch into SRAM inputs kept in place
+(run 031). It inserted 192 more hold cells at the tree's stage than
+without it, and the gates that it hung on the upper nets of the tree made
+``u_fetch/ref_filling`` 78 ps later than the register mean at SS. The
+step is not used on ``ame_top``. On the derivative the step stays, and
+keeping its SRAM launch registers in place added 310 hold cells at the
+tree's stage, so they move with their gates as in release 1.4.
+
+11.6 Targets
+------------
+
+On each layout the hold-repair cells must be at most half of release
+1.4's in count (5,018 on ``ame_top``, 5,927 on the derivative), in area
+(411.7 and 503.5 um2) and in leakage (8.35 and 10.42 uW). The final
+standard-cell area, leakage and full-load standard-cell power must each
+fall below release 1.4's, and every target of sections 7 to 10 holds as
+before.
