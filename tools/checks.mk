@@ -114,6 +114,30 @@ sram-clocks: $(BUILD)/final.odb
 	  grep '^SRAM clocks' $(READOUT_DIR)/sram_$$corner.log; \
 	done
 
+# Hold paths by cause at flow stages, one mode a session at the fast corner:
+# cts and grt on estimated wires, final on the flow's extraction or on
+# sign-off's (HOLD_SPEF_FINAL), and the loss of each cause from one stage to
+# the next, for example make hold-paths HOLD_STAGES="cts final"
+HOLD_STAGES     ?= cts final
+HOLD_DIR        ?= $(BUILD)/hold
+HOLD_SPEF_FINAL ?= $(ORFS_RESULTS)/6_final.spef
+HOLD_SLACK_MAX  ?= 60
+
+.PHONY: hold-paths
+hold-paths: $(foreach stage,$(HOLD_STAGES),$(BUILD)/$(stage).odb)
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	for stage in $(HOLD_STAGES); do \
+	  for mode in func shift; do \
+	    env HOLD_ODB=$(BUILD)/$$stage.odb HOLD_SPEF=$$(test $$stage = final && echo $(HOLD_SPEF_FINAL)) \
+	        HOLD_MODE=$$mode HOLD_OUT=$(HOLD_DIR)/$${stage}_$$mode.tsv HOLD_SLACK_MAX=$(HOLD_SLACK_MAX) \
+	        HOLD_LIBS="$(READOUT_LIBS_fast)" CLK_PERIOD_PS=$(READOUT_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/hold_readout.tcl \
+	        > $(HOLD_DIR)/$${stage}_$$mode.log 2>&1 || { tail -20 $(HOLD_DIR)/$${stage}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/hold_paths.py $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(HOLD_DIR)/$(stage)_func.tsv,$(HOLD_DIR)/$(stage)_shift.tsv) \
+	    | tee $(HOLD_DIR)/hold_paths.txt
+
 # Setup paths by family and cause at a stage: place (estimated wires, ideal
 # clocks), cts (estimated wires, built tree) or final (the flow's extraction),
 # for example make path-families FAMILY_STAGE=place
