@@ -54,6 +54,11 @@ export MAX_ROUTING_LAYER      = M7
 export FASTROUTE_TCL          = flow/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL   = flow/pre_global_route.tcl
 
+# The repair on the global routes is post_global_route.tcl's, in place of
+# the stock one.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL  = flow/post_global_route.tcl
+
 # ------------------------------------------------------------------------------
 # Macros, taps and power grid
 # ------------------------------------------------------------------------------
@@ -88,10 +93,19 @@ export PRE_CTS_TCL            = flow/cts_prepare.tcl
 export POST_CTS_TCL           = flow/cts_repair.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
-# Hold is repaired at both corners to 17 ps beyond the constraints, since
-# extraction of the routed layout takes 3 to 5 ps of it back and the ECO
-# stage holds 11 ps.
+# Hold margins by path class, each the ECO stage's 11 ps and the loss from
+# the stage to sign-off at its 95th percentile on the release 1.4 layout:
+# register paths lost 6 ps from the tree, scan links 2.8 ps once ordered by
+# clock arrival, and every path a few picoseconds from the global routes.
+# The SRAM inputs lost 16 ps and keep 10 ps more (cts_repair.tcl).
 export HOLD_SLACK_MARGIN      = 17
+export HOLD_SCAN_MARGIN       = 14
+export HOLD_ROUTE_MARGIN      = 13
+
+# The kit's hold cells, kept from every other repair by their weak drive.
+# HB4xp67 gives 29 ps at FF in 0.102 um2, where a BUFx2 gives 12 ps in
+# 0.073 um2 and leaks three times as much.
+export HOLD_CELLS             = HB4xp67_ASAP7_75t_L
 
 # Setup is repaired to 25 ps beyond the constraints, for the release's own
 # 20 ps at sign-off. Without it the repair stopped wherever it reached 0,

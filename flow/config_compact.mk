@@ -36,3 +36,11 @@ SPARE_CLUSTERS                = 48
 # register mean move up the tree (cts_repair.tcl). Port registers may stand
 # 44 ps from their mean.
 export CTS_GATE_WINDOW_PS     = 20
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+# At 889 ps the paths have room for HB3xp67 (21 ps at FF in 0.087 um2) as
+# well. ame_top, closed at 800 ps, keeps to HB4xp67: with both there, the
+# ECO stage's setup repair took 560 cells and 14% SLVT.
+export HOLD_CELLS             = HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

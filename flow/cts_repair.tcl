@@ -86,10 +86,12 @@ set_propagated_clock [all_clocks]
 
 # Hold at the SRAM inputs (50 ps in their Liberty) came out up to 20 ps
 # worse after extraction than on the estimates that the repair works from,
-# so the repair keeps 20 ps more there. The stage constraints carry this on
-# to the repair after global routing; sign-off reads the committed ones.
+# 16 ps at the 95th percentile, so the repair keeps 10 ps more there than on
+# the register paths, and the ECO stage takes the rest. The stage
+# constraints carry this on to the repair after global routing; sign-off
+# reads the committed ones.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
-set_clock_uncertainty -hold 28 $sram_clock_pins
+set_clock_uncertainty -hold 18 $sram_clock_pins
 
 # Hold from the data inputs came out up to 15 ps worse at sign-off, which
 # times each corner alone against its own mean clock arrival, than in these
@@ -350,6 +352,11 @@ foreach inst [get_cells -filter "ref_name =~ BUF*"] {
 }
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # The scan controls are freed for this repair, so that the scan chains get
@@ -366,7 +373,26 @@ set_input_delay {*}[at_mean_arrival clk]  -min -15 [get_ports $clk_scan_in]
 set_input_delay {*}[at_mean_arrival pclk] -min -15 [get_ports {scan_in[15]}]
 
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold by path class. The scan links lost 2.8 ps of hold from the tree to
+# sign-off at the 95th percentile, where the register paths lost 6 ps, so
+# they are left out of the first pass and repaired to their own margin in
+# the second. Both passes may use the layout's hold cells.
+set hold_cells [get_lib_cells [lmap cell $::env(HOLD_CELLS) { string cat */ $cell }]]
+unset_dont_use $hold_cells
+
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+set_false_path -hold -to $scan_inputs
+repair_timing_helper -hold
+unset_path_exceptions -hold -to $scan_inputs
+
+set register_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(HOLD_SCAN_MARGIN)
+repair_timing_helper -hold
+set ::env(HOLD_SLACK_MARGIN) $register_margin
+set_dont_use $hold_cells
+
 set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
 
 # ------------------------------------------------------------------------------

@@ -113,44 +113,11 @@ proc write_figures {channel title result} {
 }
 
 set before  [figures]
-set targets [misses $before]
 set report  [open [file join $eco_dir eco.rpt] w]
 puts $report "ECO on $::env(ECO_INPUT)"
 puts $report [format "Margins: setup %s ps, hold %s ps" $setup_margin $hold_margin]
 write_figures $report "Before:" $before
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-# Fillers give way to the new and larger cells and come back once they stand.
 set cells_before [cells]
-if {[llength $targets]} {
-  puts $report "Misses: [join $targets {, }]"
-  remove_fillers
-  global_route -start_incremental
-
-  # The setup repair stopped up to 0.1 ps short of the slack that it aimed
-  # at, so it aims 2 ps beyond the margin that the stage is judged by.
-  repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin [expr {$setup_margin + 2}] -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 2}]
-
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-  detailed_route -output_drc [file join $eco_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-
-  extract_routed repaired
-  foreach scene $scenes {
-    set mode [expr {[string match func* $scene] ? "func" : "shift"}]
-    set libs [expr {[string match *slow $scene] ? $slow_libs : $fast_libs}]
-    define_scene $scene -mode $mode -liberty $libs -spef repaired
-  }
-} else {
-  puts $report "No miss: no repair"
-}
 
 # ------------------------------------------------------------------------------
 # Threshold voltage recovery
@@ -162,7 +129,9 @@ if {[llength $targets]} {
 # down, and stays there if the worst path through it keeps the recovery
 # margin. Every path whose delay the swap changes runs through that cell, so
 # its own slack decides. The twins share their footprint and pins, so the
-# wires stay, and an LVT cell is slower, so hold only gains.
+# wires stay, and an LVT cell is slower, so hold only gains. The recovery
+# comes ahead of the repair, so that the hold repair sees the slower cells:
+# after the repair it left hold buffers on paths that it then slowed.
 set vt_margin $::env(ECO_VT_MARGIN)
 
 proc slvt_count {} {
@@ -197,6 +166,47 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
 }
 puts $report [format "Threshold voltage recovery at %s ps: %d of %d SLVT cells back to LVT, %d SLVT left" \
                 $vt_margin $recovered $slvt_before [slvt_count]]
+
+set targets [misses [figures]]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Fillers give way to the new and larger cells and come back once they stand.
+if {[llength $targets]} {
+  puts $report "Misses: [join $targets {, }]"
+  remove_fillers
+  global_route -start_incremental
+
+  # The setup repair stopped up to 0.1 ps short of the slack that it aimed
+  # at, so it aims 2 ps beyond the margin that the stage is judged by.
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin [expr {$setup_margin + 2}] -skip_last_gasp
+  set hold_cells [get_lib_cells [lmap cell $::env(HOLD_CELLS) { string cat */ $cell }]]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 2}]
+  set_dont_use $hold_cells
+
+  # A hold cell's weak drive broke the slew limit on a few long nets, which
+  # take a stronger buffer.
+  repair_design -slew_margin 0 -cap_margin 0
+
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc [file join $eco_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  extract_routed repaired
+  foreach scene $scenes {
+    set mode [expr {[string match func* $scene] ? "func" : "shift"}]
+    set libs [expr {[string match *slow $scene] ? $slow_libs : $fast_libs}]
+    define_scene $scene -mode $mode -liberty $libs -spef repaired
+  }
+} else {
+  puts $report "No miss: no repair"
+}
 
 # ------------------------------------------------------------------------------
 # Changes
