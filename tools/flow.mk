@@ -40,7 +40,7 @@ export CLK_PERIOD_PS
 
 # Scripts by the stage that runs them; the floorplan takes all others.
 PLACE_SCRIPTS  = flow/scan_stitch.tcl flow/post_global_place.tcl
-CTS_SCRIPTS    = flow/cts_prepare.tcl flow/cts_repair.tcl
+CTS_SCRIPTS    = flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_order.tcl
 FINAL_SCRIPTS  = flow/write_def.tcl flow/layout_image.tcl
 LAYOUT_FILES   = flow/config.mk $(filter-out flow/config.mk,$(LAYOUT_CONFIG))
 FLOW_SCRIPTS   = $(LAYOUT_FILES) $(filter-out $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(FINAL_SCRIPTS) flow/eco_metal.tcl,$(wildcard flow/*.tcl))
@@ -124,9 +124,10 @@ $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
 	$(call update_stamp,$@,$(BUILD)/place.odb $(ORFS_RESULTS)/3_place.sdc $(SDC_FILES) $(LAYOUT_FILES) $(CTS_SCRIPTS) tools/flow.mk,$(LAYOUT_SETTINGS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
-	rm -f $@ $(BUILD)/cts.def
+	rm -f $@ $(BUILD)/cts.def $(BUILD)/scan_chains.txt
 	$(ORFS) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_RESULTS)/scan_chains_cts.txt $(BUILD)/scan_chains.txt
 	$(call write_def,$@,$(BUILD)/cts.def)
 
 # Global routing is judged on its own before the detailed router runs.
