@@ -298,3 +298,53 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 55,478; 56,347 (compact)
      - 7,523; 7,624 (compact)
+   * - :doc:`028_hold_first_read`
+     - 4b038e9
+     - read-out of release 1.4's hold repair on run 026's build, both layouts
+     - -
+     - -
+     - +15.5; +10.5 (compact)
+     - -
+     - -
+     - 55,478; 56,347 (compact)
+     - 7,523; 7,624 (compact)
+   * - :doc:`029_scan_order`
+     - working tree on d892ea5
+     - attempt 1, scan order by clock arrival, ame_top to the final layout (flow's extraction)
+     - -19.4 at the tree (800 ps)
+     - -277 at the tree
+     - -
+     - 0 edges
+     - -
+     - 51,692
+     - 7,228
+   * - :doc:`030_margins_by_class`
+     - working tree on d892ea5
+     - attempt 2, hold margins by class and stage, ame_top to the final layout, four steps
+     - -
+     - -
+     - -
+     - 0 edges
+     - -
+     - 51,147
+     - 7,181
+   * - :doc:`031_channel_clock_arrival`
+     - working tree on d892ea5
+     - the channel groups' clock step on ame_top at the tree (not adopted); the derivative's SRAM launch registers kept in place (not adopted)
+     - -9.7 at the tree (800 ps)
+     - -22.1 at the tree
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`032_hold_cells`
+     - working tree on d892ea5, final flow as 916e0cd
+     - attempt 3, the kit's hold cells, chains by leaf, both layouts to the final layout; ame_top clocks, slack and electrical groups of the sign-off at 889 ps
+     - +119.6 (889 ps)
+     - 0
+     - +13.8
+     - 0 edges
+     - 0
+     - 49,798; 49,957 (compact)
+     - 7,070; 7,105 (compact)
