@@ -183,7 +183,11 @@ Full scan uses 16 chains of the kit's scan flop. Chains 0 to 14 hold the
 ``clk`` flops, 437 or 438 each, and chain 15 the 70 ``pclk`` flops; chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The kit's scan flop has
 only an inverting output, so data inverts along a chain; the build's chain
-list (``scan_chains.txt``) gives each flop's position and inversion. ``scan_en`` selects
+list (``scan_chains.txt``) gives each flop's position and inversion. From
+release 1.5 the flops of a chain follow the clock tree's leaves in order of
+clock arrival (block specification, section 11.2), so the order differs
+between the layouts and from earlier releases: take it from the chain list
+of the layout in hand. ``scan_en`` selects
 the chains and opens every clock gate, and ``test_mode`` bypasses both reset
 synchronizers so that the tester drives the resets from the ports. Both
 must be held at 0 in functional operation. The two reset synchronizers' own

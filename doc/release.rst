@@ -7,20 +7,189 @@ Meaford-AME releases
 #####################
 
 Each release is named by the commit from which ``make signoff`` builds it.
-Release 1.4 adds a compact second layout of the same netlist at 889 ps.
-Release 1.3 added a 1.25 GHz grade of the same layout, signed off beside
-the mission's 1.125 GHz. Release 1.2 added spare cells, a
+Release 1.5 removes more than half of the hold-repair cells of both
+layouts. Release 1.4 added a compact second layout of the same netlist at
+889 ps. Release 1.3 added a 1.25 GHz grade of the same layout, signed off
+beside the mission's 1.125 GHz. Release 1.2 added spare cells, a
 metal-programmable revision byte and the metal-only change stage, and took
 the SRAM clocks from earlier in the tree. Release 1.1 added the core sleep
-gate and the macro clock gates for idle and full-load power. Release 1.4
-builds from commit 5d3e83d, and release 1.3 still builds from commit
-9835589. Release 1.2 still builds from commit bb43a10, release 1.1 from
-commit 385aed6 and release 1.0 from commit 02bd02a.
+gate and the macro clock gates for idle and full-load power. Release 1.5
+builds from commit 1d00a38, release 1.4 still builds from commit 5d3e83d,
+and release 1.3 from commit 9835589. Release 1.2 still builds from commit
+bb43a10, release 1.1 from commit 385aed6 and release 1.0 from commit
+02bd02a.
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 What changed and why
+------------------------
+
+Release 1.5 removes hold-repair cells from both layouts at their causes and
+keeps every limit and release bar of release 1.4 (block specification,
+section 11). The RTL, the synthesized netlist (SHA-256 ``4ba0df570fed``,
+stated in each build record), the model, the locked testbench and limits,
+the outlines, macro rows, pins, power grid, M7 reservation, spare grid and
+revision cells are unchanged. Both layouts change from the scan order
+onwards, so ``ame_top``'s final DEF is no longer run 020's (MD5
+``e2a55d4d118e``); release 1.4 still builds from commit 5d3e83d. The
+changes:
+
+* the scan chains are stitched again after the clock tree: the ``clk``
+  flops are dealt to the 15 chains leaf by leaf, the leaves and the flops
+  within each follow each other in order of clock arrival, latest first,
+  and each chain starts and ends on the flops nearest its scan pins at the
+  north edge (run 029);
+* hold is repaired to a margin for each class of path, the ECO stage's
+  11 ps and the 95th percentile of the loss that the first read measured:
+  17 ps on register paths, 14 ps on scan links in a pass of their own,
+  10 ps more on the SRAM inputs, and 13 ps on the global routes, whose
+  repair is now the flow's own, with hold repaired after its setup repair
+  and the scan links left to the ECO stage (run 030);
+* the ECO stage takes SLVT cells with slack back to LVT before it repairs,
+  and repairs design rules again after its hold repair;
+* the hold repairs, and no other repair, may use the kit's hold cells:
+  HB4xp67 on ``ame_top`` and HB3xp67 with HB4xp67 on the derivative
+  (run 032, section 1.2);
+* ``make cell-growth`` ties each stage's hold-repair cells to its log and
+  gives their cause, area and leakage, with the clock tree, setup repair
+  and design-rule repair beside them, and ``make hold-paths`` gives the hold
+  path ends by cause, each scan link's skew and the loss per cause between
+  stages (run 028).
+
+The derivative's clock step that moves late gates and leaves up the tree
+was run on ``ame_top`` at 800 ps and not adopted (run 031).
+
+1.2 The kit's hold cells
+------------------------
+
+The flow's don't-use list keeps every weak ``*xp*`` cell out of the
+repairs, and it still does for every repair but hold. HB4xp67 gives about
+29 ps at FF in 0.102 um2 and leaks 0.36 nW at TT; a BUFx2 gives 12 ps in
+0.073 um2 and leaks 1.34 nW. Their drive is weak: at SS an HB4xp67 takes
+50 to 62 ps and an HB3xp67 38 to 49 ps into small loads. The hold repair
+inserts one only where the path keeps its setup margin. On ``ame_top`` at
+800 ps, with HB3xp67 admitted as well, the ECO stage's setup repair
+inserted 559 cells and the SLVT share rose to 14.1%, so ``ame_top`` takes
+HB4xp67 alone. The derivative at 889 ps takes both. The count target
+stands with the area and leakage targets beside it. The layouts' hold
+cells are 832 HB4xp67 on ``ame_top`` and 1,750 HB3xp67 with 1,512 HB4xp67 on the
+derivative. At SS on the sign-off's parasitics the hold cell nearest a
+critical path keeps +30.1 ps of setup at its output on ``ame_top`` at
+800 ps (``hold6147``, on ``ref_filling`` to ``ref_ready``), 3 keep under
+40 ps and 46 under 100 ps; on the derivative at 889 ps the nearest keeps
++41.3 ps and 19 keep under 100 ps (run 033).
+
+1.3 Recovery
+------------
+
+The hold-repair cells of each layout, counted by the same script on
+release 1.4's layouts (run 028) and on release 1.5's (run 033):
+
+=================================  ======================  ======================
+Figure                             ``ame_top``             ``ame_top_compact``
+=================================  ======================  ======================
+Hold-repair cells                  10,036 to 4,391         11,855 to 5,407
+Target, at most                    5,018                   5,927
+Area                               823.4 to 374.9 um2      1,007.1 to 468.8 um2
+Target, at most                    411.7 um2               503.5 um2
+Leakage (Liberty, TT)              16.69 to 6.17 uW        20.85 to 4.31 uW
+Target, at most                    8.35 uW                 10.42 uW
+Tree / global routes / ECO         1,806 / 1,612 / 973     3,182 / 1,743 / 482
+On scan links                      4,909 to 364            5,011 to 445
+Into SRAM inputs                   962 to 1,220            1,259 to 2,699
+At ports                           927 to 622              1,464 to 845
+Register to register               3,238 to 2,185          4,121 to 1,418
+Clock tree cells                   645 to 645              689 to 689
+Setup repair cells                 895 to 933              553 to 442
+Design-rule repair cells           1,498 to 1,362          973 to 1,007
+Standard cells                     55,478 to 49,798        56,347 to 49,957
+Standard-cell area                 7,523.4 to 7,069.9 um2  7,624.5 to 7,104.7 um2
+Standard-cell leakage (Liberty)    119.8 to 110.8 uW       96.1 to 81.5 uW
+Full-load power, 889 ps            12.543 to 12.109 mW     12.813 to 12.206 mW
+Full-load power, 800 ps            13.928 to 13.445 mW     -
+=================================  ======================  ======================
+
+Full-load power is the power check's standard-cell figure at TT. The
+clock tree is unchanged, setup repair carries 38 cells more on
+``ame_top`` and 111 fewer on the derivative, and design-rule repair 136
+fewer and 34 more, so no delay moved into those kinds in bulk.
+
+1.4 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+a0646e6 with an empty build folder (run 033) gave SIGNOFF PASS for
+``ame_top`` (30 checks), ``ame_top_g125`` (29) and ``ame_top_compact``
+(29) on their first runs, and the own checks and the power check passed
+on both layouts. ``signoff run --release`` then passed all three on the
+same build at commit 1d00a38 with nothing open (run 035). The metal-only
+change of run 021 was rehearsed again on the new ``ame_top`` and signed
+off at both grades (run 034). The figures of run 033:
+
+================================  =============  =============  =============
+Figure                            ame_top,       ame_top_g125,  compact,
+                                  889 ps         800 ps         889 ps
+================================  =============  =============  =============
+Setup slack, SS                   +119.6 ps      +30.6 ps       +31.1 ps
+Hold slack, FF                    +13.8 ps       +13.8 ps       +14.0 ps
+Port register skew, SS            33.3 ps        33.3 ps        22.5 ps
+Static IR drop, worst rail        0.65%          0.71%          0.89%
+SLVT share                        4.51%          4.51%          1.10%
+Idle, of full load                3.5%           3.4%           3.2%
+Partial load, of full load        18.7%          18.6%          19.3%
+Idle block power (estimate)       1.585 mW       1.617 mW       1.554 mW
+Sustained block power (estimate)  23.031 mW      25.453 mW      23.125 mW
+================================  =============  =============  =============
+
+The figures show the compact layout and its placement by threshold
+voltage, both of run 033.
+
+.. figure:: images/ame_top_compact.png
+   :width: 100%
+   :alt: Compact layout after routing
+
+   ``ame_top_compact``, routed layout of run 033
+
+.. figure:: images/ame_top_compact_slvt.png
+   :width: 100%
+   :alt: Compact layout by threshold voltage
+
+   ``ame_top_compact`` placement by threshold voltage, run 033
+
+1.5 Known limits
+----------------
+
+* The hold cells into SRAM inputs rose from 962 to 1,220 on ``ame_top``
+  and from 1,259 to 2,699 on the derivative (112.3 to 248.8 um2), against
+  the plan's rule that they do not grow. The kit's hold cells serve one
+  input each, where release 1.4's BUFx4 chains stood ahead of the split of
+  the record macros' shared write data and served both macros of a pair.
+  Repairing the SRAM inputs with buffers alone raised every figure (run
+  032).
+* The target was met in the third attempt. The first two attempts (scan
+  order, margins by class) left 6,186 and 5,672 cells on ``ame_top``; the
+  third admitted the kit's hold cells, which the plan allows with the
+  statement in section 1.2.
+* Hold at FF on ``ame_top`` fell from +15.5 to +13.8 ps; its worst ends
+  are scan links at their own margin. The ``scan_out`` paths at 800 ps
+  read +25.9 to +28.3 ps on the project's timing read-out, about 3 ps less
+  than in release 1.4, and at least +30.6 ps in the sign-off.
+* The ECO stage of ``ame_top`` still adds 973 hold cells: 502 on register
+  paths, 191 at ports, 80 into SRAM inputs and 200 on scan links, 179 of
+  those on links between two leaves and 21 behind a scan input port.
+* The derivative has no metal-only rehearsal and no metal-only sign-off
+  configuration.
+* The limits of release 1.4 that this release does not touch stand: the
+  macros' typical-only views, the largest spare distance of 14.873 um on
+  ``ame_top``, the undecided equivalence proof of a metal-only change with
+  the release synthesis's hints, the kit without antenna rules, mutants 25
+  and 95, and the descriptor slot clocked at idle.
+
+2. Release 1.4
+==============
+
+2.1 What changed and why
 ------------------------
 
 Release 1.4 adds the compact derivative ``ame_top_compact``, a second
@@ -53,7 +222,7 @@ and a clean build of ``ame_top`` gives run 020's final DEF. The changes:
   ``scripts/band_figures.py`` reads the band, channel and M6 figures that
   compare the two layouts (run 023).
 
-1.2 Closure of the compact layout
+2.2 Closure of the compact layout
 ---------------------------------
 
 The first layout (run 023) had no global-route overflow, its band took 50%
@@ -70,13 +239,13 @@ buffers than ``ame_top``, and they do not crowd its band.
 The figures show the compact layout, its placement by threshold voltage
 and its spare clusters, all of run 024, whose layout run 026 rebuilt.
 
-.. figure:: images/ame_top_compact.png
+.. figure:: images/ame_top_compact_run024.png
    :width: 100%
    :alt: Compact layout after routing
 
    ``ame_top_compact``, routed layout of run 024
 
-.. figure:: images/ame_top_compact_slvt.png
+.. figure:: images/ame_top_compact_slvt_run024.png
    :width: 100%
    :alt: Compact layout by threshold voltage
 
@@ -91,7 +260,7 @@ and its spare clusters, all of run 024, whose layout run 026 rebuilt.
 The congestion map of its first global route is
 ``doc/images/ame_top_compact_congestion.png`` (run 023).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 A clean checkout of commit 92705b2, with an empty build folder, built both
@@ -146,7 +315,7 @@ Cycles a 32x32 bi CU                           4,626       4,586
 Cells in the final netlist                     100,000     56,347
 =============================================  ==========  ===============
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 * Hold at FF on the compact layout meets the +10 ps target by 0.5 ps,
@@ -168,10 +337,10 @@ Cells in the final netlist                     100,000     56,347
   the routed layouts alone (``make check-other-settings``), not in its own
   tests.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 Release 1.2 closed the mission's 889 ps at SS with +47.8 ps of setup slack,
@@ -211,13 +380,13 @@ own share of the descriptor, fill and result paths shrinks at 800 ps to
 The figure shows the placement of run 020 by threshold voltage, with the
 SLVT cells that remain after the recovery.
 
-.. figure:: images/ame_top_slvt.png
+.. figure:: images/ame_top_slvt_run020.png
    :width: 100%
    :alt: Placement by threshold voltage
 
    ``ame_top`` placement by threshold voltage, run 020
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 A clean checkout of commit f6d0618, with an empty build folder, built the
@@ -269,7 +438,7 @@ Largest distance from a site to a spare        15 um       14.873 um     14.873 
 cluster centre
 =============================================  ==========  ============  ============
 
-2.3 Contents and views
+3.3 Contents and views
 ----------------------
 
 The release holds the items of release 1.2 (section 3.3) with the grade's
@@ -332,7 +501,7 @@ Folder            Content
                   script, tool notes
 ================  ==========================================================
 
-2.4 Checks that ran
+3.4 Checks that ran
 -------------------
 
 The sign-off command ran every check of section 5.3 on the release 1.3
@@ -362,7 +531,7 @@ pass, and both ended SIGNOFF PASS with 29 checks, their slack within
 two drivers, an opened reserved M7 track, a removed VDD shape and planted
 antenna rules.
 
-2.5 Known limits
+3.5 Known limits
 ----------------
 
 * The limits of release 1.2 (section 3.5) hold, except that the metal-only
@@ -390,10 +559,10 @@ antenna rules.
 * The sign-off's ``sdc`` fault takes about 16 minutes of each whole run of
   the 889 ps grade, and the planted faults run in that configuration only.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.1 had no spare cells, and the revision byte of ``ID`` was a
@@ -423,7 +592,7 @@ from 5,211 to 2,164. The repairs aim at 25 ps of setup slack, and every
 port net is cut back to one buffer after the first global placement
 (runs 013 and 014).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.2 is the design at commit bb43a10. A clean checkout of it, with
@@ -461,7 +630,7 @@ Largest distance from a site to a spare        15 um       14.873 um
 cluster centre
 =============================================  ==========  ===============
 
-3.3 Contents and views
+4.3 Contents and views
 ----------------------
 
 The release holds the items of release 1.0 (section 5.2), with the sleep
@@ -485,7 +654,7 @@ File                           SHA-256
 ``ame_top_FF.spef``            9a2bfdc1b18d32cfc143bc7890c92b4886d59a3a43d1fe1757ea6fe8030fa586
 =============================  ==================================================================
 
-3.4 Checks that ran
+4.4 Checks that ran
 -------------------
 
 The sign-off command ran every check of section 5.3 on the release 1.2
@@ -497,7 +666,7 @@ four-state reset simulation on the RTL and on the final netlist, the power
 check and the view checks. The metal-only change path was rehearsed on a
 copy (run 016) and is not part of the release's function.
 
-3.5 Known limits
+4.5 Known limits
 ----------------
 
 * The limits of release 1.1 (section 4.5) hold, except that setup at SS is
@@ -514,10 +683,10 @@ copy (run 016) and is not part of the release's function.
   antennas before and after a change have not been seen to fail on a bad
   input.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 The power reports of release 1.0 (run 008) showed where the block's power
@@ -542,7 +711,7 @@ macro gate beside its macro's clock pin, M6 keeps a fifth of its capacity
 back at global routing, and hold is repaired to 17 ps before routing
 (run 010).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.1 is the design at commit 385aed6. A clean checkout of it, with
@@ -569,7 +738,7 @@ Flops behind clock gates                       90%         98.6%
 =============================================  ==========  ===============
 
 
-4.3 Contents and views
+5.3 Contents and views
 ----------------------
 
 The release holds the items of release 1.0 (section 5.2), with the sleep
@@ -588,7 +757,7 @@ File                           SHA-256
 ``ame_top_FF.spef``            f6a4f9cadb056b89259ae1220b1c67b65a19761ee7e4d0a2b480ad5a67103a4e
 =============================  ==================================================================
 
-4.4 Checks that ran
+5.4 Checks that ran
 -------------------
 
 The sign-off command ran every check of section 5.3 on the release 1.1
@@ -601,7 +770,7 @@ netlist against the RTL, the four-state reset simulation from all-X with
 both resets and with each reset alone, on the RTL and on the final netlist,
 the power check against the release's targets, and the view checks.
 
-4.5 Known limits
+5.5 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,
@@ -633,10 +802,10 @@ the power check against the release's targets, and the view checks.
   rule.
 * The power reports use the flow's own extraction.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 hands ``ame_top`` to chip integration as a hard macro: the
@@ -653,7 +822,7 @@ That run is run 009 in ``runs/``. Its figures lie within 2% of those that
 run 008, the recorded whole run on the same layout, wrote to
 ``runs/signoff.csv``. The commits after 02bd02a change documents only.
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release holds the following, all built from the repository by
@@ -697,7 +866,7 @@ corners is extracted from the final DEF with the kit's RC rules and the
 sign-off's cut resistances; the kit has one set of rules, so the two files
 are equal.
 
-5.3 Checks that ran
+6.3 Checks that ran
 -------------------
 
 The sign-off command ran every check on the routed block: function (bench,
@@ -715,7 +884,7 @@ the final netlist, the three power reports and the view checks. Each own
 check has a test that shows it failing on a bad input
 (``doc/verification.rst``, section 4).
 
-5.4 Known limits
+6.4 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,

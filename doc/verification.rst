@@ -322,6 +322,10 @@ name, and its renamed GDS equals the        ``tests/test_check_views.py``
 routed layout's
 Each layout fails the other layout's        ``make check-other-settings``,
 outline, utilization and cluster count      ``tests/test_check_floorplan.py``
+Hold-repair cells by stage and cause, with  ``scripts/cell_growth.py``,
+area and leakage, tied to the stage logs    ``tests/test_cell_growth.py``
+Hold path ends by cause, scan link skew,    ``scripts/hold_paths.py``,
+loss per cause between stages               ``tests/test_hold_paths.py``
 Metal-only change keeps cells and places,   ``flow/eco_metal.tcl``,
 one driver a net                            ``make eco-metal-faults`` (run 016)
 Metal-only change keeps the M7              ``flow/eco_metal.tcl``,

@@ -348,3 +348,23 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 49,798; 49,957 (compact)
      - 7,070; 7,105 (compact)
+   * - :doc:`033_signoff`
+     - a0646e6
+     - sign-off, whole, three configurations (PASS), own checks and power checks passed
+     - +30.6 (800 ps); +119.6 (889 ps); +31.1 (compact, 889 ps)
+     - 0
+     - +13.8; +14.0 (compact)
+     - 0 edges
+     - 0
+     - 49,798; 49,957 (compact)
+     - 7,070; 7,105 (compact)
+   * - :doc:`034_rehearsal`
+     - a0646e6
+     - metal-only change on run 033's ame_top layout, sign-off at both grades (PASS)
+     - +30.6 (800 ps); +119.6 (889 ps)
+     - 0
+     - +13.8
+     - -
+     - 0
+     - 49,798
+     - 7,070
