@@ -69,3 +69,33 @@ later stages put cells back:
   inputs of those macros 8 to 14 ps of hold.
 
 The attempt alone leaves 6,186 cells, 1,168 over the target.
+
+4. Worst paths
+==============
+
+The timing read-out of the attempt's final layout (``scripts/timing_readout.tcl``
+on the flow's own extraction, 800 ps). Setup at SS, the ten worst ends all
+at +30.0 to +30.1 ps, the ECO stage's setup target::
+
+    30.0  u_satd/block[0][3][1]$_DFF_P_/QN -> u_satd/sum_half[0][16]$_DFF_P_/D
+    30.0  u_satd/row_res[11]$_DFFE_PP_/QN -> u_satd/block[0][0][13]$_DFF_P_/D
+    30.0  u_satd/block[2][0][14]$_DFF_P_/QN -> u_satd/sum_half[1][14]$_DFF_P_/D
+    30.0  u_satd/row_res[11]$_DFFE_PP_/QN -> u_satd/block[1][1][11]$_DFF_P_/D
+    30.1  u_update/g_list[0].g_divider[2].low[1]$_DFFE_PP_/QN -> u_update/upd_mv[23]$_DFF_P_/D
+    30.1  u_corr/g_lane[0].g_term[0].value[1]$_DFF_P_/QN -> u_update/g_list[0].g_divider[0].partial[38]$_DFFE_PP_/D
+    30.1  u_corr/pixel_y[3]$_DFF_P_/QN -> u_corr/term_t3[1][14]$_DFF_P_/D
+    30.1  u_seq/cu_mv[12]$_DFFE_PP_/QN -> u_sbvec/slope_x[16]$_DFF_P_/D
+    30.1  u_seq/cu_mv[34]$_DFFE_PP_/QN -> u_sbvec/slope_y[17]$_DFF_P_/D
+    30.1  u_seq/cu_wcode$_DFFE_PP_/QN -> u_sbvec/slope_y[16]$_DFF_P_/D
+
+Hold at FF, the five worst ends, all scan links; the first is a link
+between two leaves, captured 36 ps after its launch::
+
+    12.2  u_bipred/held[0][94]$_DFF_P_/QN -> u_bipred/record_word[30]$_DFF_P_/SI
+    14.1  u_satd/row_valid$_DFF_P_/QN -> u_satd/active$_DFFE_PP_/SI
+    14.3  u_corr/g_lane[0].g_term[3].carry_q[6]$_DFF_P_/QN -> u_corr/g_lane[0].g_term[3].sum_q[5]$_DFF_P_/SI
+    14.3  u_interp/g_column[3].u_column/history[4][14]$_DFF_P_/QN -> u_interp/g_column[3].u_column/history[3][14]$_DFF_P_/SI
+    14.3  u_bipred/held[2][111]$_DFF_P_/QN -> u_bipred/held[2][118]$_DFF_P_/SI
+
+The sign-off was not run on this attempt.
+

@@ -73,3 +73,11 @@ them come from the repair on the global routes on paths that the tree's
 repair had left at 20 to 37 ps. The hold cells are BUFx2 and BUFx4, which
 give 11 to 18 ps each at FF, so a path that needs 50 ps takes three to
 five of them.
+
+4. Timing
+=========
+
+The builds of these steps were not kept, and no timing read-out or
+sign-off ran on them. Each step's ECO stage reached its margins (setup
+28 ps, hold 11 ps) in both modes at both corners, which its report
+states.

@@ -111,3 +111,13 @@ BUFx4 chains stood ahead of the split of the record sides' shared write
 data and served both macros of a pair, and the hold cells, with their weak
 drive, serve one input each. This misses the plan's rule that the SRAM
 input hold cells do not grow.
+
+4. Timing
+=========
+
+The final layouts of this run are those of run 033, whose record gives
+their ten worst setup and five worst hold paths on the sign-off's
+parasitics. Before them, ``ame_top``'s clocks, slack and electrical groups
+of the sign-off at 889 ps passed on this build (``signoff run ... --only
+slack,clocks,electrical``: setup +119.6 ps, hold +13.8 ps, 16 of 16 clock
+items). The other steps were judged by their ECO stage's report alone.

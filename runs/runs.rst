@@ -368,3 +368,13 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 49,798
      - 7,070
+   * - :doc:`035_release`
+     - 1d00a38
+     - sign-off, release bars, three configurations on run 033's build (PASS)
+     - +30.6 (800 ps); +119.6 (889 ps); +31.1 (compact, 889 ps)
+     - 0
+     - +13.8; +14.0 (compact)
+     - 0 edges
+     - 0
+     - 49,798; 49,957 (compact)
+     - 7,070; 7,105 (compact)

@@ -22,7 +22,8 @@ The compact layout's pictures are in the release notes.
 
 ## Targets and results
 
-Release 1.5 is the design at commit 1d00a38. The figures come from run 033,
+Release 1.5 is the design at commit 1d00a38; later commits change
+documents and run records only. The figures come from run 033,
 `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit a0646e6
 with an empty build folder, and the own checks and the power check on the
 same build (`runs/033_signoff.rst`). Run 035 passed all three
