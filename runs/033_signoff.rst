@@ -110,6 +110,30 @@ end under +10 ps. The worst hold ends of ``ame_top`` are scan links at
 sign-off the links lost 2.3 ps at the 90th percentile and the register
 paths 4.4 ps.
 
+The hold cells into SRAM inputs by macro, counted from the final DEFs as
+the hold cells in series ahead of each macro input pin (a cell ahead of
+two pins counts for each; a one-off read, not a committed script):
+
+=================  ===========  ===========  ===========  ===========
+Macro              ame_top 1.4  ame_top 1.5  compact 1.4  compact 1.5
+=================  ===========  ===========  ===========  ===========
+``u_org``          95           69           329          170
+``u_rec_a_hi``     130          239          168          678
+``u_rec_a_lo``     177          304          362          660
+``u_rec_b_hi``     131          240          117          551
+``u_rec_b_lo``     174          283          239          540
+``u_ref_l0_even``  451          202          96           216
+``u_ref_l0_odd``   439          272          56           94
+``u_ref_l1_even``  452          227          63           55
+``u_ref_l1_odd``   438          217          47           45
+Total              2,487        2,053        1,477        3,009
+=================  ===========  ===========  ===========  ===========
+
+On ``ame_top`` the reference and original macros fell and the record
+macros rose; on the derivative the record macros rose about threefold.
+The plan's rule that these do not grow is missed on the record macros of
+both layouts (release notes, known limits).
+
 4. Worst paths
 ==============
 
