@@ -324,8 +324,14 @@ Each layout fails the other layout's        ``make check-other-settings``,
 outline, utilization and cluster count      ``tests/test_check_floorplan.py``
 Hold-repair cells by stage and cause, with  ``scripts/cell_growth.py``,
 area and leakage, tied to the stage logs    ``tests/test_cell_growth.py``
+Hold-repair cells in series ahead of each   ``scripts/cell_growth.py``,
+macro input pin                             ``tests/test_cell_growth.py``
 Hold path ends by cause, scan link skew,    ``scripts/hold_paths.py``,
 loss per cause between stages               ``tests/test_hold_paths.py``
+SRAM clocks, hold, write, enable and read   ``scripts/sram_paths.py``,
+paths by macro                              ``tests/test_sram_paths.py``
+Port registers and port paths of two        ``scripts/tree_paths.py``,
+builds at the tree's stage                  ``tests/test_tree_paths.py``
 Metal-only change keeps cells and places,   ``flow/eco_metal.tcl``,
 one driver a net                            ``make eco-metal-faults`` (run 016)
 Metal-only change keeps the M7              ``flow/eco_metal.tcl``,
@@ -357,6 +363,16 @@ checks are seen to fail on spares put to use with tied inputs, on a spare
 input on a supply, on a spare tied by another cluster's tie, on a missing
 cluster or kind, on a distance over the limit, on a spare flop on a chain,
 on a removed revision partner and on a wrong revision byte.
+
+A hold-repair cell counts into the SRAM inputs when any path from its
+output through combinational cells reaches an input pin of a macro, even
+where the same net also feeds a scan link. Only the other cells are sorted
+by their chain of hold cells into scan links, ports and register paths.
+The series ahead of a macro pin counts the hold-repair cells met walking
+back from the pin through buffers, inverters and delay cells, so a cell
+ahead of several pins counts once for each. The count fails on a macro pin
+of unknown direction, on a macro with no pin on a net, on a layout without
+macros and on a loop ahead of a pin.
 
 The power check holds the three power reports to the specification's
 ratios of standard-cell power and to the release 1.1 targets of the block

@@ -12,13 +12,12 @@ What each name means, from the flow scripts and the stage logs:
   clkbuf_*          clock tree buffers (4_1_cts.log, CTS-0018)
   free_clock_*      always-on clock root and delay chain (cts_prepare.tcl,
                     cts_repair.tcl)
+  sram_clock_*      taps and repeaters of the SRAM clock branches
+                    (cts_repair.tcl)
   ICG* added        clock gates that the tree added
   hold*             hold buffers of each repair_timing (RSZ-0032 in the
-                    floorplan, cts and grt logs) and of the ECO stage. By
-                    where their chain of hold buffers leads, first match:
-                    an SRAM macro input, a scan flop's SI, a port (the chain
-                    starts at an input port or its buffer, or ends at an
-                    output port or its buffer), else register to register.
+                    floorplan, cts and grt logs) and of the ECO stage, by
+                    cause as below
   rebuffer*         setup repair buffers (repair rows "b"), and in the
                     place stage the design-rule buffering of timing-driven
                     global placement (3_3_place_gp.log); only the stage DEFs
@@ -40,6 +39,21 @@ Stages: with --eco-report the cells that the ECO stage added count for
 "eco", the rest for "before eco". With --stage-def a cell counts for the
 first stage from which it stands in every later DEF, else for "after" the
 last; the names' numbers alone do not say where a stage ends.
+
+Cause of a hold buffer: it counts into SRAM macro inputs if any path from
+its output through combinational cells reaches an input pin of a macro
+(fakeram*). Flops, latches, clock gates, macros and output ports end a
+path. Else its chain of hold buffers decides, first match: a scan flop's SI,
+a port (the chain starts at an input port or its buffer, or ends at an
+output port or its buffer), else register to register. The launch register
+of a macro is mostly a scan flop that also drives the next flop's SI, and
+setup buffers or logic may stand between a hold buffer and the macro pin,
+so the macro path is tried first and whole.
+
+Series ahead of the macros: for every macro input pin but clk, the
+hold-repair cells met walking back from the pin through buffers, inverters
+and delay cells (BUF*, INV*, HB*). A cell ahead of two pins counts for
+each. The walk stops at any other cell or a port, and fails on a loop.
 
 Hold-repair cells (--stage-log): a buffer or delay cell (BUF*, HB*) named
 hold<N> that first stands in a stage's DEF, tied to the RSZ-0032 lines of
@@ -66,9 +80,12 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L", "rd_out"}
+MACRO_INPUTS = {"clk", "we_in", "ce_in", "addr_in", "wd_in"}
+MACRO_CLOCK = "clk"
 PHYSICAL = [("tap and end cap cells", re.compile(r"^TAPCELL")), ("fill cells", re.compile(r"^FILLER")),
             ("decap cells", re.compile(r"^DECAP"))]
 MACRO = re.compile(r"^fakeram")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG|fakeram)")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 DELAY = re.compile(r"^(BUF|HB)")
 HOLD_NAME = re.compile(r"hold\d+$")
@@ -81,7 +98,12 @@ SCAN_ENABLE = "scan_en"
 CLOCK_BUFFERS = ("clock tree", "tree buffers and inverters (clkbuf_*)")
 CLOCK_ROOT = ("clock tree", "always-on root and delay chain (free_clock_*)")
 CLOCK_GATES = ("clock tree", "clock gates added (ICG*)")
+SRAM_CLOCK = ("clock tree", "SRAM clock taps and branches (sram_clock_*)")
 HOLD_CAUSES = ["into SRAM macro inputs", "on scan links (SI)", "at ports", "register to register, other"]
+CAUSE_RULE = ("SRAM if any path from the cell's output through combinational cells reaches a macro input "
+              "pin, else by its chain of hold buffers: SI, port, register to register")
+SERIES_RULE = ("hold-repair cells walking back from each macro input pin but clk through BUF*, INV* and HB* "
+               "cells, a cell ahead of two pins counted for each")
 SETUP_REBUFFER = ("setup repair", "rebuffer (rebuffer*)")
 ANY_REBUFFER = ("setup repair", "rebuffer* (placement's buffers included)")
 REMAP = ("setup repair", "logic rebuilt (remap*)")
@@ -98,11 +120,12 @@ SCAN_EN_TREE = ("scan", "scan_en tree buffers")
 TIES = ("tie cells", "one tie per load (TIEHI/TIELO)")
 SPARES = ("spares and revision cells", "spare cluster cells (spare_*)")
 REVISION = ("spares and revision cells", "revision cells (u_apb/u_revision/*)")
-KINDS = ([CLOCK_BUFFERS, CLOCK_ROOT, CLOCK_GATES] + [("hold buffers", c) for c in HOLD_CAUSES]
+KINDS = ([CLOCK_BUFFERS, CLOCK_ROOT, SRAM_CLOCK, CLOCK_GATES] + [("hold buffers", c) for c in HOLD_CAUSES]
          + [SETUP_REBUFFER, REMAP, SPLIT, CLONE, PLACE_REBUFFER, LOAD_SLEW, INPUTS, OUTPUTS, PORT_BUFFERS,
             SCAN_PORTS, SCAN_EN_BUFFER, SCAN_EN_TREE, TIES, SPARES, REVISION])
 GROUPS = list(dict.fromkeys(group for group, _ in KINDS)) + ["other"]
 NAMED = [(CLOCK_BUFFERS, r"clkbuf_"), (CLOCK_ROOT, r"free_clock_(root|delay_\d+)$"),
+         (SRAM_CLOCK, r"sram_clock_(tap|branch_\d+)_\d+$"),
          (SCAN_PORTS, r"scan_(in|out)_buffer_\d+$"), (SCAN_EN_BUFFER, r"scan_en_buffer$"),
          (INPUTS, r"input\d+$"), (OUTPUTS, r"output\d+$"), (PORT_BUFFERS, r"port_buffer_\d+$"),
          (SPARES, r"spare_\d+_\d+_"), (REVISION, r"u_apb/u_revision/")]
@@ -117,6 +140,14 @@ class InputError(Exception):
 def plain(name):
     """Instance and net names without the escapes of Verilog and DEF."""
     return name.strip().lstrip("\\").replace("\\", "")
+
+
+def base_pin(pin):
+    return pin.split("[")[0]
+
+
+def is_output(pin):
+    return base_pin(pin) in OUTPUT_PINS
 
 
 class Layout:
@@ -137,14 +168,14 @@ class Layout:
         for name, pins in self.pins.items():
             for pin, nets in pins.items():
                 for net in nets:
-                    if pin in OUTPUT_PINS:
+                    if is_output(pin):
                         self.driver[net] = name
                     else:
                         self.loads[net].append((name, pin))
         return self
 
     def net(self, name, output):
-        pins = [n for p, n in self.pins.get(name, {}).items() if (p in OUTPUT_PINS) == output and n]
+        pins = [n for p, n in self.pins.get(name, {}).items() if is_output(p) == output and n]
         return pins[0][0] if pins else None
 
 
@@ -197,9 +228,27 @@ def read_verilog(path):
         target[name] = master
         layout.pins[name] = {pin: [plain(n) for n in nets.strip("{} ").split(",") if n.strip() and "'" not in n]
                              for pin, nets in PIN.findall(pins)}
+        if MACRO.match(master):
+            layout.pins[name] = macro_bits(path, name, PIN.findall(pins))
     if not layout.cells:
         raise InputError(f"{path}: no cells in module {layout.design}")
     return layout
+
+
+def macro_bits(path, name, connections):
+    """A macro's pins bit by bit, named as in the DEF (addr_in[7]), so that
+    the series of each macro pin reads the same from either file."""
+    pins = {}
+    for pin, nets in connections:
+        if not nets.startswith("{"):
+            pins[pin] = [plain(nets)] if nets.strip() and "'" not in nets else []
+            continue
+        bits = nets.strip("{} ").split(",")
+        for index, net in enumerate(bits):
+            if ":" in net:
+                raise InputError(f"{path}: part select {net.strip()} on pin {pin} of macro {name}")
+            pins[f"{pin}[{len(bits) - 1 - index}]"] = [plain(net)] if "'" not in net else []
+    return pins
 
 
 def def_section(text, path, name):
@@ -364,9 +413,85 @@ class Liberty:
 # ---------------------------------------------------------------------------
 # Kinds
 # ---------------------------------------------------------------------------
-def hold_cause(final, hold, name):
-    """Cause of a hold buffer by where its chain of hold buffers leads: an
-    SRAM input, a scan input (SI), a port or its buffer, or anything else."""
+def macro_inputs(final):
+    """Input pins of each macro with their nets, clk included."""
+    macros = {}
+    for name, master in final.cells.items():
+        if not MACRO.match(master):
+            continue
+        pins = final.pins.get(name, {})
+        if not pins:
+            raise InputError(f"{final.path}: macro {name} ({master}) has no pin on a net")
+        unknown = sorted(p for p in pins if base_pin(p) not in MACRO_INPUTS and not is_output(p))
+        if unknown:
+            raise InputError(f"{final.path}: pin {unknown[0]} of macro {name} ({master}) is neither a known "
+                             f"input ({', '.join(sorted(MACRO_INPUTS))}) nor an output")
+        macros[name] = [(pin, nets[0]) for pin, nets in pins.items() if not is_output(pin) and nets]
+    if not macros:
+        raise InputError(f"{final.path}: no SRAM macro (fakeram*): neither the SRAM cause of hold cells "
+                         f"nor their series ahead of the macros can be counted")
+    return macros
+
+
+def macro_reach(final, macros):
+    """Nets from which a path through combinational cells reaches a macro
+    input, found in one walk back from every macro input pin."""
+    reach, queue = set(), [net for pins in macros.values() for _, net in pins]
+    while queue:
+        net = queue.pop()
+        if net in reach:
+            continue
+        reach.add(net)
+        driver = final.driver.get(net)
+        if driver is None or SEQUENTIAL.match(final.cells[driver]):
+            continue
+        queue.extend(n for pin, nets in final.pins[driver].items() if not is_output(pin) for n in nets)
+    return reach
+
+
+def macro_series(final, macros, repair):
+    """Hold-repair cells in series ahead of each macro input pin but clk."""
+    ahead, met = {}, set()
+
+    def count_ahead(macro, pin, net):
+        chain, seen = [], set()
+        while net not in ahead:
+            driver = final.driver.get(net)
+            if driver is None or not BUFFER.match(final.cells[driver]):
+                ahead[net] = 0
+                break
+            if driver in seen:
+                raise InputError(f"{final.path}: the walk back from pin {pin} of macro {macro} "
+                                 f"meets a loop at {driver}")
+            seen.add(driver)
+            met.add(driver)
+            chain.append((net, driver))
+            net = final.net(driver, False)
+        total = ahead[net]
+        for net, driver in reversed(chain):
+            total += driver in repair
+            ahead[net] = total
+        return total
+
+    rows = []
+    for macro, pins in sorted(macros.items()):
+        counts = {pin: count_ahead(macro, pin, net) for pin, net in pins if base_pin(pin) != MACRO_CLOCK}
+        most = max(counts, key=lambda pin: (counts[pin], pin), default=None)
+        largest = counts[most] if most else 0
+        rows.append({"macro": macro, "master": final.cells[macro], "input_pins": len(counts),
+                     "pins_with_hold": sum(1 for n in counts.values() if n), "series": sum(counts.values()),
+                     "largest": largest, "largest_pin": most if largest else None})
+    total = {key: sum(row[key] for row in rows) for key in ("input_pins", "pins_with_hold", "series")}
+    total.update(largest=max(row["largest"] for row in rows), cells=len(met & repair))
+    return {"rule": SERIES_RULE, "macros": rows, "total": total}
+
+
+def hold_cause(final, hold, name, reach):
+    """Cause of a hold buffer: an SRAM input if its output reaches one, else
+    by where its chain of hold buffers leads: a scan input (SI), a port or
+    its buffer, or anything else."""
+    if any(net in reach for pin, nets in final.pins[name].items() if is_output(pin) for net in nets):
+        return HOLD_CAUSES[0]
     ends, nets, queue, seen = [], [], [name], {name}
     while queue:
         net = final.net(queue.pop(), True)
@@ -390,8 +515,6 @@ def hold_cause(final, hold, name):
     def at_port(cell, side):
         net = final.net(cell, side == "output")
         return bool(BUFFER.match(final.cells[cell])) and final.ports.get(net) == side
-    if any(MACRO.match(final.cells[cell]) for cell, _ in ends):
-        return HOLD_CAUSES[0]
     if any(pin == "SI" for _, pin in ends):
         return HOLD_CAUSES[1]
     if (final.ports.get(start) == "input" or (first is not None and at_port(first, "input"))
@@ -507,6 +630,9 @@ def count(synth, final, eco=None, stages=(), logs=None, liberty=None):
         raise InputError(f"ECO report: {len(missing)} added cells not in the final layout, such as {missing[0]}")
     final.graph()
     hold = {n for n in added if re.match(r"hold\d+$", n)}
+    macros = macro_inputs(final)
+    reach = macro_reach(final, macros)
+    series = macro_series(final, macros, {n for n in hold if DELAY.match(final.cells[n])})
     scan_tree = scan_enable_tree(final)
     split = any(label == "place" for label, _ in stages)
     rows = collections.OrderedDict((ANY_REBUFFER if kind == SETUP_REBUFFER and not split else kind,
@@ -519,7 +645,7 @@ def count(synth, final, eco=None, stages=(), logs=None, liberty=None):
         if final.cells[name].startswith("ICG"):
             return CLOCK_GATES
         if name in hold:
-            return ("hold buffers", hold_cause(final, hold, name))
+            return ("hold buffers", hold_cause(final, hold, name, reach))
         if name in scan_tree:
             return SCAN_EN_TREE
         if re.match(r"rebuffer\d+$", name):
@@ -571,7 +697,8 @@ def count(synth, final, eco=None, stages=(), logs=None, liberty=None):
     beside["standard cells of the final layout"] = dict({"count": len(standard)}, **figures(standard))
     repair = None
     if logs:
-        repair = hold_repair(synth, final, eco, stages, logs, lambda n: hold_cause(final, hold, n), liberty)
+        repair = hold_repair(synth, final, eco, stages, logs, lambda n: hold_cause(final, hold, n, reach),
+                             liberty)
     hold_stages = collections.Counter()
     for k in kinds:
         if k["group"] == "hold buffers":
@@ -588,7 +715,9 @@ def count(synth, final, eco=None, stages=(), logs=None, liberty=None):
         "hold_by_stage": in_order(hold_stages) if (eco is not None or stages) else None,
         "physical_only": physical,
         "stages": order[:-1],
+        "hold_cause_rule": CAUSE_RULE,
         "hold_repair": repair,
+        "macro_series": series,
         "beside_hold": beside,
     }
 
@@ -654,6 +783,20 @@ def table(result):
                      "final": "stand in the final layout only"}.get(label, "stand in the stage's DEF")
             logged = "no log" if entry["logged"] is None else f"{entry['logged']:,} inserted by the log"
             lines.append(f"{label}: {logged}, {entry['new']:,} {where}")
+    lines.append("cause: " + result["hold_cause_rule"])
+
+    # Hold-repair cells in series ahead of the macros
+    series = result["macro_series"]
+    lines.append("")
+    lines.append(f"{'hold-repair cells in series ahead of each macro':<52} {'inputs':>8} {'with hold':>10} "
+                 f"{'in series':>10} {'most on one':>12}")
+    for entry in series["macros"] + [dict(series["total"], macro="total")]:
+        indent = "" if entry["macro"] == "total" else "  "
+        lines.append(f"{indent}{entry['macro']:<{52 - len(indent)}} {entry['input_pins']:>8,} "
+                     f"{entry['pins_with_hold']:>10,} {entry['series']:>10,} {entry['largest']:>12,}"
+                     + (f"  {entry['largest_pin']}" if entry.get("largest_pin") else ""))
+    lines.append(f"hold-repair cells ahead of a macro pin, each once: {series['total']['cells']:,}")
+    lines.append("series: " + series["rule"])
 
     # Other kinds beside hold
     lines.append("")

@@ -4,6 +4,7 @@
 import gzip
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -396,3 +397,133 @@ def test_hold_repair_fails_on_a_bad_input(staged, case):
     assert done.stderr.startswith("cell_growth: ")
     assert STAGED_MESSAGES[case] in done.stderr
     assert done.stdout == ""
+
+
+# ------------------------------------------------------------------------------
+# Hold cells ahead of the SRAM macros
+# ------------------------------------------------------------------------------
+# A third scan flop, a write enable through a gate, write data and a second
+# macro. hold15 drives flop s's SI and, through rebuffer16 and the gate _14_,
+# the write enable; hold18 stands ahead of both write data pins, hold5 ahead
+# of a pin of each macro.
+SYNTH_WIDE = dict(SYNTH, **{
+    "u_r/s$_DFF_P_": ("DFFHQNx1_ASAP7_75t_L", {"CLK": "clk", "D": "n_or", "QN": "q3"}),
+    "_14_": ("AND2x2_ASAP7_75t_L", {"A": "q2", "B": "q1", "Y": "n_we"}),
+    "u_m/u_ram": ("fakeram_256x64", {"clk": "clk", "addr_in": ["n_or", "q2"], "we_in": "n_we",
+                                     "wd_in": ["q1", "q1"], "rd_out": ["r0"]}),
+    "u_n/u_ram": ("fakeram_256x64", {"clk": "clk", "addr_in": ["n_or", "n_or"], "rd_out": ["r1"]}),
+})
+WIDE_ADDED = {
+    "hold15": ("BUFx2_ASAP7_75t_L", {"A": "q2", "Y": "h15"}),
+    "rebuffer16": ("BUFx2_ASAP7_75t_L", {"A": "h15", "Y": "n_rb16"}),
+    "hold18": ("BUFx2_ASAP7_75t_L", {"A": "q1", "Y": "h18"}),
+    "hold19": ("BUFx4_ASAP7_75t_L", {"A": "h18", "Y": "wd1"}),
+    "rebuffer20": ("BUFx2_ASAP7_75t_L", {"A": "h18", "Y": "wd0"}),
+}
+FINAL_WIDE = dict(FINAL, **WIDE_ADDED, **{
+    "u_r/s$_DFF_P_": ("SDFHx1_ASAP7_75t_L", {"CLK": "clk_l", "D": "n_or", "QN": "q3", "SI": "h15", "SE": "se1"}),
+    "_14_": ("AND2x2_ASAP7_75t_L", {"A": "n_rb16", "B": "q1", "Y": "n_we"}),
+    "u_m/u_ram": ("fakeram_256x64", {"clk": "gclk", "addr_in": ["addr0", "q2"], "we_in": "n_we",
+                                     "wd_in": ["wd1", "wd0"], "rd_out": ["r0"]}),
+    "u_n/u_ram": ("fakeram_256x64", {"clk": "gclk", "addr_in": ["addr0", "n_or"], "rd_out": ["r1"]}),
+})
+
+
+def with_cell(cells, name, master=None, **pins):
+    master = master or cells[name][0]
+    return dict(cells, **{name: (master, dict(cells[name][1], **pins))})
+
+
+@pytest.fixture
+def wide(tmp_path):
+    (tmp_path / "synth.v").write_text(verilog(SYNTH_WIDE))
+    (tmp_path / "final.v").write_text(verilog(FINAL_WIDE))
+    (tmp_path / "final.def").write_text(def_file(FINAL_WIDE, PHYSICAL))
+
+    # The write enable off the macro: hold15 ends on a scan link only
+    (tmp_path / "no_we.v").write_text(verilog(with_cell(FINAL_WIDE, "u_m/u_ram", we_in="q3")))
+
+    # Bad inputs
+    (tmp_path / "unknown_pin.v").write_text(verilog(FINAL_WIDE).replace(".rd_out({r1})", ".dout({r1})"))
+    (tmp_path / "part_select.v").write_text(verilog(FINAL_WIDE).replace("{addr0, q2}", "{bus[1:0]}"))
+    unconnected = dict(FINAL_WIDE, **{"u_n/u_ram": ("fakeram_256x64", {})})
+    (tmp_path / "unconnected.def").write_text(def_file(unconnected, PHYSICAL))
+    looped = with_cell(with_cell(FINAL_WIDE, "hold19", A="n_loop"), "rebuffer20", A="wd1", Y="n_loop")
+    (tmp_path / "loop.v").write_text(verilog(looped))
+    (tmp_path / "no_macro.v").write_text(verilog({n: c for n, c in FINAL_WIDE.items() if "u_ram" not in n}))
+    return tmp_path
+
+
+def wide_run(build, final, *extra):
+    option = "--def" if str(final).endswith(".def") else "--netlist"
+    return run("--synth", build / "synth.v", option, build / final, *extra)
+
+
+def test_a_path_to_a_macro_wins_over_a_scan_link(wide):
+    done = wide_run(wide, "final.v", "--json")
+    assert done.returncode == 0, done.stderr
+    result = json.loads(done.stdout)
+    kinds = counts(result)
+    assert kinds["into SRAM macro inputs"] == 4                     # hold5, hold15, hold18, hold19
+    assert kinds["on scan links (SI)"] == 2                         # hold3, hold4
+    assert kinds["at ports"] == 2 and kinds["register to register, other"] == 1
+    assert result["hold_cause_rule"].startswith("SRAM if any path")
+
+    # hold15's chain of hold buffers ends at an SI and a setup buffer
+    kinds = counts(json.loads(wide_run(wide, "no_we.v", "--json").stdout))
+    assert kinds["into SRAM macro inputs"] == 3
+    assert kinds["on scan links (SI)"] == 3
+
+
+def test_series_ahead_of_each_macro(wide):
+    result = json.loads(wide_run(wide, "final.v", "--json").stdout)
+    series = result["macro_series"]
+    rows = {row["macro"]: row for row in series["macros"]}
+    assert rows["u_m/u_ram"] == {"macro": "u_m/u_ram", "master": "fakeram_256x64", "input_pins": 5,
+                                 "pins_with_hold": 3, "series": 4, "largest": 2, "largest_pin": "wd_in[1]"}
+    assert rows["u_n/u_ram"] == {"macro": "u_n/u_ram", "master": "fakeram_256x64", "input_pins": 2,
+                                 "pins_with_hold": 1, "series": 1, "largest": 1, "largest_pin": "addr_in[1]"}
+    assert series["total"] == {"input_pins": 7, "pins_with_hold": 4, "series": 5, "largest": 2, "cells": 3}
+    from_def = json.loads(wide_run(wide, "final.def", "--json").stdout)
+    assert from_def["macro_series"] == series
+
+
+def test_series_table(wide):
+    done = wide_run(wide, "final.v")
+    assert done.returncode == 0, done.stderr
+    lines = done.stdout.splitlines()
+    start = next(i for i, line in enumerate(lines) if line.startswith("hold-repair cells in series"))
+    assert lines[start + 1].split() == ["u_m/u_ram", "5", "3", "4", "2", "wd_in[1]"]
+    assert lines[start + 2].split() == ["u_n/u_ram", "2", "1", "1", "1", "addr_in[1]"]
+    assert lines[start + 3].split() == ["total", "7", "4", "5", "2"]
+    assert "hold-repair cells ahead of a macro pin, each once: 3" in done.stdout
+    assert any(line.startswith("cause: SRAM if any path") for line in lines)
+
+
+WIDE_BAD = {
+    "macro pin of no known direction": ("unknown_pin.v",
+                                        "pin dout[0] of macro u_n/u_ram (fakeram_256x64) is neither"),
+    "part select on a macro pin": ("part_select.v", "part select bus[1:0] on pin addr_in of macro u_m/u_ram"),
+    "macro on no net": ("unconnected.def", "macro u_n/u_ram (fakeram_256x64) has no pin on a net"),
+    "loop ahead of a macro pin": ("loop.v", "meets a loop at"),
+    "no macro": ("no_macro.v", "no SRAM macro (fakeram*)"),
+}
+
+
+@pytest.mark.parametrize("case", sorted(WIDE_BAD))
+def test_series_fails_on_a_bad_input(wide, case):
+    final, message = WIDE_BAD[case]
+    done = wide_run(wide, final)
+    assert done.returncode == 2
+    assert done.stderr.startswith("cell_growth: ")
+    assert message in done.stderr
+    assert done.stdout == ""
+
+
+def test_sram_clock_branches_are_clock_tree():
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import cell_growth
+    kinds = [kind for name in ("sram_clock_tap_0", "sram_clock_branch_3_1")
+             for kind, pattern in cell_growth.NAMED if re.match(pattern, name)]
+    assert kinds == [cell_growth.SRAM_CLOCK, cell_growth.SRAM_CLOCK]
+    assert cell_growth.SRAM_CLOCK[0] == "clock tree"
