@@ -138,6 +138,56 @@ hold-paths: $(foreach stage,$(HOLD_STAGES),$(BUILD)/$(stage).odb)
 	python3 scripts/hold_paths.py $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(HOLD_DIR)/$(stage)_func.tsv,$(HOLD_DIR)/$(stage)_shift.tsv) \
 	    | tee $(HOLD_DIR)/hold_paths.txt
 
+# SRAM macro clocks and paths by macro at a stage (SRAM_STAGE, final on the
+# extraction, cts on estimated wires): setup at SS at
+# both grades' periods, hold at FF in both modes, clock arrivals at both
+# corners, and the hold cells that an earlier macro clock would leave
+# unneeded (SRAM_TARGET is the hold slack wanted), for example
+#   make sram-paths READOUT_SPEF_SLOW=build/signoff/ame_top/parasitics/SS.spef
+SRAM_STAGE    ?= final
+SRAM_DIR      ?= $(BUILD)/sram_$(SRAM_STAGE)
+SRAM_TARGET   ?= 27
+SRAM_SESSIONS  = slow_889 slow_800 fast_func fast_shift
+
+.PHONY: sram-paths
+sram-paths: $(BUILD)/$(SRAM_STAGE).odb
+	rm -rf $(SRAM_DIR) && mkdir -p $(SRAM_DIR)
+	for session in $(SRAM_SESSIONS); do \
+	  corner=$${session%_*}; part=$${session#*_}; mode=func; period=$$part; \
+	  case $$part in func|shift) mode=$$part; period=$(READOUT_PERIOD_PS);; esac; \
+	  spef=$$([ $$corner = slow ] && echo $(READOUT_SPEF_SLOW) || echo $(READOUT_SPEF_FAST)); \
+	  test $(SRAM_STAGE) = final || spef=; \
+	  libs=$$([ $$corner = slow ] && echo "$(READOUT_LIBS_slow)" || echo "$(READOUT_LIBS_fast)"); \
+	  env READOUT_CORNER=$$corner SRAM_MODE=$$mode READOUT_ODB=$(BUILD)/$(SRAM_STAGE).odb READOUT_SPEF=$$spef \
+	      PLATFORM_DIR=$(PLATFORM_DIR) \
+	      READOUT_LIBS="$$libs" CLK_PERIOD_PS=$$period SRAM_OUT=$(SRAM_DIR)/$$session.tsv \
+	      $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/sram_readout.tcl \
+	      > $(SRAM_DIR)/$$session.log 2>&1 || { tail -20 $(SRAM_DIR)/$$session.log; exit 1; }; \
+	done
+	python3 scripts/sram_paths.py $(foreach session,$(SRAM_SESSIONS),--session $(session)=$(SRAM_DIR)/$(session).tsv) \
+	    --target $(SRAM_TARGET) --title $(LAYOUT) --json $(SRAM_DIR)/sram_paths.json > $(SRAM_DIR)/sram_paths.txt
+	cat $(SRAM_DIR)/sram_paths.txt
+
+# Port registers against the register mean, port, scan_out and worst setup
+# paths and clock slew at SS on estimated wires, at the tree's stage, beside
+# another build of the same netlist, for example
+#   make tree-paths TREE_BASE=/var/cache/other/ame_top/cts.odb
+TREE_STAGE ?= cts
+TREE_DIR   ?= $(BUILD)/tree
+
+.PHONY: tree-paths
+tree-paths: $(BUILD)/$(TREE_STAGE).odb
+	test -n "$(TREE_BASE)" || { echo "tree-paths: TREE_BASE names no database to compare with"; exit 1; }
+	rm -rf $(TREE_DIR) && mkdir -p $(TREE_DIR)
+	for side in base new; do \
+	  odb=$$([ $$side = base ] && echo $(TREE_BASE) || echo $(BUILD)/$(TREE_STAGE).odb); \
+	  env TREE_LIBS="$(READOUT_LIBS_slow)" TREE_ODB=$$odb TREE_SPEF= TREE_OUT=$(TREE_DIR)/$$side.tsv \
+	      CLK_PERIOD_PS=$(READOUT_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/tree_readout.tcl \
+	      > $(TREE_DIR)/$$side.log 2>&1 || { tail -20 $(TREE_DIR)/$$side.log; exit 1; }; \
+	done
+	python3 scripts/tree_paths.py --base $(TREE_DIR)/base.tsv --new $(TREE_DIR)/new.tsv | tee $(TREE_DIR)/tree_paths.txt
+
 # Setup paths by family and cause at a stage: place (estimated wires, ideal
 # clocks), cts (estimated wires, built tree) or final (the flow's extraction),
 # for example make path-families FAMILY_STAGE=place
