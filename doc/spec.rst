@@ -1214,3 +1214,114 @@ On each layout the hold-repair cells must be at most half of release
 standard-cell area, leakage and full-load standard-cell power must each
 fall below release 1.4's, and every target of sections 7 to 10 holds as
 before.
+
+12. SRAM clock schedule
+=======================
+
+Release 1.6 keeps release 1.5's RTL, synthesized netlist (SHA-256
+``4ba0df570fed``), outlines, macro rows, pins, power grid, M7
+reservation, spare grid, revision cells, scan order, repair margins by
+class and hold cells, and changes both layouts from the clock tree
+onwards. The macros ask 50 ps of hold at every input at every corner (their
+view is typical only), and release 1.5 clocked each macro at about the
+time of the registers that launch into it, so the hold repair put one to
+five cells ahead of most macro inputs. Release 1.6 clocks the nine macros
+early, so that the clock meets that hold instead of cells. The registers
+that launch into the macros keep their clocks.
+
+12.1 Counting rule
+------------------
+
+A hold-repair cell counts as an SRAM input cell when it lies on any path
+to a macro input pin, through any logic but flops, latches, clock gates
+and macros. A launch register is usually a scan flop whose output also
+feeds the next flop of its chain, so a cell on that shared wire counts
+here. The series count of a macro is the sum over its input pins of the
+hold-repair cells in series ahead of the pin, walking back through
+buffers, inverters and hold cells, so a cell ahead of two pins counts for
+each. ``make cell-growth`` gives both counts. Releases 1.4 and 1.5 under
+this rule are given in the table (run 036).
+
+=================================  ===============  ===============
+SRAM input cells                   ``ame_top``      ``ame_top_compact``
+=================================  ===============  ===============
+Release 1.4                        2,511            4,485
+Release 1.5                        1,827            2,937
+Release 1.6 target, a quarter      456              734
+Release 1.5 series count           4,139            3,813
+=================================  ===============  ===============
+
+12.2 Amounts
+------------
+
+The amount of a macro is its launch registers' mean clock arrival less
+its own, at FF on the tree's stage, each the mean of the early and the
+late arrival. Each macro's amount is derived from release 1.5's routed
+layouts on the sign-off's parasitics (run 036): the hold slack that each
+input pin would have without its hold-repair cells, the early shift that
+brings 95% of the pins to the 27 ps that the SRAM class is repaired to,
+and the amount that release 1.5 had. Under the derate of 5% the clock
+paths that a macro and its launch registers do not share lose hold, so the
+flow adds 5% of both unshared paths to each amount. A branch of buffers
+and wire is slower at SS than at FF, so the schedule also gives the
+amount at SS that the same branch gives on the tree's stage. That figure
+comes off the setup of the write paths and of the gate's enable path.
+Without their hold cells the write paths keep 212 ps or more at SS at
+800 ps on ``ame_top`` (264 ps on the derivative), and the enable paths
+204 ps or more.
+
+=================  ==========  ==========  ==========  ==========
+Macro              ``ame_top``             ``ame_top_compact``
+-----------------  ----------------------  ----------------------
+\                  FF          SS          FF          SS
+=================  ==========  ==========  ==========  ==========
+``u_org``          53                      52
+``u_rec_a_hi``     68                      71
+``u_rec_a_lo``     66                      70
+``u_rec_b_hi``     69                      70
+``u_rec_b_lo``     71                      68
+``u_ref_l0_even``  56                      68
+``u_ref_l0_odd``   55                      73
+``u_ref_l1_even``  54                      69
+``u_ref_l1_odd``   53                      64
+=================  ==========  ==========  ==========  ==========
+
+12.3 Branches
+-------------
+
+Each macro gate takes its clock from a branch of its own, built after the
+tree (``flow/cts_repair.tcl``). A tap buffer stands beside the driver of
+a tree net and feeds a chain of repeaters, one every 80 um along an L
+from the tap to the gate, which stands beside the macro's clock pin. The
+tap of a net is shared by every branch that leaves it, so a tree net
+takes one input pin of load. The search starts from the net ahead of the
+register leaf nearest the macro and climbs one tree level at a time while
+the amount falls short, up to the core gate's output, so the macro is
+clocked from the lowest node that gives its amount, and behind the core
+sleep gate with ``scan_en`` as its gate's test enable as before. The
+gates are sized for the macro's 25 fF clock pin. The macro clocks no
+longer load the upper tree with long wires, which release 1.5's gates
+did. The derivative's step that moves late gates and leaves up the tree
+runs first, so a macro whose launch registers it moved is scheduled
+against their new arrival.
+
+============================  ================================
+Item                          Setting
+============================  ================================
+Tap buffer                    BUFx4f
+Repeaters                     BUFx12f, one every 80 um
+Macro gates                   ICGx5
+============================  ================================
+
+12.4 Targets
+------------
+
+On each layout the SRAM input cells must be at most a quarter of release
+1.5's under the rule of section 12.1, and every macro's series count must
+fall below release 1.5's. All hold-repair cells, their area and their
+leakage must fall below release 1.5's (4,391, 374.9 um2 and 6.17 uW on
+``ame_top``, 5,407, 468.8 um2 and 4.31 uW on the derivative), and so must
+the final standard-cell area, leakage and full-load standard-cell power.
+The branch cells count in the clock tree, which is reported beside release
+1.5's 645 and 689 cells. Every target of sections 7 to 11 holds as
+before.

@@ -378,3 +378,13 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 49,798; 49,957 (compact)
      - 7,070; 7,105 (compact)
+   * - :doc:`036_sram_first_read`
+     - c1df20e
+     - read-out of release 1.5's SRAM clocks and paths on run 033's build, both layouts
+     - -
+     - -
+     - +13.8; +14.0 (compact)
+     - -
+     - -
+     - 49,798; 49,957 (compact)
+     - 7,070; 7,105 (compact)
