@@ -93,6 +93,19 @@ export PRE_CTS_TCL            = flow/cts_prepare.tcl
 export POST_CTS_TCL           = flow/cts_repair.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
+# Each macro clock is scheduled this much before the mean of its launch
+# registers at FF (cts_repair.tcl), from the specification's SRAM clock
+# schedule.
+export SRAM_EARLY_PS          = u_org/u_ram=53 \
+                                u_rec_a_hi/u_ram=68 u_rec_a_lo/u_ram=66 \
+                                u_rec_b_hi/u_ram=69 u_rec_b_lo/u_ram=71 \
+                                u_ref_l0_even/u_ram=56 u_ref_l0_odd/u_ram=55 \
+                                u_ref_l1_even/u_ram=54 u_ref_l1_odd/u_ram=53
+export SRAM_TAP_CELL          = BUFx4f_ASAP7_75t_L
+export SRAM_BRANCH_CELL       = BUFx12f_ASAP7_75t_L
+export SRAM_BRANCH_SPACING    = 80
+export SRAM_GATE_CELL         = ICGx5_ASAP7_75t_L
+
 # Hold margins by path class, each the ECO stage's 11 ps and the loss from
 # the stage to sign-off at its 95th percentile on the release 1.4 layout:
 # register paths lost 6 ps from the tree, scan links 2.8 ps once ordered by

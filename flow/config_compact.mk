@@ -37,6 +37,13 @@ SPARE_CLUSTERS                = 48
 # 44 ps from their mean.
 export CTS_GATE_WINDOW_PS     = 20
 
+# Early amounts of the SRAM clocks at FF on this outline
+export SRAM_EARLY_PS          = u_org/u_ram=52 \
+                                u_rec_a_hi/u_ram=71 u_rec_a_lo/u_ram=70 \
+                                u_rec_b_hi/u_ram=70 u_rec_b_lo/u_ram=68 \
+                                u_ref_l0_even/u_ram=68 u_ref_l0_odd/u_ram=73 \
+                                u_ref_l1_even/u_ram=69 u_ref_l1_odd/u_ram=64
+
 # ------------------------------------------------------------------------------
 # Hold repair
 # ------------------------------------------------------------------------------

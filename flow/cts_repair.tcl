@@ -133,9 +133,9 @@ proc tree_flop_pins {net} {
 }
 
 # Mean arrival of a clock edge at the pins, midway between early and late,
-# in the first scene.
-proc mean_clock_arrival_ps {pins} {
-  set scene [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+# in the given scene or the first.
+proc mean_clock_arrival_ps {pins {scene ""}} {
+  if {$scene eq ""} { set scene [lindex [lmap scene [sta::scenes] { $scene name }] 0] }
   set total 0.0
   set count 0
   foreach name $pins {
@@ -208,17 +208,8 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock arrival
+# Tree walk
 # ------------------------------------------------------------------------------
-# From the net ahead of the nearest leaf, the SRAM clocks still came out up to
-# 185 ps after the registers' mean, and the hold buffers on the SRAM inputs
-# then made up most of the cells that the gates had added. Each gate moves up
-# the tree, one buffer or two inverters at a time, while its SRAM clock is
-# more than 40 ps late, and stops before it would be more than 40 ps early,
-# which the read paths pay for.
-set sram_window 40
-set core_mean [mean_clock_arrival_ps $core_pins]
-
 # The net one buffer or two inverters nearer the root, or "" at the root
 proc tree_parent {net} {
   set driver [$net getFirstOutput]
@@ -230,34 +221,6 @@ proc tree_parent {net} {
   set above [[[$inst findITerm A] getNet] getFirstOutput]
   if {$above eq "NULL" || ![regexp {^(INV|CKINV)} [[[$above getInst] getMaster] getName]]} { return "" }
   return [[[$above getInst] findITerm A] getNet]
-}
-
-foreach entry $::sram_gates {
-  lassign $entry name gate_name root
-  set sram_pin "$name/clk"
-  set gate_clock [[$block findInst $gate_name] findITerm CLK]
-  set start [[$gate_clock getNet] getName]
-  set late [expr {[mean_clock_arrival_ps [list $sram_pin]] - $core_mean}]
-  set steps 0
-  while {$late > $sram_window} {
-    set current [$gate_clock getNet]
-    set parent [tree_parent $current]
-    if {$parent eq ""} break
-    $gate_clock disconnect
-    $gate_clock connect $parent
-    estimate_parasitics -placement
-    set earlier [expr {[mean_clock_arrival_ps [list $sram_pin]] - $core_mean}]
-    if {$earlier < -$sram_window} {
-      $gate_clock disconnect
-      $gate_clock connect $current
-      estimate_parasitics -placement
-      break
-    }
-    set late $earlier
-    incr steps
-  }
-  puts [format "SRAM clock: %s %.1f ps from the register mean, %d steps up from %s to %s" \
-          $name $late $steps $start [[$gate_clock getNet] getName]]
 }
 
 # ------------------------------------------------------------------------------
@@ -325,6 +288,181 @@ if {[info exists ::env(CTS_GATE_WINDOW_PS)]} {
     }
   }
   puts "Late branches: $moved gates and leaves moved up the tree, window $gate_window ps"
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock schedule
+# ------------------------------------------------------------------------------
+# The macros ask 50 ps of hold at every input at every corner, and a macro
+# clocked with the registers that launch into it needed two to five hold
+# cells an input. Each macro clock is therefore scheduled earlier than the
+# mean of its launch registers by its own amount at FF (SRAM_EARLY_PS, set
+# in the specification), plus 5% of the clock paths that the two do not
+# share. The gate is sized for the macro's 25 fF clock pin. A tap buffer
+# beside the driver of a tree net feeds a chain of repeaters to the gate,
+# so that no long wire loads the tree above the registers, and the tap
+# climbs from the nearest leaf while the amount falls short.
+proc scene_named {pattern} {
+  foreach scene [sta::scenes] {
+    if {[string match $pattern [$scene name]]} { return [$scene name] }
+  }
+  utl::error FLW 955 "no scene matches $pattern"
+}
+set fast_scene [scene_named *fast*]
+set slow_scene [scene_named *slow*]
+
+proc launch_clock_pins {macro} {
+  set inputs [lsearch -all -inline -not -glob \
+                [lmap pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] { get_full_name $pin }] */clk]
+  set pins {}
+  foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[string match */CLK $name]} { lappend pins $name }
+  }
+  return [lsort -unique $pins]
+}
+
+proc pin_slew_ps {name} {
+  return [expr {[get_property [get_pins $name] slew_max] * 1.0}]
+}
+
+# Branch of repeaters from a tree net to the gate's clock pin, one buffer
+# every branch_spacing microns along the L-shaped path, the first beside the
+# net's driver. Returns the branch's cells and nets.
+proc build_branch {node gate_clock prefix spacing master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver [[$node getFirstOutput] getInst]
+  lassign [$driver getLocation] x0 y0
+  set x0 [expr {$x0 + [[$driver getMaster] getWidth]}]
+  lassign [[$gate_clock getInst] getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / double($spacing * $dbu))))}]
+  set cells {}
+  set nets {}
+  set upstream $node
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$length * $index / double($count)}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    lappend nets $net
+    set upstream $net
+  }
+  $gate_clock connect $upstream
+  return [list $cells $nets]
+}
+
+proc remove_branch {branch gate_clock} {
+  lassign $branch cells nets
+  $gate_clock disconnect
+  foreach cell $cells { odb::dbInst_destroy $cell }
+  foreach net $nets { odb::dbNet_destroy $net }
+}
+
+if {![info exists ::env(SRAM_EARLY_PS)]} {
+  utl::error FLW 956 "SRAM_EARLY_PS gives no early amount for the SRAM clocks"
+}
+set early [dict create {*}[string map {= " "} $::env(SRAM_EARLY_PS)]]
+set branch_spacing $::env(SRAM_BRANCH_SPACING)
+set branch_master [[ord::get_db] findMaster $::env(SRAM_BRANCH_CELL)]
+set tap_master    [[ord::get_db] findMaster $::env(SRAM_TAP_CELL)]
+set gate_master   [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+
+# One tap buffer a tree net, beside its driver, so that a net that several
+# branches leave takes one input pin of load.
+set ::sram_taps [dict create]
+set ::sram_tap_count 0
+proc tap_of {node master} {
+  set name [$node getName]
+  if {[dict exists $::sram_taps $name]} { return [dict get $::sram_taps $name] }
+  set block [ord::get_db_block]
+  set index $::sram_tap_count
+  incr ::sram_tap_count
+  set tap [odb::dbInst_create $block $master sram_clock_tap_$index]
+  set net [odb::dbNet_create $block sram_clock_tap_$index]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $node
+  [$tap findITerm Y] connect $net
+  set driver [[$node getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  $tap setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+  $tap setPlacementStatus PLACED
+  dict set ::sram_taps $name $net
+  return $net
+}
+
+# Taps that no branch uses any more are taken out again.
+proc prune_taps {} {
+  foreach name [dict keys $::sram_taps] {
+    set net [dict get $::sram_taps $name]
+    if {[llength [$net getITerms]] > 1} continue
+    set tap [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+    dict unset ::sram_taps $name
+  }
+}
+
+set branch_index 0
+foreach entry $::sram_gates {
+  lassign $entry name gate_name root
+  set plain_name [string map {\\/ /} $name]
+  if {![dict exists $early $plain_name]} {
+    utl::error FLW 957 "SRAM_EARLY_PS has no amount for $plain_name"
+  }
+  set wanted [dict get $early $plain_name]
+  set sram_pin "$name/clk"
+  set gate [$block findInst $gate_name]
+  set gate_clock [$gate findITerm CLK]
+  set launch_pins [launch_clock_pins $name]
+  if {![llength $launch_pins]} {
+    utl::error FLW 958 "no register launches into $name"
+  }
+  replace_cell [get_cells $gate_name] [get_lib_cells */[$gate_master getName]]
+
+  # Climb from the gate's present net
+  set node [$gate_clock getNet]
+  set start [$node getName]
+  $gate_clock disconnect
+  set prefix sram_clock_branch_$branch_index
+  incr branch_index
+  set steps 0
+  while 1 {
+    set branch [build_branch [tap_of $node $tap_master] $gate_clock $prefix $branch_spacing $branch_master]
+    estimate_parasitics -placement
+    set node_driver [$node getFirstOutput]
+    set node_time [mean_clock_arrival_ps [list "[[$node_driver getInst] getName]/[[$node_driver getMTerm] getName]"] $fast_scene]
+    set macro  [mean_clock_arrival_ps [list $sram_pin] $fast_scene]
+    set launch [mean_clock_arrival_ps $launch_pins $fast_scene]
+    set required [expr {$wanted + 0.05 * (($macro - $node_time) + ($launch - $node_time))}]
+    set amount [expr {$launch - $macro}]
+    puts [format "SRAM clock step: %s from %s, %.1f ps before its launch registers at FF, %.1f wanted" \
+            $plain_name [$node getName] $amount $required]
+    if {$amount >= $required} break
+    set parent [tree_parent $node]
+    if {$parent eq ""} break
+    remove_branch $branch $gate_clock
+    prune_taps
+    set node $parent
+    incr steps
+  }
+  set slow_amount [expr {[mean_clock_arrival_ps $launch_pins $slow_scene] - [mean_clock_arrival_ps [list $sram_pin] $slow_scene]}]
+  puts [format "SRAM clock: %s %.1f ps before its %d launch registers at FF (%.1f ps wanted), %.1f ps at SS, %d repeaters from %s, %d steps up from %s, slew %.1f ps" \
+          $plain_name $amount [llength $launch_pins] $required $slow_amount [llength [lindex $branch 0]] \
+          [$node getName] $steps $start [pin_slew_ps $sram_pin]]
 }
 
 # ------------------------------------------------------------------------------
