@@ -1165,8 +1165,9 @@ Class                  Loss, 95th pct  Margin         Where
 =====================  ==============  =============  =========================
 Register paths, ports  6.3 ps          17 ps          tree
 Scan links             2.8 ps          14 ps          tree, second pass
-SRAM inputs            16.2 ps         27 ps          tree, 10 ps more clock
+SRAM inputs            9.2 ps          20 ps          tree, 3 ps more clock
                                                       uncertainty on the macros
+                                                      (section 12.4)
 Every class            a few ps        13 ps          global routes
 =====================  ==============  =============  =========================
 
@@ -1308,12 +1309,28 @@ against their new arrival.
 ============================  ================================
 Item                          Setting
 ============================  ================================
-Tap buffer                    BUFx4f
+Tap buffer                    BUFx12f
 Repeaters                     BUFx12f, one every 80 um
 Macro gates                   ICGx5
 ============================  ================================
 
-12.4 Targets
+Most branches reach their amount only from the core gate's output. The
+macro clock pins stand at the bottom of the macro row, up to 300 um of
+wire from the core gate, and a repeater stage covers about 75 um in 23 ps
+at FF, so the record macros at the east end get 32 to 42 ps at FF against
+68 to 71 ps wanted, and keep about one hold cell on most of their inputs.
+
+12.4 SRAM margin
+----------------
+
+On the branches the hold at the SRAM inputs lost 9.2 ps at the 95th
+percentile from the tree's stage to the routed layout (run 037), against
+16.2 ps in release 1.5, whose macro clocks came through long, slow wires.
+The SRAM class is repaired to 20 ps, the ECO stage's 11 ps and that loss,
+by 3 ps of extra hold uncertainty on the macro clock pins where release
+1.5 had 10 ps.
+
+12.5 Targets
 ------------
 
 On each layout the SRAM input cells must be at most a quarter of release
