@@ -101,7 +101,10 @@ export SRAM_EARLY_PS          = u_org/u_ram=53 \
                                 u_rec_b_hi/u_ram=69 u_rec_b_lo/u_ram=71 \
                                 u_ref_l0_even/u_ram=56 u_ref_l0_odd/u_ram=55 \
                                 u_ref_l1_even/u_ram=54 u_ref_l1_odd/u_ram=53
-export SRAM_TAP_CELL          = BUFx4f_ASAP7_75t_L
+
+# Branch cells: one tap a tree net, which at the core gate's output drives
+# the first repeater of every branch, repeaters every 80 um, and the gates.
+export SRAM_TAP_CELL          = BUFx12f_ASAP7_75t_L
 export SRAM_BRANCH_CELL       = BUFx12f_ASAP7_75t_L
 export SRAM_BRANCH_SPACING    = 80
 export SRAM_GATE_CELL         = ICGx5_ASAP7_75t_L

@@ -84,14 +84,14 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Hold at the SRAM inputs (50 ps in their Liberty) came out up to 20 ps
+# Hold at the SRAM inputs (50 ps in their Liberty) came out up to 21 ps
 # worse after extraction than on the estimates that the repair works from,
-# 16 ps at the 95th percentile, so the repair keeps 10 ps more there than on
-# the register paths, and the ECO stage takes the rest. The stage
-# constraints carry this on to the repair after global routing; sign-off
-# reads the committed ones.
+# 9 ps at the 95th percentile on the branches of the SRAM clock schedule,
+# so the repair keeps 3 ps more there than on the register paths, and the
+# ECO stage takes the rest. The stage constraints carry this on to the
+# repair after global routing; sign-off reads the committed ones.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
-set_clock_uncertainty -hold 18 $sram_clock_pins
+set_clock_uncertainty -hold 11 $sram_clock_pins
 
 # Hold from the data inputs came out up to 15 ps worse at sign-off, which
 # times each corner alone against its own mean clock arrival, than in these
@@ -104,12 +104,8 @@ set_input_delay {*}[at_mean_arrival pclk] -min -15 \
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Always-on latency
+# Register clock arrivals
 # ------------------------------------------------------------------------------
-# The always-on tree hangs from free_clock_root and is far shallower than the
-# core's tree behind u_cg_core. A chain of buffers ahead of the root brings
-# the always-on flops to the core flops' mean latency, since both groups
-# hold port registers and exchange ordinary register paths.
 # Flop clock pins behind a net, through buffers and clock gates
 proc tree_flop_pins {net} {
   set pins {}
@@ -163,49 +159,7 @@ foreach name [tree_flop_pins $core_root] {
 set free_root [$block findInst free_clock_root]
 set free_pins [tree_flop_pins [$block findNet free_clock]]
 
-set chain_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set clock_net    [[$block findBTerm clk] getNet]
-lassign [$free_root getLocation] root_x root_y
-set chain {}
-for {set round 0} {$round < 4} {incr round} {
-  set core_mean [mean_clock_arrival_ps $core_pins]
-  set free_mean [mean_clock_arrival_ps $free_pins]
-  set gap [expr {$core_mean - $free_mean}]
-  puts [format "Always-on latency: core %.1f ps over %d flops, always-on %.1f ps over %d, gap %.1f ps, chain %d" \
-          $core_mean [llength $core_pins] $free_mean [llength $free_pins] $gap [llength $chain]]
-  if {abs($gap) < 8} break
-  if {$gap > 0} {
-    set step [expr {max(1, int($gap / 20.0))}]
-    for {set i 0} {$i < $step} {incr i} {
-      set buffer [odb::dbInst_create $block $chain_master free_clock_delay_[llength $chain]]
-      set net    [odb::dbNet_create $block free_clock_delay_[llength $chain]]
-      $net setSigType CLOCK
-      set input [$free_root findITerm A]
-      set upstream [$input getNet]
-      $input disconnect
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm Y] connect $net
-      $input connect $net
-      $buffer setLocation [expr {$root_x + (3 + 2 * [llength $chain]) * $dbu / 4}] $root_y
-      $buffer setPlacementStatus PLACED
-      lappend chain $buffer
-    }
-  } elseif {[llength $chain]} {
-    # one buffer too many: take the last one out again
-    set buffer [lindex $chain end]
-    set input  [$free_root findITerm A]
-    set net    [$input getNet]
-    set upstream [[$buffer findITerm A] getNet]
-    $input disconnect
-    $input connect $upstream
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set chain [lrange $chain 0 end-1]
-  } else {
-    break
-  }
-  estimate_parasitics -placement
-}
+set core_mean [mean_clock_arrival_ps $core_pins]
 
 # ------------------------------------------------------------------------------
 # Tree walk
@@ -463,6 +417,59 @@ foreach entry $::sram_gates {
   puts [format "SRAM clock: %s %.1f ps before its %d launch registers at FF (%.1f ps wanted), %.1f ps at SS, %d repeaters from %s, %d steps up from %s, slew %.1f ps" \
           $plain_name $amount [llength $launch_pins] $required $slow_amount [llength [lindex $branch 0]] \
           [$node getName] $steps $start [pin_slew_ps $sram_pin]]
+}
+
+# ------------------------------------------------------------------------------
+# Always-on latency
+# ------------------------------------------------------------------------------
+# The always-on tree hangs from free_clock_root and is far shallower than the
+# core's tree behind u_cg_core. A chain of buffers ahead of the root brings
+# the always-on flops to the core flops' mean latency, since both groups
+# hold port registers and exchange ordinary register paths. It runs after
+# the SRAM branches, whose tap on the core gate's output delays every core
+# flop.
+set chain_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set clock_net    [[$block findBTerm clk] getNet]
+lassign [$free_root getLocation] root_x root_y
+set chain {}
+for {set round 0} {$round < 4} {incr round} {
+  set core_mean [mean_clock_arrival_ps $core_pins]
+  set free_mean [mean_clock_arrival_ps $free_pins]
+  set gap [expr {$core_mean - $free_mean}]
+  puts [format "Always-on latency: core %.1f ps over %d flops, always-on %.1f ps over %d, gap %.1f ps, chain %d" \
+          $core_mean [llength $core_pins] $free_mean [llength $free_pins] $gap [llength $chain]]
+  if {abs($gap) < 8} break
+  if {$gap > 0} {
+    set step [expr {max(1, int($gap / 20.0))}]
+    for {set i 0} {$i < $step} {incr i} {
+      set buffer [odb::dbInst_create $block $chain_master free_clock_delay_[llength $chain]]
+      set net    [odb::dbNet_create $block free_clock_delay_[llength $chain]]
+      $net setSigType CLOCK
+      set input [$free_root findITerm A]
+      set upstream [$input getNet]
+      $input disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      $buffer setLocation [expr {$root_x + (3 + 2 * [llength $chain]) * $dbu / 4}] $root_y
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+    }
+  } elseif {[llength $chain]} {
+    # one buffer too many: take the last one out again
+    set buffer [lindex $chain end]
+    set input  [$free_root findITerm A]
+    set net    [$input getNet]
+    set upstream [[$buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set chain [lrange $chain 0 end-1]
+  } else {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------
