@@ -550,3 +550,82 @@ specification takes (section 11) and the check or run that covers it.
        cells are stated with their drive at SS (section 11.4).
      - ``make cell-growth`` on both layouts of release 1.4 (run 028) and of
        release 1.5 (run 033)
+
+8. Release 1.6
+==============
+
+Rows Y1 to Y5 give the failing cases found in the plan of release 1.6, the
+early SRAM clocks, with the fix that the specification takes (section 12)
+and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - One early amount per macro is bounded by the hold lacking at FF and
+       by write setup at SS, but a branch is 1.5 to 2 times slower at SS
+       than at FF while the macro's 50 ps hold is the same at both; an
+       amount built at SS leaves cells at FF, one built at FF costs twice
+       as much write setup at SS.
+     - medium
+     - Each amount is set at FF from the bare hold of the first read, and
+       the flow reports the SS figure that the same branch gives at the
+       tree's stage, within the write and enable setup at SS
+       (section 12.2).
+     - The first read's bare hold and write setup by macro (run 036); the
+       amounts at FF and SS and the hold cells by class at the tree's
+       stage in runs 037 and 038; write and enable setup at SS at 800 ps
+       by macro at the tree's stage (run 038)
+   * - Y2
+     - Under 5% OCV only the shared clock path is exempt, so a branch from
+       high in the tree costs about 10 ps of hold at FF and one more cell
+       an input.
+     - medium
+     - The branch leaves the lowest tree net that gives the amount, the
+       amount adds 5% of both unshared paths, and the SRAM class margin
+       was measured again on the new tree: 9.2 ps of loss at the 95th
+       percentile, margin 20 ps (sections 12.3 and 12.4).
+     - The loss of the SRAM inputs from the tree's stage to the routed
+       layout (runs 037 and 038); the final hold-repair count by class
+       in the release run
+   * - Y3
+     - Loading an upper tree net moves every register below it; port
+       skew, the ``ref_valid`` paths, ``scan_out`` and bare scan links
+       have little room at 800 ps, so a candidate that looked clean on
+       the SRAM inputs alone can fail sign-off.
+     - high
+     - Every candidate is judged at the tree's stage with ``make
+       tree-paths`` against release 1.5 (port register offsets, port,
+       ``scan_out`` and worst setup, clock slew) and by hold cells by
+       class. A tree net takes one tap pin of load, and the always-on
+       group is balanced after the branches. The rule that rejects a
+       port register move over 3 ps is not met: the branches take release
+       1.5's long gate wires off an upper net, and the port registers
+       below it move up to 25 ps earlier, towards the register mean (port
+       register offset 34.7 ps to 9.7 ps or less at the tree's stage).
+     - The tree's stage records of runs 037 and 038; port skew and the
+       ten worst setup paths at 800 ps at sign-off (run 039)
+   * - Y4
+     - The SRAM input counts disagree by rule, and a cell on a wire shared
+       with a scan link can change cause without being removed.
+     - medium
+     - ``make cell-growth`` counts a cell on any path to a macro input as
+       an SRAM input cell and gives the series count by macro; releases
+       1.4 and 1.5 are recounted under the rule (section 12.1).
+     - The recount in run 036 (``tests/test_cell_growth.py`` holds the
+       rule); the cell growth by cause and by macro in runs 037 to 039
+   * - Y5
+     - The read paths start at a capture register with hundreds of
+       picoseconds to spare, so their gain from an earlier macro clock
+       cannot be set against the write loss.
+     - low
+     - Only the read slack from the macro output to its capture register
+       is recorded; no gain is claimed.
+     - The read slack by macro in the first read (run 036) and in the
+       release run's read-out

@@ -388,3 +388,13 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - -
      - 49,798; 49,957 (compact)
      - 7,070; 7,105 (compact)
+   * - :doc:`037_sram_branches`
+     - d2e8784
+     - SRAM clock schedule, attempt 1: branches from the tree, both layouts through the ECO stage (flow's extraction)
+     - +29.9 (800 ps); +30.0 (compact)
+     - 0
+     - +14.3; +14.3 (compact)
+     - -
+     - -
+     - 48,332; 47,479 (compact)
+     - 6,953; 6,876 (compact)
