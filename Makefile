@@ -82,7 +82,7 @@ scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	rm -rf $(SCAN_DIR)
 	python3 scripts/scan_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
 	    --cells $(PLATFORM_DIR)/verilog/stdcell \
-	    --models rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv rtl/models/ICGx1_ASAP7_75t_L.sv
+	    --models rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv $(wildcard rtl/models/ICGx*_ASAP7_75t_L.sv)
 	$(call simulate_scan,$(SCAN_DIR))
 
 # The routed checks on a metal-only change (tools/eco_metal.mk builds it):
