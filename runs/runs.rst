@@ -398,3 +398,13 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - -
      - 48,332; 47,479 (compact)
      - 6,953; 6,876 (compact)
+   * - :doc:`038_sram_margin`
+     - 758b1f5
+     - SRAM clock schedule, attempt 2: SRAM margin on the new tree, tap and always-on balance, both layouts through the ECO stage (flow's extraction)
+     - +30.0 (800 ps); +30.0 (compact)
+     - 0
+     - +14.0; +14.4 (compact)
+     - -
+     - -
+     - 48,355; 47,270 (compact)
+     - 6,967; 6,852 (compact)
