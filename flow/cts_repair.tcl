@@ -282,7 +282,9 @@ proc pin_slew_ps {name} {
 
 # Branch of repeaters from a tree net to the gate's clock pin, one buffer
 # every branch_spacing microns along the L-shaped path, the first beside the
-# net's driver. Returns the branch's cells and nets.
+# net's driver. Returns the branch's cells and nets. A net never takes a
+# cell's name, because a netlist reader refuses a wire and a cell of one
+# name.
 proc build_branch {node gate_clock prefix spacing master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -305,7 +307,7 @@ proc build_branch {node gate_clock prefix spacing master} {
       set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
     }
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $upstream
     [$buffer findITerm Y] connect $net
@@ -346,7 +348,7 @@ proc tap_of {node master} {
   set index $::sram_tap_count
   incr ::sram_tap_count
   set tap [odb::dbInst_create $block $master sram_clock_tap_$index]
-  set net [odb::dbNet_create $block sram_clock_tap_$index]
+  set net [odb::dbNet_create $block sram_clock_tap_${index}_net]
   $net setSigType CLOCK
   [$tap findITerm A] connect $node
   [$tap findITerm Y] connect $net
@@ -443,7 +445,7 @@ for {set round 0} {$round < 4} {incr round} {
     set step [expr {max(1, int($gap / 20.0))}]
     for {set i 0} {$i < $step} {incr i} {
       set buffer [odb::dbInst_create $block $chain_master free_clock_delay_[llength $chain]]
-      set net    [odb::dbNet_create $block free_clock_delay_[llength $chain]]
+      set net    [odb::dbNet_create $block free_clock_delay_[llength $chain]_net]
       $net setSigType CLOCK
       set input [$free_root findITerm A]
       set upstream [$input getNet]
