@@ -580,19 +580,21 @@ and the check or run that covers it.
        (section 12.2).
      - The first read's bare hold and write setup by macro (run 036); the
        amounts at FF and SS and the hold cells by class at the tree's
-       stage in runs 037 and 038; write and enable setup at SS at 800 ps
-       by macro at the tree's stage (run 038)
+       stage in runs 037 to 039; write and enable setup at SS at 800 ps
+       by macro at the tree's stage (runs 038 and 039)
    * - Y2
      - Under 5% OCV only the shared clock path is exempt, so a branch from
        high in the tree costs about 10 ps of hold at FF and one more cell
        an input.
      - medium
-     - The branch leaves the lowest tree net that gives the amount, the
-       amount adds 5% of both unshared paths, and the SRAM class margin
-       was measured again on the new tree: 9.2 ps of loss at the 95th
-       percentile, margin 20 ps (sections 12.3 and 12.4).
+     - Branches climbed from each macro's nearest leaf and stopped at the
+       lowest net that gave the amount plus 5% of both unshared paths;
+       every one reached the core gate's output, where the trunk now
+       starts. The SRAM class margin was measured again on the new tree:
+       9.2 ps of loss at the 95th percentile, margin 20 ps (sections 12.3
+       and 12.4).
      - The loss of the SRAM inputs from the tree's stage to the routed
-       layout (runs 037 and 038); the final hold-repair count by class
+       layout (runs 037 to 039); the final hold-repair count by class
        in the release run
    * - Y3
      - Loading an upper tree net moves every register below it; port
@@ -603,14 +605,14 @@ and the check or run that covers it.
      - Every candidate is judged at the tree's stage with ``make
        tree-paths`` against release 1.5 (port register offsets, port,
        ``scan_out`` and worst setup, clock slew) and by hold cells by
-       class. A tree net takes one tap pin of load, and the always-on
-       group is balanced after the branches. The rule that rejects a
-       port register move over 3 ps is not met: the branches take release
+       class. The tree takes one tap pin of load on the core gate's
+       output, and the always-on group is balanced after the trunk. The rule that rejects a
+       port register move over 3 ps is not met: the trunk takes release
        1.5's long gate wires off an upper net, and the port registers
        below it move up to 25 ps earlier, towards the register mean (port
        register offset 34.7 ps to 9.7 ps or less at the tree's stage).
-     - The tree's stage records of runs 037 and 038; port skew and the
-       ten worst setup paths at 800 ps at sign-off (run 039)
+     - The tree's stage records of runs 037 to 039; port skew and the
+       ten worst setup paths at 800 ps at sign-off (run 040)
    * - Y4
      - The SRAM input counts disagree by rule, and a cell on a wire shared
        with a scan link can change cause without being removed.
@@ -619,7 +621,7 @@ and the check or run that covers it.
        an SRAM input cell and gives the series count by macro; releases
        1.4 and 1.5 are recounted under the rule (section 12.1).
      - The recount in run 036 (``tests/test_cell_growth.py`` holds the
-       rule); the cell growth by cause and by macro in runs 037 to 039
+       rule); the cell growth by cause and by macro in runs 037 to 040
    * - Y5
      - The read paths start at a capture register with hundreds of
        picoseconds to spare, so their gain from an earlier macro clock

@@ -1287,43 +1287,48 @@ Macro              ``ame_top``             ``ame_top_compact``
 ``u_ref_l1_odd``   53                      64
 =================  ==========  ==========  ==========  ==========
 
-12.3 Branches
--------------
+12.3 Trunk
+----------
 
-Each macro gate takes its clock from a branch of its own, built after the
-tree (``flow/cts_repair.tcl``). A tap buffer stands beside the driver of
-a tree net and feeds a chain of repeaters, one every 80 um along an L
-from the tap to the gate, which stands beside the macro's clock pin. The
-tap of a net is shared by every branch that leaves it, so a tree net
-takes one input pin of load. The search starts from the net ahead of the
-register leaf nearest the macro and climbs one tree level at a time while
-the amount falls short, up to the core gate's output, so the macro is
-clocked from the lowest node that gives its amount, and behind the core
-sleep gate with ``scan_en`` as its gate's test enable as before. The
-gates are sized for the macro's 25 fF clock pin. The macro clocks no
-longer load the upper tree with long wires, which release 1.5's gates
-did. The derivative's step that moves late gates and leaves up the tree
-runs first, so a macro whose launch registers it moved is scheduled
-against their new arrival.
+The nine macro gates take their clock from one trunk of their own, built
+after the tree (``flow/cts_repair.tcl``). A tap buffer stands beside the
+core gate and drives a wire down to a repeater 2 um above the macro row's
+top edge. From there repeaters run along that edge each way, one wherever
+the next macro lies more than 80 um beyond the last, and a drop buffer
+above each macro's channel drives the wire down to its gate, which stands
+beside the macro's clock pin. The gates stay behind the core sleep gate
+with ``scan_en`` as their test enable, and are sized for the macros' 25 fF
+clock pins. The tree's own nets take no load but the tap's input pin on
+the core gate's output. The derivative's step that moves late gates and
+leaves up the tree runs first, so a macro whose launch registers it moved
+is measured against their new arrival. The always-on group is brought to
+the core registers' mean latency after the trunk, because the tap delays
+every core register by about 9 ps at SS.
 
 ============================  ================================
 Item                          Setting
 ============================  ================================
-Tap buffer                    BUFx12f
-Repeaters                     BUFx12f, one every 80 um
+Tap and trunk repeaters       BUFx12f, at most 80 um apart
+Drop buffers                  BUFx6f
 Macro gates                   ICGx5
 ============================  ================================
 
-Most branches reach their amount only from the core gate's output. The
-macro clock pins stand at the bottom of the macro row, up to 300 um of
-wire from the core gate, and a repeater stage covers about 75 um in 23 ps
-at FF, so the record macros at the east end get 32 to 42 ps at FF against
-68 to 71 ps wanted, and keep about one hold cell on most of their inputs.
+The trunk starts at the core gate's output because nothing lower gives
+the amounts: branches of their own that climbed the tree from each
+macro's nearest leaf ended there for all nine macros on both layouts
+(runs 037 and 038). Those nine separate branches, about 2,000 um of
+repeated wire, raised the full-load standard-cell power at 889 ps from
+12.109 to 12.323 mW (clock tree 2.333 to 2.685 mW), more than the hold
+cells saved. The macro clock pins stand at the bottom of the macro row,
+up to 300 um of wire from the core gate, and a repeater stage covers
+about 75 um in 23 ps at FF, so the record macros at the east end get
+about 36 to 39 ps at FF against 80 to 85 ps wanted and keep about one
+hold cell on most of their inputs.
 
 12.4 SRAM margin
 ----------------
 
-On the branches the hold at the SRAM inputs lost 9.2 ps at the 95th
+On separate branches the hold at the SRAM inputs lost 9.2 ps at the 95th
 percentile from the tree's stage to the routed layout (run 037), against
 16.2 ps in release 1.5, whose macro clocks came through long, slow wires.
 The SRAM class is repaired to 20 ps, the ECO stage's 11 ps and that loss,
@@ -1339,6 +1344,6 @@ fall below release 1.5's. All hold-repair cells, their area and their
 leakage must fall below release 1.5's (4,391, 374.9 um2 and 6.17 uW on
 ``ame_top``, 5,407, 468.8 um2 and 4.31 uW on the derivative), and so must
 the final standard-cell area, leakage and full-load standard-cell power.
-The branch cells count in the clock tree, which is reported beside release
-1.5's 645 and 689 cells. Every target of sections 7 to 11 holds as
+The trunk's cells count in the clock tree, which is reported beside
+release 1.5's 645 and 689 cells. Every target of sections 7 to 11 holds as
 before.

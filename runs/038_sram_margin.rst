@@ -19,8 +19,7 @@ Commit 758b1f5 keeps attempt 1's branches and changes three things
   load on the core gate's output makes every core register later.
 
 Both layouts were built from the commit on copies of run 033's build, as in
-run 037, and this build's ``ame_top`` is the one that the metal-only
-rehearsal (run 040) ran on.
+run 037.
 
 1. Amounts reached
 ==================
@@ -137,4 +136,5 @@ and hold at FF, all scan links::
 
 The derivative at 889 ps starts at +30.0 ps (``u_satd/row_res[1]`` to
 ``u_satd/block[3][1][14]``) and its five worst hold ends are scan links at
-+14.4 to +14.5 ps. The sign-off of this commit is run 039.
++14.4 to +14.5 ps. What the sign-off and the power check then found on
+this layout is in run 039.
