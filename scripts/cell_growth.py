@@ -12,8 +12,8 @@ What each name means, from the flow scripts and the stage logs:
   clkbuf_*          clock tree buffers (4_1_cts.log, CTS-0018)
   free_clock_*      always-on clock root and delay chain (cts_prepare.tcl,
                     cts_repair.tcl)
-  sram_clock_*      taps and repeaters of the SRAM clock branches
-                    (cts_repair.tcl)
+  sram_clock_*      tap, repeaters and drop buffers of the SRAM clock
+                    trunk (cts_repair.tcl)
   ICG* added        clock gates that the tree added
   hold*             hold buffers of each repair_timing (RSZ-0032 in the
                     floorplan, cts and grt logs) and of the ECO stage, by
@@ -98,7 +98,7 @@ SCAN_ENABLE = "scan_en"
 CLOCK_BUFFERS = ("clock tree", "tree buffers and inverters (clkbuf_*)")
 CLOCK_ROOT = ("clock tree", "always-on root and delay chain (free_clock_*)")
 CLOCK_GATES = ("clock tree", "clock gates added (ICG*)")
-SRAM_CLOCK = ("clock tree", "SRAM clock taps and branches (sram_clock_*)")
+SRAM_CLOCK = ("clock tree", "SRAM clock trunk (sram_clock_*)")
 HOLD_CAUSES = ["into SRAM macro inputs", "on scan links (SI)", "at ports", "register to register, other"]
 CAUSE_RULE = ("SRAM if any path from the cell's output through combinational cells reaches a macro input "
               "pin, else by its chain of hold buffers: SI, port, register to register")
@@ -125,7 +125,7 @@ KINDS = ([CLOCK_BUFFERS, CLOCK_ROOT, SRAM_CLOCK, CLOCK_GATES] + [("hold buffers"
             SCAN_PORTS, SCAN_EN_BUFFER, SCAN_EN_TREE, TIES, SPARES, REVISION])
 GROUPS = list(dict.fromkeys(group for group, _ in KINDS)) + ["other"]
 NAMED = [(CLOCK_BUFFERS, r"clkbuf_"), (CLOCK_ROOT, r"free_clock_(root|delay_\d+)$"),
-         (SRAM_CLOCK, r"sram_clock_(tap|branch_\d+)_\d+$"),
+         (SRAM_CLOCK, r"sram_clock_(tap|trunk_\d+|drop_\d+)$"),
          (SCAN_PORTS, r"scan_(in|out)_buffer_\d+$"), (SCAN_EN_BUFFER, r"scan_en_buffer$"),
          (INPUTS, r"input\d+$"), (OUTPUTS, r"output\d+$"), (PORT_BUFFERS, r"port_buffer_\d+$"),
          (SPARES, r"spare_\d+_\d+_"), (REVISION, r"u_apb/u_revision/")]

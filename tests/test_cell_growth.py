@@ -520,10 +520,10 @@ def test_series_fails_on_a_bad_input(wide, case):
     assert done.stdout == ""
 
 
-def test_sram_clock_branches_are_clock_tree():
+def test_sram_clock_trunk_is_clock_tree():
     sys.path.insert(0, os.path.join(ROOT, "scripts"))
     import cell_growth
-    kinds = [kind for name in ("sram_clock_tap_0", "sram_clock_branch_3_1")
+    kinds = [kind for name in ("sram_clock_tap", "sram_clock_trunk_1", "sram_clock_drop_8", "sram_clock_tap_net")
              for kind, pattern in cell_growth.NAMED if re.match(pattern, name)]
-    assert kinds == [cell_growth.SRAM_CLOCK, cell_growth.SRAM_CLOCK]
+    assert kinds == [cell_growth.SRAM_CLOCK] * 3
     assert cell_growth.SRAM_CLOCK[0] == "clock tree"
