@@ -102,11 +102,11 @@ export SRAM_EARLY_PS          = u_org/u_ram=53 \
                                 u_ref_l0_even/u_ram=56 u_ref_l0_odd/u_ram=55 \
                                 u_ref_l1_even/u_ram=54 u_ref_l1_odd/u_ram=53
 
-# Branch cells: one tap a tree net, which at the core gate's output drives
-# the first repeater of every branch, repeaters every 80 um, and the gates.
-export SRAM_TAP_CELL          = BUFx12f_ASAP7_75t_L
-export SRAM_BRANCH_CELL       = BUFx12f_ASAP7_75t_L
-export SRAM_BRANCH_SPACING    = 80
+# The trunk's tap and repeaters, one above each macro channel at most
+# this many microns apart, the drop buffers and the macro gates.
+export SRAM_TRUNK_CELL        = BUFx12f_ASAP7_75t_L
+export SRAM_TRUNK_SPACING     = 80
+export SRAM_DROP_CELL         = BUFx6f_ASAP7_75t_L
 export SRAM_GATE_CELL         = ICGx5_ASAP7_75t_L
 
 # Hold margins by path class, each the ECO stage's 11 ps and the loss from

@@ -245,17 +245,20 @@ if {[info exists ::env(CTS_GATE_WINDOW_PS)]} {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock schedule
+# SRAM clock trunk
 # ------------------------------------------------------------------------------
 # The macros ask 50 ps of hold at every input at every corner, and a macro
 # clocked with the registers that launch into it needed two to five hold
-# cells an input. Each macro clock is therefore scheduled earlier than the
-# mean of its launch registers by its own amount at FF (SRAM_EARLY_PS, set
-# in the specification), plus 5% of the clock paths that the two do not
-# share. The gate is sized for the macro's 25 fF clock pin. A tap buffer
-# beside the driver of a tree net feeds a chain of repeaters to the gate,
-# so that no long wire loads the tree above the registers, and the tap
-# climbs from the nearest leaf while the amount falls short.
+# cells an input. Each macro clock is therefore brought earlier than the
+# mean of its launch registers, by as much as a branch from the core gate's
+# output gives: branches climbing from each macro's nearest leaf reached
+# their amounts (SRAM_EARLY_PS, set in the specification) nowhere below it.
+# One trunk of its own serves all nine gates: a tap beside the core gate,
+# a wire down to the macro row's top edge, repeaters along that edge and
+# one drop buffer above each macro's channel. Separate branches from the
+# core gate cost 0.35 mW of clock power at full load, more than the hold
+# cells that they saved. The gates are sized for the macros' 25 fF clock
+# pins and stay beside them.
 proc scene_named {pattern} {
   foreach scene [sta::scenes] {
     if {[string match $pattern [$scene name]]} { return [$scene name] }
@@ -280,146 +283,97 @@ proc pin_slew_ps {name} {
   return [expr {[get_property [get_pins $name] slew_max] * 1.0}]
 }
 
-# Branch of repeaters from a tree net to the gate's clock pin, one buffer
-# every branch_spacing microns along the L-shaped path, the first beside the
-# net's driver. Returns the branch's cells and nets. A net never takes a
-# cell's name, because a netlist reader refuses a wire and a cell of one
-# name.
-proc build_branch {node gate_clock prefix spacing master} {
+# A clock buffer at a place, fed from a net. A net never takes a cell's
+# name, because a netlist reader refuses a wire and a cell of one name.
+proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set driver [[$node getFirstOutput] getInst]
-  lassign [$driver getLocation] x0 y0
-  set x0 [expr {$x0 + [[$driver getMaster] getWidth]}]
-  lassign [[$gate_clock getInst] getLocation] x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / double($spacing * $dbu))))}]
-  set cells {}
-  set nets {}
-  set upstream $node
-  for {set index 0} {$index < $count} {incr index} {
-    set along [expr {$length * $index / double($count)}]
-    if {$along <= abs($x1 - $x0)} {
-      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $along}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
-    }
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set net [odb::dbNet_create $block ${prefix}_${index}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    lappend cells $buffer
-    lappend nets $net
-    set upstream $net
-  }
-  $gate_clock connect $upstream
-  return [list $cells $nets]
-}
-
-proc remove_branch {branch gate_clock} {
-  lassign $branch cells nets
-  $gate_clock disconnect
-  foreach cell $cells { odb::dbInst_destroy $cell }
-  foreach net $nets { odb::dbNet_destroy $net }
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 
 if {![info exists ::env(SRAM_EARLY_PS)]} {
   utl::error FLW 956 "SRAM_EARLY_PS gives no early amount for the SRAM clocks"
 }
 set early [dict create {*}[string map {= " "} $::env(SRAM_EARLY_PS)]]
-set branch_spacing $::env(SRAM_BRANCH_SPACING)
-set branch_master [[ord::get_db] findMaster $::env(SRAM_BRANCH_CELL)]
-set tap_master    [[ord::get_db] findMaster $::env(SRAM_TAP_CELL)]
-set gate_master   [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+set trunk_spacing [expr {$::env(SRAM_TRUNK_SPACING) * $dbu}]
+set trunk_master [[ord::get_db] findMaster $::env(SRAM_TRUNK_CELL)]
+set drop_master  [[ord::get_db] findMaster $::env(SRAM_DROP_CELL)]
+set gate_master  [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
 
-# One tap buffer a tree net, beside its driver, so that a net that several
-# branches leave takes one input pin of load.
-set ::sram_taps [dict create]
-set ::sram_tap_count 0
-proc tap_of {node master} {
-  set name [$node getName]
-  if {[dict exists $::sram_taps $name]} { return [dict get $::sram_taps $name] }
-  set block [ord::get_db_block]
-  set index $::sram_tap_count
-  incr ::sram_tap_count
-  set tap [odb::dbInst_create $block $master sram_clock_tap_$index]
-  set net [odb::dbNet_create $block sram_clock_tap_${index}_net]
-  $net setSigType CLOCK
-  [$tap findITerm A] connect $node
-  [$tap findITerm Y] connect $net
-  set driver [[$node getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  $tap setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
-  $tap setPlacementStatus PLACED
-  dict set ::sram_taps $name $net
-  return $net
-}
-
-# Taps that no branch uses any more are taken out again.
-proc prune_taps {} {
-  foreach name [dict keys $::sram_taps] {
-    set net [dict get $::sram_taps $name]
-    if {[llength [$net getITerms]] > 1} continue
-    set tap [[$net getFirstOutput] getInst]
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy $net
-    dict unset ::sram_taps $name
-  }
-}
-
-set branch_index 0
+# Gates by their place along the row
+set row_top 0
+set gates {}
 foreach entry $::sram_gates {
   lassign $entry name gate_name root
   set plain_name [string map {\\/ /} $name]
   if {![dict exists $early $plain_name]} {
     utl::error FLW 957 "SRAM_EARLY_PS has no amount for $plain_name"
   }
-  set wanted [dict get $early $plain_name]
-  set sram_pin "$name/clk"
   set gate [$block findInst $gate_name]
-  set gate_clock [$gate findITerm CLK]
+  replace_cell [get_cells $gate_name] [get_lib_cells */[$gate_master getName]]
+  [$gate findITerm CLK] disconnect
+  set row_top [expr {max($row_top, [[[$block findInst $name] getBBox] yMax])}]
+  lappend gates [list [lindex [$gate getLocation] 0] $entry]
+}
+set trunk_y [expr {$row_top + 2 * $dbu}]
+
+# Tap and the wire down to the row
+set core_driver [[$core_root getFirstOutput] getInst]
+lassign [$core_driver getLocation] core_x core_y
+set tap_x [expr {$core_x + [[$core_driver getMaster] getWidth]}]
+set tap_net   [clock_buffer sram_clock_tap $trunk_master $core_root $tap_x $core_y]
+set trunk_net [clock_buffer sram_clock_trunk_0 $trunk_master $tap_net $tap_x $trunk_y]
+set trunk_count 1
+
+# Along the row each way from the wire, a repeater wherever the next drop
+# lies more than the spacing beyond the last one.
+set east {}
+set west {}
+foreach item $gates {
+  if {[lindex $item 0] >= $tap_x} { lappend east $item } else { lappend west $item }
+}
+set drop_count 0
+foreach {sign side_gates} [list 1 [lsort -integer -index 0 $east] -1 [lsort -integer -decreasing -index 0 $west]] {
+  set net $trunk_net
+  set x $tap_x
+  foreach item $side_gates {
+    lassign $item gate_x entry
+    lassign $entry name gate_name root
+    while {abs($gate_x - $x) > $trunk_spacing} {
+      set x [expr {$x + $sign * $trunk_spacing}]
+      set net [clock_buffer sram_clock_trunk_$trunk_count $trunk_master $net $x $trunk_y]
+      incr trunk_count
+    }
+    set drop [clock_buffer sram_clock_drop_$drop_count $drop_master $net $gate_x $trunk_y]
+    incr drop_count
+    [[$block findInst $gate_name] findITerm CLK] connect $drop
+  }
+}
+estimate_parasitics -placement
+
+foreach entry $::sram_gates {
+  lassign $entry name gate_name root
+  set plain_name [string map {\\/ /} $name]
+  set sram_pin "$name/clk"
   set launch_pins [launch_clock_pins $name]
   if {![llength $launch_pins]} {
     utl::error FLW 958 "no register launches into $name"
   }
-  replace_cell [get_cells $gate_name] [get_lib_cells */[$gate_master getName]]
-
-  # Climb from the gate's present net
-  set node [$gate_clock getNet]
-  set start [$node getName]
-  $gate_clock disconnect
-  set prefix sram_clock_branch_$branch_index
-  incr branch_index
-  set steps 0
-  while 1 {
-    set branch [build_branch [tap_of $node $tap_master] $gate_clock $prefix $branch_spacing $branch_master]
-    estimate_parasitics -placement
-    set node_driver [$node getFirstOutput]
-    set node_time [mean_clock_arrival_ps [list "[[$node_driver getInst] getName]/[[$node_driver getMTerm] getName]"] $fast_scene]
-    set macro  [mean_clock_arrival_ps [list $sram_pin] $fast_scene]
-    set launch [mean_clock_arrival_ps $launch_pins $fast_scene]
-    set required [expr {$wanted + 0.05 * (($macro - $node_time) + ($launch - $node_time))}]
-    set amount [expr {$launch - $macro}]
-    puts [format "SRAM clock step: %s from %s, %.1f ps before its launch registers at FF, %.1f wanted" \
-            $plain_name [$node getName] $amount $required]
-    if {$amount >= $required} break
-    set parent [tree_parent $node]
-    if {$parent eq ""} break
-    remove_branch $branch $gate_clock
-    prune_taps
-    set node $parent
-    incr steps
-  }
+  set core_time [mean_clock_arrival_ps [list "[$core_driver getName]/GCLK"] $fast_scene]
+  set macro  [mean_clock_arrival_ps [list $sram_pin] $fast_scene]
+  set launch [mean_clock_arrival_ps $launch_pins $fast_scene]
+  set wanted [expr {[dict get $early $plain_name] + 0.05 * (($macro - $core_time) + ($launch - $core_time))}]
   set slow_amount [expr {[mean_clock_arrival_ps $launch_pins $slow_scene] - [mean_clock_arrival_ps [list $sram_pin] $slow_scene]}]
-  puts [format "SRAM clock: %s %.1f ps before its %d launch registers at FF (%.1f ps wanted), %.1f ps at SS, %d repeaters from %s, %d steps up from %s, slew %.1f ps" \
-          $plain_name $amount [llength $launch_pins] $required $slow_amount [llength [lindex $branch 0]] \
-          [$node getName] $steps $start [pin_slew_ps $sram_pin]]
+  puts [format "SRAM clock: %s %.1f ps before its %d launch registers at FF (%.1f ps wanted), %.1f ps at SS, slew %.1f ps" \
+          $plain_name [expr {$launch - $macro}] [llength $launch_pins] $wanted $slow_amount [pin_slew_ps $sram_pin]]
 }
+puts [format "SRAM clock trunk: tap, %d trunk buffers and %d drops at y %.1f um" $trunk_count $drop_count [expr {$trunk_y / double($dbu)}]]
 
 # ------------------------------------------------------------------------------
 # Always-on latency
