@@ -145,13 +145,13 @@ Sustained block power (estimate)  23.031 mW      25.453 mW      23.125 mW
 The figures show the compact layout and its placement by threshold
 voltage, both of run 033.
 
-.. figure:: images/ame_top_compact.png
+.. figure:: images/ame_top_compact_run033.png
    :width: 100%
    :alt: Compact layout after routing
 
    ``ame_top_compact``, routed layout of run 033
 
-.. figure:: images/ame_top_compact_slvt.png
+.. figure:: images/ame_top_compact_slvt_run033.png
    :width: 100%
    :alt: Compact layout by threshold voltage
 

@@ -408,3 +408,13 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - -
      - 48,355; 47,270 (compact)
      - 6,967; 6,852 (compact)
+   * - :doc:`039_sram_trunk`
+     - dd26a31
+     - SRAM clock schedule, attempt 3: one trunk from the core gate's output, both layouts through the ECO stage (flow's extraction), power check at both grades
+     - +29.1 (800 ps); +30.1 (compact)
+     - 0
+     - +14.2; +14.4 (compact)
+     - -
+     - -
+     - 48,058; 47,206 (compact)
+     - 6,920; 6,858 (compact)
