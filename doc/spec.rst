@@ -1271,21 +1271,26 @@ Without their hold cells the write paths keep 212 ps or more at SS at
 800 ps on ``ame_top`` (264 ps on the derivative), and the enable paths
 204 ps or more.
 
-=================  ==========  ==========  ==========  ==========
+=================  ======  ======  ======  ======  ======  ======
 Macro              ``ame_top``             ``ame_top_compact``
 -----------------  ----------------------  ----------------------
-\                  FF          SS          FF          SS
-=================  ==========  ==========  ==========  ==========
-``u_org``          53                      52
-``u_rec_a_hi``     68                      71
-``u_rec_a_lo``     66                      70
-``u_rec_b_hi``     69                      70
-``u_rec_b_lo``     71                      68
-``u_ref_l0_even``  56                      68
-``u_ref_l0_odd``   55                      73
-``u_ref_l1_even``  54                      69
-``u_ref_l1_odd``   53                      64
-=================  ==========  ==========  ==========  ==========
+\                  amount  FF      SS      amount  FF      SS
+=================  ======  ======  ======  ======  ======  ======
+``u_org``          53      67.1    109.2   52      61.2    99.4
+``u_rec_a_hi``     68      35.8    62.4    71      37.2    60.9
+``u_rec_a_lo``     66      38.7    66.6    70      41.3    67.2
+``u_rec_b_hi``     69      35.7    62.3    70      37.1    60.7
+``u_rec_b_lo``     71      37.1    64.8    68      39.6    65.3
+``u_ref_l0_even``  56      73.3    111.8   68      70.4    104.1
+``u_ref_l0_odd``   55      73.2    111.6   73      70.3    104.0
+``u_ref_l1_even``  54      69.7    107.8   69      68.0    101.4
+``u_ref_l1_odd``   53      67.8    105.9   64      66.5    99.8
+=================  ======  ======  ======  ======  ======  ======
+
+The amount is the specification's figure at FF, to which the flow adds 5%
+of both unshared paths. FF and SS give what the trunk of section 12.3
+reaches at the tree's stage (run 039). The record macros fall short at
+FF, and the SS figures stay within the write and enable setup.
 
 12.3 Trunk
 ----------

@@ -140,7 +140,7 @@ input, read is from ``rd_out`` to its capture register.
 
 =================  =======  =======  =======  =====  =======  =======  =======  =====
 Macro              top                                cmp
------------------  ---------------------------------  ---------------------------------
+-----------------  --------------------------------  --------------------------------
 \                  write    bare     enable   read    write    bare     enable   read
 =================  =======  =======  =======  =====  =======  =======  =======  =====
 ``u_org``          189.2    238.6    288.9    467.0  87.6     181.8    278.1    365.5
