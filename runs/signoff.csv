@@ -66,19 +66,19 @@ ame_top_g125_rehearsal,bench_load_from_ns,3715
 ame_top_g125_rehearsal,bench_load_to_ns,36727
 ame_top_g125_rehearsal,bench_partial_from_ns,7393
 ame_top_g125_rehearsal,bench_partial_to_ns,36833
-ame_top_g125_rehearsal,cell_area_um2,7069.91
+ame_top_g125_rehearsal,cell_area_um2,6919.87
 ame_top_g125_rehearsal,core_area_um2,34050.3
 ame_top_g125_rehearsal,die_area_um2,35661.5
 ame_top_g125_rehearsal,excepted_endpoints,1496
 ame_top_g125_rehearsal,exceptions,11
-ame_top_g125_rehearsal,hold_slack_ns,0.01378
+ame_top_g125_rehearsal,hold_slack_ns,0.013671
 ame_top_g125_rehearsal,max_delays_ns,0.8
 ame_top_g125_rehearsal,period_ns,0.8
-ame_top_g125_rehearsal,power_mw,42.4851
-ame_top_g125_rehearsal,setup_slack_ns,0.030634
+ame_top_g125_rehearsal,power_mw,42.4238
+ame_top_g125_rehearsal,setup_slack_ns,0.031782
 ame_top_g125_rehearsal,synth_cells,40512
 ame_top_g125_rehearsal,timed_endpoints,29214
-ame_top_g125_rehearsal,wire_length_um,341624
+ame_top_g125_rehearsal,wire_length_um,347119
 ame_top_rehearsal,bench_cu_cycles,4586
 ame_top_rehearsal,bench_idle_from_ns,4307
 ame_top_rehearsal,bench_idle_to_ns,9641
@@ -86,16 +86,16 @@ ame_top_rehearsal,bench_load_from_ns,4129
 ame_top_rehearsal,bench_load_to_ns,40813
 ame_top_rehearsal,bench_partial_from_ns,8215
 ame_top_rehearsal,bench_partial_to_ns,40930
-ame_top_rehearsal,cell_area_um2,7069.91
+ame_top_rehearsal,cell_area_um2,6919.87
 ame_top_rehearsal,core_area_um2,34050.3
 ame_top_rehearsal,die_area_um2,35661.5
 ame_top_rehearsal,excepted_endpoints,1496
 ame_top_rehearsal,exceptions,11
-ame_top_rehearsal,hold_slack_ns,0.01378
+ame_top_rehearsal,hold_slack_ns,0.013671
 ame_top_rehearsal,max_delays_ns,0.889
 ame_top_rehearsal,period_ns,0.889
-ame_top_rehearsal,power_mw,40.0794
-ame_top_rehearsal,setup_slack_ns,0.119634
+ame_top_rehearsal,power_mw,40.0237
+ame_top_rehearsal,setup_slack_ns,0.120782
 ame_top_rehearsal,synth_cells,40512
 ame_top_rehearsal,timed_endpoints,29214
-ame_top_rehearsal,wire_length_um,341624
+ame_top_rehearsal,wire_length_um,347119
