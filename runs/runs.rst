@@ -418,6 +418,16 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - -
      - 48,058; 47,206 (compact)
      - 6,920; 6,858 (compact)
+   * - :doc:`040_signoff`
+     - bf05284
+     - whole sign-off of release 1.6, three configurations (PASS), own checks and power check
+     - +31.7 (800 ps); +120.7 (889 ps); +33.4 (compact, 889 ps)
+     - 0
+     - +13.7; +14.0 (compact)
+     - 0 edges
+     - 0
+     - 48,058; 47,206 (compact)
+     - 6,920; 6,858 (compact)
    * - :doc:`041_rehearsal`
      - dd26a31
      - metal-only change rehearsed on release 1.6's ame_top at both grades, stage faults, SIGNOFF PASS ame_top_rehearsal and ame_top_g125_rehearsal

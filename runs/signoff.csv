@@ -6,19 +6,19 @@ ame_top,bench_load_from_ns,4129
 ame_top,bench_load_to_ns,40813
 ame_top,bench_partial_from_ns,8215
 ame_top,bench_partial_to_ns,40930
-ame_top,cell_area_um2,7069.91
+ame_top,cell_area_um2,6919.87
 ame_top,core_area_um2,34050.3
 ame_top,die_area_um2,35661.5
 ame_top,excepted_endpoints,1494
 ame_top,exceptions,11
-ame_top,hold_slack_ns,0.01378
+ame_top,hold_slack_ns,0.013671
 ame_top,max_delays_ns,0.889
 ame_top,period_ns,0.889
-ame_top,power_mw,40.0792
-ame_top,setup_slack_ns,0.119636
+ame_top,power_mw,40.0235
+ame_top,setup_slack_ns,0.120701
 ame_top,synth_cells,40836
 ame_top,timed_endpoints,29210
-ame_top,wire_length_um,341385
+ame_top,wire_length_um,346881
 ame_top_compact,bench_cu_cycles,4586
 ame_top_compact,bench_idle_from_ns,4307
 ame_top_compact,bench_idle_to_ns,9641
@@ -26,19 +26,19 @@ ame_top_compact,bench_load_from_ns,4129
 ame_top_compact,bench_load_to_ns,40813
 ame_top_compact,bench_partial_from_ns,8215
 ame_top_compact,bench_partial_to_ns,40930
-ame_top_compact,cell_area_um2,7104.7
+ame_top_compact,cell_area_um2,6858.2
 ame_top_compact,core_area_um2,28874.9
 ame_top_compact,die_area_um2,30360.4
 ame_top_compact,excepted_endpoints,1494
 ame_top_compact,exceptions,11
-ame_top_compact,hold_slack_ns,0.013996
+ame_top_compact,hold_slack_ns,0.014018
 ame_top_compact,max_delays_ns,0.889
 ame_top_compact,period_ns,0.889
-ame_top_compact,power_mw,40.1767
-ame_top_compact,setup_slack_ns,0.031064
+ame_top_compact,power_mw,40.1474
+ame_top_compact,setup_slack_ns,0.033376
 ame_top_compact,synth_cells,40836
 ame_top_compact,timed_endpoints,29210
-ame_top_compact,wire_length_um,330066
+ame_top_compact,wire_length_um,327320
 ame_top_g125,bench_cu_cycles,4586
 ame_top_g125,bench_idle_from_ns,3876
 ame_top_g125,bench_idle_to_ns,8676
@@ -46,19 +46,19 @@ ame_top_g125,bench_load_from_ns,3715
 ame_top_g125,bench_load_to_ns,36727
 ame_top_g125,bench_partial_from_ns,7393
 ame_top_g125,bench_partial_to_ns,36833
-ame_top_g125,cell_area_um2,7069.91
+ame_top_g125,cell_area_um2,6919.87
 ame_top_g125,core_area_um2,34050.3
 ame_top_g125,die_area_um2,35661.5
 ame_top_g125,excepted_endpoints,1494
 ame_top_g125,exceptions,11
-ame_top_g125,hold_slack_ns,0.01378
+ame_top_g125,hold_slack_ns,0.013671
 ame_top_g125,max_delays_ns,0.8
 ame_top_g125,period_ns,0.8
-ame_top_g125,power_mw,42.4849
-ame_top_g125,setup_slack_ns,0.030636
+ame_top_g125,power_mw,42.4237
+ame_top_g125,setup_slack_ns,0.031701
 ame_top_g125,synth_cells,40836
 ame_top_g125,timed_endpoints,29210
-ame_top_g125,wire_length_um,341385
+ame_top_g125,wire_length_um,346881
 ame_top_g125_rehearsal,bench_cu_cycles,4586
 ame_top_g125_rehearsal,bench_idle_from_ns,3876
 ame_top_g125_rehearsal,bench_idle_to_ns,8676
