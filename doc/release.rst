@@ -7,22 +7,185 @@ Meaford-AME releases
 #####################
 
 Each release is named by the commit from which ``make signoff`` builds it.
-Release 1.5 removes more than half of the hold-repair cells of both
-layouts. Release 1.4 added a compact second layout of the same netlist at
-889 ps. Release 1.3 added a 1.25 GHz grade of the same layout, signed off
-beside the mission's 1.125 GHz. Release 1.2 added spare cells, a
-metal-programmable revision byte and the metal-only change stage, and took
-the SRAM clocks from earlier in the tree. Release 1.1 added the core sleep
-gate and the macro clock gates for idle and full-load power. Release 1.5
-builds from commit 1d00a38, release 1.4 still builds from commit 5d3e83d,
-and release 1.3 from commit 9835589. Release 1.2 still builds from commit
-bb43a10, release 1.1 from commit 385aed6 and release 1.0 from commit
-02bd02a.
+Release 1.6 clocks the SRAM macros early through a trunk of their own and
+removes four fifths of the hold cells ahead of their inputs. Release 1.5
+removed more than half of the hold-repair cells of both layouts. Release
+1.4 added a compact second layout of the same netlist at 889 ps. Release
+1.3 added a 1.25 GHz grade of the same layout, signed off beside the
+mission's 1.125 GHz. Release 1.2 added spare cells, a metal-programmable
+revision byte and the metal-only change stage, and took the SRAM clocks
+from earlier in the tree. Release 1.1 added the core sleep gate and the
+macro clock gates for idle and full-load power. Release 1.6 builds from
+commit 61d9bfc, release 1.5 still builds from commit 1d00a38, release 1.4
+from commit 5d3e83d, and release 1.3 from commit 9835589. Release 1.2
+still builds from commit bb43a10, release 1.1 from commit 385aed6 and
+release 1.0 from commit 02bd02a.
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
 1.1 What changed and why
+------------------------
+
+Release 1.6 clocks the nine SRAM macros early, so that the 50 ps of input
+hold that the macros ask at every corner is met by the clock instead of by
+hold cells, and keeps every limit and release bar of release 1.5 (block
+specification, section 12). The RTL, the synthesized netlist (SHA-256
+``4ba0df570fed``, stated in each build record), the model, the locked
+testbench and limits, the outlines, macro rows, pins, power grid, M7
+reservation, spare grid, revision cells, scan order, repair margins by
+class and admitted hold cells are unchanged, and no register that
+launches into a macro moved earlier. Both layouts change from the clock
+tree onwards, so neither final DEF is run 033's (``ame_top``
+``5e5059a818ff``, ``ame_top_compact`` ``780ae080ed20``); release 1.5
+still builds from commit 1d00a38. The changes:
+
+* the nine macro gates are sized to ICGx5 and take their clock from one
+  trunk of their own: a tap beside the core gate, a repeater 2 um above
+  the macro row, BUFx12f repeaters along the row at most 80 um apart and
+  a BUFx6f drop above each channel, 12 cells in all. The gates stay
+  within 10 um of their macros' clock pins, behind the core sleep gate,
+  with ``scan_en`` as their test enable (run 039);
+* the SRAM inputs are repaired to 20 ps of hold at the tree's stage, the
+  ECO stage's 11 ps and the 9.2 ps that they lost on the new clocks, where
+  release 1.5 kept 27 ps for its slow macro clocks (run 038);
+* the always-on group is balanced to the core registers after the trunk,
+  whose tap on the core gate's output delays the core tree by about 9 ps
+  at SS, with one more buffer in its delay chain;
+* ``make cell-growth`` counts a hold-repair cell on any path to a macro
+  input as an SRAM input cell and gives the series count by macro;
+  ``make sram-paths`` reads out the macros' clocks, bare hold and write,
+  enable and read slack, and ``make tree-paths`` the port registers, port
+  and ``scan_out`` paths and clock slew at the tree's stage against
+  another build (run 036);
+* the clock gates' simulation models cover ICGx5, and the clock nets that
+  the flow adds no longer share their cells' names, which the sign-off's
+  netlist reader refused.
+
+Two other schedules were built first. Nine branches of their own, each
+climbing the tree from its macro's nearest leaf, all ended at the core
+gate's output and left ``ame_top`` 48 cells over its target with the
+SRAM class's old margin (run 037). With the margin measured again they
+met the targets (run 038), but their 2,000 um of repeated clock wire raised
+the full-load standard-cell power at 889 ps from 12.109 to 12.323 mW, so
+the trunk replaced them (run 039).
+
+1.2 Recovery
+------------
+
+The figures of each layout, counted by the same scripts on release 1.5's
+layouts (run 036) and on release 1.6's (run 040), under the counting rule
+of the block specification, section 12.1:
+
+=================================  ==========================  ==========================
+Figure                             ``ame_top``                 ``ame_top_compact``
+=================================  ==========================  ==========================
+SRAM input hold cells              1,827 to 348                2,937 to 334
+Target, at most                    456                         734
+Series count, all macros           4,139 to 635                3,813 to 627
+All hold-repair cells              4,391 to 2,330              5,407 to 2,605
+Their area                         374.9 to 196.2 um2          468.8 to 216.4 um2
+Their leakage (Liberty, TT)        6.17 to 3.21 uW             4.31 to 3.36 uW
+Clock tree cells                   645 to 658                  689 to 702
+Setup repair cells                 933 to 1,935                442 to 692
+Standard cells                     49,798 to 48,058            49,957 to 47,206
+Standard-cell area                 7,069.9 to 6,919.9 um2      7,104.7 to 6,858.2 um2
+Standard-cell leakage (Liberty)    110.8 to 102.2 uW           81.5 to 79.3 uW
+Full-load power, 889 ps            12.109 to 12.048 mW         12.206 to 12.171 mW
+Full-load power, 800 ps            13.445 to 13.378 mW         -
+=================================  ==========================  ==========================
+
+Every macro's series count fell below release 1.5's, and only the four
+record macros keep SRAM input cells: their macro clocks lead their launch
+registers by 36 to 41 ps at FF, against 80 to 85 ps wanted, because their
+clock pins lie up to 300 um of wire from the core gate. The clock tree
+carries the trunk's 12 cells and one delay buffer more, and the setup
+repair of ``ame_top`` carries 1,935 cells where release 1.5 had 933,
+because the port registers and the registers that release 1.5's gate
+wires had made late now stand nearer the register mean. Both are counted
+in the standard-cell figures above.
+
+1.3 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+bf05284 with an empty build folder (run 040) gave SIGNOFF PASS for
+``ame_top`` (30 checks), ``ame_top_g125`` (29) and ``ame_top_compact``
+(29), and the own checks and the power check passed on both layouts.
+``signoff run --release`` then passed all three on the same build at
+commit 61d9bfc, which adds run 040's records, with nothing open (run 042).
+The metal-only change of run 021 was rehearsed again on the new
+``ame_top`` and signed off at both grades (run 041). The figures of run
+040:
+
+================================  =============  =============  =============
+Figure                            ame_top,       ame_top_g125,  compact,
+                                  889 ps         800 ps         889 ps
+================================  =============  =============  =============
+Setup slack, SS                   +120.7 ps      +31.7 ps       +33.4 ps
+Hold slack, FF                    +13.7 ps       +13.7 ps       +14.0 ps
+Port register skew, SS            10.4 ps        10.4 ps        18.6 ps
+Static IR drop, worst rail        0.65%          0.70%          0.72%
+SLVT share                        3.71%          3.71%          0.91%
+Idle, of full load                3.5%           3.4%           3.2%
+Partial load, of full load        19.3%          19.2%          19.8%
+Idle block power (estimate)       1.579 mW       1.612 mW       1.555 mW
+Sustained block power (estimate)  22.970 mW      25.386 mW      23.091 mW
+================================  =============  =============  =============
+
+The figures show the compact layout and its placement by threshold
+voltage, both of run 040.
+
+.. figure:: images/ame_top_compact.png
+   :width: 100%
+   :alt: Compact layout after routing
+
+   ``ame_top_compact``, routed layout of run 040
+
+.. figure:: images/ame_top_compact_slvt.png
+   :width: 100%
+   :alt: Compact layout by threshold voltage
+
+   ``ame_top_compact`` placement by threshold voltage, run 040
+
+1.4 Known limits
+----------------
+
+* The record macros keep about one hold cell on most inputs (348
+  SRAM input cells on ``ame_top``, 334 on the derivative). Their
+  clock pins stand at the east end of the macro row, where no node of the
+  tree or the trunk comes early enough.
+* The plan's rule that rejects a tree change moving a port register by
+  more than 3 ps against the register mean is not met. The trunk takes
+  release 1.5's long macro gate wires off an upper tree net, so the port
+  registers below it came up to 25.8 ps earlier on ``ame_top`` and
+  19.2 ps on the derivative, towards the mean: port register skew fell
+  from 33.3 to 10.4 ps on ``ame_top``. The ``ref_valid`` paths into them
+  lost 37 ps at the tree's stage, which the repairs made up.
+* The SRAM class's margin of 20 ps rests on the loss measured from the
+  tree's stage to the flow's own extraction on the branches of run 037,
+  not on the sign-off's parasitics.
+* The setup repair of ``ame_top`` doubled in cells, and the full-load
+  power fell by 0.061 mW at 889 ps, a small part of the hold cells'
+  share: the trunk's clock power takes most of what the hold cells saved.
+* The first whole sign-off runs of release 1.6 were stopped three times:
+  the scan shift lacked a model of the ICGx5 gate, the sign-off's netlist
+  reader refused a net named like its cell, and the committed views were
+  release 1.5's. Each fix is a commit of its own before run 040.
+* The derivative has no metal-only rehearsal and no metal-only sign-off
+  configuration.
+* The limits of release 1.5 that this release does not touch stand: the
+  macros' typical-only views, the kit's weak hold cells near critical
+  paths, the largest spare distance of 14.873 um on ``ame_top``, the
+  undecided equivalence proof of a metal-only change with the release
+  synthesis's hints, the kit without antenna rules, mutants 25 and 95,
+  and the descriptor slot clocked at idle.
+
+
+2. Release 1.5
+==============
+
+2.1 What changed and why
 ------------------------
 
 Release 1.5 removes hold-repair cells from both layouts at their causes and
@@ -50,7 +213,7 @@ changes:
   and repairs design rules again after its hold repair;
 * the hold repairs, and no other repair, may use the kit's hold cells:
   HB4xp67 on ``ame_top`` and HB3xp67 with HB4xp67 on the derivative
-  (run 032, section 1.2);
+  (run 032, section 2.2);
 * ``make cell-growth`` ties each stage's hold-repair cells to its log and
   gives their cause, area and leakage, with the clock tree, setup repair
   and design-rule repair beside them, and ``make hold-paths`` gives the hold
@@ -60,7 +223,7 @@ changes:
 The derivative's clock step that moves late gates and leaves up the tree
 was run on ``ame_top`` at 800 ps and not adopted (run 031).
 
-1.2 The kit's hold cells
+2.2 The kit's hold cells
 ------------------------
 
 The flow's don't-use list keeps every weak ``*xp*`` cell out of the
@@ -80,7 +243,7 @@ critical path keeps +30.1 ps of setup at its output on ``ame_top`` at
 40 ps and 46 under 100 ps; on the derivative at 889 ps the nearest keeps
 +41.3 ps and 19 keep under 100 ps (run 033).
 
-1.3 Recovery
+2.3 Recovery
 ------------
 
 The hold-repair cells of each layout, counted by the same script on
@@ -115,7 +278,7 @@ clock tree is unchanged, setup repair carries 38 cells more on
 ``ame_top`` and 111 fewer on the derivative, and design-rule repair 136
 fewer and 34 more, so no delay moved into those kinds in bulk.
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
@@ -157,7 +320,7 @@ voltage, both of run 033.
 
    ``ame_top_compact`` placement by threshold voltage, run 033
 
-1.5 Known limits
+2.5 Known limits
 ----------------
 
 * The hold cells into SRAM inputs rose from 962 to 1,220 on ``ame_top``
@@ -170,7 +333,7 @@ voltage, both of run 033.
 * The target was met in the third attempt. The first two attempts (scan
   order, margins by class) left 6,186 and 5,672 cells on ``ame_top``; the
   third admitted the kit's hold cells, which the plan allows with the
-  statement in section 1.2.
+  statement in section 2.2.
 * Hold at FF on ``ame_top`` fell from +15.5 to +13.8 ps; its worst ends
   are scan links at their own margin. The ``scan_out`` paths at 800 ps
   read +25.9 to +28.3 ps on the project's timing read-out, about 3 ps less
@@ -186,10 +349,10 @@ voltage, both of run 033.
   the release synthesis's hints, the kit without antenna rules, mutants 25
   and 95, and the descriptor slot clocked at idle.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 Release 1.4 adds the compact derivative ``ame_top_compact``, a second
@@ -222,7 +385,7 @@ and a clean build of ``ame_top`` gives run 020's final DEF. The changes:
   ``scripts/band_figures.py`` reads the band, channel and M6 figures that
   compare the two layouts (run 023).
 
-2.2 Closure of the compact layout
+3.2 Closure of the compact layout
 ---------------------------------
 
 The first layout (run 023) had no global-route overflow, its band took 50%
@@ -260,7 +423,7 @@ and its spare clusters, all of run 024, whose layout run 026 rebuilt.
 The congestion map of its first global route is
 ``doc/images/ame_top_compact_congestion.png`` (run 023).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 A clean checkout of commit 92705b2, with an empty build folder, built both
@@ -290,7 +453,7 @@ record alone, which ame_top's configurations do not read. The commits after
 5d3e83d change documents, pictures and run records only.
 
 The table sets the compact layout's targets at 889 ps against run 026; the
-figures of ame_top at both grades equal release 1.3's (section 2.2), and
+figures of ame_top at both grades equal release 1.3's (section 4.2), and
 the block figures are estimates.
 
 =============================================  ==========  ===============
@@ -315,7 +478,7 @@ Cycles a 32x32 bi CU                           4,626       4,586
 Cells in the final netlist                     100,000     56,347
 =============================================  ==========  ===============
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 * Hold at FF on the compact layout meets the +10 ps target by 0.5 ps,
@@ -337,10 +500,10 @@ Cells in the final netlist                     100,000     56,347
   the routed layouts alone (``make check-other-settings``), not in its own
   tests.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.2 closed the mission's 889 ps at SS with +47.8 ps of setup slack,
@@ -386,7 +549,7 @@ SLVT cells that remain after the recovery.
 
    ``ame_top`` placement by threshold voltage, run 020
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 A clean checkout of commit f6d0618, with an empty build folder, built the
@@ -438,10 +601,10 @@ Largest distance from a site to a spare        15 um       14.873 um     14.873 
 cluster centre
 =============================================  ==========  ============  ============
 
-3.3 Contents and views
+4.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.2 (section 3.3) with the grade's
+The release holds the items of release 1.2 (section 5.3) with the grade's
 configuration (``signoff/ame_top_g125.toml``, its locked limits and
 ``design_g125.json``), the shared configuration parts
 (``signoff/ame_top_block.toml``, ``signoff/ame_top_change.toml``) and the
@@ -501,10 +664,10 @@ Folder            Content
                   script, tool notes
 ================  ==========================================================
 
-3.4 Checks that ran
+4.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 5.3 on the release 1.3
+The sign-off command ran every check of section 7.3 on the release 1.3
 layout at each grade, the planted faults in the 889 ps configuration. The
 project's own checks ran on the same layout: the floorplan and M7
 reservation, the placed core and macro gates, the spare clusters and
@@ -531,10 +694,10 @@ pass, and both ended SIGNOFF PASS with 29 checks, their slack within
 two drivers, an opened reserved M7 track, a removed VDD shape and planted
 antenna rules.
 
-3.5 Known limits
+4.5 Known limits
 ----------------
 
-* The limits of release 1.2 (section 3.5) hold, except that the metal-only
+* The limits of release 1.2 (section 5.5) hold, except that the metal-only
   stage's comparisons are now seen to fail, the SLVT share is 3.92% and
   hold at FF is +15.5 ps.
 * The spare grid was derived for 14.7 um, and the largest distance from a
@@ -555,14 +718,14 @@ antenna rules.
   planted rules.
 * The rtl check rests about 107 of 21,311 compare points on random cycles.
 * The Liberty setup tables are about 2 ps optimistic at 40 ps of input
-  slew (section 5.4).
+  slew (section 7.4).
 * The sign-off's ``sdc`` fault takes about 16 minutes of each whole run of
   the 889 ps grade, and the planted faults run in that configuration only.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 Release 1.1 had no spare cells, and the revision byte of ``ID`` was a
@@ -592,7 +755,7 @@ from 5,211 to 2,164. The repairs aim at 25 ps of setup slack, and every
 port net is cut back to one buffer after the first global placement
 (runs 013 and 014).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.2 is the design at commit bb43a10. A clean checkout of it, with
@@ -630,10 +793,10 @@ Largest distance from a site to a spare        15 um       14.873 um
 cluster centre
 =============================================  ==========  ===============
 
-4.3 Contents and views
+5.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.0 (section 5.2), with the sleep
+The release holds the items of release 1.0 (section 7.2), with the sleep
 and wake testbench of release 1.1, the metal-only change stage
 (``tools/eco_metal.mk``, ``flow/eco_metal.tcl``), the rehearsed change
 (``eco/rehearsal/``) and its sign-off configuration
@@ -654,10 +817,10 @@ File                           SHA-256
 ``ame_top_FF.spef``            9a2bfdc1b18d32cfc143bc7890c92b4886d59a3a43d1fe1757ea6fe8030fa586
 =============================  ==================================================================
 
-4.4 Checks that ran
+5.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 5.3 on the release 1.2
+The sign-off command ran every check of section 7.3 on the release 1.2
 layout. The project's own checks ran on the same layout: the floorplan and
 M7 reservation, the placed core and macro gates, the spare clusters and
 revision pairs, the shift through all 16 scan chains, the SLVT share, the
@@ -666,10 +829,10 @@ four-state reset simulation on the RTL and on the final netlist, the power
 check and the view checks. The metal-only change path was rehearsed on a
 copy (run 016) and is not part of the release's function.
 
-4.5 Known limits
+5.5 Known limits
 ----------------
 
-* The limits of release 1.1 (section 4.5) hold, except that setup at SS is
+* The limits of release 1.1 (section 6.5) hold, except that setup at SS is
   now +47.8 ps and the SRAM clocks arrive 29 to 41 ps after the registers'
   mean; hold at FF is +11.5 ps against the +10 ps that the block keeps.
 * The largest distance from a site to a spare cluster is 14.873 um against
@@ -683,10 +846,10 @@ copy (run 016) and is not part of the release's function.
   antennas before and after a change have not been seen to fail on a bad
   input.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 The power reports of release 1.0 (run 008) showed where the block's power
@@ -711,7 +874,7 @@ macro gate beside its macro's clock pin, M6 keeps a fifth of its capacity
 back at global routing, and hold is repaired to 17 ps before routing
 (run 010).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.1 is the design at commit 385aed6. A clean checkout of it, with
@@ -738,10 +901,10 @@ Flops behind clock gates                       90%         98.6%
 =============================================  ==========  ===============
 
 
-5.3 Contents and views
+6.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.0 (section 5.2), with the sleep
+The release holds the items of release 1.0 (section 7.2), with the sleep
 and wake testbench (``tests/sleep``) and its vectors added. ``views/`` and
 ``views/power/`` were rebuilt from the release 1.1 layout. The built views
 of the release run have these checksums (SHA-256); the GDS holds its
@@ -757,10 +920,10 @@ File                           SHA-256
 ``ame_top_FF.spef``            f6a4f9cadb056b89259ae1220b1c67b65a19761ee7e4d0a2b480ad5a67103a4e
 =============================  ==================================================================
 
-5.4 Checks that ran
+6.4 Checks that ran
 -------------------
 
-The sign-off command ran every check of section 5.3 on the release 1.1
+The sign-off command ran every check of section 7.3 on the release 1.1
 layout, with the sleep and wake testbench counted for coverage and mutants
 in the recorded run. The project's own checks ran on the same layout: the
 floorplan and M7 reservation, the placed core and macro gates, the shift
@@ -770,7 +933,7 @@ netlist against the RTL, the four-state reset simulation from all-X with
 both resets and with each reset alone, on the RTL and on the final netlist,
 the power check against the release's targets, and the view checks.
 
-5.5 Known limits
+6.5 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,
@@ -802,10 +965,10 @@ the power check against the release's targets, and the view checks.
   rule.
 * The power reports use the flow's own extraction.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 hands ``ame_top`` to chip integration as a hard macro: the
@@ -822,7 +985,7 @@ That run is run 009 in ``runs/``. Its figures lie within 2% of those that
 run 008, the recorded whole run on the same layout, wrote to
 ``runs/signoff.csv``. The commits after 02bd02a change documents only.
 
-6.2 Contents
+7.2 Contents
 ------------
 
 The release holds the following, all built from the repository by
@@ -866,7 +1029,7 @@ corners is extracted from the final DEF with the kit's RC rules and the
 sign-off's cut resistances; the kit has one set of rules, so the two files
 are equal.
 
-6.3 Checks that ran
+7.3 Checks that ran
 -------------------
 
 The sign-off command ran every check on the routed block: function (bench,
@@ -884,7 +1047,7 @@ the final netlist, the three power reports and the view checks. Each own
 check has a test that shows it failing on a bad input
 (``doc/verification.rst``, section 4).
 
-6.4 Known limits
+7.4 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,

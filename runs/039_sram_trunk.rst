@@ -99,14 +99,17 @@ Worst setup                       -17.1     +20.1     +15.9     +32.2
 Worst clock slew at a sink        238.8     61.7      236.6     55.2
 ================================  ========  ========  ========  ========
 
-As in attempts 1 and 2 the port registers below the net that release
-1.5's gates loaded moved up to 25.8 ps against the register mean on
-``ame_top`` (19.2 ps on the derivative), towards it, and the
-``ref_valid`` paths into them lost 37 ps at the tree's stage on
-``ame_top``; the repairs bring them back (section 4). The hold at the
-SRAM inputs lost 3.6 ps at the 90th percentile and 11.5 ps at the 99th
-from the tree's stage to the routed layout on ``ame_top`` (derivative 0.3
-and 9.9 ps), within the SRAM class's margin of 20 ps.
+As in attempts 1 and 2 the port registers below the net that release 1.5's
+gates loaded moved up to 25.8 ps against the register mean on ``ame_top``
+(19.2 ps on the derivative), towards it, and the ``ref_valid`` paths into
+them lost 37 ps at the tree's stage on ``ame_top``. The repairs bring them
+back (section 4). The hold at the SRAM inputs lost 3.6 ps at the 90th
+percentile and 11.5 ps at the 99th from the tree's stage to the routed
+layout on ``ame_top`` (derivative 0.3 and 9.9 ps), within the SRAM class's
+margin of 20 ps. ``make sram-paths SRAM_STAGE=cts`` at the tree's stage
+gives, at SS at 800 ps, the write paths +170.0 ps or more on ``ame_top``
+(+138.5 ps on the derivative, which runs at 889 ps), the gates' enables
++197.9 ps (+134.3 ps) and the read paths +313.1 ps (+309.6 ps).
 
 4. Worst paths
 ==============

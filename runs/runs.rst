@@ -438,3 +438,13 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 48,058
      - 6,920
+   * - :doc:`042_release`
+     - 61d9bfc
+     - sign-off, release bars, three configurations on run 040's build (PASS)
+     - +31.7 (800 ps); +120.7 (889 ps); +33.4 (compact, 889 ps)
+     - 0
+     - +13.7; +14.0 (compact)
+     - 0 edges
+     - 0
+     - 48,058; 47,206 (compact)
+     - 6,920; 6,858 (compact)

@@ -6,150 +6,106 @@ the original block, refines the two 4-parameter affine control points of each
 reference list over up to three Gauss-Newton iterations, and returns the best
 control points with their SATD. The block is one flat ASAP7 level of about
 50,000 standard cells and nine SRAM macros, and the encoder carries eight
-instances. One synthesized netlist is delivered in two layouts. `ame_top` is
-placed on the specification's outline and signed off at the slow corner in
-two grades, 1.125 GHz (889 ps, the mission clock) and 1.25 GHz (800 ps, as
-`ame_top_g125`). `ame_top_compact` is placed on an outline 14.9% smaller and
-signed off at 889 ps only.
+instances. One synthesized netlist is delivered in two layouts: `ame_top` on
+the specification's outline, signed off at 1.125 GHz (889 ps) and at
+1.25 GHz (800 ps, as `ame_top_g125`), and `ame_top_compact` on an outline
+14.9% smaller, signed off at 889 ps.
 
 ![ame_top after routing](doc/images/ame_top_small.png)
 
-The picture shows the routed `ame_top` of run 033 with the signal wires of
-each layer. The nine SRAM macros stand in one row along the south edge with
-the logic band above them. Fill and descriptor pins are on the west edge,
-result pins on the east edge, and APB, clocks and test on the north edge.
-The compact layout's pictures are in the release notes.
+The picture shows the routed `ame_top` of run 040. The nine SRAM macros
+stand in one row along the south edge under the logic band. Fill and
+descriptor pins are on the west edge, result pins on the east edge, and
+APB, clocks and test on the north edge.
 
 ## Targets and results
 
-Release 1.5 is the design at commit 1d00a38; later commits change
-documents and run records only. The figures come from run 033,
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit a0646e6
-with an empty build folder, and the own checks and the power check on the
-same build (`runs/033_signoff.rst`). Run 035 passed all three
-configurations with the release bars on the same build
-(`runs/035_release.rst`).
+Release 1.6 is the design at commit 61d9bfc. The figures come from run 040,
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit bf05284
+with an empty build folder, with the own checks and the power check on the
+same build. Run 042 passed all three configurations with the release bars
+(`runs/`). Release 1.5 stays buildable from commit 1d00a38.
 
 | Target | Limit | ame_top, 889 ps | ame_top_g125, 800 ps | ame_top_compact, 889 ps |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | +20 ps or better | +119.6 ps | +30.6 ps | +31.1 ps |
-| Hold at FF | +10 ps or better | +13.8 ps | +13.8 ps | +14.0 ps |
-| Scan shift at 100 MHz | met | +288 ps at SS | +199 ps at SS | +328 ps at SS |
-| Port register skew, SS | 5% of the period (44 ps at 889 ps, 40 ps at 800 ps) | 33.3 ps | 33.3 ps | 22.5 ps |
-| Throughput, 32x32 bi CU, three iterations | at most 4,626 cycles | 4,586 | 4,586 | 4,586 |
-| Cells | at most 100,000 | 40,836 synthesized, 49,798 final | 40,836 synthesized, 49,798 final | 40,836 synthesized, 49,957 final |
-| SLVT share of cells | at most 28% | 4.51% | 4.51% | 1.10% |
-| Die outline and area | 1.6:1 at 53% starting utilization, fixed at RTL freeze (compact: at most 30,500 um²) | 238.842 x 149.310 um, 35,661 um² (specification's outline) | 238.842 x 149.310 um, 35,661 um² | 220.482 x 137.700 um, 30,360 um² |
-| Global route | no overflow | 0 | 0 | 0 |
-| Router violations and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 |
-| Static IR drop, worst rail | at most 2% | 0.65% | 0.71% | 0.89% |
-| Idle standard-cell power, of full load | at most 15% (release: 5%) | 3.5% (0.425 of 12.109 mW) | 3.4% (0.457 of 13.445 mW) | 3.2% (0.394 of 12.206 mW) |
-| Partial-load standard-cell power, of full load | at most 50% | 18.7% | 18.6% | 19.3% |
+| Setup at SS, 5% OCV | +20 ps or better | +120.7 ps | +31.7 ps | +33.4 ps |
+| Hold at FF | +10 ps or better | +13.7 ps | +13.7 ps | +14.0 ps |
+| Scan shift at 100 MHz | met | +300 ps at SS | +211 ps at SS | +282 ps at SS |
+| Port register skew, SS | 5% of the period | 10.4 ps | 10.4 ps | 18.6 ps |
+| Cycles, 32x32 bi CU, three iterations | at most 4,626 | 4,586 | 4,586 | 4,586 |
+| Cells, synthesized and final | at most 100,000 | 40,836, 48,058 | 40,836, 48,058 | 40,836, 47,206 |
+| SLVT share | at most 28% | 3.71% | 3.71% | 0.91% |
+| Outline | 1.6:1 at 53% (compact: at most 30,500 um²) | 238.842 x 149.310 um | the same | 220.482 x 137.700 um |
+| Overflow, router violations, DRC | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Static IR drop | at most 2% | 0.65% | 0.70% | 0.72% |
+| Idle power, of full load (release 5%) | at most 15% | 3.5% | 3.4% | 3.2% |
+| Partial-load power, of full load | at most 50% | 19.3% | 19.2% | 19.8% |
 | Flops behind clock gates | at least 90% | 98.6% | 98.6% | 98.6% |
-| Idle block power, macros included (release) | at most 3.0 mW | 1.585 mW (estimate) | 1.617 mW (estimate) | 1.554 mW (estimate) |
-| Sustained block power, macros included (release) | at most 32.7 mW | 23.031 mW (estimate) | 25.453 mW (estimate) | 23.125 mW (estimate) |
-| Spare clusters (release 1.2) | every site within 15 um of a cluster centre | 14.873 um | 14.873 um | 14.791 um |
-| Hold-repair cells (release 1.5) | at most half of release 1.4's count, area and leakage | 4,391, 374.9 um², 6.17 uW | the same layout | 5,407, 468.8 um², 4.31 uW |
-| Sign-off verdict | SIGNOFF PASS | PASS (run 033), PASS with the release bars (run 035) | PASS (run 033), PASS with the release bars (run 035) | PASS (run 033), PASS with the release bars (run 035) |
+| Idle block power (release) | at most 3.0 mW | 1.579 mW | 1.612 mW | 1.555 mW |
+| Sustained block power (release) | at most 32.7 mW | 22.970 mW | 25.386 mW | 23.091 mW |
+| Spare sites from a cluster centre | at most 15 um | 14.873 um | 14.873 um | 14.791 um |
+| SRAM input hold cells (release 1.6) | a quarter of release 1.5's | 348 of 1,827 | the same layout | 334 of 2,937 |
+| Sign-off | SIGNOFF PASS | PASS (runs 040, 042) | PASS (runs 040, 042) | PASS (runs 040, 042) |
 
-Rows marked "release" are the project's own release bars, which hold beside
-the specification's limits in every configuration. Power is counted at the
-typical corner on the routed netlist with its parasitics, from the
-testbench's sustained, idle and partial-load runs at each configuration's
-period (`views/power/`).
+Rows marked "release" are the project's own bars. Power is counted at TT
+on the routed netlist with its parasitics. The macros have a typical view
+only, so block power is an estimate.
 
-Release 1.5 is an area and power recovery: both layouts lost more than half
-of their hold-repair cells, counted by stage and cause with their area and
-leakage by `make cell-growth` on release 1.4's layouts (run 028) and on
-release 1.5's (run 033).
+Release 1.6 clocks the nine SRAM macros early through a clock trunk of its
+own, so that the macros' 50 ps input hold is met by the clock and not by
+hold cells. `make cell-growth` counts an SRAM input cell as any hold-repair
+cell on a path to a macro input (specification, section 12.1).
 
-| Figure | ame_top, 1.4 | ame_top, 1.5 | ame_top_compact, 1.4 | ame_top_compact, 1.5 |
+| Figure | ame_top, 1.5 | ame_top, 1.6 | compact, 1.5 | compact, 1.6 |
 |---|---|---|---|---|
-| Hold-repair cells (target at most half) | 10,036 | 4,391 | 11,855 | 5,407 |
-| Their area | 823.4 um² | 374.9 um² | 1,007.1 um² | 468.8 um² |
-| Their leakage | 16.69 uW | 6.17 uW | 20.85 uW | 4.31 uW |
-| Final cells | 55,478 | 49,798 | 56,347 | 49,957 |
-| Standard-cell area | 7,523.4 um² | 7,069.9 um² | 7,624.5 um² | 7,104.7 um² |
-| Standard-cell leakage | 119.8 uW | 110.8 uW | 96.1 uW | 81.5 uW |
-| Full-load standard-cell power, 889 ps | 12.543 mW | 12.109 mW | 12.813 mW | 12.206 mW |
-| Full-load standard-cell power, 800 ps | 13.928 mW | 13.445 mW | - | - |
-
-Leakage here is the Liberty's state-independent figure at TT; full-load
-power is the power check's standard-cell figure at the period given.
+| SRAM input hold cells | 1,827 | 348 | 2,937 | 334 |
+| All hold-repair cells | 4,391 | 2,330 | 5,407 | 2,605 |
+| Their area, leakage | 374.9 um², 6.17 uW | 196.2 um², 3.21 uW | 468.8 um², 4.31 uW | 216.4 um², 3.36 uW |
+| Clock tree cells | 645 | 658 | 689 | 702 |
+| Final cells | 49,798 | 48,058 | 49,957 | 47,206 |
+| Cell area, leakage | 7,069.9 um², 110.8 uW | 6,919.9 um², 102.2 uW | 7,104.7 um², 81.5 uW | 6,858.2 um², 79.3 uW |
+| Full-load power, 889 ps | 12.109 mW | 12.048 mW | 12.206 mW | 12.171 mW |
+| Full-load power, 800 ps | 13.445 mW | 13.378 mW | - | - |
 
 ## Status and open items
 
-Release 1.5 is signed off: SIGNOFF PASS with the release bars for
-`ame_top`, `ame_top_g125` and `ame_top_compact`, the own checks pass on
-both layouts, and the metal-only change was rehearsed again on the new
-`ame_top` at both grades (run 034). The release notes (`doc/release.rst`)
-give each release's changes, sign-off runs and known limits, and
-`tb/pending` lists the open items, none at present. Release 1.4 still
-builds from commit 5d3e83d. The main limits are these:
+Release 1.6 is signed off: SIGNOFF PASS with the release bars for all three
+configurations, the own checks pass on both layouts, and the metal-only
+change was rehearsed on the new `ame_top` at both grades (run 041).
+`tb/pending` lists no open item. The main limits, with the rest in
+`doc/release.rst`:
 
-- The SRAM macros have a typical view only, so every timing, power and IR
-  figure that rests on them is an estimate. Glitch power is not counted.
-- The hold cells into SRAM inputs rose from 962 to 1,220 on `ame_top` and
-  from 1,259 to 2,699 on `ame_top_compact`, against the plan's rule that
-  they do not grow. The kit's hold cells serve one input each, where
-  release 1.4's buffer chains served the shared write data of two record
-  macros (run 032).
-- The hold repairs use the kit's hold cells (HB4xp67, and HB3xp67 on the
-  compact layout), whose drive is weak at SS; on `ame_top` at 800 ps the
-  nearest to a critical path keeps +30.1 ps of setup (release notes,
-  section 1.2).
-- Hold at FF on `ame_top` fell from +15.5 to +13.8 ps, because its worst
-  ends are now scan links at their own margin. The largest distance from a
-  site to a spare cluster is 14.873 um against 15 um, and the port register
-  skew 33.3 ps against the 40 ps of the 800 ps grade.
-- The clock-tree step that moves late gates and leaves up the tree stays
-  on the compact layout only; on `ame_top` it added hold cells and broke a
-  port register's skew (run 031).
-- No metal-only change was rehearsed on the compact layout, and it has no
-  metal-only sign-off configuration.
-- The ECO stage of `ame_top` still adds 973 hold cells at 800 ps, and its
-  own extraction reads the worst port path 4.6 to 6.8 ps better than the
-  sign-off does.
-- The project's equivalence proof of a metal-only change ends undecided with
-  the release synthesis's hints, so the sign-off's own checks judge a changed
-  block. The kit has no antenna rules, so the metal-only stage's antenna
-  comparison is seen failing only on planted rules.
-- Mutants 25 and 95 survive every bench, and mutant 15 is caught only by the
-  sleep and wake testbench, which does not count at a release. The
-  sign-off's rtl check rests about 354 of 21,336 compare points on random
-  cycles.
-- The descriptor slot (99 flops) stays clocked at idle (design review,
-  case T4).
+- The record macros keep about one hold cell on most inputs: their clock
+  pins lie up to 300 um of wire from the core gate, and no clock comes
+  early enough there.
+- The design review's rule (case Y3) against moving a port register by
+  more than 3 ps is not met. Taking release 1.5's gate wires off the tree
+  moved port registers up to 25.8 ps towards the register mean, and port
+  skew fell from 33.3 to 10.4 ps.
+- The full-load power fell by only 0.061 mW at 889 ps on `ame_top`,
+  because the trunk's clock power takes most of what the hold cells saved.
+- The macros have a typical view only, so power and IR figures are
+  estimates. The derivative has no metal-only rehearsal, the spare
+  distance is 14.873 um against 15 um, and mutants 25 and 95 survive.
 
 ## Build and check
 
-The main targets are listed below. Each layout stage reruns only when the
-content of its inputs changes, and a layout builds in `build/LAYOUT`.
-
 | Command | Result |
 |---|---|
-| `make synth` | the synthesized netlist, built once at 800 ps for both layouts |
-| `make final` | the routed `ame_top` layout, through `make floorplan`, `place`, `cts`, `grt`, `route` and `eco` |
-| `make final LAYOUT=ame_top_compact` | the routed compact layout from the same netlist |
-| `make views` | the hand-off views of the routed block, checked against it (integration notes, section 8), with `LAYOUT=ame_top_compact` those of the compact layout |
-| `make signoff` | both layouts rebuilt, the sign-off of `ame_top`, `ame_top_g125` and `ame_top_compact`, then the project's own checks and the power check of each configuration |
+| `make synth` | the synthesized netlist, one for both layouts |
+| `make final` | the routed `ame_top`, through `floorplan`, `place`, `cts`, `grt`, `route` and `eco` |
+| `make final LAYOUT=ame_top_compact` | the routed compact layout |
+| `make views` | the hand-off views, checked against the routed block |
+| `make signoff` | both layouts, the sign-off of the three configurations, the own checks and the power checks |
 | `make ci` | the CI checks, which `.ci/run` runs after installing their packages |
 
-Give `make signoff` the option `SIGNOFF_ARGS=--record` to write the runs'
-figures to `runs/signoff.csv`. Further targets read out the timing
-(`make timing-readout`, `make path-families`, `make sram-clocks`), count
-the cells that the layout added by kind, stage and cause
-(`make cell-growth`), read out the hold paths by cause at the flow's
-stages (`make hold-paths`), check the
-spare clusters (`make check-spares`), draw the pictures (`make readme-image`,
-`make congestion-map`, `make spare-image`) and run the ECO stage on a
-planted miss (`make eco-plant`). A metal-only change is built with
-`make eco-metal ECO_NAME=NAME` and checked with
-`make eco-metal-own-checks ECO_NAME=NAME ECO_REVISION=0xNN` (integration
-notes, section 9).
-
-The build needs make, Python 3 with numpy and pytest, the synthesis, layout,
+A stage reruns only when the content of its inputs changes. Read-outs:
+`make timing-readout`, `sram-paths`, `tree-paths`, `hold-paths`,
+`cell-growth` and `path-families`. A metal-only change is built with
+`make eco-metal ECO_NAME=NAME` (integration notes, section 9). The build
+needs make, Python 3 with numpy and pytest, the synthesis, layout,
 simulation and equivalence tools with OpenROAD-flow-scripts, and the
-installed sign-off command `signoff`. Only the sign-off command's verdict
-SIGNOFF PASS counts as signed off. `tools/README.rst` gives the tool
-versions and the step that each tool runs.
+installed sign-off command `signoff`, whose verdict SIGNOFF PASS alone
+counts as signed off. `tools/README.rst` gives the tool versions and the
+step that each tool runs.
+
