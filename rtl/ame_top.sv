@@ -561,10 +561,6 @@ module ame_top #(
     logic         read_b;
     logic [7:0]   addr_a;
     logic [7:0]   addr_b;
-    logic [127:0] rdata_a_lo;
-    logic [127:0] rdata_a_hi;
-    logic [127:0] rdata_b_lo;
-    logic [127:0] rdata_b_hi;
     logic         read_side_q;
 
     assign write_a = rec_we & ~rec_side;
@@ -573,6 +569,42 @@ module ame_top #(
     assign read_b  = rec_re & rec_rside;
     assign addr_a  = write_a ? rec_addr : rec_raddr;
     assign addr_b  = write_b ? rec_addr : rec_raddr;
+
+`ifdef AME_WIDE_RECORD
+
+    // one 256x256 macro per side
+    logic [255:0] rdata_a;
+    logic [255:0] rdata_b;
+
+    ame_sram_256x256 u_rec_a (
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (rec_we_a | rec_re_a),
+        .we          (write_a),
+        .addr        (addr_a),
+        .wdata       (rec_wdata),
+        .rdata       (rdata_a)
+    );
+
+    ame_sram_256x256 u_rec_b (
+        .clk         (core_clk),
+        .test_enable (scan_en),
+        .ce          (rec_we_b | rec_re_b),
+        .we          (write_b),
+        .addr        (addr_b),
+        .wdata       (rec_wdata),
+        .rdata       (rdata_b)
+    );
+
+    assign rec_rdata = read_side_q ? rdata_b : rdata_a;
+
+`else
+
+    // a pair of 256x128 macros per side, lo holding bits 127:0
+    logic [127:0] rdata_a_lo;
+    logic [127:0] rdata_a_hi;
+    logic [127:0] rdata_b_lo;
+    logic [127:0] rdata_b_hi;
 
     ame_sram_256x128 u_rec_a_lo (
         .clk         (core_clk),
@@ -614,11 +646,13 @@ module ame_top #(
         .rdata       (rdata_b_hi)
     );
 
+    assign rec_rdata = read_side_q ? {rdata_b_hi, rdata_b_lo} : {rdata_a_hi, rdata_a_lo};
+
+`endif
+
     always_ff @(posedge core_clk) begin
         read_side_q <= rec_rside;
     end
-
-    assign rec_rdata = read_side_q ? {rdata_b_hi, rdata_b_lo} : {rdata_a_hi, rdata_a_lo};
 
     // -----------------------------------------------------------------------
     // Assertions

@@ -13,6 +13,9 @@ module fakeram_256x128 (
 
     logic [127:0] mem [0:255];
 
+    // Each simulation names the macros that it elaborated.
+    initial $display("MACRO fakeram_256x128 %m");
+
     // A write replaces the word, unlike the kit model, which ORs it in.
     // The read port holds its last data through writes and idle cycles.
     always_ff @(posedge clk) begin
