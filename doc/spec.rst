@@ -1352,3 +1352,230 @@ the final standard-cell area, leakage and full-load standard-cell power.
 The trunk's cells count in the clock tree, which is reported beside
 release 1.5's 645 and 689 cells. Every target of sections 7 to 11 holds as
 before.
+
+13. Seven-macro derivative
+==========================
+
+``ame_top_wide`` is a second product derived from ``ame_top``. Each side of
+its record store is one 256x256 single-port macro of the kit
+(``fakeram7_256x256``) in place of a lo and hi pair of 256x128 macros (bits
+127:0 and 255:128), which share ``ce``, ``we`` and the address in every
+cycle. The block then holds seven macros instead of nine, with two fewer
+macro clock gates, clock pins and sets of address and control inputs, two
+fewer memory test collars in the encoder, and one macro access instead of
+two for each record read or write. ``ame_top``, its 1.25 GHz grade
+``ame_top_g125`` and ``ame_top_compact`` are unchanged, and the synthesized
+netlist of ``ame_top`` (SHA-256 beginning ``4ba0df570fed``), its final DEFs
+and its views remain those of release 1.6.
+
+At 889 ps the derivative keeps everything of ``ame_top``, from the function,
+model, testbench and port timing through the clocks, modes, corners,
+derates, uncertainties, scan chains, gating, sleep gate, operand isolation,
+revision cells, M7 reservation, repair margins by class and hold cells to
+every limit and release bar, and it has no 1.25 GHz grade.
+
+13.1 Record macros
+------------------
+
+The record sides are the instances ``u_rec_a`` and ``u_rec_b`` of the
+wrapper ``ame_sram_256x256``, whose macros are ``u_rec_a/u_ram`` and
+``u_rec_b/u_ram``. The record word keeps the bit order of section 4.2. The
+record store of ``ame_top`` takes the wide macros when the define
+``AME_WIDE_RECORD`` is set, and only the derivative's design description
+(``design_wide.json``) sets it. The wrapper gates its macro's clock with its
+own ``ame_clock_gate`` and carries the same assertion on the macro's clock
+edges as the 256x128 wrapper (section 6). Its simulation model writes the
+word into the array instead of ORing it, as the project's other macro models
+do. The wide macro compares with the 256x128 macro as follows.
+
+================================  ====================  ====================
+Figure                            ``fakeram7_256x256``  ``fakeram_256x128``
+================================  ====================  ====================
+Width x height                    33.25 x 84.0 um       16.72 x 84.0 um
+Footprint                         2,793.0 um2           1,404.48 um2
+Signal pin pitch, west face, M4   0.144 um              0.288 um
+================================  ====================  ====================
+
+Both have the same pin names and timing and a typical view only. The 523
+signal pins of the wide macro keep the order of the 256x128 face, from the
+read data at the bottom through the write data and the address to ``we``,
+``ce`` and ``clk`` at the top. Its Liberty area is 2,751.9 um2, and the
+figures of this section count its footprint. The seven macros cover
+11,906.2 um2 against 11,938.1 um2 for nine, so with the cell area of section
+7.1 the outline gives about 53.0% utilization at the floorplan against
+53.1%. The floorplan measures 6,232.3 um2 of cells in the derivative's own
+netlist and 53.27% utilization.
+
+13.2 Macro row
+--------------
+
+The outline of section 7.1 is kept, with the die of 238.842 x 149.310 um and
+the core from (1.998, 2.160) to (236.844, 147.150). Every pin of the LEF of
+``ame_top`` keeps its place, layer and size, so the derivative can stand in
+the slot of any of the encoder's eight instances. The macros stand in one
+row along the core's south edge in data-flow order from west to east: the
+list-0 bank pair, the list-1 bank pair, ``u_org``, ``u_rec_a`` and
+``u_rec_b``. Five macros of 16.72 um and two of 33.25 um take 150.10 um of
+the row against 150.48 um. Every macro is flipped north to south as in
+section 7.2, with its read data facing the logic band and its address,
+control and clock pins at the bottom of the row.
+
+In ``ame_top`` each record channel serves the lo (or hi) macros of both
+sides and carries about 404 nets north in 12 um (128 shared write-data bits,
+256 read-data bits and two sets of address and control), which is 33.7 nets
+per micron. Two rows are sized at that density. In the shared row
+``u_rec_a`` is turned (R180), and both wide macros face one channel that
+carries the shared write data, both sides' read data and both sets of
+control. In the other row both wide macros face west (MX). The channel of
+``u_rec_a`` carries the write data of both sides and side A's read data and
+control, and the channel of ``u_rec_b`` its own read data and control. Side
+B's 256 write-data bits then cross ``u_rec_a`` on M5 and M6 under the M7
+reservation. The two rows compare as follows.
+
+=================================  ==================  ==================
+Figure                             Shared channel      Channel for each
+=================================  ==================  ==================
+Macros                             150.10 um           150.10 um
+Bank and original channels         3 x 12 um           3 x 12 um
+Record channels                    24 um               16 and 8 um
+Back-to-back gaps of 2 um          2                   1
+Row                                214.10 um           212.10 um
+End slot at each end               10.37 um            11.37 um
+Orientation of ``u_rec_a``         R180                MX
+Nets in the record channels        788                 522 and 266
+Pin stubs in the record channels   1,046               523 and 523
+=================================  ==================  ==================
+
+Both rows fit the core of 234.846 um. The choice rests on the fill of the
+record channels, the M5 and M6 usage over the record macros against that of
+``ame_top``, and the hold and write slack into the record macros, which the
+run record of the layout gives for both rows. The row is chosen at global
+route, and this section is completed with the run that chose it.
+
+The cluster columns of ``ame_top`` in its fourth and fifth channels would
+fall on the wide macros. The spare grid, the cluster count, the end slots
+and the logic band are therefore derived again from the chosen row by the
+same spare-cell script, under the rules of sections 8.2 and 8.3. The
+floorplan check reads the channels, widths, macro names and orientations
+from the layout's settings (``MACRO_CHANNELS`` and
+``MACRO_CHANNEL_WIDTHS``), so each layout is held to its own row.
+``scripts/check_lef_pins.py`` holds the derivative's LEF outline and pins to
+those of ``ame_top``, and its test shows it failing on a moved pin.
+
+13.3 Macro clocks
+-----------------
+
+The SRAM clock trunk of section 12.3 carries over and serves seven macro
+gates. Each gate stands at the bottom of its macro's channel, within 10 um
+of the macro's clock pin, which the flip puts about 0.3 um above the row's
+south edge. A gate at the top of the channel would be about 84 um from the
+pin, so the drop from the trunk runs down the channel to the gate. The early
+amounts of the seven macros come from the derivative's own first read at the
+tree's stage, derived as in section 12.2.
+
+13.4 Macro selection
+--------------------
+
+Every list or pattern that selects macros either takes the layout's macros
+from its design description or matches every macro cell of the kit
+(``fakeram*``). This holds for the 10% derate of the typical view in the
+constraints, the SRAM hold margin at the tree's stage, the Liberty and LEF
+lists of synthesis, views, read-outs and power, the macro models of the scan
+and reset checks, and the macro patterns of the cell growth, gating and
+floorplan checks. A pattern that missed a wide macro would time its 218 ps
+access at 5% (228.9 ps) instead of 10% (239.8 ps), and the tree's hold
+repair would leave its inputs 3 ps short. The derivative's sign-off
+configuration therefore carries a planted fault, one wide macro derated at
+5%, which the sign-off's constraint check must refuse.
+
+Synthesis, the equivalence of the placed netlist and of the views, the
+four-state reset simulation, the scan shift check, the mutant proofs and the
+power runs take the RTL's files and defines from the layout's design
+description. Every macro model names itself when elaborated, and each run's
+record names the macro cell of ``u_rec_a/u_ram`` and ``u_rec_b/u_ram``.
+
+13.5 Power grid and IR
+----------------------
+
+The power grid keeps the pattern of section 7.3, and its M5 and M6 straps
+cross the M4 supply stripes of the wide macros as they cross those of the
+256x128 macros. The IR analysis counts 4.0 mW for each 256x256 macro, the
+figure of the two 256x128 macros that it replaces, because the kit's view
+gives no basis for less. The seven macros then draw the same 17.2 mW as the
+nine over nearly the same area. IR drop is measured on the derivative.
+
+13.6 Power
+----------
+
+The kit's views give every macro the same clock-pin energy (1.345 pJ per
+``clk`` transition) and the same leakage (128.9 uW), whatever its size. On
+these views the derivative saves the leakage of two macros and half of the
+record macros' clock energy. A compiled 256x256 macro would draw more per
+access than one 256x128 macro and less than two. On release 1.6's
+``ame_top`` at 889 ps (run 040, read in run 043) the nine macros draw
+10.922 mW at full load (9.654 mW internal, 0.108 mW switching and 1.160 mW
+leakage), 2.000 mW at partial load and 1.160 mW idle. Each of the four
+record macros takes 0.931 mW of internal power at full load and 0.074 mW at
+partial load. The expected saving in each power run is given below.
+
+============  ===========  ===========  ==================  ==========
+Run           Nine macros  Leakage of   Half of the record  Saving
+                           two macros   macros' internal
+============  ===========  ===========  ==================  ==========
+Full load     10.922 mW    0.258 mW     1.862 mW            2.120 mW
+Partial load  2.000 mW     0.258 mW     0.148 mW            0.406 mW
+Idle          1.160 mW     0.258 mW     0                   0.258 mW
+============  ===========  ===========  ==================  ==========
+
+Release 1.6's ``ame_top`` draws 22.970 mW of sustained and 1.579 mW of idle
+block power. In the same run the derivative must draw less than ``ame_top``
+by at least three quarters of the full-load and idle savings. Every macro
+figure, saving and block power here is an estimate on the kit's
+typical-only, abstract macro views, and no standard-cell figure rests on
+them.
+
+13.7 Flow and views
+-------------------
+
+The derivative has its own synthesis at its 889 ps (``ame_top`` is
+synthesized at 800 ps), its own scan insertion and its own netlist of 40,840
+cells. Placement, the clock tree, routing, the ECO
+stage and the SLVT recovery run at 889 ps with the margins of ``ame_top``.
+The derivative is signed off as module ``ame_top``, as in section 10.6, and
+delivered as cell ``ame_top_wide`` with its LEF, Liberty at SS and FF, GDS,
+netlist, SPEF, SDC by mode and three power reports, and no 800 ps SDC is
+written. The renamed netlist is proved equal to the signed-off one. The
+metal-only change of section 8.5 is not rehearsed on the derivative.
+
+13.8 Targets
+------------
+
+The derivative must end its sign-off SIGNOFF PASS under its own limits,
+which are those of this specification with the macro powers of section 13.5
+in the IR analysis. It is held to the targets in the table at 889 ps, and
+every comparison with ``ame_top`` is made in the same run.
+
+============================================  ========================================
+Target                                        Limit
+============================================  ========================================
+Setup at SS                                   +20 ps or better
+Hold at FF                                    +10 ps or better
+Scan shift at 100 MHz                         met
+Port registers at SS, from the register mean  44 ps (5% of the period), no useful skew
+Throughput, 32x32 bi CU, three iterations     at most 4,626 cycles
+Cells                                         at most 100,000
+SLVT share of cells                           at most 28%, only where a path needs it
+Global route                                  no overflow
+Router violations and DRC markers             none
+Static IR drop, worst rail                    at most 2%
+Any site to the nearest cluster centre        at most 15 um
+LEF outline and pins                          equal to ``ame_top``
+SRAM input hold-repair cells (section 12.1)   at most 348, series count by macro
+Final standard-cell area                      at most 1% above ``ame_top``
+Full-load standard-cell power                 at most 1% above ``ame_top``
+Sustained block power, macros included        at least 1.590 mW below ``ame_top``
+Idle block power, macros included             at least 0.193 mW below ``ame_top``
+============================================  ========================================
+
+Every power target and release power bar of sections 6 and 9.3 holds, and so
+do the project's own checks. The block powers are estimates.
