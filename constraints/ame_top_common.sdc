@@ -16,9 +16,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM macros have a typical view only, so their cells take 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
+# Every SRAM macro of the kit has a typical view only, so its cells take 10%
+# each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # ------------------------------------------------------------------------------
 # Port environment

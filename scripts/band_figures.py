@@ -6,7 +6,8 @@
 scripts/congestion_dump.tcl, and prints the figures by which two layouts of
 ame_top are compared: the logic band's density, the fill of the regions below
 it, the cells below the band that drive a load in it, M6 usage over the
-macros and horizontal usage in the band.
+macros and horizontal usage in the band. The dump adds M5 and M6 usage over
+each macro, and the usage of every layer in each gap of the macro row.
 
 Usage: band_figures.py --def PLACED --platform DIR [--dump CONGESTION] [--json OUT]
 """
@@ -146,7 +147,78 @@ def placement_figures(layout, library):
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-def route_figures(grid, band_low):
+def tracks(grid, layer):
+    """Wires and free tracks of a layer per gcell."""
+    wires = numpy.maximum(grid.wires(layer), 0)
+    room = grid.values["capacity", layer] - grid.values["blocked", layer]
+    return wires, room
+
+
+def macro_layer_figures(grid, layer, inside):
+    wires, room = tracks(grid, layer)
+    return {
+        "wires": int(wires[inside].sum()),
+        "free_tracks": int(room[inside].sum()),
+        "usage": round(float(wires[inside].sum() / max(room[inside].sum(), 1)), 4),
+        "gcells_full": int(((wires >= room) & (wires > 0) & inside).sum()),
+        "gcells_over": int(((wires > room) & inside).sum()),
+    }
+
+
+def gap_figures(grid, inside):
+    figures = {}
+    over_any = numpy.zeros(inside.shape, dtype=bool)
+    total_wires = total_room = 0
+    for layer in grid.layers:
+        wires, room = tracks(grid, layer)
+        over = (wires > room) & inside
+        over_any |= over
+        layer_wires, layer_room = int(wires[inside].sum()), int(room[inside].sum())
+        total_wires += layer_wires
+        total_room += layer_room
+        figures[layer] = {"wires": layer_wires, "free_tracks": layer_room,
+                          "usage": round(layer_wires / layer_room, 4) if layer_room > 0 else None,
+                          "gcells_over": int(over.sum())}
+    figures["all"] = {"wires": total_wires, "free_tracks": total_room,
+                      "usage": round(total_wires / total_room, 4) if total_room > 0 else None,
+                      "gcells_over": int(over_any.sum())}
+    return figures
+
+
+def row_gaps(grid, core, centres_x, centres_y):
+    """Gaps of the macro row west to east, the two end slots included.
+
+    A gap holds the gcells whose centre lies within it, edges included, from
+    the core's south edge up to the top of its taller neighbour.
+    """
+    if not grid.macros:
+        raise DumpError("the dump lists no macros")
+    macros = sorted(grid.macros, key=lambda macro: macro[3][0])
+    gaps = []
+    west = None
+    for east in macros + [None]:
+        x0 = core[0] if west is None else west[3][2]
+        x1 = core[2] if east is None else east[3][0]
+        names = [None if macro is None else macro[0] for macro in (west, east)]
+        if x1 < x0:
+            raise DumpError(f"{' and '.join(name or 'the core edge' for name in names)} overlap in x "
+                            f"({x0:.3f} > {x1:.3f} um), so the macros form no single row")
+        top = max(macro[3][3] for macro in (west, east) if macro is not None)
+        inside = numpy.outer((centres_y >= core[1]) & (centres_y <= top), (centres_x >= x0) & (centres_x <= x1))
+        gaps.append({
+            "west": names[0],
+            "east": names[1],
+            "x_um": [round(x0, 3), round(x1, 3)],
+            "width_um": round(x1 - x0, 3),
+            "top_um": round(top, 3),
+            "gcells": int(inside.sum()),
+            "layers": gap_figures(grid, inside),
+        })
+        west = east
+    return gaps
+
+
+def route_figures(grid, band_low, core):
     centres_x = (grid.xs + numpy.append(grid.xs[1:], grid.die[2])) / 2
     centres_y = (grid.ys + numpy.append(grid.ys[1:], grid.die[3])) / 2
     over_macro = numpy.zeros((len(grid.ys), len(grid.xs)), dtype=bool)
@@ -157,32 +229,61 @@ def route_figures(grid, band_low):
     in_band = numpy.outer(centres_y > band_low, numpy.ones(len(grid.xs), dtype=bool))
 
     figures = {}
-    if "M6" not in grid.layers:
-        raise DumpError("the dump has no M6")
-    wires = numpy.maximum(grid.wires("M6"), 0)
-    room = grid.values["capacity", "M6"] - grid.values["blocked", "M6"]
-    figures["m6_over_macros"] = {
-        "wires": int(wires[over_macro].sum()),
-        "free_tracks": int(room[over_macro].sum()),
-        "usage": round(float(wires[over_macro].sum() / max(room[over_macro].sum(), 1)), 4),
-        "gcells_full": int(((wires >= room) & (wires > 0) & over_macro).sum()),
-        "gcells_over": int(((wires > room) & over_macro).sum()),
-    }
+    for layer in ("M6", "M5"):
+        if layer not in grid.layers:
+            raise DumpError(f"the dump has no {layer}")
+    figures["m6_over_macros"] = macro_layer_figures(grid, "M6", over_macro)
     horizontal = {}
     for layer, direction in grid.layers.items():
         if direction != "HORIZONTAL":
             continue
-        wires = numpy.maximum(grid.wires(layer), 0)
-        room = grid.values["capacity", layer] - grid.values["blocked", layer]
+        wires, room = tracks(grid, layer)
         if room[in_band].sum() <= 0:
             continue
         horizontal[layer] = round(float(wires[in_band].sum() / room[in_band].sum()), 4)
-    wires = sum(numpy.maximum(grid.wires(layer), 0)[in_band].sum() for layer in horizontal)
-    room = sum((grid.values["capacity", layer] - grid.values["blocked", layer])[in_band].sum()
-               for layer in horizontal)
+    wires = sum(tracks(grid, layer)[0][in_band].sum() for layer in horizontal)
+    room = sum(tracks(grid, layer)[1][in_band].sum() for layer in horizontal)
     horizontal["all"] = round(float(wires / room), 4) if room else None
     figures["band_horizontal_usage"] = horizontal
+
+    # each macro alone, and the gaps of its row
+    figures["over_macro"] = {}
+    for name, _, _, (x0, y0, x1, y1), _ in grid.macros:
+        inside = numpy.outer((centres_y > y0) & (centres_y < y1), (centres_x > x0) & (centres_x < x1))
+        figures["over_macro"][name] = {layer: macro_layer_figures(grid, layer, inside) for layer in ("M5", "M6")}
+    figures["row_gaps"] = row_gaps(grid, core, centres_x, centres_y)
     return figures
+
+
+# ------------------------------------------------------------------------------
+# Tables
+# ------------------------------------------------------------------------------
+def ratio(value):
+    return "-" if value is None else f"{value:.3f}"
+
+
+def print_over_macro(table):
+    print()
+    print("Global route over each macro, gcells whose centre lies on it")
+    print(f"{'macro':24s} {'layer':5s} {'wires':>8s} {'free tracks':>11s} {'usage':>6s} {'full':>6s} {'over':>6s}")
+    for name, layers in table.items():
+        for layer, values in layers.items():
+            print(f"{name:24s} {layer:5s} {values['wires']:8d} {values['free_tracks']:11d} "
+                  f"{ratio(values['usage']):>6s} {values['gcells_full']:6d} {values['gcells_over']:6d}")
+
+
+def print_row_gaps(gaps):
+    layers = list(gaps[0]["layers"])
+    print()
+    print("Global route in the gaps of the macro row, core south edge to the taller neighbour's top")
+    print(f"{'west':24s} {'east':24s} {'x from':>8s} {'x to':>8s} {'width':>7s} {'gcells':>6s} "
+          + " ".join(f"{layer:>6s}" for layer in layers) + f" {'over':>5s}")
+    for gap in gaps:
+        usage = " ".join(f"{ratio(gap['layers'][layer]['usage']):>6s}" for layer in layers)
+        print(f"{gap['west'] or '(core edge)':24s} {gap['east'] or '(core edge)':24s} "
+              f"{gap['x_um'][0]:8.3f} {gap['x_um'][1]:8.3f} {gap['width_um']:7.3f} {gap['gcells']:6d} "
+              f"{usage} {gap['layers']['all']['gcells_over']:5d}")
+    print("Usage is wires over free tracks. The over column counts gcells over capacity on any layer.")
 
 
 # ------------------------------------------------------------------------------
@@ -198,22 +299,25 @@ def main():
 
     library = Library()
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += [os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef"),
-             os.path.join(args.platform, "lef", "fakeram_256x128.lef"),
-             os.path.join(args.platform, "lef", "fakeram_256x64.lef")]
+    lefs += [os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += sorted(glob.glob(os.path.join(args.platform, "lef", "fakeram*.lef")))
     try:
         for path in lefs:
             library.read(path)
         layout = Layout(args.layout)
         figures = placement_figures(layout, library)
         if args.dump:
-            figures.update(route_figures(Grid(args.dump), figures["band_um"][1]))
+            figures.update(route_figures(Grid(args.dump), figures["band_um"][1], figures["core_um"]))
     except (OSError, DefError, DumpError) as error:
         print(f"band_figures: FAIL {error}")
         return 1
 
     for key, value in figures.items():
-        print(f"{key:30s} {value}")
+        if key not in ("over_macro", "row_gaps"):
+            print(f"{key:30s} {value}")
+    if "over_macro" in figures:
+        print_over_macro(figures["over_macro"])
+        print_row_gaps(figures["row_gaps"])
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=2)

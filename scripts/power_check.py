@@ -193,6 +193,20 @@ def window(log, measure):
     return values[first], values[last]
 
 
+def elaborated(log, macros):
+    """The macro cells that a run's models named, which must be the design's."""
+    found = {}
+    for line in log.read_text(errors="replace").splitlines():
+        match = re.match(r"MACRO (\S+) (.+)$", line)
+        if match:
+            parts = match.group(2).strip().replace("\\", "").split(".")
+            found.setdefault(match.group(1), []).append(parts[-1] if "/" in parts[-1] else "/".join(parts[-2:]))
+    if set(found) != set(macros):
+        raise CheckError(f"{log}: the run elaborated {sorted(found) or 'no macro'}, not {sorted(macros)}")
+    names = ", ".join(f"{cell} {' '.join(sorted(found[cell]))}" for cell in sorted(found))
+    print(f"power_check: {log.name} elaborated {names}")
+
+
 def write_list(path, files):
     for name in files:
         if not (ROOT / name).is_file():
@@ -403,6 +417,11 @@ def measure_all(args):
     bench = design["bench"]["files"]
     rtl_list = out / "rtl.f"
     write_list(rtl_list, design["files"] + models + bench)
+    defines = design.get("defines") or []
+    macros = design.get("macros") or []
+    if not macros:
+        raise CheckError(f"{args.design} names no macros")
+    rtl_list.write_text("".join(f"+define+{name}\n" for name in defines) + rtl_list.read_text())
 
     # Cell aliases come from a copy of the netlist, so that a synthesis
     # running beside this check cannot change it halfway.
@@ -431,6 +450,7 @@ def measure_all(args):
                                                f"+test={run}", *grade], rtl_log)
         if code != 0:
             raise CheckError(f"RTL run {run} exited {code}, see {rtl_log}")
+        elaborated(rtl_log, macros)
         first, last = window(rtl_log, measure)
         print(f"power_check: {measure}: window {first} to {last} ns from the RTL ({seconds:.0f} s)")
 
@@ -442,6 +462,7 @@ def measure_all(args):
                                                f"+window_to_ns={last}"], gate_log)
         if code != 0:
             raise CheckError(f"gate-level run {run} exited {code}, see {gate_log}")
+        elaborated(gate_log, macros)
         if window(gate_log, measure) != (first, last):
             raise CheckError(f"{gate_log}: window differs from the RTL run")
         if not raw.is_file():
@@ -455,7 +476,7 @@ def measure_all(args):
         report = out / measure
         env = dict(os.environ, DESIGN_NAME=design["top"], PLATFORM_DIR=str(args.platform),
                    POWER_NETLIST=str(netlist_copy), POWER_SPEF=str(spef or ""), POWER_SDC=SDC,
-                   CLK_PERIOD_PS=str(period_ps),
+                   CLK_PERIOD_PS=str(period_ps), POWER_MACROS=" ".join(macros),
                    POWER_SCOPE=DUMP_SCOPE, POWER_VCD=str(dump), POWER_REPORT=str(report))
         power_log = out / f"{measure}.power.log"
         code, seconds = run_logged(analyze + [str(ROOT / "scripts" / "power_report.tcl")], power_log, env)

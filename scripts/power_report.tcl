@@ -16,7 +16,7 @@ foreach vt {LVT SLVT} {
   }
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_*.lib]
 }
-foreach macro {fakeram_256x128 fakeram_256x64} {
+foreach macro $::env(POWER_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 

@@ -50,7 +50,7 @@ class Spares:
     def __init__(self, def_path, platform):
         self.library = Library()
         lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-        lefs += sorted(glob.glob(os.path.join(platform, "lef", "fakeram_*.lef")))
+        lefs += sorted(glob.glob(os.path.join(platform, "lef", "fakeram*.lef")))
         if not lefs:
             raise OSError(f"no LEF under {platform}/lef")
         for path in lefs:

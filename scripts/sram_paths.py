@@ -492,14 +492,17 @@ def table(result, title):
 
 
 def main(argv=None):
+    global MACRO_COUNT
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--session", action="append", default=[], metavar="LABEL=PATH",
                         help=f"a read-out, labelled {', '.join(SESSIONS)}")
     parser.add_argument("--target", type=float, default=27.0,
                         help="hold slack wanted at FF in ps (default 27, the repair's SRAM margin and 10 ps)")
     parser.add_argument("--title", default="", help="layout named in the heading")
+    parser.add_argument("--macro-count", type=int, default=9, help="macros of the layout")
     parser.add_argument("--json", metavar="PATH", help="also write the figures as JSON")
     args = parser.parse_args(argv)
+    MACRO_COUNT = args.macro_count
     try:
         sessions = read_sessions(args.session)
     except InputError as error:

@@ -155,8 +155,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   lappend macros [get_full_name $cell]
 }
 set macros [lsort $macros]
-if {[llength $macros] != 9} {
-  utl::error FLW 993 "Expected 9 SRAM macros, found [llength $macros]"
+if {[llength $macros] != $::env(SRAM_MACRO_COUNT)} {
+  utl::error FLW 993 "Expected $::env(SRAM_MACRO_COUNT) SRAM macros, found [llength $macros]"
 }
 
 set repair_cells {}

@@ -1,16 +1,18 @@
 # ==============================================================================
-# test_pictures.py            Spare list, spare picture and congestion map
+# test_pictures.py            Spare list, pictures and global-route figures
 # ==============================================================================
+import json
 import os
 import subprocess
 import sys
 
-from test_check_spares import PLATFORM, Layout
+from test_check_spares import PLATFORM, Layout, escape
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPARE_LIST = os.path.join(ROOT, "scripts", "spare_list.py")
 SPARE_IMAGE = os.path.join(ROOT, "scripts", "spare_image.py")
 CONGESTION_MAP = os.path.join(ROOT, "scripts", "congestion_map.py")
+BAND_FIGURES = os.path.join(ROOT, "scripts", "band_figures.py")
 PNG_SIGNATURE = b"\x89PNG\r\n\x1a\n"
 
 
@@ -182,3 +184,139 @@ def test_map_fails_without_the_marked_macro(tmp_path):
     result, _ = congestion_map(tmp_path, lines)
     assert result.returncode == 1
     assert "no macro u_ref_l1_even with pins in the dump" in result.stdout, result.stdout
+
+
+# ------------------------------------------------------------------------------
+# Band figures of a two-macro row
+# ------------------------------------------------------------------------------
+# Gcells of 4 um on a die of 64 x 40 um, a core of 2.2 to 55.984 um by 1.8 to
+# 28.8 um, u_rec_a at 5 to 21.72 um, 1.8 to 23.4 um, and u_rec_b turned on its
+# side at 31 to 52.6 um, 1.8 to 18.52 um. Every layer has 10 tracks a gcell.
+GRID_COLUMNS, GRID_ROWS, GCELL = 16, 10, 4.0
+ROW_MACROS = (("u_rec_a/u_ram", "fakeram7_128x64", "N", "R0", (5.0, 1.8, 21.72, 23.4)),
+              ("u_rec_b/u_ram", "fakeram7_128x64", "E", "R270", (31.0, 1.8, 52.6, 18.52)))
+ROW_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
+# wires away from the macros, then over u_rec_a and u_rec_b
+OPEN_WIRES = {"M2": 3, "M3": 5, "M4": 2, "M5": 4, "M6": 6, "M7": 1}
+MACRO_WIRES = {"M2": (0, 0), "M3": (0, 0), "M4": (0, 0), "M5": (4, 8), "M6": (8, 2), "M7": (1, 1)}
+MACRO_BLOCKED = {"M2": 10, "M3": 10, "M4": 10, "M5": 2, "M6": 2, "M7": 0}
+
+
+def row_layout():
+    lines = ['VERSION 5.8 ;', 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', 'DESIGN ame_top ;',
+             'UNITS DISTANCE MICRONS 1000 ;', 'DIEAREA ( 0 0 ) ( 64000 40000 ) ;']
+    for row in range(100):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t 2200 {1800 + 270 * row} {'FS' if row % 2 else 'N'} "
+                     f"DO 996 BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(ROW_MACROS)} ;")
+    for name, master, orientation, _, box in ROW_MACROS:
+        lines.append(f"    - {escape(name)} {master} + FIXED "
+                     f"( {int(box[0] * 1000)} {int(round(box[1] * 1000))} ) {orientation} ;")
+    lines += ["END COMPONENTS", "PINS 0 ;", "END PINS", "SPECIALNETS 0 ;", "END SPECIALNETS",
+              "NETS 0 ;", "END NETS", "END DESIGN"]
+    return lines
+
+
+def macro_at(x, y):
+    for index, (_, _, _, _, (x0, y0, x1, y1)) in enumerate(ROW_MACROS):
+        if x0 < x < x1 and y0 < y < y1:
+            return index
+    return None
+
+
+def row_dump_lines(layers=ROW_LAYERS):
+    lines = ["dbu 1000", "die 0 0 64000 40000",
+             "gcell_x " + " ".join(str(4000 * x) for x in range(GRID_COLUMNS)),
+             "gcell_y " + " ".join(str(4000 * y) for y in range(GRID_ROWS))]
+    lines += [f"layer {layer} {'HORIZONTAL' if int(layer[1:]) % 2 == 0 else 'VERTICAL'} 0.250" for layer in layers]
+    for name, master, _, orientation, box in ROW_MACROS:
+        corners = " ".join(str(int(round(value * 1000))) for value in box)
+        lines.append(f"macro {escape(name)} {master} {orientation} {corners} pins {corners}")
+    for kind in ("capacity", "usage", "blocked"):
+        for layer in layers:
+            for row in range(GRID_ROWS):
+                values = []
+                for column in range(GRID_COLUMNS):
+                    macro = macro_at((column + 0.5) * GCELL, (row + 0.5) * GCELL)
+                    blocked = 1 if macro is None else MACRO_BLOCKED[layer]
+                    wires = OPEN_WIRES[layer] if macro is None else MACRO_WIRES[layer][macro]
+                    # one gcell over capacity in the middle gap, and one over u_rec_b
+                    if (layer, column, row) in (("M3", 6, 2), ("M6", 10, 2)):
+                        wires = 10 if layer == "M3" else 9
+                    values.append({"capacity": 10, "usage": blocked + wires, "blocked": blocked}[kind])
+                lines.append(f"{kind} {layer} {row} " + " ".join(str(value) for value in values))
+    return lines + ["end"]
+
+
+def band_figures(directory, dump_lines):
+    layout = os.path.join(directory, "place.def")
+    with open(layout, "w") as handle:
+        handle.write("\n".join(row_layout()) + "\n")
+    dump = os.path.join(directory, "congestion.txt")
+    with open(dump, "w") as handle:
+        handle.write("\n".join(dump_lines) + "\n")
+    out = os.path.join(directory, "figures.json")
+    return run(BAND_FIGURES, "--def", layout, "--platform", PLATFORM, "--dump", dump, "--json", out), out
+
+
+def test_figures_of_each_macro(tmp_path):
+    result, out = band_figures(tmp_path, row_dump_lines())
+    assert result.returncode == 0, result.stdout + result.stderr
+    figures = json.load(open(out))
+
+    # u_rec_a covers 4 x 6 gcells with 8 free tracks each on M5 and M6, u_rec_b 5 x 5
+    assert figures["over_macro"] == {
+        "u_rec_a/u_ram": {"M5": {"wires": 96, "free_tracks": 192, "usage": 0.5, "gcells_full": 0, "gcells_over": 0},
+                          "M6": {"wires": 192, "free_tracks": 192, "usage": 1.0, "gcells_full": 24,
+                                 "gcells_over": 0}},
+        "u_rec_b/u_ram": {"M5": {"wires": 200, "free_tracks": 200, "usage": 1.0, "gcells_full": 25,
+                                 "gcells_over": 0},
+                          "M6": {"wires": 57, "free_tracks": 200, "usage": 0.285, "gcells_full": 1,
+                                 "gcells_over": 1}}}
+    assert figures["m6_over_macros"] == {"wires": 249, "free_tracks": 392, "usage": 0.6352, "gcells_full": 25,
+                                         "gcells_over": 1}
+    assert figures["band_horizontal_usage"] == {"M2": 0.3333, "M4": 0.2222, "M6": 0.6667, "all": 0.4074}
+    rows = [" ".join(line.split()) for line in result.stdout.splitlines()]
+    assert "u_rec_b/u_ram M6 57 200 0.285 1 1" in rows, result.stdout
+
+
+def test_figures_of_the_row_gaps(tmp_path):
+    result, out = band_figures(tmp_path, row_dump_lines())
+    assert result.returncode == 0, result.stdout + result.stderr
+    gaps = json.load(open(out))["row_gaps"]
+    assert [(gap["west"], gap["east"]) for gap in gaps] == [
+        (None, "u_rec_a/u_ram"), ("u_rec_a/u_ram", "u_rec_b/u_ram"), ("u_rec_b/u_ram", None)]
+    assert [gap["x_um"] for gap in gaps] == [[2.2, 5.0], [21.72, 31.0], [52.6, 55.984]]
+    assert [gap["width_um"] for gap in gaps] == [2.8, 9.28, 3.384]
+    assert [gap["top_um"] for gap in gaps] == [23.4, 23.4, 18.52]
+
+    # no gcell centre in the west slot, 3 x 6 gcells between the macros, 1 x 5 in the east slot
+    assert [gap["gcells"] for gap in gaps] == [0, 18, 5]
+    assert gaps[0]["layers"]["all"] == {"wires": 0, "free_tracks": 0, "usage": None, "gcells_over": 0}
+    middle = gaps[1]["layers"]
+    assert {layer: middle[layer]["usage"] for layer in middle} == {
+        "M2": 0.3333, "M3": 0.5864, "M4": 0.2222, "M5": 0.4444, "M6": 0.6667, "M7": 0.1111, "all": 0.394}
+    assert middle["M3"] == {"wires": 95, "free_tracks": 162, "usage": 0.5864, "gcells_over": 1}
+    assert middle["all"] == {"wires": 383, "free_tracks": 972, "usage": 0.394, "gcells_over": 1}
+    assert gaps[2]["layers"]["all"] == {"wires": 105, "free_tracks": 270, "usage": 0.3889, "gcells_over": 0}
+
+    rows = [" ".join(line.split()) for line in result.stdout.splitlines()]
+    assert "(core edge) u_rec_a/u_ram 2.200 5.000 2.800 0 - - - - - - - 0" in rows, result.stdout
+    assert ("u_rec_a/u_ram u_rec_b/u_ram 21.720 31.000 9.280 18 "
+            "0.333 0.586 0.222 0.444 0.667 0.111 0.394 1") in rows, result.stdout
+
+
+def test_figures_fail_without_m5(tmp_path):
+    lines = [line for line in row_dump_lines() if " M5 " not in line]
+    result, out = band_figures(tmp_path, lines)
+    assert result.returncode == 1
+    assert "band_figures: FAIL the dump has no M5" in result.stdout, result.stdout
+    assert not os.path.exists(out)
+
+
+def test_figures_fail_on_overlapping_macros(tmp_path):
+    lines = [line.replace("macro u_rec_b\\/u_ram fakeram7_128x64 R270 31000", "macro u_rec_b\\/u_ram "
+                          "fakeram7_128x64 R270 20000") for line in row_dump_lines()]
+    result, _ = band_figures(tmp_path, lines)
+    assert result.returncode == 1
+    assert "u_rec_a/u_ram and u_rec_b/u_ram overlap in x (21.720 > 20.000 um)" in result.stdout, result.stdout
