@@ -5,6 +5,13 @@
 POPPY         ?= /usr/local/bin/poppy
 MODEL_FILES    = $(sort $(wildcard rtl/models/*.sv))
 
+# The macro cells that a simulation's log must name, each macro model naming
+# itself when elaborated. The checks' own tests simulate netlists without
+# macros and leave the list empty.
+MACRO_RECORD  ?= $(MACRO_NAMES)
+record_macros  = $(if $(MACRO_RECORD),python3 scripts/macro_cells.py --log $(1) --macros $(MACRO_RECORD) --label $(2),\
+                 @echo "$(2): no macro record asked for")
+
 .PHONY: power-check reset-check reset-check-netlist
 
 # ------------------------------------------------------------------------------
@@ -18,7 +25,7 @@ MODEL_FILES    = $(sort $(wildcard rtl/models/*.sv))
 POWER_NETLIST ?= $(SYNTH_NETLIST)
 POWER_SPEF    ?=
 POWER_DIR     ?= build/power
-POWER_DESIGN  ?= design.json
+POWER_DESIGN  ?= $(DESIGN_FILE)
 KIT_MODELS     = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
@@ -36,14 +43,16 @@ power-check: $(POWER_NETLIST)
 RESET_DIR     ?= build/reset
 
 reset-check:
-	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json is missing or empty"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: $(DESIGN_FILE) is missing or empty"; exit 1; }
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tests/reset/ame_reset_x_tb.sv > $(RESET_DIR)/files.f
+	@printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) $(MODEL_FILES) tests/reset/ame_reset_x_tb.sv \
+	    > $(RESET_DIR)/files.f
 	@$(POPPY) sim -f $(RESET_DIR)/files.f --top ame_reset_x_tb --threads 1 > $(RESET_DIR)/sim.log 2>&1; \
 	    status=$$?; grep '^RESET_X' $(RESET_DIR)/sim.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^RESET_X PASS' $(RESET_DIR)/sim.log; then \
 	      echo "reset-check: FAIL, see $(RESET_DIR)/sim.log"; exit 1; \
 	    fi
+	@$(call record_macros,$(RESET_DIR)/sim.log,reset-check)
 
 # ------------------------------------------------------------------------------
 # Four-state simulation from reset on a netlist
@@ -68,6 +77,7 @@ reset-check-netlist:
 	    if [ $$status -ne 0 ] || ! grep -q '^RESET_X PASS' $(RESET_NETLIST_DIR)/sim.log; then \
 	      echo "reset-check-netlist: FAIL, see $(RESET_NETLIST_DIR)/sim.log"; exit 1; \
 	    fi
+	@$(call record_macros,$(RESET_NETLIST_DIR)/sim.log,reset-check-netlist)
 
 # ------------------------------------------------------------------------------
 # Timing read-out of the final layout
@@ -83,7 +93,7 @@ READOUT_DIR       ?= $(BUILD)/readout
 READOUT_PERIOD_PS ?= $(CLK_PERIOD_PS)
 READOUT_SPEF_SLOW ?= $(ORFS_RESULTS)/6_final.spef
 READOUT_SPEF_FAST ?= $(ORFS_RESULTS)/6_final.spef
-READOUT_MACROS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+READOUT_MACROS     = $(MACRO_LIBS)
 READOUT_LIBS_slow  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*) \
                             $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*)) $(READOUT_MACROS)
 READOUT_LIBS_fast  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_*.lib*) \
@@ -159,13 +169,14 @@ sram-paths: $(BUILD)/$(SRAM_STAGE).odb
 	  test $(SRAM_STAGE) = final || spef=; \
 	  libs=$$([ $$corner = slow ] && echo "$(READOUT_LIBS_slow)" || echo "$(READOUT_LIBS_fast)"); \
 	  env READOUT_CORNER=$$corner SRAM_MODE=$$mode READOUT_ODB=$(BUILD)/$(SRAM_STAGE).odb READOUT_SPEF=$$spef \
-	      PLATFORM_DIR=$(PLATFORM_DIR) \
+	      PLATFORM_DIR=$(PLATFORM_DIR) SRAM_MACRO_COUNT=$(words $(MACRO_WRAPPERS)) \
 	      READOUT_LIBS="$$libs" CLK_PERIOD_PS=$$period SRAM_OUT=$(SRAM_DIR)/$$session.tsv \
 	      $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/sram_readout.tcl \
 	      > $(SRAM_DIR)/$$session.log 2>&1 || { tail -20 $(SRAM_DIR)/$$session.log; exit 1; }; \
 	done
 	python3 scripts/sram_paths.py $(foreach session,$(SRAM_SESSIONS),--session $(session)=$(SRAM_DIR)/$(session).tsv) \
-	    --target $(SRAM_TARGET) --title $(LAYOUT) --json $(SRAM_DIR)/sram_paths.json > $(SRAM_DIR)/sram_paths.txt
+	    --target $(SRAM_TARGET) --title $(LAYOUT) --macro-count $(words $(MACRO_WRAPPERS)) \
+	    --json $(SRAM_DIR)/sram_paths.json > $(SRAM_DIR)/sram_paths.txt
 	cat $(SRAM_DIR)/sram_paths.txt
 
 # Port registers against the register mean, port, scan_out and worst setup

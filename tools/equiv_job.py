@@ -13,7 +13,6 @@ import shutil
 
 GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 FLAVOURS = ("LVT", "SLVT")
-MACROS = ("fakeram_256x128", "fakeram_256x64")
 
 
 def main():
@@ -21,6 +20,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--libs", required=True)
     parser.add_argument("--files", nargs="+", required=True)
+    parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--remove-port", default="scan_out")
     args = parser.parse_args()
 
@@ -34,7 +34,7 @@ def main():
             if not matches:
                 raise SystemExit(f"no {group} {flavour} slow library in {source}")
             names.append(unpack(matches[0], out / "lib"))
-    for macro in MACROS:
+    for macro in args.macros:
         names.append(unpack(source / f"{macro}.lib", out / "lib"))
 
     netlist = out / "in" / "net.v"

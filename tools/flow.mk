@@ -26,16 +26,30 @@ BUILD         ?= build/$(LAYOUT)
 # file that they include.
 layout_setting = $(shell sed -n 's/^\(export \)*$(1) *= *//p' flow/config.mk $(LAYOUT_CONFIG) | tail -1)
 INTERP_WIDTH  ?= 4
-RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# The layout's design description gives every reader of the RTL its files,
+# defines and macros: ame_top and ame_top_compact share design.json's, and
+# ame_top_wide has its own record store.
+DESIGN_FILE   ?= $(if $(filter ame_top ame_top_compact,$(LAYOUT)),design.json,design_$(patsubst ame_top_%,%,$(LAYOUT)).json)
+design_list    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("$(1)") or []))' 2>/dev/null)
+RTL_FILES     ?= $(call design_list,files)
+RTL_DEFINES   ?= $(call design_list,defines)
+MACRO_NAMES   ?= $(call design_list,macros)
+MACRO_LEFS     = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS     = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_MODELS   = $(foreach macro,$(MACRO_NAMES),rtl/models/$(macro).sv)
+RTL_DEFINE_FLAGS = $(addprefix -D ,$(RTL_DEFINES))
 
 SDC_FILES      = $(wildcard constraints/*.sdc)
 
 # The constraints read the core period of the grade from the environment.
-# Synthesis closes against flow/config.mk's, and each layout against its own.
-# The layout's value overrides one in the environment, so that a make for
-# one layout called from a make for the other does not take the caller's.
-SYNTH_PERIOD_PS := $(shell sed -n 's/^export CLK_PERIOD_PS *= *//p' flow/config.mk)
+# Each layout closes against its own period, and so does a synthesis of its
+# own; ame_top_compact's netlist is ame_top's, synthesized against
+# flow/config.mk's. The layout's value overrides one in the environment, so
+# that a make for one layout called from a make for the other does not take
+# the caller's.
 CLK_PERIOD_PS   := $(call layout_setting,CLK_PERIOD_PS)
+SYNTH_PERIOD_PS := $(if $(filter ame_top_compact,$(LAYOUT)),$(shell sed -n 's/^export CLK_PERIOD_PS *= *//p' flow/config.mk),$(CLK_PERIOD_PS))
 export CLK_PERIOD_PS
 
 # Scripts by the stage that runs them; the floorplan takes all others.
@@ -62,25 +76,30 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-# Every layout takes the netlist that synthesis writes into ame_top's build
-# folder.
-SYNTH_BUILD   ?= $(if $(filter ame_top,$(LAYOUT)),$(BUILD),build/$(DESIGN_NAME))
+# ame_top_compact takes the netlist that synthesis writes into ame_top's
+# build folder; ame_top_wide synthesizes its own RTL in its own folder.
+SYNTH_BUILD   ?= $(if $(filter ame_top_compact,$(LAYOUT)),build/$(DESIGN_NAME),$(BUILD))
 SYNTH_DIR     ?= $(SYNTH_BUILD)/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_SETTINGS = INTERP_WIDTH=$(INTERP_WIDTH) CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) $(shell $(GATESYN) --version)
+SYNTH_SETTINGS = INTERP_WIDTH=$(INTERP_WIDTH) CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) $(shell $(GATESYN) --version) \
+                 $(RTL_DEFINES) $(MACRO_NAMES)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
-	$(call update_stamp,$@,tools/synth.tcl tools/flow.mk $(RTL_FILES) $(SDC_FILES),$(SYNTH_SETTINGS))
+	$(call update_stamp,$@,tools/synth.tcl tools/flow.mk $(DESIGN_FILE) $(RTL_FILES) $(SDC_FILES),$(SYNTH_SETTINGS))
 
+# The record names the macro cell of every macro instance, so that it shows
+# which record store synthesis read.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
-	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json is missing or empty"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: $(DESIGN_FILE) is missing or empty"; exit 1; }
+	@test -n "$(MACRO_NAMES)" || { echo "No macros: $(DESIGN_FILE) names none"; exit 1; }
 	rm -f $@
 	env DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) \
-	    NUM_CORES=$(NUM_CORES) SYNTH_PARAMETERS="INTERP_WIDTH=$(INTERP_WIDTH)" \
-	    VERILOG_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/$(DESIGN_NAME)_func.sdc \
+	    NUM_CORES=$(NUM_CORES) SYNTH_PARAMETERS="INTERP_WIDTH=$(INTERP_WIDTH)" SYNTH_DEFINES="$(RTL_DEFINES)" \
+	    SYNTH_MACROS="$(MACRO_NAMES)" VERILOG_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/$(DESIGN_NAME)_func.sdc \
 	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SLVT share' $(SYNTH_DIR)/synth.log
+	@python3 scripts/macro_cells.py --netlist $@ --macros $(MACRO_NAMES) --label synthesis | tee $(SYNTH_DIR)/macro_cells.txt
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -241,8 +260,7 @@ PLACE_DEF     ?= $(BUILD)/place.def
 PLACE_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-                 $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+                 $(MACRO_LEFS)
 
 place-check:
 	DEF_FILE=$(PLACE_DEF) LEF_FILES="$(PLACE_LEFS)" $(LAYPNR) -exit -no_splash flow/check_place.tcl \
@@ -264,9 +282,12 @@ equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
-	python3 tools/equiv_job.py --out $(EQUIV_DIR) --libs $(PLATFORM_DIR)/lib/NLDM --files $(RTL_FILES)
+	python3 tools/equiv_job.py --out $(EQUIV_DIR) --libs $(PLATFORM_DIR)/lib/NLDM --files $(RTL_FILES) \
+	    --macros $(MACRO_NAMES)
 	cd $(EQUIV_DIR) && $(GATESYN) ref --top $(DESIGN_NAME) $$(sed 's/^/--lib /' libs.txt) --remove-port scan_out \
-	    -o in/ref.v --findings in/findings.txt $(addprefix $(CURDIR)/,$(RTL_FILES)) > ref.log 2>&1
+	    -o in/ref.v --findings in/findings.txt $(RTL_DEFINE_FLAGS) $(addprefix $(CURDIR)/,$(RTL_FILES)) > ref.log 2>&1
+	python3 scripts/macro_cells.py --netlist $(EQUIV_DIR)/in/net.v --macros $(MACRO_NAMES) --label equivalence \
+	    | tee $(EQUIV_DIR)/macro_cells.txt
 	cd $(EQUIV_DIR) && timeout 1800 /usr/local/bin/eqcheck --config job.yaml > equiv.log 2>&1 \
 	    || { tail -5 equiv.log; exit 1; }
 	@grep -o 'Verdict: [A-Z]* (exit 0)' $(EQUIV_DIR)/equiv.log

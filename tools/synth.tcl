@@ -21,15 +21,17 @@ foreach vt {LVT SLVT} {
   }
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-foreach macro {fakeram_256x128 fakeram_256x64} {
+set macros $::env(SYNTH_MACROS)
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # ------------------------------------------------------------------------------
@@ -48,7 +50,11 @@ set parameters {}
 foreach setting [split [string trim $::env(SYNTH_PARAMETERS)]] {
   if {$setting ne ""} { lappend parameters -parameter $setting }
 }
-read_rtl -top $top {*}$parameters {*}$::env(VERILOG_FILES)
+set defines {}
+foreach name [split [string trim $::env(SYNTH_DEFINES)]] {
+  if {$name ne ""} { lappend defines -define $name }
+}
+read_rtl -top $top {*}$parameters {*}$defines {*}$::env(VERILOG_FILES)
 set_flatten_separator /
 
 # Registers pair by name with the RTL for the equivalence and RTL checks.

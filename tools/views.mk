@@ -32,10 +32,9 @@ VIEWS_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEWS_LEFS     = $(VIEWS_TECH_LEF) \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-                 $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+                 $(MACRO_LEFS)
 views_libs     = $(foreach vt,LVT SLVT,$(sort $(wildcard $(VIEWS_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*))) \
-                 $(VIEWS_NLDM)/fakeram_256x128.lib $(VIEWS_NLDM)/fakeram_256x64.lib
+                 $(MACRO_LIBS)
 
 # Only ame_top carries the 800 ps grade, whose constraints are named g125.
 VIEWS_G125     = $(if $(filter $(DESIGN_NAME),$(LAYOUT)),g125)
