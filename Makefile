@@ -10,7 +10,7 @@ include tools/pictures.mk
 include tools/eco_metal.mk
 
 .PHONY: all synth floorplan place cts grt route eco eco-plant final gds image count-cells check-floorplan check-routed \
-        check-vt check-gating check-spares eco-metal-own-checks scan-check model bench signoff signoff-layout \
+        check-vt check-gating check-spares check-lef-pins eco-metal-own-checks scan-check model bench signoff signoff-layout \
         check-other-settings build-record cell-growth power-reports ci readme-image clean
 
 all: place
@@ -70,8 +70,18 @@ check-spares: $(BUILD)/final.def
 check-vt: $(BUILD)/final.v
 	python3 scripts/check_vt_mix.py $(BUILD)/final.v --max-slvt-pct 28
 
+MACRO_WRAPPERS = $(subst +, ,$(call layout_setting,MACRO_CHANNELS))
+
 check-gating: $(BUILD)/final.v
-	python3 scripts/check_clock_gating.py $(BUILD)/final.v --min-gated-pct 90 --plan --columns $(INTERP_WIDTH)
+	python3 scripts/check_clock_gating.py $(BUILD)/final.v --min-gated-pct 90 --plan --columns $(INTERP_WIDTH) \
+	    --macro-wrappers $(MACRO_WRAPPERS)
+
+# A layout that takes ame_top's slot in the encoder keeps ame_top's outline
+# and pins in its LEF view.
+SAME_SLOT_LAYOUTS = ame_top_wide
+
+check-lef-pins: $(VIEWS_DIR)/$(VIEWS_CELL).lef
+	python3 scripts/check_lef_pins.py --reference views/ame_top.lef --lef $(VIEWS_DIR)/$(VIEWS_CELL).lef
 
 # Shift through every scan chain of the final netlist.
 SCAN_NETLIST ?= $(BUILD)/final.v
@@ -82,8 +92,9 @@ scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	rm -rf $(SCAN_DIR)
 	python3 scripts/scan_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
 	    --cells $(PLATFORM_DIR)/verilog/stdcell \
-	    --models rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv $(wildcard rtl/models/ICGx*_ASAP7_75t_L.sv)
+	    --models $(MACRO_MODELS) $(wildcard rtl/models/ICGx*_ASAP7_75t_L.sv)
 	$(call simulate_scan,$(SCAN_DIR))
+	$(call record_macros,$(SCAN_DIR)/sim.log,scan-check)
 
 # The routed checks on a metal-only change (tools/eco_metal.mk builds it):
 # outline, pins, M7 reservation and gate places against the release's
@@ -99,7 +110,8 @@ eco-metal-own-checks: $(ECO_METAL_DIR)/final.odb
 	    --config $(LAYOUT_CONFIG) --platform $(PLATFORM_DIR) --clock-gates
 	python3 scripts/check_spares.py --def $(ECO_METAL_DIR)/final.def --chains $(ECO_METAL_DIR)/scan_chains.txt \
 	    --platform $(PLATFORM_DIR) --clusters $(SPARE_CLUSTERS) --max-distance 15 --revision $(ECO_REVISION)
-	python3 scripts/check_clock_gating.py $(ECO_METAL_DIR)/final.v --min-gated-pct 90 --plan --columns $(INTERP_WIDTH)
+	python3 scripts/check_clock_gating.py $(ECO_METAL_DIR)/final.v --min-gated-pct 90 --plan --columns $(INTERP_WIDTH) \
+	    --macro-wrappers $(MACRO_WRAPPERS)
 	python3 scripts/check_vt_mix.py $(ECO_METAL_DIR)/final.v --max-slvt-pct 28
 	$(MAKE) --no-print-directory eco-metal-scan
 	$(MAKE) --no-print-directory reset-check-netlist RESET_NETLIST=$(ECO_METAL_DIR)/final.v \
@@ -114,8 +126,9 @@ model:
 bench:
 	signoff run signoff/ame_top.toml --only design,bench --out build/signoff/bench
 
-# The whole sign-off of both layouts: ame_top at both grades and the compact
-# layout at 889 ps, each after its scan check and views, whose committed part
+# The whole sign-off of the three layouts: ame_top at both grades, and the
+# compact and seven-macro layouts at 889 ps, each after its scan check and
+# views, whose committed part
 # the sign-off compares with the build, and each followed by the own checks
 # and the power check of every configuration. Each sign-off run takes about
 # half an hour and up to 36 GB, so they run one after the other and nothing
@@ -124,7 +137,7 @@ bench:
 # each layout builds in its own folder.
 SIGNOFF_JOBS  = 8
 SIGNOFF_ARGS ?=
-LAYOUTS       = ame_top ame_top_compact
+LAYOUTS       = ame_top ame_top_compact ame_top_wide
 CONFIGS       = $(if $(filter ame_top,$(LAYOUT)),ame_top ame_top_g125,$(LAYOUT))
 design_of     = $(if $(filter ame_top,$(1)),design.json,design_$(patsubst ame_top_%,%,$(1)).json)
 
@@ -140,11 +153,12 @@ signoff-layout: $(BUILD)/final.def $(BUILD)/final.gds scan-check views
 	status=0; \
 	$(MAKE) --no-print-directory build-record || status=1; \
 	for config in $(CONFIGS); do \
-	  signoff run signoff/$$config.toml -D build=$(BUILD) $(if $(filter ame_top,$(LAYOUT)),,-D synth=$(SYNTH_DIR)) \
+	  signoff run signoff/$$config.toml -D build=$(BUILD) $(if $(filter ame_top_compact,$(LAYOUT)),-D synth=$(SYNTH_DIR)) \
 	      -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan check-routed check-spares check-vt check-gating equiv reset-check \
-	    reset-check-netlist || status=1; \
+	    reset-check-netlist RESET_DIR=$(BUILD)/reset $(if $(filter $(LAYOUT),$(SAME_SLOT_LAYOUTS)),check-lef-pins) \
+	    || status=1; \
 	for config in $(CONFIGS); do \
 	  $(MAKE) --no-print-directory power-check POWER_NETLIST=$(BUILD)/final.v POWER_SPEF=$(ORFS_RESULTS)/6_final.spef \
 	      POWER_DIR=$(BUILD)/power/$$config \
@@ -168,7 +182,7 @@ build-record: $(BUILD)/final.def $(BUILD)/final.v
 # each stage's logs. Area and leakage are taken at the power corner (TT).
 GROWTH_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*) \
               $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_*.lib*) \
-              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+              $(MACRO_LIBS)
 GROWTH_LOGS = $(ORFS_HOME)/logs/asap7/$(DESIGN_NAME)/base
 
 cell-growth: $(BUILD)/final.v
@@ -180,31 +194,37 @@ cell-growth: $(BUILD)/final.v
 	    --stage-log route=$(GROWTH_LOGS)/5_2_route.log --stage-log eco=$(ECO_DIR)/eco.log \
 	    $(addprefix --liberty ,$(GROWTH_LIBS))
 
-# Each layout's routed floorplan and spare checks against the other layout's
-# settings must fail: outline, utilization and cluster count come from the
-# layout, not from the checks.
-check-other-settings: build/ame_top/final.def build/ame_top_compact/final.def
+# Each layout's routed floorplan check against every other layout's settings
+# must fail: outline, utilization, macros and channels come from the layout,
+# not from the checks. So must the spare check wherever the other layout's
+# cluster count differs.
+check-other-settings: $(foreach layout,$(LAYOUTS),build/$(layout)/final.def)
 	@for layout in $(LAYOUTS); do \
-	  other=$$(test $$layout = ame_top && echo ame_top_compact || echo ame_top); \
-	  config=$$(test $$other = ame_top && echo flow/config.mk || echo flow/config_compact.mk); \
-	  clusters=$$(sed -n 's/^SPARE_CLUSTERS *= *//p' $$config); \
-	  if python3 scripts/check_floorplan.py --def build/$$layout/final.def --floorplan-def build/$$layout/floorplan.def \
-	      --config $$config --platform $(PLATFORM_DIR) > build/$$layout/other_floorplan.txt 2>&1; then \
-	    echo "check-other-settings: FAIL, $$layout passed the floorplan check with $$other's settings"; exit 1; fi; \
-	  grep '^FAIL' build/$$layout/other_floorplan.txt | sed "s/^/$$layout with $$other's settings: /"; \
-	  if python3 scripts/check_spares.py --def build/$$layout/final.def --chains build/$$layout/scan_chains.txt \
-	      --platform $(PLATFORM_DIR) --clusters $$clusters --max-distance 15 --revision $(REVISION) \
-	      > build/$$layout/other_spares.txt 2>&1; then \
-	    echo "check-other-settings: FAIL, $$layout passed the spare check with $$other's $$clusters clusters"; exit 1; fi; \
-	  grep '^FAIL' build/$$layout/other_spares.txt | sed "s/^/$$layout with $$other's settings: /"; \
+	  own=$$(sed -n 's/^SPARE_CLUSTERS *= *//p' $$(test $$layout = ame_top && echo flow/config.mk || echo flow/config_$${layout#ame_top_}.mk)); \
+	  for other in $(LAYOUTS); do \
+	    test $$other = $$layout && continue; \
+	    config=$$(test $$other = ame_top && echo flow/config.mk || echo flow/config_$${other#ame_top_}.mk); \
+	    clusters=$$(sed -n 's/^SPARE_CLUSTERS *= *//p' $$config); \
+	    if python3 scripts/check_floorplan.py --def build/$$layout/final.def --floorplan-def build/$$layout/floorplan.def \
+	        --config $$config --platform $(PLATFORM_DIR) > build/$$layout/other_floorplan_$$other.txt 2>&1; then \
+	      echo "check-other-settings: FAIL, $$layout passed the floorplan check with $$other's settings"; exit 1; fi; \
+	    grep '^FAIL' build/$$layout/other_floorplan_$$other.txt | sed "s/^/$$layout with $$other's settings: /"; \
+	    if test "$$clusters" = "$$own"; then \
+	      echo "$$layout with $$other's settings: same cluster count ($$own), spare check not repeated"; continue; fi; \
+	    if python3 scripts/check_spares.py --def build/$$layout/final.def --chains build/$$layout/scan_chains.txt \
+	        --platform $(PLATFORM_DIR) --clusters $$clusters --max-distance 15 --revision $(REVISION) \
+	        > build/$$layout/other_spares_$$other.txt 2>&1; then \
+	      echo "check-other-settings: FAIL, $$layout passed the spare check with $$other's $$clusters clusters"; exit 1; fi; \
+	    grep '^FAIL' build/$$layout/other_spares_$$other.txt | sed "s/^/$$layout with $$other's settings: /"; \
+	  done; \
 	done
-	@echo "check-other-settings: PASS, each layout fails the other's floorplan and spare figures"
+	@echo "check-other-settings: PASS, each layout fails every other layout's floorplan and spare figures"
 
 # The three power reports of each configuration of the last make signoff,
 # for the hand-off, named after the run that made them, for example
 # make power-reports POWER_RUN=007
 POWER_RUN ?=
-POWER_CONFIGS = ame_top:ame_top ame_top:ame_top_g125 ame_top_compact:ame_top_compact
+POWER_CONFIGS = ame_top:ame_top ame_top:ame_top_g125 ame_top_compact:ame_top_compact ame_top_wide:ame_top_wide
 
 power-reports:
 	@test -n "$(POWER_RUN)" || { echo "power-reports: give POWER_RUN"; exit 1; }

@@ -19,10 +19,12 @@ export CLK_PERIOD_PS          = 800
 # ------------------------------------------------------------------------------
 export ASAP7_USE_VT           = LVT SLVT
 export CORNER                 = WC
-export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The macros are those of the layout's design description.
+DESIGN_FILE                  ?= design.json
+MACRO_NAMES                  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
+export ADDITIONAL_LEFS        = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS        = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -63,6 +65,15 @@ export POST_GLOBAL_ROUTE_TCL  = flow/post_global_route.tcl
 # Macros, taps and power grid
 # ------------------------------------------------------------------------------
 export MACRO_PLACEMENT_TCL    = flow/macro_place.tcl
+
+# Pin channels of the macro row from west to east, each with the wrappers
+# whose macros face it (west member first, + between) and its width in um.
+# A list's even and odd banks share a channel, where their words are
+# aligned. The record store pairs the same half of sides A and B, which take
+# the same write data and whose read data the side select merges, so neither
+# bus crosses a macro.
+export MACRO_CHANNELS         = u_ref_l0_even+u_ref_l0_odd u_ref_l1_even+u_ref_l1_odd u_org u_rec_a_lo+u_rec_b_lo u_rec_a_hi+u_rec_b_hi
+export MACRO_CHANNEL_WIDTHS   = 12.0 12.0 12.0 12.0 12.0
 export MACRO_ROWS_HALO_X      = 1.0
 export MACRO_ROWS_HALO_Y      = 1.0
 export PDN_TCL                = flow/pdn.tcl

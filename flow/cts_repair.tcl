@@ -90,7 +90,7 @@ set_propagated_clock [all_clocks]
 # so the repair keeps 3 ps more there than on the register paths, and the
 # ECO stage takes the rest. The stage constraints carry this on to the
 # repair after global routing; sign-off reads the committed ones.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set_clock_uncertainty -hold 11 $sram_clock_pins
 
 # Hold from the data inputs came out up to 15 ps worse at sign-off, which

@@ -7,8 +7,9 @@ set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach lef [lsort [glob $platform/lef/fakeram*.lef]] {
+  read_lef $lef
+}
 read_def $::env(DEF_FILE)
 
 # Supply straps hide the cells and signal wires, so the picture leaves them

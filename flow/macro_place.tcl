@@ -7,20 +7,18 @@ set core  [$block getCoreArea]
 
 proc microns {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 
-# Channels in data-flow order from west to east, each with the macros whose
-# pin faces look into it, west member first. A list's even and odd banks
-# share a channel, where their words are aligned. The record store pairs the
-# same half of sides A and B, which take the same write data and whose read
-# data the side select merges, so neither bus crosses a macro. Backs of
-# macros stand two halos apart, so no row survives between them.
-set channels {
-  {u_ref_l0_even u_ref_l0_odd}
-  {u_ref_l1_even u_ref_l1_odd}
-  {u_org}
-  {u_rec_a_lo u_rec_b_lo}
-  {u_rec_a_hi u_rec_b_hi}
+# Channels in data-flow order from west to east, as the layout's settings
+# give them, each with the macros whose pin faces look into it (west member
+# first) and its width. Backs of macros stand two halos apart, so no row
+# survives between them.
+set channels {}
+foreach members $::env(MACRO_CHANNELS) {
+  lappend channels [split $members +]
 }
-set channel  12.0
+set widths $::env(MACRO_CHANNEL_WIDTHS)
+if {[llength $widths] != [llength $channels]} {
+  utl::error FLW 913 "MACRO_CHANNEL_WIDTHS gives [llength $widths] widths for [llength $channels] channels"
+}
 set back_gap [expr {2.0 * $::env(MACRO_ROWS_HALO_X)}]
 
 # ------------------------------------------------------------------------------
@@ -41,7 +39,7 @@ foreach inst [$block getInsts] {
 # Row width
 # ------------------------------------------------------------------------------
 set row_width 0.0
-foreach members $channels {
+foreach members $channels channel $widths {
   foreach wrapper $members {
     if {![info exists macro($wrapper)]} {
       utl::error FLW 911 "No macro $wrapper"
@@ -104,7 +102,7 @@ proc place_one {inst x y orientation} {
   return [expr {$x + [microns [[$inst getMaster] getWidth]]}]
 }
 
-foreach members $channels {
+foreach members $channels channel $widths {
   set first $macro([lindex $members 0])
   set top [expr {$y + [microns [[$first getMaster] getHeight]]}]
   if {[llength $members] == 1} {

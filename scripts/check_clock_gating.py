@@ -47,11 +47,9 @@ FLOP_OUTPUTS = ("Q", "QN")
 CORE_CLOCK = "clk"
 APB_CLOCK = "pclk"
 CORE_GATE = "u_cg_core/u_icg"
-MACRO = re.compile(r"^fakeram_256x(128|64)$")
+MACRO = re.compile(r"^fakeram\w*$")
 MACRO_CLOCK = "clk"
 MACRO_GATE = "u_cg_macro/u_icg"
-MACRO_WRAPPERS = ["u_ref_l0_even", "u_ref_l0_odd", "u_ref_l1_even", "u_ref_l1_odd", "u_org",
-                  "u_rec_a_lo", "u_rec_a_hi", "u_rec_b_lo", "u_rec_b_hi"]
 
 # Always-on group: clk flops without any gate, by module. Three gates sit on
 # clk beside the core gate: the core side's configuration copy and status
@@ -131,7 +129,7 @@ def unused_spares(instances, ports):
 # ---------------------------------------------------------------------------
 # Core sleep gate and macro gates
 # ---------------------------------------------------------------------------
-def check_core_gate(instances, driver, flops):
+def check_core_gate(instances, driver, flops, macro_wrappers):
     failures = []
     names = {name.lstrip("\\"): (cell, pins) for name, (cell, pins) in instances.items()}
 
@@ -204,8 +202,8 @@ def check_core_gate(instances, driver, flops):
             failures.append(f"the macro gate {own} is clocked through {' and '.join(gates[1:]) or 'no gate'}, "
                             f"not through {CORE_GATE} alone")
     print(f"clock_gating: {len(wrappers)} macros in {', '.join(sorted(wrappers))}")
-    if sorted(wrappers) != sorted(MACRO_WRAPPERS):
-        failures.append(f"the macros should be one in each of {', '.join(MACRO_WRAPPERS)}")
+    if sorted(wrappers) != sorted(macro_wrappers):
+        failures.append(f"the macros should be one in each of {', '.join(macro_wrappers)}")
     return failures
 
 
@@ -218,6 +216,7 @@ def main():
     parser.add_argument("--min-gated-pct", type=float, default=90.0)
     parser.add_argument("--plan", action="store_true", help="hold the netlist to the specified gates")
     parser.add_argument("--columns", type=int, default=4, help="interpolator columns (INTERP_WIDTH)")
+    parser.add_argument("--macro-wrappers", nargs="+", help="wrappers that hold one macro each (with --plan)")
     args = parser.parse_args()
 
     _, instances = read(args.netlist)
@@ -257,7 +256,10 @@ def main():
         print(f"clock_gating: plan of {len(plan)} gates, {len(plan) - len(missing)} found with flops behind them")
         for role, name in missing:
             print(f"clock_gating: FAIL, no flop behind the {role} {name}")
-        failures = check_core_gate(instances, driver, flops)
+        if not args.macro_wrappers:
+            print("clock_gating: FAIL, --plan needs the layout's --macro-wrappers")
+            return 1
+        failures = check_core_gate(instances, driver, flops, args.macro_wrappers)
         for failure in failures:
             print(f"clock_gating: FAIL, {failure}")
         failed = failed or bool(missing) or bool(failures)

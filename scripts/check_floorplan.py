@@ -27,16 +27,13 @@ DIE_TOLERANCE_UM = 0.0005
 
 WEST_INTERFACES = ("desc_", "ref_", "org_")
 EAST_INTERFACES = ("res_",)
-# Pin channels of the macro row from west to east, each with the wrappers of
-# the macros that face it, west member first.
-MACRO_CHANNELS = (("u_ref_l0_even", "u_ref_l0_odd"), ("u_ref_l1_even", "u_ref_l1_odd"), ("u_org",),
-                  ("u_rec_a_lo", "u_rec_b_lo"), ("u_rec_a_hi", "u_rec_b_hi"))
 # Every macro is flipped north to south, so its read data pins lie next to
 # the logic band, and the row may stand up to one M4 pitch above the core's
 # south edge to put the flipped pins on the track grid.
 FLIPPED = ("S", "FS")
 ROW_LIFT_UM = 0.048
-CHANNEL_RANGE_UM = (8.0, 16.0)
+# A channel may differ from its set width by placement on the site grid.
+CHANNEL_TOLERANCE_UM = 0.25
 RESERVED_EVERY = 3
 
 # The reservation is measured on M7 and on the cuts either side of it.
@@ -700,8 +697,19 @@ def check_macros(report, library, layout, settings):
     core = layout.core(library)
     faults = []
     macros = []
+    # the layout's pin channels from west to east, each with the wrappers of
+    # the macros that face it (west member first) and its width
+    try:
+        channel_list = [tuple(members.split("+")) for members in settings["MACRO_CHANNELS"].split()]
+        widths = [float(width) for width in settings["MACRO_CHANNEL_WIDTHS"].split()]
+    except (KeyError, ValueError) as error:
+        report.result("macro row", [f"the settings give no usable MACRO_CHANNELS and MACRO_CHANNEL_WIDTHS ({error})"])
+        return
+    if not channel_list or len(widths) != len(channel_list):
+        report.result("macro row", [f"{len(widths)} channel widths for {len(channel_list)} channels"])
+        return
     channel_of = {}
-    for channel, members in enumerate(MACRO_CHANNELS):
+    for channel, members in enumerate(channel_list):
         for position, wrapper in enumerate(members):
             role = "single" if len(members) == 1 else ("west", "east")[position]
             channel_of[wrapper] = (channel, role)
@@ -722,7 +730,7 @@ def check_macros(report, library, layout, settings):
         report.result("macro row", ["no macros"])
         return
     order = [macro[5] for macro in macros]
-    wanted = [wrapper for members in MACRO_CHANNELS for wrapper in members]
+    wanted = [wrapper for members in channel_list for wrapper in members]
     if order != wanted:
         faults.append(f"row order west to east is {' '.join(order)}, wanted {' '.join(wanted)}")
     for x, name, master, y, orientation, wrapper, channel, role in macros:
@@ -757,9 +765,8 @@ def check_macros(report, library, layout, settings):
             gap = (boxes[index + 1][1][0] if index + 1 < len(boxes) else core[2]) - boxes[index][1][2]
         if gap is not None:
             channels.append(gap)
-            if not CHANNEL_RANGE_UM[0] <= gap <= CHANNEL_RANGE_UM[1]:
-                faults.append(f"pin channel of {wrapper} is {gap:.2f} um, wanted {CHANNEL_RANGE_UM[0]} to "
-                              f"{CHANNEL_RANGE_UM[1]} um")
+            if abs(gap - widths[channel]) > CHANNEL_TOLERANCE_UM:
+                faults.append(f"pin channel of {wrapper} is {gap:.2f} um, set to {widths[channel]:.2f} um")
     rows = sorted({round(macro[3], 3) for macro in macros})
     detail = f"{len(macros)} macros flipped at y {' '.join(f'{row:.3f}' for row in rows)} um, channels " + \
         " ".join(f"{gap:.2f}" for gap in channels) + " um"
@@ -966,7 +973,8 @@ def main():
     library = Library()
     lefs = [os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef")]
     lefs += sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += settings.get("ADDITIONAL_LEFS", "").split()
+    # every macro of the kit, so that the layout's own macros are among them
+    lefs += sorted(glob.glob(os.path.join(arguments.platform, "lef", "fakeram*.lef")))
     for path in lefs:
         library.read(path)
 

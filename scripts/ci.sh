@@ -38,11 +38,14 @@ step signoff_function signoff run signoff/ame_top.toml --only lock,design,bench,
   -j 8 --out build/ci/signoff_function
 
 # The 1.25 GHz grade runs the testbench at its own period, and the compact
-# layout against its own limits.
+# and seven-macro layouts against their own limits, the latter on its own
+# RTL.
 step signoff_function_g125 signoff run signoff/ame_top_g125.toml --only lock,design,bench \
   -j 8 --out build/ci/signoff_function_g125
 step signoff_function_compact signoff run signoff/ame_top_compact.toml --only lock,design,bench \
   -j 8 --out build/ci/signoff_function_compact
+step signoff_function_wide signoff run signoff/ame_top_wide.toml --only lock,design,bench \
+  -j 8 --out build/ci/signoff_function_wide
 
 # ------------------------------------------------------------------------------
 # Flow through placement, then its checks
@@ -66,6 +69,19 @@ step floorplan_compact make check-floorplan LAYOUT=ame_top_compact
 step equivalence_compact make equiv LAYOUT=ame_top_compact
 step signoff_early_compact signoff run signoff/ame_top_compact.toml --early build/ame_top_compact/place.def \
   --out build/ci/signoff_early_compact
+
+# ------------------------------------------------------------------------------
+# Seven-macro layout through placement, from its own synthesis
+# ------------------------------------------------------------------------------
+# The reset and equivalence runs name the macro cell of every macro instance
+# in their logs, so that they show the wide record store was read.
+step place_wide make place LAYOUT=ame_top_wide
+step place_check_wide make place-check LAYOUT=ame_top_wide
+step floorplan_wide make check-floorplan LAYOUT=ame_top_wide
+step equivalence_wide make equiv LAYOUT=ame_top_wide
+step reset_wide make reset-check LAYOUT=ame_top_wide RESET_DIR=build/ame_top_wide/reset
+step signoff_early_wide signoff run signoff/ame_top_wide.toml --early build/ame_top_wide/place.def \
+  --out build/ci/signoff_early_wide
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

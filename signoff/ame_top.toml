@@ -87,7 +87,7 @@ fails = "bench"
 name    = "interp_stage_gate_removed"
 patch   = "tests/faults/interp_stage_gate_removed.patch"
 build   = "make --no-print-directory synth"
-command = "python3 scripts/check_clock_gating.py build/ame_top/synth/ame_top.v --min-gated-pct 90 --plan --columns 4"
+command = "python3 scripts/check_clock_gating.py build/ame_top/synth/ame_top.v --min-gated-pct 90 --plan --columns 4 --macro-wrappers u_ref_l0_even u_ref_l0_odd u_ref_l1_even u_ref_l1_odd u_org u_rec_a_lo u_rec_a_hi u_rec_b_lo u_rec_b_hi"
 says    = "no flop behind the interpolator stage u_interp/u_cg_second"
 needs   = ["$build/synth/ame_top.v"]
 

@@ -52,7 +52,10 @@ def test_unparsed_netlist_is_an_error(tmp_path):
 # ---------------------------------------------------------------------------
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from check_clock_gating import ALWAYS_ON, MACRO_WRAPPERS, planned_gates  # noqa: E402
+from check_clock_gating import ALWAYS_ON, planned_gates  # noqa: E402
+
+MACRO_WRAPPERS = ["u_ref_l0_even", "u_ref_l0_odd", "u_ref_l1_even", "u_ref_l1_odd", "u_org",
+                  "u_rec_a_lo", "u_rec_a_hi", "u_rec_b_lo", "u_rec_b_hi"]
 
 
 def planned_netlist(path, skip=None, nested=None, core_gate=True, macro_gates=True, always_on=ALWAYS_ON,
@@ -108,7 +111,8 @@ def planned_netlist(path, skip=None, nested=None, core_gate=True, macro_gates=Tr
 
 def gating_plan(netlist):
     # The always-on group is a third of this netlist's flops.
-    return run("check_clock_gating.py", netlist, "--plan", "--columns", "4", "--min-gated-pct", "60")
+    return run("check_clock_gating.py", netlist, "--plan", "--columns", "4", "--min-gated-pct", "60",
+               "--macro-wrappers", *MACRO_WRAPPERS)
 
 
 def test_clock_gating_plan_passes_with_every_gate(tmp_path):

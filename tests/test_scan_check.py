@@ -11,7 +11,7 @@ CASE = ROOT / "tests" / "cases" / "scan"
 
 def scan_check(netlist, chains, out):
     command = ["make", "--no-print-directory", "-C", str(ROOT), "scan-check",
-               f"SCAN_NETLIST={netlist}", f"SCAN_CHAINS={chains}", f"SCAN_DIR={out}"]
+               f"SCAN_NETLIST={netlist}", f"SCAN_CHAINS={chains}", f"SCAN_DIR={out}", "MACRO_RECORD="]
     return subprocess.run(command, capture_output=True, text=True)
 
 

@@ -28,7 +28,7 @@ OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 def reset_check(netlist, out):
     command = ["make", "--no-print-directory", "-s", "reset-check-netlist", f"RESET_NETLIST={netlist}",
-               f"RESET_NETLIST_DIR={out}"]
+               f"RESET_NETLIST_DIR={out}", "MACRO_RECORD="]
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
 
 
