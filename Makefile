@@ -11,7 +11,7 @@ include tools/eco_metal.mk
 
 .PHONY: all synth floorplan place cts grt route eco eco-plant final gds image count-cells check-floorplan check-routed \
         check-vt check-gating check-spares check-lef-pins eco-metal-own-checks scan-check model bench signoff signoff-layout \
-        check-other-settings build-record cell-growth power-reports ci readme-image clean
+        check-other-settings check-derivative build-record cell-growth power-reports ci readme-image clean
 
 all: place
 
@@ -147,6 +147,7 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-other-settings || status=1; \
+	$(MAKE) --no-print-directory check-derivative || status=1; \
 	exit $$status
 
 signoff-layout: $(BUILD)/final.def $(BUILD)/final.gds scan-check views
@@ -219,6 +220,20 @@ check-other-settings: $(foreach layout,$(LAYOUTS),build/$(layout)/final.def)
 	  done; \
 	done
 	@echo "check-other-settings: PASS, each layout fails every other layout's floorplan and spare figures"
+
+# The seven-macro layout against ame_top in the same run: SRAM input
+# hold-repair cells, final standard-cell area, full-load standard-cell power
+# and the block power saving, from the sign-off reports, the power checks and
+# each layout's cell growth.
+check-derivative: build/ame_top/final.v build/ame_top_wide/final.v
+	$(MAKE) --no-print-directory cell-growth LAYOUT=ame_top > build/ame_top/cell_growth.txt
+	$(MAKE) --no-print-directory cell-growth LAYOUT=ame_top_wide > build/ame_top_wide/cell_growth.txt
+	python3 scripts/check_derivative.py --base-report build/signoff/ame_top/report.json \
+	    --report build/signoff/ame_top_wide/report.json \
+	    --base-power-summary build/ame_top/power_summary_ame_top.txt \
+	    --power-summary build/ame_top_wide/power_summary_ame_top_wide.txt \
+	    --base-power-dir build/ame_top/power/ame_top \
+	    --base-growth build/ame_top/cell_growth.txt --growth build/ame_top_wide/cell_growth.txt
 
 # The three power reports of each configuration of the last make signoff,
 # for the hand-off, named after the run that made them, for example
