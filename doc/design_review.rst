@@ -631,3 +631,86 @@ and the check or run that covers it.
        is recorded; no gain is claimed.
      - The read slack by macro in the first read (run 036) and in the
        release run's read-out
+
+9. Release 1.7
+==============
+
+Rows Z1 to Z6 give the failing cases found in the plan of release 1.7, the
+seven-macro derivative ``ame_top_wide``, with the fix that the
+specification takes (section 13) and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The constraints derate ``*/fakeram_*`` by 10% for a typical-only
+       view, which misses ``fakeram7_256x256``, so the wide macros' 218 ps
+       access is timed at 5%; the tree's SRAM hold margin, the synthesis
+       and power Liberty lists and the scan check's models select the same
+       two names, so the record inputs are repaired 3 ps short and the
+       scan shift runs without the macro's model.
+     - high
+     - Every pattern or list that selects macros takes the layout's
+       macros from its design description or matches every macro cell of
+       the kit; the derivative's configuration plants one wide macro at 5%,
+       which the sign-off's constraint check must refuse (section 13.4).
+     - The list of selectors and readers in run 043; the planted fault
+       ``wide_macro_derate_5pct`` in the derivative's sign-off; the macro
+       cells listed by synthesis, the scan check and the power runs
+   * - Z2
+     - The define of the wide record store set only for synthesis leaves
+       the equivalence, the reset simulation and the mutant proofs on the
+       pair store: the equivalence fails, and the reset check passes
+       without elaborating the wide wrapper.
+     - high
+     - Every reader of the RTL takes its files and defines from the
+       layout's design description, and each run's log names the macro
+       cell of ``u_rec_a/u_ram`` and ``u_rec_b/u_ram``
+       (``scripts/macro_cells.py``, which fails on the pair store).
+     - The derivative's equivalence, reset and scan runs in run 043 and in
+       CI; the power runs of the whole sign-off
+   * - Z3
+     - A record gate at the channel's top stands about 84 um from the
+       flipped wide macro's clock pin, against the 10 um rule; dropping the
+       flip fails the orientation check and moves the read data away from
+       the band.
+     - high
+     - The flip is kept, and each gate stands at its channel's bottom
+       beside the pin, fed by the trunk's drop (section 13.3).
+     - The routed floorplan check's clock gates on the derivative: seven
+       gates within 3.3 um of their clock pins (run 044)
+   * - Z4
+     - The alternative row put 522 nets into a 12 um channel, 43.5 nets
+       per micron against the 33.7 that sized the shared channel.
+     - high
+     - Both candidate rows are sized at 33.7 nets per micron (24 um shared,
+       or 16 and 8 um), and the choice is made at global route on channel
+       fill, M5 and M6 over the record macros and the record macros' hold
+       and write slack (section 13.2).
+     - The global-route and routed figures of both rows in run 044
+   * - Z5
+     - A moved ``ame_top`` layout fails the rebuild comparison and the run
+       table in all three released configurations, in the run in which all
+       four must pass.
+     - high
+     - ``ame_top``'s netlist, final DEFs and views stay release 1.6's; a
+       shared script acts only under the derivative's settings or leaves
+       the block's outputs as they were.
+     - ``ame_top``'s synthesized netlist and its floorplan, placed and
+       tree DEFs against run 040's (run 043); the build records of the
+       whole sign-off with the final DEF hashes
+   * - Z6
+     - The wide macro's footprint is 2,793.0 um2, the row holds five
+       narrow macros, and ``ame_top``'s spare columns in its fourth and
+       fifth channels fall on the wide macros.
+     - low
+     - The specification uses the LEF figures and derives the spare grid,
+       cluster count, end slots and band again from the chosen row.
+     - The derivative's floorplan and spare checks (61 clusters, largest
+       distance 14.731 um, run 044)
