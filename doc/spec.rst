@@ -1448,9 +1448,31 @@ Pin stubs in the record channels   1,046               523 and 523
 
 Both rows fit the core of 234.846 um. The choice rests on the fill of the
 record channels, the M5 and M6 usage over the record macros against that of
-``ame_top``, and the hold and write slack into the record macros, which the
-run record of the layout gives for both rows. The row is chosen at global
-route, and this section is completed with the run that chose it.
+``ame_top``, and the hold and write slack into the record macros, which run
+044 gives for both rows. Neither row overflows at global route, and the
+figures compare as follows.
+
+==============================================  ==============  ================  ===========
+Figure at global route                          Shared channel  Channel for each  ``ame_top``
+==============================================  ==============  ================  ===========
+Usage of the busiest record channel             24.6%           21.7%             26.8%
+M6 usage over ``u_rec_a``                       16.4%           38.1%             19.7%
+M5 usage over ``u_rec_a``                       3.7%            2.9%              7.7%
+M6 usage over all macros                        14.2%           18.4%             17.1%
+Worst bare hold into a record macro at FF       3.7 ps          11.8 ps           0.3 ps
+Hold cells into the macros                      377             209               342
+Worst address setup of a record macro at SS     +193.9 ps       +219.5 ps         +202.7 ps
+==============================================  ==============  ================  ===========
+
+For ``ame_top`` the record figures are those of its worst record macro,
+whose channels carry 12 um each. The
+shared channel puts the record word's registers a few microns from both
+macros' write pins, and the short wires leave little hold delay, so the
+repair adds nearly twice the cells. The row with a channel for each macro
+is taken. Side B's write data then loads M6 over ``u_rec_a`` to 38%, with
+no global-route overflow and no router violation. Routed, the two rows
+carry 377 and 222 SRAM input hold cells, and the taken row's end slots are
+11.37 um wide.
 
 The cluster columns of ``ame_top`` in its fourth and fifth channels would
 fall on the wide macros. The spare grid, the cluster count, the end slots

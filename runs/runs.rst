@@ -13,7 +13,8 @@ ideal. A dash marks a figure that the stage does not give. Runs up to 017
 are timed at 889 ps; runs 018 and 019 at the 1.25 GHz grade's 800 ps, and
 the whole sign-offs from run 020 on give the 800 ps figure, the tighter of
 the two grades, with the 889 ps one in their records. Runs of the compact
-layout, ame_top_compact, are timed at its only period, 889 ps.
+layout, ame_top_compact, and of the seven-macro layout, ame_top_wide, are
+timed at their only period, 889 ps.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +449,23 @@ layout, ame_top_compact, are timed at its only period, 889 ps.
      - 0
      - 48,058; 47,206 (compact)
      - 6,920; 6,858 (compact)
+   * - :doc:`043_wide_first_read`
+     - 442039e
+     - read of release 1.6 for the seven-macro derivative: macro power, macro selectors and RTL readers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`044_wide_rows`
+     - 79351c9
+     - ame_top_wide, both candidate rows through the routed layout, flow's extraction, 889 ps
+     - +29.9 (channel for each); +30.0 (shared)
+     - 0
+     - +14.2; +14.1 (shared)
+     - 0 edges
+     - 0
+     - 47,439; 47,349 (shared)
+     - 6,840; 6,853 (shared)
