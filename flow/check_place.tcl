@@ -30,8 +30,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 9} {
-  fail "[llength $macros] macros placed, 9 expected"
+if {[llength $macros] != $::env(MACRO_COUNT)} {
+  fail "[llength $macros] macros placed, $::env(MACRO_COUNT) expected"
 }
 foreach inst $macros {
   set name [$inst getName]

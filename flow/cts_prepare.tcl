@@ -8,7 +8,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 # Macro clock gates off the tree
 # ------------------------------------------------------------------------------
-# The tree builder would put the nine SRAMs on a macro tree of their own and
+# The tree builder would put the SRAMs on a macro tree of their own and
 # clock them well ahead of the registers. Each SRAM's clock comes from its own
 # gate, whose clock pin stays open while the tree is built; cts_repair.tcl
 # hangs it on the register tree beside the SRAM.

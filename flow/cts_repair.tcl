@@ -253,7 +253,7 @@ if {[info exists ::env(CTS_GATE_WINDOW_PS)]} {
 # mean of its launch registers, by as much as a branch from the core gate's
 # output gives: branches climbing from each macro's nearest leaf reached
 # their amounts (SRAM_EARLY_PS, set in the specification) nowhere below it.
-# One trunk of its own serves all nine gates: a tap beside the core gate,
+# One trunk of its own serves every macro gate: a tap beside the core gate,
 # a wire down to the macro row's top edge, repeaters along that edge and
 # one drop buffer above each macro's channel. Separate branches from the
 # core gate cost 0.35 mW of clock power at full load, more than the hold

@@ -32,7 +32,9 @@ set mean [expr {$total / $count}]
 puts [format "SRAM clocks %s: register mean %.1f ps over %d clk registers" $::env(READOUT_CORNER) $mean $count]
 
 set macros [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-if {[llength $macros] != 9} { error "expected 9 SRAM clock pins, found [llength $macros]" }
+if {[llength $macros] != $::env(SRAM_MACRO_COUNT)} {
+  error "expected $::env(SRAM_MACRO_COUNT) SRAM clock pins, found [llength $macros]"
+}
 foreach pin $macros {
   set value [arrival $pin]
   if {$value eq ""} { error "clk does not reach [get_full_name $pin]" }

@@ -43,7 +43,7 @@ report_clock_skew -scenes func -hold -digits 1 > [file join $out_dir clock_skew_
 # ------------------------------------------------------------------------------
 # Sleep and macro gates
 # ------------------------------------------------------------------------------
-# The core gate's enable, the nine macro gates' enables, the wake logic into
+# The core gate's enable, the macro gates' enables, the wake logic into
 # the ready outputs, and hold from the always-on group into the gated core.
 set always_on {}
 set core_flops {}
