@@ -119,7 +119,7 @@ sram-clocks: $(BUILD)/final.odb
 	  spef=$$([ $$corner = slow ] && echo $(READOUT_SPEF_SLOW) || echo $(READOUT_SPEF_FAST)); \
 	  libs=$$([ $$corner = slow ] && echo "$(READOUT_LIBS_slow)" || echo "$(READOUT_LIBS_fast)"); \
 	  env READOUT_CORNER=$$corner READOUT_ODB=$(BUILD)/final.odb READOUT_SPEF=$$spef READOUT_LIBS="$$libs" \
-	      $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/sram_clocks.tcl \
+	      SRAM_MACRO_COUNT=$(words $(MACRO_WRAPPERS)) $(LAYPNR) -threads $(NUM_CORES) -exit -no_splash scripts/sram_clocks.tcl \
 	      > $(READOUT_DIR)/sram_$$corner.log 2>&1 || { tail -20 $(READOUT_DIR)/sram_$$corner.log; exit 1; }; \
 	  grep '^SRAM clocks' $(READOUT_DIR)/sram_$$corner.log; \
 	done

@@ -263,7 +263,8 @@ PLACE_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(MACRO_LEFS)
 
 place-check:
-	DEF_FILE=$(PLACE_DEF) LEF_FILES="$(PLACE_LEFS)" $(LAYPNR) -exit -no_splash flow/check_place.tcl \
+	DEF_FILE=$(PLACE_DEF) LEF_FILES="$(PLACE_LEFS)" MACRO_COUNT=$(words $(MACRO_WRAPPERS)) \
+	    $(LAYPNR) -exit -no_splash flow/check_place.tcl \
 	    > $(PLACE_DEF).check.log 2>&1 || { grep -E 'FAIL|Error' $(PLACE_DEF).check.log; exit 1; }
 	@tail -1 $(PLACE_DEF).check.log
 
