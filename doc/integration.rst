@@ -37,6 +37,22 @@ y 90.16 and 133.54 um, and 1,149 reserved M7 tracks cross it. It has no
 and the derivative's own static drop is measured at its sign-off. A chip
 library can hold both cells.
 
+The seven-macro derivative, ``ame_top_wide``, holds each side of the record
+store in one 256x256 macro (``fakeram7_256x256``) in place of two 256x128
+macros, so it carries seven SRAM macros instead of nine (block
+specification, section 13). It has a synthesized netlist of its own, is
+signed off at 889 ps only and is instantiated as the cell ``ame_top_wide``.
+Its outline, the names, places, layers and sizes of its 554 LEF pins, its
+ports, port budgets, supplies, clocks and modes, and its M7 reservation of
+1,244 tracks are those of ``ame_top``, so it can stand in the slot of any
+of the encoder's eight instances. Its macros stand in one row along the
+south edge: the list-0 bank pair, the list-1 bank pair, ``u_org``,
+``u_rec_a`` and ``u_rec_b``. Each record macro faces west into a pin
+channel of its own, 16 um wide for ``u_rec_a`` and 8 um for ``u_rec_b``.
+Like the compact derivative it has no 1.25 GHz grade, and its static drop
+is measured at its sign-off. A chip library can hold it beside the other
+two cells.
+
 2. Pins
 =======
 
@@ -110,6 +126,11 @@ top's own grid must hold its drop down to the block's M9 straps to 0.8% on
 the straps that the top actually joins. The analysis counts
 2.0 mW for each 256x128 macro and 1.2 mW for the 256x64 macro, because the
 macros have a typical view only.
+
+On ``ame_top_wide`` the analysis counts 4.0 mW for each 256x256 macro, the
+figure of the two 256x128 macros that it replaces, so its seven macros draw
+the same 17.2 mW as the nine of ``ame_top``. Its drop from the M9 straps is
+measured at its sign-off, and the top's share must be set from that figure.
 
 5. Clocks, modes and resets
 ===========================
@@ -194,6 +215,12 @@ must be held at 0 in functional operation. The two reset synchronizers' own
 flops are not on a chain. Scan shift at the top is timed flat, with the
 netlist, the SPEF and ``ame_top_shift.sdc``.
 
+``ame_top_wide`` has its own scan insertion and chain list, and its shift
+constraints are ``ame_top_wide_shift.sdc``. Its record macros also differ
+for the encoder's memory test collars. The derivative holds two 256x256
+macros (``u_rec_a/u_ram`` and ``u_rec_b/u_ram``) where ``ame_top`` holds
+four 256x128 macros, so it needs two collars fewer.
+
 8. Views
 ========
 
@@ -201,7 +228,9 @@ The views describe the routed block of the current layout and are built by
 ``make views`` from the final routed database into ``views/`` of the build
 folder (``build/ame_top/views`` by default). ``make views
 LAYOUT=ame_top_compact`` builds those of the compact derivative into
-``build/ame_top_compact/views`` (section 8.7). The same target runs the view
+``build/ame_top_compact/views`` (section 8.7), and ``make views
+LAYOUT=ame_top_wide`` those of the seven-macro derivative into
+``build/ame_top_wide/views`` (section 8.8). The same target runs the view
 checks of section 8.6. The LEF, Liberty and SDC files are committed under
 ``views/``, and the sign-off compares them with a fresh build, Liberty
 figures within 1% or 0.5 ps. Every committed view names the routed layout
@@ -413,8 +442,8 @@ arcs and the shift constraints, and compare the netlists with the final
 netlist only where they are renamed. Each check has tests that feed
 it a broken view and see it fail.
 
-8.7 Views of the compact derivative
------------------------------------
+8.7 Views of the derivatives
+----------------------------
 
 Each block has its own committed views, as listed below.
 
@@ -426,6 +455,8 @@ Block                  Committed views                        Grades
                        ``views/power/ame_top_*.rpt``
 ``ame_top_compact``    ``views/ame_top_compact.*``,           889 ps only
                        ``views/power/ame_top_compact_*.rpt``
+``ame_top_wide``       ``views/ame_top_wide.*``,              889 ps only
+                       ``views/power/ame_top_wide_*.rpt``
 =====================  =====================================  ================
 
 The derivative's views are the set of the table in section 8 with
@@ -442,6 +473,31 @@ macro, the Liberty cell, the GDS cell and the netlist's top module. The
 renamed netlist is proved equal to the signed-off one, and the renamed LEF
 and GDS are checked against the routed database, in addition to the checks
 of section 8.6. No 800 ps constraints are written for the derivative.
+
+8.8 Views of the seven-macro derivative
+---------------------------------------
+
+The views of ``ame_top_wide`` are the set of the table in section 8 with
+``ame_top_wide`` in place of ``ame_top`` in every file name, less the two
+``ame_top_g125`` constraint files. The LEF, the Liberty views at SS and FF
+and the functional and shift constraints at 889 ps are committed, and the
+GDS, the netlists and the SPEF are not. The power reports of the full, idle
+and partial loads stand under ``views/power/``, as listed in section 8.7.
+
+The derivative is synthesized at 889 ps from its own design description,
+which sets the define ``AME_WIDE_RECORD``, and is signed off as module
+``ame_top`` for the same reason as the compact derivative. Its hand-off
+views carry the cell name ``ame_top_wide``, and the renamed netlist is
+proved equal to the signed-off one.
+
+The LEF keeps the outline of ``ame_top`` and its 554 pins with their names,
+places, layers and sizes. ``scripts/check_lef_pins.py`` holds it to
+``views/ame_top.lef`` in every sign-off of the derivative, in addition to
+the checks of section 8.6, so a top floorplanned for ``ame_top`` takes the
+derivative in the same slot. The M7 obstructions, the Liberty arcs and the
+insertion delays come from the derivative's own routed layout, so the top
+must be timed with the derivative's views. Its worst arcs are measured at
+its sign-off, and the figures of section 8.2 are those of ``ame_top``.
 
 9. Spare cells and metal-only changes
 =====================================
@@ -462,6 +518,10 @@ original's macro. The block specification, section 8.2, gives the regions
 and the count of each. The spare cluster list (``doc/spare_clusters.rst``)
 is generated from the routed layout and gives every cluster's name and
 centre.
+
+``ame_top_wide`` carries 61 clusters, derived by the same rules from its
+own macro row (block specification, section 13.2). No metal-only change has
+been rehearsed on it.
 
 Each cluster holds 21 LVT cells, placed FIXED, as the table lists with the
 pins that a change list names. A cell is named

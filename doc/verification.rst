@@ -276,6 +276,41 @@ branches by the design's own bench, and the draw left the survivors 25 and
 survivor lies in the dividers. The locked testbench's twelve runs pass
 unchanged at both grades' periods, with ``cu_cycles`` 4,586.
 
+3.3 Seven-macro derivative
+--------------------------
+
+The RTL of ``ame_top_wide`` is the RTL of ``ame_top`` with the define
+``AME_WIDE_RECORD`` set, which puts one 256x256 macro on each record side
+(block specification, section 13.1). Its design description
+(``design_wide.json``) sets the define and adds the wrapper
+``ame_sram_256x256``. The lock, design, bench, coverage and mutant checks
+ran on that RTL from the derivative's own sign-off configuration
+(``signoff run signoff/ame_top_wide.toml --only
+lock,design,bench,coverage,mutants``), with the results in the table.
+
+========  ============  =============================================
+Check     Items passed  Remark
+========  ============  =============================================
+bench     16 of 16      all twelve runs of the locked testbench pass
+coverage  3 of 3
+mutants   2 of 2        survivors 26 and 95 of the derivative's draw
+========  ============  =============================================
+
+The survivors 26 and 95 are the survivors 25 and 95 of ``ame_top``
+(section 3.1), the same mutations of the same expressions in
+``rtl/ame_corr.sv`` and ``rtl/ame_fetch.sv``. The draw numbers the
+derivative's mutants afresh.
+
+Every reader of the RTL takes its files and defines from the layout's
+design description. These are synthesis, the equivalence of the placed
+netlist and of the views, the four-state reset simulation on the RTL and
+on the netlist, the scan shift check, the mutant proofs and the power runs.
+A reader left on the pair store could still pass, as the four-state reset
+check would without elaborating the wide wrapper, so each run names the
+macro cell of every macro instance in its log. ``scripts/macro_cells.py``
+then compares the cells found with the macros of the design description,
+and its tests fail on a netlist or a log of the pair store.
+
 4. Own checks
 =============
 
@@ -320,8 +355,15 @@ Hand-off views against the routed block     ``scripts/check_views.py``,
 Views of the compact layout carry its cell  ``scripts/check_views.py``,
 name, and its renamed GDS equals the        ``tests/test_check_views.py``
 routed layout's
-Each layout fails the other layout's        ``make check-other-settings``,
-outline, utilization and cluster count      ``tests/test_check_floorplan.py``
+Each layout fails every other layout's      ``make check-other-settings``,
+outline, utilization, macro channels and    ``tests/test_check_floorplan.py``
+cluster count
+Seven-macro LEF outline and pins equal to   ``scripts/check_lef_pins.py``,
+those of ``ame_top``                        ``tests/test_check_lef_pins.py``
+Seven-macro layout against ``ame_top`` in   ``scripts/check_derivative.py``,
+the same run                                ``tests/test_check_derivative.py``
+Macro cell of every macro instance in each  ``scripts/macro_cells.py``,
+RTL reader's netlist or log                 ``tests/test_macro_cells.py``
 Hold-repair cells by stage and cause, with  ``scripts/cell_growth.py``,
 area and leakage, tied to the stage logs    ``tests/test_cell_growth.py``
 Hold-repair cells in series ahead of each   ``scripts/cell_growth.py``,
@@ -347,15 +389,62 @@ obstructions before, 1,243 after) and the supply test removes one VDD
 shape. The power check runs at each grade's period, the clock of its
 design description, against the same targets (run 020).
 
-Both layouts run the same checks, each against its own settings
+Every layout runs the same checks, each against its own settings
 (``flow/config.mk`` for ``ame_top``, ``flow/config_compact.mk`` for
-``ame_top_compact``): outline, utilization target and spare cluster count
-come from the layout, and ``make check-other-settings`` runs the routed
-floorplan and spare checks of each layout with the other's settings and
-passes only if every one of them fails. The power check runs once for each
-sign-off configuration, the compact layout at 889 ps. The renamed netlists
-of the compact layout's views are proved equal to its final netlist,
-register by register, with the SRAM macros compared at their pins.
+``ame_top_compact`` and ``flow/config_wide.mk`` for ``ame_top_wide``). The
+outline, the utilization target, the macro channels with their widths
+(``MACRO_CHANNELS`` and ``MACRO_CHANNEL_WIDTHS``) and the spare cluster
+count come from the layout. ``make check-other-settings`` runs the routed
+floorplan check of each layout with every other layout's settings, and the
+spare check wherever the other layout's cluster count differs, and passes
+only if every one of them fails. The power check runs once for each
+sign-off configuration, the compact and seven-macro layouts at 889 ps. The
+renamed netlists of the views of both derivatives are proved equal to their
+final netlists, register by register, with the SRAM macros compared at
+their pins.
+
+The seven-macro layout is held to the same own checks on its own settings,
+which are listed below.
+
+==================  ==========================================================
+Check               Rule on ``ame_top_wide``
+==================  ==========================================================
+floorplan           five channels and their widths from the layout's
+                    settings, with 16 um for ``u_rec_a`` and 8 um for
+                    ``u_rec_b``, each record macro facing west
+routed floorplan    the seven macro clock gates within 10 um of their
+                    macros' clock pins
+spares              61 clusters, every site within 15 um of a cluster centre
+SLVT                at most 28% of cells
+gating              the macro wrappers taken from the layout's channels
+scan                shift through every chain of its own chain list
+equivalence         the placed netlist against the RTL of its design
+                    description, and the renamed netlists of the views
+                    against the final netlist
+four-state reset    RTL and routed netlist, with the wide record macros
+views               the checks of the views and the LEF pin check against
+                    ``views/ame_top.lef`` (554 pins)
+==================  ==========================================================
+
+``scripts/check_derivative.py`` holds the seven-macro layout to ``ame_top``
+in the same sign-off run. Its targets are given in the following table.
+
+==========================================  ====================================
+Figure of ``ame_top_wide``                  Limit against ``ame_top``
+==========================================  ====================================
+SRAM input hold-repair cells                no more than ``ame_top``'s
+Final standard-cell area                    at most 1% above
+Full-load standard-cell power               at most 1% above
+Idle block power, macros included           lower by at least three quarters of
+                                            the expected saving
+Sustained block power, macros included      lower by at least three quarters of
+                                            the expected saving
+==========================================  ====================================
+
+The expected savings are those of the block specification, section 13.6.
+The tests of ``tests/test_check_derivative.py`` fail each target on a bad
+input, and they fail on a missing file, an unread summary line and a run at
+another period.
 
 A cell counts as an unused spare by its connections alone: every input on
 a tie cell of its own cluster and every output open. The cluster and gating
@@ -453,6 +542,11 @@ Macros behind their own gate               9            0
 Flops behind any gate                      98.58%       95.10%
 =========================================  ===========  ===========
 
+On ``ame_top_wide`` the plan takes the macro wrappers from the layout's
+channels, so it expects seven macros behind their own gates, with
+``u_rec_a/u_ram`` and ``u_rec_b/u_ram`` each behind the gate of its 256x256
+wrapper. Its counts are measured at the derivative's sign-off.
+
 The four-state reset check runs the same testbench on the RTL
 (``make reset-check``) and on a netlist (``make reset-check-netlist``, the
 final netlist unless ``RESET_NETLIST`` names another), the netlist with the
@@ -542,3 +636,11 @@ Clean copy: ``sdc``                         2,416
 
 The ``sdc`` check times both modes at three corners on one core in each
 copy, so the port budget fault is by far the slowest entry.
+
+The sign-off configuration of ``ame_top_wide`` plants one fault of its own,
+and the four above run in the configuration of ``ame_top``. The fault
+``wide_macro_derate_5pct`` (``tests/faults/wide_macro_derate_5pct.patch``)
+derates the record macro ``u_rec_b/u_ram`` at the standard cells' 5% in
+place of the 10% of a typical-only macro view. The sign-off ``sdc`` check
+must refuse it. The fault stands for a macro list or pattern that misses
+the wide macro (block specification, section 13.4).

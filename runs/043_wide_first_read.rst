@@ -284,6 +284,12 @@ each reader of ``RTL_FILES``. The table gives each place and its change.
        ``scripts/tree_readout.tcl``, ``flow/views/timing.tcl``
      - already ``fakeram*`` or ``startswith("fakeram")``: no change
      - unchanged
+   * - ``flow/check_place.tcl`` (CI's place check),
+       ``scripts/sram_clocks.tcl``
+     - nine macros expected: the place check fails on seven. Both were
+       missed by this list and found when CI first ran the derivative's
+       place check
+     - the layout's macro count (dc83449)
    * - ``signoff/ame_top_block.toml``, macro models
      - the two models for every configuration that includes it
      - the derivative's configuration adds the model of
