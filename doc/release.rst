@@ -7,24 +7,197 @@ Meaford-AME releases
 #####################
 
 Each release is named by the commit from which ``make signoff`` builds it.
-Release 1.6 clocks the SRAM macros early through a trunk of their own and
-removes four fifths of the hold cells ahead of their inputs. Release 1.5
-removed more than half of the hold-repair cells of both layouts. Release
-1.4 added a compact second layout of the same netlist at 889 ps. Release
-1.3 added a 1.25 GHz grade of the same layout, signed off beside the
-mission's 1.125 GHz. Release 1.2 added spare cells, a metal-programmable
-revision byte and the metal-only change stage, and took the SRAM clocks
-from earlier in the tree. Release 1.1 added the core sleep gate and the
-macro clock gates for idle and full-load power. Release 1.6 builds from
-commit 61d9bfc, release 1.5 still builds from commit 1d00a38, release 1.4
-from commit 5d3e83d, and release 1.3 from commit 9835589. Release 1.2
-still builds from commit bb43a10, release 1.1 from commit 385aed6 and
-release 1.0 from commit 02bd02a.
+Release 1.7 adds a second product, ``ame_top_wide``, with one 256x256
+macro for each record side, on ``ame_top``'s outline and pins. Release 1.6
+clocks the SRAM macros early through a trunk of their own and removes four
+fifths of the hold cells ahead of their inputs. Release 1.5 removed more
+than half of the hold-repair cells of both layouts. Release 1.4 added a
+compact second layout of the same netlist at 889 ps. Release 1.3 added a
+1.25 GHz grade of the same layout, signed off beside the mission's
+1.125 GHz. Release 1.2 added spare cells, a metal-programmable revision
+byte and the metal-only change stage, and took the SRAM clocks from
+earlier in the tree. Release 1.1 added the core sleep gate and the macro
+clock gates for idle and full-load power. Release 1.6 builds from commit
+61d9bfc, release 1.5 from commit 1d00a38, release 1.4 from commit 5d3e83d
+and release 1.3 from commit 9835589. Release 1.2 still builds from commit bb43a10, release 1.1
+from commit 385aed6 and release 1.0 from commit 02bd02a.
 
-1. Release 1.6
+1. Release 1.7
 ==============
 
 1.1 What changed and why
+------------------------
+
+Release 1.7 adds a second product, ``ame_top_wide``, in which each record
+side is one 256x256 macro of the kit (``fakeram7_256x256``, instances
+``u_rec_a/u_ram`` and ``u_rec_b/u_ram``) in place of a lo and hi pair of
+256x128 macros (block specification, section 13). The block then holds
+seven macros instead of nine: two fewer macro clock gates, clock pins and
+sets of control inputs, two fewer memory test collars in the encoder, and
+one macro access for each record read or write. The derivative keeps
+``ame_top``'s outline and every pin, so it can stand in any of the
+encoder's eight slots, and it keeps the function, testbench, port timing,
+clocks, modes, corners, derates, scan chains, gating, sleep gate, revision
+cells, M7 reservation, repair margins and every limit and release bar of
+``ame_top`` at 889 ps. It has no 1.25 GHz grade.
+
+``ame_top``, ``ame_top_g125`` and ``ame_top_compact`` do not move. The
+synthesized netlist of ``ame_top`` is release 1.6's (SHA-256
+``4ba0df570fed``), the final DEFs are run 040's (``ame_top``
+``054783decacf``, ``ame_top_compact`` ``5ce5e6db31e7``), and their
+committed views pass the sign-off's rebuild comparison unchanged. The
+changes:
+
+* ``rtl/ame_sram_256x256.sv`` wraps the wide macro with its own clock
+  gate and the 256x128 wrapper's assertion on the macro's clock edges.
+  The record store in ``rtl/ame_top.sv`` takes it under the define
+  ``AME_WIDE_RECORD``, which only the derivative's design description
+  sets, and the record word keeps its bit order;
+* every reader of the RTL (synthesis, the equivalence of the placed
+  netlist and of the views, the four-state reset simulation, the scan
+  shift check, the mutant proofs and the power runs) takes its files and
+  defines from the layout's design description, and every macro model
+  names its cell when elaborated;
+* every selector of macros takes the layout's macros from its design
+  description or matches every macro cell of the kit: the 10% derate of
+  the typical view, the SRAM hold margin at the tree's stage, the Liberty
+  and LEF lists, the scan and reset models and the cell growth, gating,
+  floorplan, place and SRAM clock patterns (run 043). The derivative's
+  sign-off configuration plants one wide macro derated at 5%, which the
+  constraint check refuses;
+* the derivative has its own synthesis at 889 ps (40,840 cells), scan
+  insertion and netlist;
+* its macro row keeps the data-flow order with a channel for each record
+  macro, 16 um for ``u_rec_a`` and 8 um for ``u_rec_b``, chosen at global
+  route over one shared 24 um channel (run 044). The spare grid is derived
+  again from the row (61 clusters), and the trunk of release 1.6 feeds
+  seven macro gates, each at its channel's bottom beside its macro's
+  clock pin;
+* the floorplan check reads the channels, widths and macro names from the
+  layout's settings, ``scripts/check_lef_pins.py`` holds the derivative's
+  LEF outline and pins to ``ame_top``'s, and ``scripts/check_derivative.py``
+  compares its cells, area and power with ``ame_top``'s in the same run.
+
+1.2 The derivative against ame_top
+----------------------------------
+
+The derivative and ``ame_top`` were built and signed off in the same run
+(run 045), and ``scripts/check_derivative.py`` compared them. Block powers
+rest on the kit's typical-only, abstract macro views and are estimates;
+every standard-cell figure is counted without the macros.
+
+==========================================  ==================  ==================
+Figure                                      ``ame_top``         ``ame_top_wide``
+==========================================  ==================  ==================
+SRAM macros, macro clock gates              9, 9                7, 7
+SRAM input hold-repair cells (at most 348)  348                 222
+Series count ahead of the record macros     635                 218
+All hold-repair cells                       2,330               2,094
+Clock tree cells (trunk cells)              658 (12)            590 (10)
+Setup repair cells                          1,935               639
+Standard cells of the final layout          48,058              47,439
+Standard-cell area                          6,919.9 um2         6,839.9 um2
+Wire length                                 346,881 um          326,549 um
+Full-load standard-cell power               12.048 mW           11.736 mW
+Idle, partial standard-cell power           0.419, 2.320 mW     0.396, 2.240 mW
+Macro power at full load (estimate)         10.922 mW           8.790 mW
+Idle block power (estimate)                 1.579 mW            1.298 mW
+Sustained block power (estimate)            22.970 mW           20.526 mW
+==========================================  ==================  ==================
+
+The standard-cell area is 1.2% and the full-load standard-cell power 2.6%
+below ``ame_top``'s, against a bar of at most 1% above. The idle block
+power is 0.281 mW lower (target 0.193 mW, three quarters of the expected
+0.258 mW) and the sustained block power 2.444 mW lower (target 1.590 mW, of
+2.120 mW expected). The macros alone save 2.132 mW at full load and
+0.258 mW at idle, which matches the saving that the specification
+(section 13.6) expects from two macros' leakage and half of the record
+macros' clock energy. The rest is standard-cell power: the derivative
+carries 236 fewer hold-repair cells, 1,296 fewer setup repair cells and
+20.3 mm less wire. The record macros' series counts are 118 (``u_rec_a``) and
+100 (``u_rec_b``), against 148 to 175 for each of ``ame_top``'s four.
+
+1.3 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+c2b3456 with an empty build folder (run 045) gave SIGNOFF PASS for
+``ame_top`` (30 checks), ``ame_top_g125`` (29), ``ame_top_compact`` (29)
+and ``ame_top_wide`` (30), and the own checks and power checks passed on
+all three layouts. The block's synthesized netlist (``4ba0df570fed``) and
+final DEFs (``054783decacf``, ``5ce5e6db31e7``) are release 1.6's, and the
+derivative's final DEF is ``8ef0d0da08ae``. The figures of run 045:
+
+================================  ==========  ============  ==========  ==========
+Figure                            ame_top     ame_top_g125  compact     wide
+================================  ==========  ============  ==========  ==========
+Period                            889 ps      800 ps        889 ps      889 ps
+Setup slack, SS                   +120.7 ps   +31.7 ps      +33.4 ps    +32.4 ps
+Hold slack, FF                    +13.7 ps    +13.7 ps      +14.0 ps    +14.2 ps
+Shift setup, SS                   +300.5 ps   +211.5 ps     +282.2 ps   +206.5 ps
+Port register skew, SS            10.4 ps     10.4 ps       18.6 ps     7.2 ps
+Static IR drop, worst rail        0.65%       0.70%         0.72%       1.00%
+SLVT share                        3.71%       3.71%         0.91%       2.29%
+Idle, of full load                3.5%        3.4%          3.2%        3.4%
+Partial load, of full load        19.3%       19.2%         19.8%       19.1%
+Idle block power (estimate)       1.579 mW    1.612 mW      1.555 mW    1.298 mW
+Sustained block power (estimate)  22.970 mW   25.386 mW     23.091 mW   20.526 mW
+Spare sites, largest distance     14.873 um   14.873 um     14.791 um   14.731 um
+================================  ==========  ============  ==========  ==========
+
+The figures show the derivative and its placement by threshold voltage,
+both of run 045.
+
+.. figure:: images/ame_top_wide.png
+   :width: 100%
+   :alt: Seven-macro derivative after routing
+
+   ``ame_top_wide``, routed layout of run 045
+
+.. figure:: images/ame_top_wide_slvt.png
+   :width: 100%
+   :alt: Seven-macro derivative by threshold voltage
+
+   ``ame_top_wide`` placement by threshold voltage, run 045
+
+1.4 Known limits
+----------------
+
+* The record macros keep one hold cell on 118 of ``u_rec_a``'s 266 inputs
+  and 100 of ``u_rec_b``'s. Their clock pins stand at the east end of the
+  row, farthest from the core gate, and the trunk brings their clocks
+  45 and 42 ps early at FF at the tree's stage, short of the 60 and 55 ps
+  set for them.
+* Side B's write data crosses ``u_rec_a`` on M6 under the M7 reservation,
+  which loads M6 over that macro to 38.1% at global route with 53 full
+  gcells, against 19.7% on ``ame_top``. There is no overflow and no router
+  violation, but a later change that adds wires over ``u_rec_a`` has
+  little room.
+* The IR drop of the derivative is 1.00% against 0.65% on ``ame_top``,
+  because 4.0 mW stands at each wide macro's supply pins, where the kit's
+  view gives no basis for a smaller figure.
+* The power gains rest on the kit's macro views, which give every size the
+  same leakage and clock-pin energy. A compiled 256x256 macro would draw
+  more per access than one 256x128 macro, so the macro saving is an upper
+  estimate.
+* The derivative has no metal-only rehearsal and no metal-only sign-off
+  configuration.
+* The candidate rows of run 044 were built from the working tree and from
+  settings given on the command line. Each was rebuilt afterwards to the
+  same final DEF, the chosen one from committed settings.
+* The limits of release 1.6 stand: the plan's 3 ps rule for port registers
+  (case Y3), the SRAM class's margin from the flow's own extraction, the
+  macros' typical-only views, the kit's weak hold cells near critical
+  paths, the largest spare distance of 14.873 um on ``ame_top``, the
+  undecided equivalence proof of a metal-only change with the release
+  synthesis's hints, the kit without antenna rules, mutants 25 and 95,
+  and the descriptor slot clocked at idle.
+
+
+2. Release 1.6
+==============
+
+2.1 What changed and why
 ------------------------
 
 Release 1.6 clocks the nine SRAM macros early, so that the 50 ps of input
@@ -70,7 +243,7 @@ met the targets (run 038), but their 2,000 um of repeated clock wire raised
 the full-load standard-cell power at 889 ps from 12.109 to 12.323 mW, so
 the trunk replaced them (run 039).
 
-1.2 Recovery
+2.2 Recovery
 ------------
 
 The figures of each layout, counted by the same scripts on release 1.5's
@@ -105,7 +278,7 @@ because the port registers and the registers that release 1.5's gate
 wires had made late now stand nearer the register mean. Both are counted
 in the standard-cell figures above.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
@@ -148,7 +321,7 @@ voltage, both of run 040.
 
    ``ame_top_compact`` placement by threshold voltage, run 040
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 * The record macros keep about one hold cell on most inputs (348
@@ -182,10 +355,10 @@ voltage, both of run 040.
   and the descriptor slot clocked at idle.
 
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 Release 1.5 removes hold-repair cells from both layouts at their causes and
@@ -213,7 +386,7 @@ changes:
   and repairs design rules again after its hold repair;
 * the hold repairs, and no other repair, may use the kit's hold cells:
   HB4xp67 on ``ame_top`` and HB3xp67 with HB4xp67 on the derivative
-  (run 032, section 2.2);
+  (run 032, section 3.2);
 * ``make cell-growth`` ties each stage's hold-repair cells to its log and
   gives their cause, area and leakage, with the clock tree, setup repair
   and design-rule repair beside them, and ``make hold-paths`` gives the hold
@@ -223,7 +396,7 @@ changes:
 The derivative's clock step that moves late gates and leaves up the tree
 was run on ``ame_top`` at 800 ps and not adopted (run 031).
 
-2.2 The kit's hold cells
+3.2 The kit's hold cells
 ------------------------
 
 The flow's don't-use list keeps every weak ``*xp*`` cell out of the
@@ -243,7 +416,7 @@ critical path keeps +30.1 ps of setup at its output on ``ame_top`` at
 40 ps and 46 under 100 ps; on the derivative at 889 ps the nearest keeps
 +41.3 ps and 19 keep under 100 ps (run 033).
 
-2.3 Recovery
+3.3 Recovery
 ------------
 
 The hold-repair cells of each layout, counted by the same script on
@@ -278,7 +451,7 @@ clock tree is unchanged, setup repair carries 38 cells more on
 ``ame_top`` and 111 fewer on the derivative, and design-rule repair 136
 fewer and 34 more, so no delay moved into those kinds in bulk.
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
@@ -320,7 +493,7 @@ voltage, both of run 033.
 
    ``ame_top_compact`` placement by threshold voltage, run 033
 
-2.5 Known limits
+3.5 Known limits
 ----------------
 
 * The hold cells into SRAM inputs rose from 962 to 1,220 on ``ame_top``
@@ -333,7 +506,7 @@ voltage, both of run 033.
 * The target was met in the third attempt. The first two attempts (scan
   order, margins by class) left 6,186 and 5,672 cells on ``ame_top``; the
   third admitted the kit's hold cells, which the plan allows with the
-  statement in section 2.2.
+  statement in section 3.2.
 * Hold at FF on ``ame_top`` fell from +15.5 to +13.8 ps; its worst ends
   are scan links at their own margin. The ``scan_out`` paths at 800 ps
   read +25.9 to +28.3 ps on the project's timing read-out, about 3 ps less
@@ -349,10 +522,10 @@ voltage, both of run 033.
   the release synthesis's hints, the kit without antenna rules, mutants 25
   and 95, and the descriptor slot clocked at idle.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 Release 1.4 adds the compact derivative ``ame_top_compact``, a second
@@ -385,7 +558,7 @@ and a clean build of ``ame_top`` gives run 020's final DEF. The changes:
   ``scripts/band_figures.py`` reads the band, channel and M6 figures that
   compare the two layouts (run 023).
 
-3.2 Closure of the compact layout
+4.2 Closure of the compact layout
 ---------------------------------
 
 The first layout (run 023) had no global-route overflow, its band took 50%
@@ -423,7 +596,7 @@ and its spare clusters, all of run 024, whose layout run 026 rebuilt.
 The congestion map of its first global route is
 ``doc/images/ame_top_compact_congestion.png`` (run 023).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 A clean checkout of commit 92705b2, with an empty build folder, built both
@@ -453,7 +626,7 @@ record alone, which ame_top's configurations do not read. The commits after
 5d3e83d change documents, pictures and run records only.
 
 The table sets the compact layout's targets at 889 ps against run 026; the
-figures of ame_top at both grades equal release 1.3's (section 4.2), and
+figures of ame_top at both grades equal release 1.3's (section 5.2), and
 the block figures are estimates.
 
 =============================================  ==========  ===============
@@ -478,7 +651,7 @@ Cycles a 32x32 bi CU                           4,626       4,586
 Cells in the final netlist                     100,000     56,347
 =============================================  ==========  ===============
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 * Hold at FF on the compact layout meets the +10 ps target by 0.5 ps,
@@ -500,10 +673,10 @@ Cells in the final netlist                     100,000     56,347
   the routed layouts alone (``make check-other-settings``), not in its own
   tests.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 Release 1.2 closed the mission's 889 ps at SS with +47.8 ps of setup slack,
@@ -549,7 +722,7 @@ SLVT cells that remain after the recovery.
 
    ``ame_top`` placement by threshold voltage, run 020
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 A clean checkout of commit f6d0618, with an empty build folder, built the
@@ -601,10 +774,10 @@ Largest distance from a site to a spare        15 um       14.873 um     14.873 
 cluster centre
 =============================================  ==========  ============  ============
 
-4.3 Contents and views
+5.3 Contents and views
 ----------------------
 
-The release holds the items of release 1.2 (section 5.3) with the grade's
+The release holds the items of release 1.2 (section 6.3) with the grade's
 configuration (``signoff/ame_top_g125.toml``, its locked limits and
 ``design_g125.json``), the shared configuration parts
 (``signoff/ame_top_block.toml``, ``signoff/ame_top_change.toml``) and the
@@ -664,7 +837,7 @@ Folder            Content
                   script, tool notes
 ================  ==========================================================
 
-4.4 Checks that ran
+5.4 Checks that ran
 -------------------
 
 The sign-off command ran every check of section 7.3 on the release 1.3
@@ -694,7 +867,7 @@ pass, and both ended SIGNOFF PASS with 29 checks, their slack within
 two drivers, an opened reserved M7 track, a removed VDD shape and planted
 antenna rules.
 
-4.5 Known limits
+5.5 Known limits
 ----------------
 
 * The limits of release 1.2 (section 5.5) hold, except that the metal-only
@@ -722,10 +895,10 @@ antenna rules.
 * The sign-off's ``sdc`` fault takes about 16 minutes of each whole run of
   the 889 ps grade, and the planted faults run in that configuration only.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 Release 1.1 had no spare cells, and the revision byte of ``ID`` was a
@@ -755,7 +928,7 @@ from 5,211 to 2,164. The repairs aim at 25 ps of setup slack, and every
 port net is cut back to one buffer after the first global placement
 (runs 013 and 014).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.2 is the design at commit bb43a10. A clean checkout of it, with
@@ -793,7 +966,7 @@ Largest distance from a site to a spare        15 um       14.873 um
 cluster centre
 =============================================  ==========  ===============
 
-5.3 Contents and views
+6.3 Contents and views
 ----------------------
 
 The release holds the items of release 1.0 (section 7.2), with the sleep
@@ -817,7 +990,7 @@ File                           SHA-256
 ``ame_top_FF.spef``            9a2bfdc1b18d32cfc143bc7890c92b4886d59a3a43d1fe1757ea6fe8030fa586
 =============================  ==================================================================
 
-5.4 Checks that ran
+6.4 Checks that ran
 -------------------
 
 The sign-off command ran every check of section 7.3 on the release 1.2
@@ -829,7 +1002,7 @@ four-state reset simulation on the RTL and on the final netlist, the power
 check and the view checks. The metal-only change path was rehearsed on a
 copy (run 016) and is not part of the release's function.
 
-5.5 Known limits
+6.5 Known limits
 ----------------
 
 * The limits of release 1.1 (section 6.5) hold, except that setup at SS is
@@ -846,10 +1019,10 @@ copy (run 016) and is not part of the release's function.
   antennas before and after a change have not been seen to fail on a bad
   input.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 What changed and why
+7.1 What changed and why
 ------------------------
 
 The power reports of release 1.0 (run 008) showed where the block's power
@@ -874,7 +1047,7 @@ macro gate beside its macro's clock pin, M6 keeps a fifth of its capacity
 back at global routing, and hold is repaired to 17 ps before routing
 (run 010).
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.1 is the design at commit 385aed6. A clean checkout of it, with
@@ -901,7 +1074,7 @@ Flops behind clock gates                       90%         98.6%
 =============================================  ==========  ===============
 
 
-6.3 Contents and views
+7.3 Contents and views
 ----------------------
 
 The release holds the items of release 1.0 (section 7.2), with the sleep
@@ -920,7 +1093,7 @@ File                           SHA-256
 ``ame_top_FF.spef``            f6a4f9cadb056b89259ae1220b1c67b65a19761ee7e4d0a2b480ad5a67103a4e
 =============================  ==================================================================
 
-6.4 Checks that ran
+7.4 Checks that ran
 -------------------
 
 The sign-off command ran every check of section 7.3 on the release 1.1
@@ -933,7 +1106,7 @@ netlist against the RTL, the four-state reset simulation from all-X with
 both resets and with each reset alone, on the RTL and on the final netlist,
 the power check against the release's targets, and the view checks.
 
-6.5 Known limits
+7.5 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,
@@ -965,10 +1138,10 @@ the power check against the release's targets, and the view checks.
   rule.
 * The power reports use the flow's own extraction.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 hands ``ame_top`` to chip integration as a hard macro: the
@@ -985,7 +1158,7 @@ That run is run 009 in ``runs/``. Its figures lie within 2% of those that
 run 008, the recorded whole run on the same layout, wrote to
 ``runs/signoff.csv``. The commits after 02bd02a change documents only.
 
-7.2 Contents
+8.2 Contents
 ------------
 
 The release holds the following, all built from the repository by
@@ -1029,7 +1202,7 @@ corners is extracted from the final DEF with the kit's RC rules and the
 sign-off's cut resistances; the kit has one set of rules, so the two files
 are equal.
 
-7.3 Checks that ran
+8.3 Checks that ran
 -------------------
 
 The sign-off command ran every check on the routed block: function (bench,
@@ -1047,7 +1220,7 @@ the final netlist, the three power reports and the view checks. Each own
 check has a test that shows it failing on a bad input
 (``doc/verification.rst``, section 4).
 
-7.4 Known limits
+8.4 Known limits
 ----------------
 
 * The SRAM macros have a typical view only, at both corners. Every timing,

@@ -469,3 +469,13 @@ timed at their only period, 889 ps.
      - 0
      - 47,439; 47,349 (shared)
      - 6,840; 6,853 (shared)
+   * - :doc:`045_signoff`
+     - c2b3456
+     - whole sign-off of release 1.7, four configurations (PASS), own checks, power checks and the derivative's comparison
+     - +31.7 (800 ps); +120.7 (889 ps); +33.4 (compact); +32.4 (wide)
+     - 0
+     - +13.7; +14.0 (compact); +14.2 (wide)
+     - 0 edges
+     - 0
+     - 48,058; 47,206 (compact); 47,439 (wide)
+     - 6,920; 6,858 (compact); 6,840 (wide)

@@ -99,3 +99,23 @@ ame_top_rehearsal,setup_slack_ns,0.120782
 ame_top_rehearsal,synth_cells,40512
 ame_top_rehearsal,timed_endpoints,29214
 ame_top_rehearsal,wire_length_um,347119
+ame_top_wide,bench_cu_cycles,4586
+ame_top_wide,bench_idle_from_ns,4307
+ame_top_wide,bench_idle_to_ns,9641
+ame_top_wide,bench_load_from_ns,4129
+ame_top_wide,bench_load_to_ns,40813
+ame_top_wide,bench_partial_from_ns,8215
+ame_top_wide,bench_partial_to_ns,40930
+ame_top_wide,cell_area_um2,6839.9
+ame_top_wide,core_area_um2,34050.3
+ame_top_wide,die_area_um2,35661.5
+ame_top_wide,excepted_endpoints,1494
+ame_top_wide,exceptions,11
+ame_top_wide,hold_slack_ns,0.014192
+ame_top_wide,max_delays_ns,0.889
+ame_top_wide,period_ns,0.889
+ame_top_wide,power_mw,37.5875
+ame_top_wide,setup_slack_ns,0.032434
+ame_top_wide,synth_cells,40833
+ame_top_wide,timed_endpoints,29170
+ame_top_wide,wire_length_um,326549

@@ -9,7 +9,9 @@ control points with their SATD. The block is one flat ASAP7 level of about
 instances. One synthesized netlist is delivered in two layouts: `ame_top` on
 the specification's outline, signed off at 1.125 GHz (889 ps) and at
 1.25 GHz (800 ps, as `ame_top_g125`), and `ame_top_compact` on an outline
-14.9% smaller, signed off at 889 ps.
+14.9% smaller, signed off at 889 ps. A second product, `ame_top_wide`, holds
+each record side in one 256x256 macro, seven macros in all, on `ame_top`'s
+outline and pins at 889 ps.
 
 ![ame_top after routing](doc/images/ame_top_small.png)
 
@@ -20,83 +22,78 @@ APB, clocks and test on the north edge.
 
 ## Targets and results
 
-Release 1.6 is the design at commit 61d9bfc. The figures come from run 040,
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit bf05284
-with an empty build folder, with the own checks and the power check on the
-same build. Run 042 passed all three configurations with the release bars
-(`runs/`). Release 1.5 stays buildable from commit 1d00a38.
+Release 1.7 adds `ame_top_wide` and leaves the other three configurations
+as release 1.6 built them. Release 1.6 (commit 61d9bfc) stays the release
+until release 1.7's release run has passed. The figures come from run 045,
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit c2b3456
+with an empty build folder, with the own checks and the power checks on
+the same build.
 
-| Target | Limit | ame_top, 889 ps | ame_top_g125, 800 ps | ame_top_compact, 889 ps |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV | +20 ps or better | +120.7 ps | +31.7 ps | +33.4 ps |
-| Hold at FF | +10 ps or better | +13.7 ps | +13.7 ps | +14.0 ps |
-| Scan shift at 100 MHz | met | +300 ps at SS | +211 ps at SS | +282 ps at SS |
-| Port register skew, SS | 5% of the period | 10.4 ps | 10.4 ps | 18.6 ps |
-| Cycles, 32x32 bi CU, three iterations | at most 4,626 | 4,586 | 4,586 | 4,586 |
-| Cells, synthesized and final | at most 100,000 | 40,836, 48,058 | 40,836, 48,058 | 40,836, 47,206 |
-| SLVT share | at most 28% | 3.71% | 3.71% | 0.91% |
-| Outline | 1.6:1 at 53% (compact: at most 30,500 um²) | 238.842 x 149.310 um | the same | 220.482 x 137.700 um |
-| Overflow, router violations, DRC | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| Static IR drop | at most 2% | 0.65% | 0.70% | 0.72% |
-| Idle power, of full load (release 5%) | at most 15% | 3.5% | 3.4% | 3.2% |
-| Partial-load power, of full load | at most 50% | 19.3% | 19.2% | 19.8% |
-| Flops behind clock gates | at least 90% | 98.6% | 98.6% | 98.6% |
-| Idle block power (release) | at most 3.0 mW | 1.579 mW | 1.612 mW | 1.555 mW |
-| Sustained block power (release) | at most 32.7 mW | 22.970 mW | 25.386 mW | 23.091 mW |
-| Spare sites from a cluster centre | at most 15 um | 14.873 um | 14.873 um | 14.791 um |
-| SRAM input hold cells (release 1.6) | a quarter of release 1.5's | 348 of 1,827 | the same layout | 334 of 2,937 |
-| Sign-off | SIGNOFF PASS | PASS (runs 040, 042) | PASS (runs 040, 042) | PASS (runs 040, 042) |
+| Target | Limit | ame_top | ame_top_g125 | ame_top_compact | ame_top_wide |
+|---|---|---|---|---|---|
+| Period | - | 889 ps | 800 ps | 889 ps | 889 ps |
+| Setup at SS, 5% OCV | +20 ps or better | +120.7 ps | +31.7 ps | +33.4 ps | +32.4 ps |
+| Hold at FF | +10 ps or better | +13.7 ps | +13.7 ps | +14.0 ps | +14.2 ps |
+| Scan shift at 100 MHz | met | +300 ps | +211 ps | +282 ps | +206 ps |
+| Port register skew, SS | 5% of the period | 10.4 ps | 10.4 ps | 18.6 ps | 7.2 ps |
+| Cycles, 32x32 bi CU | at most 4,626 | 4,586 | 4,586 | 4,586 | 4,586 |
+| Cells, synthesized and final | at most 100,000 | 40,836, 48,058 | the same | 40,836, 47,206 | 40,833, 47,439 |
+| SLVT share | at most 28% | 3.71% | 3.71% | 0.91% | 2.29% |
+| Overflow, router violations, DRC | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| Static IR drop | at most 2% | 0.65% | 0.70% | 0.72% | 1.00% |
+| Idle power, of full load (release 5%) | at most 15% | 3.5% | 3.4% | 3.2% | 3.4% |
+| Partial-load power, of full load | at most 50% | 19.3% | 19.2% | 19.8% | 19.1% |
+| Flops behind clock gates | at least 90% | 98.6% | 98.6% | 98.6% | 98.6% |
+| Idle block power (release) | at most 3.0 mW | 1.579 mW | 1.612 mW | 1.555 mW | 1.298 mW |
+| Sustained block power (release) | at most 32.7 mW | 22.970 mW | 25.386 mW | 23.091 mW | 20.526 mW |
+| Spare sites from a cluster centre | at most 15 um | 14.873 um | 14.873 um | 14.791 um | 14.731 um |
+| Sign-off, run 045 | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 Rows marked "release" are the project's own bars. Power is counted at TT
 on the routed netlist with its parasitics. The macros have a typical view
-only, so block power is an estimate.
+only, so block power is an estimate. The compact outline is 220.482 x
+137.700 um; the others keep the specification's 238.842 x 149.310 um.
 
-Release 1.6 clocks the nine SRAM macros early through a clock trunk of its
-own, so that the macros' 50 ps input hold is met by the clock and not by
-hold cells. `make cell-growth` counts an SRAM input cell as any hold-repair
-cell on a path to a macro input (specification, section 12.1).
+The derivative's gains against `ame_top` in the same run (specification,
+section 13.8):
 
-| Figure | ame_top, 1.5 | ame_top, 1.6 | compact, 1.5 | compact, 1.6 |
-|---|---|---|---|---|
-| SRAM input hold cells | 1,827 | 348 | 2,937 | 334 |
-| All hold-repair cells | 4,391 | 2,330 | 5,407 | 2,605 |
-| Their area, leakage | 374.9 um², 6.17 uW | 196.2 um², 3.21 uW | 468.8 um², 4.31 uW | 216.4 um², 3.36 uW |
-| Clock tree cells | 645 | 658 | 689 | 702 |
-| Final cells | 49,798 | 48,058 | 49,957 | 47,206 |
-| Cell area, leakage | 7,069.9 um², 110.8 uW | 6,919.9 um², 102.2 uW | 7,104.7 um², 81.5 uW | 6,858.2 um², 79.3 uW |
-| Full-load power, 889 ps | 12.109 mW | 12.048 mW | 12.206 mW | 12.171 mW |
-| Full-load power, 800 ps | 13.445 mW | 13.378 mW | - | - |
+| Figure | ame_top | ame_top_wide | Target |
+|---|---|---|---|
+| SRAM macros, macro clock gates | 9, 9 | 7, 7 | - |
+| SRAM input hold cells | 348 | 222 | at most 348 |
+| Standard-cell area | 6,919.9 um² | 6,839.9 um² (1.2% lower) | at most 1% above |
+| Full-load standard-cell power | 12.048 mW | 11.736 mW (2.6% lower) | at most 1% above |
+| Idle block power (estimate) | 1.579 mW | 1.298 mW (0.281 lower) | at least 0.193 mW lower |
+| Sustained block power (estimate) | 22.970 mW | 20.526 mW (2.444 lower) | at least 1.590 mW lower |
 
 ## Status and open items
 
-Release 1.6 is signed off: SIGNOFF PASS with the release bars for all three
-configurations, the own checks pass on both layouts, and the metal-only
-change was rehearsed on the new `ame_top` at both grades (run 041).
-`tb/pending` lists no open item. The main limits, with the rest in
-`doc/release.rst`:
+Run 045 gave SIGNOFF PASS for all four configurations, and the own checks
+and power checks passed on all three layouts. `tb/pending` lists no open
+item. The main limits, with the rest in `doc/release.rst`:
 
-- The record macros keep about one hold cell on most inputs: their clock
-  pins lie up to 300 um of wire from the core gate, and no clock comes
-  early enough there.
-- The design review's rule (case Y3) against moving a port register by
-  more than 3 ps is not met. Taking release 1.5's gate wires off the tree
-  moved port registers up to 25.8 ps towards the register mean, and port
-  skew fell from 33.3 to 10.4 ps.
-- The full-load power fell by only 0.061 mW at 889 ps on `ame_top`,
-  because the trunk's clock power takes most of what the hold cells saved.
-- The macros have a typical view only, so power and IR figures are
-  estimates. The derivative has no metal-only rehearsal, the spare
-  distance is 14.873 um against 15 um, and mutants 25 and 95 survive.
+- The record macros keep about one hold cell on a part of their inputs,
+  because their clock pins lie farthest from the core gate.
+- Side B's write data crosses `u_rec_a` on M6 in the derivative, which
+  loads M6 over that macro to 38% at global route.
+- The macros have a typical, abstract view only, so power and IR figures
+  and the derivative's power gains are estimates.
+- No metal-only change is rehearsed on `ame_top_compact` or
+  `ame_top_wide`.
+- The spare distance is 14.873 um against 15 um on `ame_top`, mutants 25
+  and 95 survive, and the plan's 3 ps rule for port registers (case Y3)
+  is not met.
 
 ## Build and check
 
 | Command | Result |
 |---|---|
-| `make synth` | the synthesized netlist, one for both layouts |
+| `make synth` | the synthesized netlist of `ame_top`, one for two layouts |
 | `make final` | the routed `ame_top`, through `floorplan`, `place`, `cts`, `grt`, `route` and `eco` |
 | `make final LAYOUT=ame_top_compact` | the routed compact layout |
+| `make final LAYOUT=ame_top_wide` | the derivative, from its own synthesis |
 | `make views` | the hand-off views, checked against the routed block |
-| `make signoff` | both layouts, the sign-off of the three configurations, the own checks and the power checks |
+| `make signoff` | all three layouts, the sign-off of the four configurations, the own checks and the power checks |
 | `make ci` | the CI checks, which `.ci/run` runs after installing their packages |
 
 A stage reruns only when the content of its inputs changes. Read-outs:
@@ -108,4 +105,3 @@ simulation and equivalence tools with OpenROAD-flow-scripts, and the
 installed sign-off command `signoff`, whose verdict SIGNOFF PASS alone
 counts as signed off. `tools/README.rst` gives the tool versions and the
 step that each tool runs.
-
