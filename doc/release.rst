@@ -17,9 +17,10 @@ compact second layout of the same netlist at 889 ps. Release 1.3 added a
 1.125 GHz. Release 1.2 added spare cells, a metal-programmable revision
 byte and the metal-only change stage, and took the SRAM clocks from
 earlier in the tree. Release 1.1 added the core sleep gate and the macro
-clock gates for idle and full-load power. Release 1.6 builds from commit
-61d9bfc, release 1.5 from commit 1d00a38, release 1.4 from commit 5d3e83d
-and release 1.3 from commit 9835589. Release 1.2 still builds from commit bb43a10, release 1.1
+clock gates for idle and full-load power. Release 1.7 builds from commit
+1ae1313. Release 1.6 still builds from commit 61d9bfc, release 1.5 from
+commit 1d00a38, release 1.4 from commit 5d3e83d and release 1.3 from
+commit 9835589. Release 1.2 still builds from commit bb43a10, release 1.1
 from commit 385aed6 and release 1.0 from commit 02bd02a.
 
 1. Release 1.7
@@ -126,7 +127,9 @@ c2b3456 with an empty build folder (run 045) gave SIGNOFF PASS for
 and ``ame_top_wide`` (30), and the own checks and power checks passed on
 all three layouts. The block's synthesized netlist (``4ba0df570fed``) and
 final DEFs (``054783decacf``, ``5ce5e6db31e7``) are release 1.6's, and the
-derivative's final DEF is ``8ef0d0da08ae``. The figures of run 045:
+derivative's final DEF is ``8ef0d0da08ae``. ``signoff run --release`` then
+passed all four on the same build at commit 1ae1313, which adds run 045's
+records, with nothing open (run 046). The figures of run 045:
 
 ================================  ==========  ============  ==========  ==========
 Figure                            ame_top     ame_top_g125  compact     wide

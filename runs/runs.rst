@@ -479,3 +479,13 @@ timed at their only period, 889 ps.
      - 0
      - 48,058; 47,206 (compact); 47,439 (wide)
      - 6,920; 6,858 (compact); 6,840 (wide)
+   * - :doc:`046_release`
+     - 1ae1313
+     - sign-off, release bars, four configurations on run 045's build (PASS)
+     - +31.7 (800 ps); +120.7 (889 ps); +33.4 (compact); +32.4 (wide)
+     - 0
+     - +13.7; +14.0 (compact); +14.2 (wide)
+     - 0 edges
+     - 0
+     - 48,058; 47,206 (compact); 47,439 (wide)
+     - 6,920; 6,858 (compact); 6,840 (wide)

@@ -22,12 +22,13 @@ APB, clocks and test on the north edge.
 
 ## Targets and results
 
-Release 1.7 adds `ame_top_wide` and leaves the other three configurations
-as release 1.6 built them. Release 1.6 (commit 61d9bfc) stays the release
-until release 1.7's release run has passed. The figures come from run 045,
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit c2b3456
-with an empty build folder, with the own checks and the power checks on
-the same build.
+Release 1.7 is the design at commit 1ae1313. It adds `ame_top_wide` and
+leaves the other three configurations as release 1.6 built them. The
+figures come from run 045, `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout of commit c2b3456 with an empty build folder, with the own checks
+and the power checks on the same build. Run 046 passed all four
+configurations with the release bars on commit 1ae1313 (`runs/`). Release
+1.6 stays buildable from commit 61d9bfc.
 
 | Target | Limit | ame_top | ame_top_g125 | ame_top_compact | ame_top_wide |
 |---|---|---|---|---|---|
@@ -47,7 +48,7 @@ the same build.
 | Idle block power (release) | at most 3.0 mW | 1.579 mW | 1.612 mW | 1.555 mW | 1.298 mW |
 | Sustained block power (release) | at most 32.7 mW | 22.970 mW | 25.386 mW | 23.091 mW | 20.526 mW |
 | Spare sites from a cluster centre | at most 15 um | 14.873 um | 14.873 um | 14.791 um | 14.731 um |
-| Sign-off, run 045 | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Sign-off, runs 045 and 046 | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 Rows marked "release" are the project's own bars. Power is counted at TT
 on the routed netlist with its parasitics. The macros have a typical view
@@ -68,9 +69,9 @@ section 13.8):
 
 ## Status and open items
 
-Run 045 gave SIGNOFF PASS for all four configurations, and the own checks
-and power checks passed on all three layouts. `tb/pending` lists no open
-item. The main limits, with the rest in `doc/release.rst`:
+Release 1.7 is signed off: SIGNOFF PASS with the release bars for all four
+configurations (runs 045, 046), and the own checks and power checks pass
+on all three layouts. `tb/pending` lists no open item. The main limits, with the rest in `doc/release.rst`:
 
 - The record macros keep about one hold cell on a part of their inputs,
   because their clock pins lie farthest from the core gate.
