@@ -71,7 +71,8 @@ section 13.8):
 
 Release 1.7 is signed off: SIGNOFF PASS with the release bars for all four
 configurations (runs 045, 046), and the own checks and power checks pass
-on all three layouts. `tb/pending` lists no open item. The main limits, with the rest in `doc/release.rst`:
+on all three layouts. `tb/pending` lists no open item. The main limits,
+with the rest in `doc/release.rst`:
 
 - The record macros keep about one hold cell on a part of their inputs,
   because their clock pins lie farthest from the core gate.
