@@ -91,12 +91,15 @@ corner and ``(mv1x, mv1y)`` at its top-right corner, 12-bit signed. With
 ``L = log2(W)``, the subblock vector at the centre ``(xc, yc) = (4i + 2,
 4j + 2)`` follows the 4-parameter affine rule of Versatile Video Coding
 (ITU-T H.266), derivation process for motion vector arrays from affine
-control point motion vectors, with this rounding::
+control point motion vectors. Its rounding process for motion vectors
+takes half-way values toward zero::
 
     dhx = (mv1x - mv0x) << (7 - L)
     dhy = (mv1y - mv0y) << (7 - L)
-    mvx = ((mv0x << 7) + dhx * xc - dhy * yc + 64) >> 7
-    mvy = ((mv0y << 7) + dhy * xc + dhx * yc + 64) >> 7
+    tx  = (mv0x << 7) + dhx * xc - dhy * yc
+    ty  = (mv0y << 7) + dhy * xc + dhx * yc
+    mvx = (tx + 64 - (tx >= 0)) >> 7
+    mvy = (ty + 64 - (ty >= 0)) >> 7
 
 The vector is then placed in the window and clamped so that the 9x9 sample
 fetch stays inside it::
@@ -192,19 +195,21 @@ gives the same sums.
 3.7 Control-point update
 ------------------------
 
-Each list in use gets one diagonal Gauss-Newton step. With ``b = 1`` in bi
-mode and 0 in uni mode, ``L = log2(W)``, the energy threshold ``T``
-(register ``THRESHOLD``) and::
+Each list in use gets one diagonal Gauss-Newton step, by the same rule in
+uni and bi mode. With ``L = log2(W)``, the energy threshold ``T`` (register
+``THRESHOLD``) and::
 
     q(num, den) = 0                                  if den <= T
                 = sign(num) * min(127, |num| / den)  otherwise, truncated
 
 the steps, in 1/16 sample, are::
 
-    s0 = q(C[0] << (4 + b), E[0])          translation, x
-    s1 = q(C[1] << (4 + b), E[1])          translation, y
-    sa = q(C[2] << (4 + b + L), E[2])      change of mv1x - mv0x
-    sb = q(C[3] << (4 + b + L), E[3])      change of mv1y - mv0y
+    s0 = q(C[0] << 4, E[0])                translation, x
+    s1 = q(C[1] << 4, E[1])                translation, y
+    sa = q(C[2] << (4 + L), E[2])          change of mv1x - mv0x
+    sb = q(C[3] << (4 + L), E[3])          change of mv1y - mv0y
+
+The numerators stay below 2^48, so each divider takes 49 bits.
 
 The translation steps act at the CU centre, so they are moved to the top-left
 corner with ``k = 1 + log2(W) - log2(H)`` (0, 1 or 2)::
@@ -216,14 +221,12 @@ corner with ``k = 1 + log2(W) - log2(H)`` (0, 1 or 2)::
     mv1x' = clip(-2048, 2047, mv1x + d0x + sa)
     mv1y' = clip(-2048, 2047, mv1y + d0y + sb)
 
-The factor ``2^b`` allows for each list carrying half of the bi-prediction.
-It assumes that the other list is already right, so when both lists carry the
-same error the two steps together overshoot, and the next iteration swings
-back. The choice of the lowest SATD keeps the better iteration. A flat CU
-gives energies at or below the threshold, so its steps are 0 and never a
-quotient of zeros, and a striped CU does so for the component along its
-stripes. The subblock clamp of section 3.2 keeps
-every fetch inside the window, whatever the control points.
+In bi mode each list's correlation sees the whole error of the bi-average,
+and both lists step at once, so neither step is scaled up. A flat CU gives
+energies at or below the threshold, so its steps are 0 and never a quotient
+of zeros, and a striped CU does so for the component along its stripes. The
+subblock clamp of section 3.2 keeps every fetch inside the window, whatever
+the control points.
 
 3.8 SATD and iterations
 -----------------------
@@ -367,6 +370,17 @@ alone therefore refills that domain's copy from the other, whatever the
 state of the toggles that the reset has left. Transfers run only when there
 is something to send, so that an idle block sees no crossing traffic and
 can sleep.
+
+A core reset clears the status request and the core's acknowledge
+synchronizer, whatever the APB side holds, and a request from before the
+reset can still be on its way. The core therefore sends no status for 63
+cycles after its reset ends, over 50 ns at either grade. The APB side
+answers the cleared request within three ``pclk`` periods (30 ns) and its
+acknowledge takes two core cycles more to come back, so the first transfer
+after the reset is a real one and carries the current counts, and a copy
+that the reset disturbed is overwritten by it. The configuration crossing needs no such
+wait. An APB reset lasts at least two ``pclk`` periods, so the core always
+sees the cleared request and answers it before the APB side sends again.
 
 Every crossing path and both asynchronous resets carry a ``set_max_delay``
 of one core period without clock latency, with their hold checks removed.

@@ -209,6 +209,11 @@ def pixel_positions(width, height):
 # Subblock vectors
 # ---------------------------------------------------------------------------
 
+def round_vector(term):
+    """Shift by 7 with half-way values rounded toward zero."""
+    return (term + 64 - (term >= 0)) >> 7
+
+
 def subblock_vectors(mv, width, height):
     """Vector and window position of each subblock of one list.
 
@@ -223,8 +228,8 @@ def subblock_vectors(mv, width, height):
     i, j = subblock_grid(width, height)
     xc = 4 * i + 2
     yc = 4 * j + 2
-    mvx = ((mv0x << 7) + dhx * xc - dhy * yc + 64) >> 7
-    mvy = ((mv0y << 7) + dhy * xc + dhx * yc + 64) >> 7
+    mvx = round_vector((mv0x << 7) + dhx * xc - dhy * yc)
+    mvy = round_vector((mv0y << 7) + dhy * xc + dhx * yc)
 
     x0, y0 = window_origin(width, height)
     px_raw = (x0 + 4 * i) * 16 + mvx
@@ -393,12 +398,11 @@ def quotient(numerator, denominator, threshold):
     return -magnitude if numerator < 0 else magnitude
 
 
-def update(c, e, mv, bi, width, height, threshold):
+def update(c, e, mv, width, height, threshold):
     """One diagonal Gauss-Newton step of one list."""
-    b = 1 if bi else 0
     log_w = log2(width)
     k = 1 + log_w - log2(height)
-    shifts = (4 + b, 4 + b, 4 + b + log_w, 4 + b + log_w)
+    shifts = (4, 4, 4 + log_w, 4 + log_w)
 
     numerators = [c[m] << shifts[m] for m in range(4)]
     steps = [quotient(numerators[m], e[m], threshold) for m in range(4)]
@@ -507,7 +511,7 @@ def evaluate_cu(desc, windows, original, iterations=DEFAULT_ITERATIONS, threshol
         if m < count - 1:
             for lst in d.lists():
                 step = update(iteration["c"][lst], iteration["e"][lst], mv[lst],
-                              d.bi, d.width, d.height, threshold)
+                              d.width, d.height, threshold)
                 iteration["updates"].append(step)
                 mv[lst] = step["mv"]
         trace.append(iteration)

@@ -8,6 +8,7 @@ import os
 import sys
 import time
 from collections import Counter
+from contextlib import contextmanager
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -119,11 +120,28 @@ def random_motion(rng, width, height, reach=0.6, shape=24):
             mv0y + int(rng.integers(-shape, shape + 1)))
 
 
+@contextmanager
+def half_up_vectors():
+    """Subblock vectors rounded half up while the block's inputs are drawn.
+
+    The committed inputs were drawn with that rounding, and the vectors that
+    the block uses now round half-way values toward zero. Any rounding serves
+    to draw content, so the inputs stay as they are.
+    """
+    block_rounding = model.round_vector
+    model.round_vector = lambda term: (term + 64) >> 7
+    try:
+        yield
+    finally:
+        model.round_vector = block_rounding
+
+
 def model_original(windows, width, height, bi, mv, noise=0.0, rng=None):
     """The model's own prediction at mv, used where the motion must be exact."""
     mv = (mv[0], mv[1] if bi else ZERO_MV)
     blocks = np.zeros((width * height // 16, 4, 4), dtype=np.int64)
-    iteration = model.run_iteration(windows, blocks, mv, bi, width, height)
+    with half_up_vectors():
+        iteration = model.run_iteration(windows, blocks, mv, bi, width, height)
     image = model.from_subblocks(iteration["pred"], width, height).astype(float)
     if noise:
         image += rng.normal(0.0, noise, image.shape)
@@ -398,8 +416,20 @@ def tie_case(rng):
 
 def middle_threshold(cu):
     """A threshold that gates some translation energies of the first iteration and not others."""
+    with half_up_vectors():
+        threshold = straddle(first_energies(cu))
+    energies = first_energies(cu)
+    if not energies[1] < threshold < energies[2]:
+        raise RuntimeError(f"threshold {threshold:04x} does not straddle the block's energies {energies}")
+    return threshold
+
+
+def first_energies(cu):
     trace = model.evaluate_cu(cu.descriptor(), cu.windows, cu.original, 1, 0)
-    energies = sorted(e for lst in (0, 1) for e in trace["iterations"][0]["e"][lst][:2])
+    return sorted(e for lst in (0, 1) for e in trace["iterations"][0]["e"][lst][:2])
+
+
+def straddle(energies):
     threshold = (energies[1] + energies[2]) // 2
     if not energies[1] < threshold < energies[2] <= 0xFFFF:
         raise RuntimeError(f"energies {energies} do not straddle a 16-bit threshold")

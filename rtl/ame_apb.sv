@@ -228,6 +228,8 @@ module ame_apb (
 
     // The core sends its counts when they change, after its own reset and
     // when the APB side's wanted level asks for them after an APB reset.
+    logic        status_quiet;
+    logic [5:0]  status_quiet_count;
     logic        status_request;
     logic        status_acknowledge;
     logic        status_acknowledge_seen;
@@ -255,8 +257,23 @@ module ame_apb (
         .q   (status_wanted_seen)
     );
 
+    // A core reset clears the request and the acknowledge synchronizer
+    // whatever the APB side holds, and a request from before the reset may
+    // still be on its way. Nothing is sent for 63 cycles after the reset,
+    // over five pclk periods, by which time the APB side has answered the
+    // cleared request and its acknowledge has come back, so the first
+    // transfer is a real one.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            status_quiet_count <= 6'd0;
+        end else if (!status_quiet) begin
+            status_quiet_count <= status_quiet_count + 6'd1;
+        end
+    end
+
+    assign status_quiet   = &status_quiet_count;
     assign status_changed = (hold_cu_count != stat_cu_count) | (hold_error_count != stat_error_count);
-    assign status_send    = (status_due | status_changed | status_wanted_seen)
+    assign status_send    = (status_due | status_changed | status_wanted_seen) & status_quiet
                           & (status_acknowledge_seen == status_request);
 
     always_ff @(posedge clk) begin

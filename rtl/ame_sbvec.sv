@@ -100,7 +100,11 @@ module ame_sbvec (
 
     // ------------------------------------------------------------ second stage
 
-    // position in 1/2048 sample, rounded before the shift by 7
+    // Vector in 1/2048 sample. The shift by 7 rounds half-way values toward
+    // zero, so the rounding constant is 64 less the vector's sign, and the
+    // window origin, a multiple of 2048, joins the sum after the sign is taken.
+    logic signed [22:0] vector_x;
+    logic signed [22:0] vector_y;
     logic signed [22:0] sum_x;
     logic signed [22:0] sum_y;
     logic signed [15:0] position_x;
@@ -108,13 +112,16 @@ module ame_sbvec (
 
     always_comb begin
         if (wide) begin
-            sum_x = (23'(base_x) <<< 7) + (23'(slope_x) <<< 3) + 23'sd64 + 23'(signed'({1'b0, origin_x, 11'd0}));
-            sum_y = (23'(base_y) <<< 7) + (23'(slope_y) <<< 3) + 23'sd64 + 23'(signed'({1'b0, origin_y, 11'd0}));
+            vector_x = (23'(base_x) <<< 7) + (23'(slope_x) <<< 3);
+            vector_y = (23'(base_y) <<< 7) + (23'(slope_y) <<< 3);
         end else begin
-            sum_x = (23'(base_x) <<< 7) + (23'(slope_x) <<< 4) + 23'sd64 + 23'(signed'({1'b0, origin_x, 11'd0}));
-            sum_y = (23'(base_y) <<< 7) + (23'(slope_y) <<< 4) + 23'sd64 + 23'(signed'({1'b0, origin_y, 11'd0}));
+            vector_x = (23'(base_x) <<< 7) + (23'(slope_x) <<< 4);
+            vector_y = (23'(base_y) <<< 7) + (23'(slope_y) <<< 4);
         end
     end
+
+    assign sum_x = vector_x + 23'sd63 + 23'(vector_x[22]) + 23'(signed'({1'b0, origin_x, 11'd0}));
+    assign sum_y = vector_y + 23'sd63 + 23'(vector_y[22]) + 23'(signed'({1'b0, origin_y, 11'd0}));
 
     assign position_x = 16'(sum_x >>> 7);
     assign position_y = 16'(sum_y >>> 7);

@@ -104,7 +104,7 @@ module ame_update (
             logic [39:0] energy;
             logic [39:0] magnitude;
             logic [3:0]  shift;
-            logic [49:0] numerator;
+            logic [48:0] numerator;
             logic        zero_next;
             logic        saturate_next;
 
@@ -121,12 +121,12 @@ module ame_update (
             assign correlation = acc_c[40 * (4 * list + k) +: 40];
             assign energy      = acc_e[40 * (4 * list + k) +: 40];
             assign magnitude   = correlation[39] ? -correlation : correlation;
-            assign shift       = 4'd4 + 4'(cu_bi) + ((k >= 2) ? width_log : 4'd0);
-            assign numerator   = 50'(partial[39:0]) << shift;
+            assign shift       = 4'd4 + ((k >= 2) ? width_log : 4'd0);
+            assign numerator   = 49'(partial[39:0]) << shift;
 
             // a step is 0 at or below the energy threshold
             assign zero_next     = (energy[39:16] == 24'd0) && (energy[15:0] <= cfg_threshold);
-            assign saturate_next = (numerator[49:7] >= 43'(energy));
+            assign saturate_next = (numerator[48:7] >= 42'(energy));
 
             // Non-restoring division, one quotient bit a cycle. Quotients
             // of 128 and more saturate at once, so seven steps remain, and

@@ -195,16 +195,26 @@ def test_integer_translation_recovered_in_one_step(dx, dy):
     assert cu["iterations"][1]["satd"] * 2 < cu["iterations"][0]["satd"]
 
 
+# The two windows hold unrelated textures, so list 0 sees half of its error
+# in the bi-average and steps half way each iteration.
 @pytest.mark.parametrize("dx", [1, -1])
-def test_bi_translation_of_one_list_recovered(dx):
+def test_bi_translation_of_one_list_approached(dx):
     x0, y0 = model.window_origin(32, 32)
     v, u = np.mgrid[0:32, 0:32].astype(float)
     windows = [separable_texture(), np.rint(texture_b(COLUMNS, ROWS)).astype(np.int64)]
     original = np.rint((texture_a(x0 + u + dx, y0 + v) + texture_b(x0 + u, y0 + v)) / 2).astype(np.int64)
-    cu = model.evaluate_cu(descriptor(32, 32, True, ZERO_MV, ZERO_MV), windows, original, 2)
+    cu = model.evaluate_cu(descriptor(32, 32, True, ZERO_MV, ZERO_MV), windows, original, 3)
     found = cu["iterations"][1]["mv"][0]
-    assert all(abs(a - b) <= 3 for a, b in zip(found, (16 * dx, 0, 16 * dx, 0))), found
-    assert cu["iterations"][1]["satd"] < cu["iterations"][0]["satd"]
+    assert all(abs(a - b) <= 3 for a, b in zip(found, (8 * dx, 0, 8 * dx, 0))), found
+    satds = [iteration["satd"] for iteration in cu["iterations"]]
+    assert satds[2] < satds[1] < satds[0], satds
+
+
+def test_half_way_vectors_round_toward_zero():
+    assert [model.round_vector(term) for term in (64, 192, -64, -192, 65, -65)] == [0, 1, 0, -1, 1, -1]
+    vectors = model.subblock_vectors((0, 0, 4, 0), 16, 16)
+    i, j = model.subblock_grid(16, 16)
+    assert list(vectors["mvx"]) == list(i) and list(vectors["mvy"]) == list(j)
 
 
 @pytest.mark.parametrize("rotation", [24, -24, 16])
@@ -251,21 +261,21 @@ def test_threshold_gates_low_energy_components():
     assert gated_cu["iterations"][0]["updates"][0]["steps"][:2] == (0, 0)
 
     gated = model.update([10 ** 6, -(10 ** 6), 10 ** 6, 5], [0x10000, 0x10000, 0xFFFF, 0], ZERO_MV,
-                         False, 32, 32, 0xFFFF)
+                         32, 32, 0xFFFF)
     assert gated["steps"][2:] == (0, 0) and gated["steps"][0] > 0 > gated["steps"][1]
 
 
 def test_step_saturates_at_127():
     step = model.update([10 ** 6, -(10 ** 6), 10 ** 6, -(10 ** 6)], [65, 65, 65, 65], ZERO_MV,
-                        True, 16, 16, 64)
+                        16, 16, 64)
     assert step["steps"] == (127, -127, 127, -127)
 
 
 def test_update_clips_control_points():
-    step = model.update([10 ** 6, 10 ** 6, 0, 0], [65] * 4, (2040, 2040, 2047, 2047), False, 32, 32, 64)
+    step = model.update([10 ** 6, 10 ** 6, 0, 0], [65] * 4, (2040, 2040, 2047, 2047), 32, 32, 64)
     assert step["unclipped"] == (2167, 2167, 2174, 2174)
     assert step["mv"] == (2047, 2047, 2047, 2047)
-    step = model.update([-(10 ** 6), -(10 ** 6), 0, 0], [65] * 4, (-2040, -2040, -2048, -2048), False, 32, 32, 64)
+    step = model.update([-(10 ** 6), -(10 ** 6), 0, 0], [65] * 4, (-2040, -2040, -2048, -2048), 32, 32, 64)
     assert step["mv"] == (-2048, -2048, -2048, -2048)
 
 
