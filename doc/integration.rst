@@ -157,16 +157,18 @@ Both resets are active low and asserted asynchronously. Each domain releases
 through a two-flop synchronizer on its own clock. The sequences are these:
 
 * Core domain: assert ``rst_n`` for at least two ``clk`` cycles with ``clk``
-  running. ``desc_ready``, ``ref_ready``, ``org_ready`` and ``res_valid`` are
-  low while it is asserted. After the release, ``desc_ready`` is high in the
-  first cycle, and a descriptor offered then is accepted. The core takes the
-  configuration again from the APB side and starts no iteration before it
-  has arrived. ``rst_n`` must be the reset that the CU scheduler, the
+  running. A core reset ends on the second rising edge of ``clk`` after
+  ``rst_n`` rises, when its synchronizer releases, and every ready output
+  stays low until then. ``res_valid`` is low as well. ``desc_ready`` is high
+  in the first cycle after the reset ends, and a descriptor offered then is
+  accepted. The core takes the configuration again from the APB side and
+  starts no iteration before it has arrived. ``rst_n`` must be the reset that the CU scheduler, the
   reference cache and mode decision share, because a core reset abandons
   every stream in flight on both sides.
 * APB domain: assert ``presetn`` for at least two ``pclk`` cycles with
-  ``pclk`` running. ``apb_pready`` is low while it is asserted and in the two
-  ``pclk`` cycles in which its synchronizer releases. ``presetn`` may come
+  ``pclk`` running. An APB reset ends on the second rising edge of ``pclk``
+  after ``presetn`` rises, when its synchronizer releases, and
+  ``apb_pready`` is low until then. ``presetn`` may come
   alone, and then leaves the core as it was.
 
 The interface specification (section 3.3) gives what each reset alone does.
@@ -196,6 +198,12 @@ outside the block do not speed up with the grade, so the block's own share
 of each port path is the period less the budget (block specification,
 section 9.2). The resets are bounded to one core period of the grade from
 the port, with no hold check.
+
+The reference cache and the sender of the original share one rule
+(interface specification, section 3.1). Within a CU the order of the two
+fill ports' words is free. A sender must not hold back one port's words of
+a CU until the other port has taken words of a later CU, because the block
+holds one CU's original at a time and would then wait for ever.
 
 7. Test
 =======

@@ -93,8 +93,9 @@ fields are ignored.
 A reference word carries 12 samples of one window row, sample ``k`` in bits
 ``10k + 9 .. 10k``. Words arrive in raster order, 8 words a row and 64 rows
 a window, list 0 first and then list 1 in bi mode: 512 words for a uni CU and
-1,024 for a bi CU. Bit 120 gives the list and is not checked. Bit 121 flags
-the last word of the CU's stream. Bits 127:122 are ignored.
+1,024 for a bi CU. Bit 120 gives the list for the sender's use. The block
+ignores it and takes the list from the word's place in the stream. Bit 121
+flags the last word of the CU's stream. Bits 127:122 are ignored.
 
 An original word carries one 4-sample row of a 4x4 subblock, sample ``k``
 in bits ``10k + 9 .. 10k``, with bit 40 flagging the last word. Words
@@ -144,12 +145,16 @@ low until the descriptor of the CU that the words belong to has been
 accepted, including after reset, so a stream is always counted against its
 own descriptor. The reference fill of a CU starts in the cycle after the
 previous CU's last reference read, and its original fill after the previous
-CU's last residual. Neither fill port waits for the other, and the order of
-their words against each other is free.
+CU's last residual. The last residual needs all of the CU's reference words
+and the last reference read all of its original words. Within a CU the order
+of the two ports' words is free. A sender must not hold back one port's
+words of a CU until the other port has taken words of a later CU, because
+the block then waits for ever.
 
 A CU's iterations start once both of its streams have ended. Results leave
-in descriptor order. A result waits in its register until ``res_ready``; a
-later CU then runs up to its own result and waits for the register.
+in descriptor order. A result waits in its register until ``res_ready``, and
+a later CU then runs up to its own result and waits for the register. It is
+then the current CU, so the slot is empty and takes the next descriptor.
 
 3.2 Stream errors
 -----------------
@@ -172,15 +177,23 @@ flight is abandoned on both sides. A core reset alone drops every CU in
 flight, the waiting descriptor and the result register, and leaves the APB
 registers as they were. After it, the core asks for the whole configuration
 again through the crossing, and starts no iteration before it has arrived.
-The block is awake while the reset is asserted, so ``desc_ready`` is high
-in the first cycle after the reset ends, also when the reset arrived during
-sleep, and a descriptor offered in that cycle is accepted. ``CU_COUNT`` and
-``ERROR_COUNT`` read 0 once the status transfer that follows the reset has
-completed.
+A core reset ends on the second rising edge of ``clk`` after ``rst_n``
+rises, when its synchronizer releases, and every ready output stays low
+until then. The block is awake while the reset is asserted, so
+``desc_ready`` is high in the first cycle after the reset ends, also when
+the reset arrived during sleep, and a descriptor offered in that cycle is
+accepted. ``CU_COUNT`` and ``ERROR_COUNT`` read 0 once the status transfer
+that follows the reset has completed. The core sends it 63 cycles after the
+reset ends, when the APB side has answered the request that the reset
+cleared, so the reads reach 0 under 100 ns after the reset ends, whatever
+the length of the reset and the phase of ``pclk``.
 
-``presetn`` resets the APB domain. An APB reset alone returns the registers
-to their defaults and the status copies to 0 until the next status transfer,
-which the APB side asks for as the reset ends. The defaults are sent to the
+``presetn`` resets the APB domain, and an APB reset ends on the second
+rising edge of ``pclk`` after ``presetn`` rises. An APB reset alone returns
+the registers to their defaults and the status copies to 0 until the next
+status transfer, which the APB side asks for as the reset ends. Reads then
+reach the current counts within two transfers, under 100 ns after the reset
+ends, and may show earlier counts before that. The defaults are sent to the
 core after the reset and apply from the first CU whose first iteration
 starts after that transfer has completed, and CUs in flight are not
 disturbed. An access in the first ``pclk`` cycle after the reset ends is
@@ -240,9 +253,9 @@ ports is therefore the time that a CU takes, as the table below lists for a
 descriptor taken in cycle 0.
 
 Every result taken changes ``CU_COUNT``, so a status transfer follows it,
-and the 16 idle cycles count from the end of that transfer, about three
-``pclk`` cycles after the result (30 to 50 ``clk`` cycles, with the phase of
-the two clocks). The end of a transfer is not seen at the ports.
+and the 16 idle cycles count from the end of that transfer, two to three
+``pclk`` cycles after the result (about 25 to 41 ``clk`` cycles, with the
+phase of the two clocks and the grade). The end of a transfer is not seen at the ports.
 
 =========================================  =======================================
 Descriptor taken in cycle 0                Core accepts it into the slot
@@ -271,8 +284,9 @@ read of ``CU_COUNT`` or ``ERROR_COUNT`` returns the counts that the core
 sent before it slept. An APB reset during sleep is seen by the core as a
 request for its counts, which wakes it in the same way. A core reset during
 sleep sets ``awake`` while it is asserted, so the first cycle after it is
-awake, and the block then stays awake until the configuration has arrived
-and 16 idle cycles have passed.
+awake, and the block then stays awake until the configuration has arrived,
+the status transfer that follows the reset has completed and 16 idle cycles
+have passed.
 
 4. Registers
 ============
