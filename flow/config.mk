@@ -124,7 +124,8 @@ export SRAM_GATE_CELL         = ICGx5_ASAP7_75t_L
 # the stage to sign-off at its 95th percentile on the release 1.4 layout:
 # register paths lost 6 ps from the tree, scan links 2.8 ps once ordered by
 # clock arrival, and every path a few picoseconds from the global routes.
-# The SRAM inputs lost 16 ps and keep 10 ps more (cts_repair.tcl).
+# The SRAM clock pins carry a hold uncertainty of 11 ps, 3 ps above the
+# register paths, from a loss of 9 ps at the 95th percentile (cts_repair.tcl).
 export HOLD_SLACK_MARGIN      = 17
 export HOLD_SCAN_MARGIN       = 14
 export HOLD_ROUTE_MARGIN      = 13
