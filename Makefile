@@ -130,12 +130,14 @@ bench:
 # compact and seven-macro layouts at 889 ps, each after its scan check and
 # views, whose committed part
 # the sign-off compares with the build, and each followed by the own checks
-# and the power check of every configuration. Each sign-off run takes about
-# half an hour and up to 36 GB, so they run one after the other and nothing
-# else large should run beside them. Every step runs whatever an earlier one
-# gave, and the target fails if any of them failed. Leave BUILD unset, since
-# each layout builds in its own folder.
-SIGNOFF_JOBS  = 8
+# and the power check of every configuration. The block's synthesis runs
+# first, because ame_top and the compact layout share it. The three layouts
+# then run side by side, each sign-off run with four jobs (about half an
+# hour and up to 20 GB each), and each layout's output is printed when it
+# ends. Every step runs whatever an earlier one gave, and the target fails
+# if any of them failed. Leave BUILD unset, since each layout builds in its
+# own folder.
+SIGNOFF_JOBS  = 4
 SIGNOFF_ARGS ?=
 LAYOUTS       = ame_top ame_top_compact ame_top_wide
 CONFIGS       = $(if $(filter ame_top,$(LAYOUT)),ame_top ame_top_g125,$(LAYOUT))
@@ -143,12 +145,14 @@ design_of     = $(if $(filter ame_top,$(1)),design.json,design_$(patsubst ame_to
 
 signoff:
 	status=0; \
-	for layout in $(LAYOUTS); do \
-	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout || status=1; \
-	done; \
+	$(MAKE) --no-print-directory synth || status=1; \
+	$(MAKE) --no-print-directory -j $(words $(LAYOUTS)) -O $(addprefix signoff-layout-,$(LAYOUTS)) || status=1; \
 	$(MAKE) --no-print-directory check-other-settings || status=1; \
 	$(MAKE) --no-print-directory check-derivative || status=1; \
 	exit $$status
+
+signoff-layout-%:
+	$(MAKE) --no-print-directory signoff-layout LAYOUT=$*
 
 signoff-layout: $(BUILD)/final.def $(BUILD)/final.gds scan-check views
 	status=0; \
