@@ -2,14 +2,18 @@
 # ===========================================================================
 # gen_sleep_cases.py : vectors of the sleep and wake testbench
 # ===========================================================================
-"""Writes tests/cases/sleep_wake/*.hex for tests/sleep/ame_sleep_tb.sv.
+"""Writes tests/cases/sleep_wake/*.hex and tests/cases/refine_rules/*.hex
+for tests/sleep/ame_sleep_tb.sv.
 
 The files have the format of gen_cases.py and carry a header naming this
-script. Every CU is 16x16 so that each run of the bench stays short.
+script. Every CU of sleep_wake is 16x16 so that each run of the bench stays
+short. refine_rules also holds first.hex, the result of each CU's first
+iteration alone.
 """
 
 import argparse
 import sys
+from contextlib import contextmanager
 from pathlib import Path
 
 import numpy as np
@@ -76,18 +80,118 @@ def run_sleep_wake():
     return run
 
 
+# ---------------------------------------------------------------------------
+# Update and rounding rules
+# ---------------------------------------------------------------------------
+
+def surface(x, y):
+    return (512.0 + 150.0 * np.cos(0.21 * x + 0.05 * y) + 120.0 * np.cos(-0.07 * x + 0.18 * y + 1.0)
+            + 90.0 * np.cos(0.11 * x - 0.13 * y + 2.0))
+
+
+def first_iteration(cfg):
+    return cfg & ~(3 << 16) | 1 << 16
+
+
+@contextmanager
+def bi_factor_update():
+    """The update with every numerator doubled, the factor 2 of the earlier bi-mode rule."""
+    block_update = model.update
+    model.update = lambda c, e, mv, width, height, threshold: block_update(
+        [2 * value for value in c], e, mv, width, height, threshold)
+    try:
+        yield
+    finally:
+        model.update = block_update
+
+
+def bi_refine_cu():
+    """A 32x32 bi CU whose refined control points beat its own."""
+    windows = [cases.quantize(surface(cases.WINDOW_COLUMNS + 0.37 * lst, cases.WINDOW_ROWS - 0.21 * lst))
+               for lst in (0, 1)]
+    rows, columns = np.mgrid[0:32, 0:32]
+    original = cases.quantize((surface(32 + columns + 0.4, 16 + rows - 0.3) +
+                               surface(32.17 + columns, 16.29 + rows)) / 2)
+    cu = cases.Cu(32, 32, True, ((6, -5, 6, -5), (-19, 16, -19, 16)), windows, original, CFG_DEFAULT,
+                  "bi, refined")
+
+    own = result_with(cu, cu.cfg)
+    refined = model.decode_result(own)["satd"]
+    first = model.decode_result(result_with(cu, first_iteration(cu.cfg)))["satd"]
+    if not refined < first:
+        raise RuntimeError(f"{cu.label}: SATD {refined} is not below iteration 0's {first}")
+    with bi_factor_update():
+        if result_with(cu, cu.cfg) == own:
+            raise RuntimeError(f"{cu.label}: same result with the factor 2 in the update")
+    return cu
+
+
+def half_way_cu():
+    """A 16x16 uni CU whose subblock vectors all lie half-way in both components.
+
+    Its original is the model's own prediction at the descriptor's control
+    points, so iteration 0 predicts it exactly under the block's rounding.
+    """
+    mv = ((0, 0, 4, 0), cases.ZERO_MV)
+    window = cases.quantize(surface(cases.WINDOW_COLUMNS, cases.WINDOW_ROWS))
+    vectors = model.subblock_vectors(mv[0], 16, 16)
+    columns, rows = model.subblock_grid(16, 16)
+    if not (np.array_equal(vectors["mvx"], columns) and np.array_equal(vectors["mvy"], rows)):
+        raise RuntimeError("subblock vectors of (0, 0, 4, 0) are not (i, j)")
+
+    blocks = np.zeros((16, 4, 4), dtype=np.int64)
+    prediction = model.run_iteration([window, window], blocks, mv, False, 16, 16)["pred"]
+    original = model.from_subblocks(prediction, 16, 16)
+    cu = cases.Cu(16, 16, False, mv, [window, np.zeros_like(window)], original, CFG_DEFAULT,
+                  "uni, half-way subblock vectors")
+
+    own = result_with(cu, cu.cfg)
+    with cases.half_up_vectors():
+        if result_with(cu, cu.cfg) == own:
+            raise RuntimeError(f"{cu.label}: same result with half-way vectors rounded up")
+    return cu
+
+
+def run_refine_rules():
+    run = cases.Run("refine_rules")
+    run.add(bi_refine_cu())
+    run.add(half_way_cu())
+    return run
+
+
+def write_first(run, root):
+    firsts = [result_with(cu, first_iteration(cu.cfg)) for cu in run.cus]
+    cases.write_hex(root / run.name / "first.hex", firsts, 32)
+    return firsts
+
+
+# ---------------------------------------------------------------------------
+# Output
+# ---------------------------------------------------------------------------
+
+def report(run, results, firsts=None):
+    for index, (cu, result) in enumerate(zip(run.cus, results)):
+        fields = model.decode_result(result)
+        first = f"  iteration 0 {model.decode_result(firsts[index])['satd']:6d}" if firsts else ""
+        print(f"{index}  {'bi ' if cu.bi else 'uni'}  cfg {cu.cfg:08x}  satd {fields['satd']:8d}"
+              f"  iterations {fields['iterations']}  error {fields['error']}{first}  {cu.label}")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the vectors of the sleep and wake testbench")
-    parser.add_argument("--out", type=Path, default=OUT.parent, help="folder that receives sleep_wake/")
+    parser.add_argument("--out", type=Path, default=OUT.parent,
+                        help="folder that receives sleep_wake/ and refine_rules/")
     args = parser.parse_args(argv)
 
     cases.HEADER = HEADER
     run = run_sleep_wake()
     _, results = cases.write_run(run, args.out)
-    for index, (cu, result) in enumerate(zip(run.cus, results)):
-        fields = model.decode_result(result)
-        print(f"{index}  {'bi ' if cu.bi else 'uni'}  cfg {cu.cfg:08x}  satd {fields['satd']:8d}"
-              f"  iterations {fields['iterations']}  error {fields['error']}  {cu.label}")
+    report(run, results)
+    print(f"written to {args.out / run.name}")
+
+    run = run_refine_rules()
+    _, results = cases.write_run(run, args.out)
+    report(run, results, write_first(run, args.out))
     print(f"written to {args.out / run.name}")
     return 0
 
