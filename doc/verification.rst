@@ -58,7 +58,11 @@ The sleep and wake testbench (``tests/sleep/ame_sleep_tb.sv``, top
 3.3 to 3.5, and the block specification, sections 5 and 6, apart from the
 RTL. Its vectors (``tests/cases/sleep_wake``) are written with the model's
 results by ``model/gen_sleep_cases.py``. They hold six 16x16 CUs and a probe
-CU, whose one-word streams end it at once in error.
+CU, whose one-word streams end it at once in error. The same script writes
+``tests/cases/refine_rules`` for the two runs that check the update step and
+the subblock vectors. It holds a 32x32 bi CU and a 16x16 uni CU, and
+``first.hex`` gives the result of each CU's first iteration alone. The bench
+reads it by default for those two runs.
 
 Sleep does not show in the ready levels, because ``desc_ready`` stays high
 while the slot is empty and the fill readies are low while no CU is held.
@@ -75,35 +79,45 @@ Until the core accepts the descriptor both fill readies must be low, and
 
 The table lists the runs.
 
-=============  ===============================================================
-Run            Content
-=============  ===============================================================
-idle_count     probes taken in cycles 1, 16 and 17 after a result run on time,
-               since the result's count still crosses in cycle 17, and a
-               probe in cycle 130 runs two cycles late, as does a CU after it
-wake_ports     a CU from sleep with its descriptor first (2 cycles late), and
-               with a reference word or an original word first and the
-               descriptor a cycle later (1 cycle late)
-wake_edge      the last awake cycle after a result, found by probes: a probe
-               or CU taken in it is 1 cycle late, before it on time and after
-               it 2 cycles late
-backpressure   a result held for 1,500 cycles and a CU taken and filled on
-               time behind it, then a probe 2 cycles late
-core_reset     a descriptor offered in the first cycle after a core reset
-               during sleep, taken after the same delay as at power-on and
-               run with the configuration written before the reset; a CU 12
-               cycles after a bare core reset on time and one 400 cycles after
-               it 2 cycles late; the counts 0 after the reset
-apb_reset      six APB resets during sleep, each with an access in the first
-               ``pclk`` cycle after it and a probe 12 to 72 cycles after it,
-               of which at least one runs on time; the counts refilled during
-               sleep; a CU with the register defaults
-apb_sleep      reads of ``CU_COUNT`` and ``ERROR_COUNT`` during sleep return
-               the counts sent before it, without a wait state, and a probe
-               12 to 72 cycles after each is 2 cycles late; after one of six
-               writes a probe runs on time; a CU with the written
-               configuration
-=============  ===============================================================
+================  ===============================================================
+Run               Content
+================  ===============================================================
+idle_count        probes taken in cycles 1, 16 and 17 after a result run on time,
+                  since the result's count still crosses in cycle 17, and a
+                  probe in cycle 130 runs two cycles late, as does a CU after it
+wake_ports        a CU from sleep with its descriptor first (2 cycles late), and
+                  with a reference word or an original word first and the
+                  descriptor a cycle later (1 cycle late)
+wake_edge         the last awake cycle after a result, found by probes: a probe
+                  or CU taken in it is 1 cycle late, before it on time and after
+                  it 2 cycles late
+backpressure      a result held for 1,500 cycles and a CU taken and filled on
+                  time behind it, then a probe 2 cycles late
+core_reset        a descriptor offered in the first cycle after a core reset
+                  during sleep, taken after the same delay as at power-on and
+                  run with the configuration written before the reset; a CU 12
+                  cycles after a bare core reset on time and one 400 cycles after
+                  it 2 cycles late; the counts 0 after the reset
+apb_reset         six APB resets during sleep, each with an access in the first
+                  ``pclk`` cycle after it and a probe 12 to 72 cycles after it,
+                  of which at least one runs on time; the counts refilled during
+                  sleep; a CU with the register defaults
+apb_sleep         reads of ``CU_COUNT`` and ``ERROR_COUNT`` during sleep return
+                  the counts sent before it, without a wait state, and a probe
+                  12 to 72 cycles after each is 2 cycles late; after one of six
+                  writes a probe runs on time; a CU with the written
+                  configuration
+short_core_reset  core resets of 2 to 8 rising ``clk`` edges, each length at
+                  eight phases of ``pclk``, every one after two results with a
+                  count transfer each; both counts read 0 from 100 ns after the
+                  reset ends until the next result
+bi_refine         a 32x32 bi CU with the register defaults, whose SATD must be
+                  below that of its own control points, and whose result must be
+                  the model's
+half_way_vectors  a 16x16 uni CU at control points (0, 0, 4, 0), with every
+                  subblock vector half-way in both components; the result must
+                  be the model's
+================  ===============================================================
 
 Every sleep follows a crossing transfer, the count of the last result or
 the configuration after a write or a reset, and the end of that transfer
@@ -122,8 +136,31 @@ cycles themselves are not checked exactly, and an idle count of 15 or 17
 would move that cycle and pass. The wake after a write or an APB reset is
 checked only in that a probe in the window finds the core awake.
 
+A core reset ends on the second rising edge of ``clk`` after ``rst_n``
+rises. short_core_reset places that end in each of eight slots of 1.25 ns of
+the ``pclk`` period, because whether the count transfer after a reset is lost
+depends on the phase. Before each reset the counts read 2. Reads may return
+2 or 0 up to 100 ns after the end, judged at the edge that ends their setup
+phase, and must return 0 from then on, which is checked for 300 ns and again
+300 cycles later. On the release 1.7 RTL the counts stay at 2 after resets
+of 2 to 7 edges at 889 ps and of 2 to 8 edges at 800 ps, each length at two
+to six of the eight phases. A sweep of ten phases and of lengths up to 16
+edges found one more failing length at each period, 8 edges at 889 ps and 9
+edges at 800 ps, each at one phase, and no failure at longer resets. Where
+the counts were cleared, the first read of 0 came at most 41 ns after the
+end.
+
+bi_refine and half_way_vectors compare the whole result with the model's.
+The generator checks that the bi CU's SATD (1,769 after three iterations) is
+below that of its own control points (9,526), that the earlier factor 2 on
+the bi-mode step changes its result, and that half-way vectors rounded up
+change the uni CU's result. The uni CU's original is the model's own
+prediction at its control points, so its result has SATD 0. On the release
+1.7 RTL bi_refine returns iteration 0 with SATD 9,526, and half_way_vectors
+returns SATD 376.
+
 The sign-off configuration lists the testbench as an extra bench. The
-coverage and mutant checks run its seven runs beside the release
+coverage and mutant checks run its ten runs beside the release
 testbench's twelve, and the bench check and a release run do not. For a run
 of its own, the simulator builds it with the design's files, the models of
 ``rtl/models`` and the bench, and runs it from the project's root with

@@ -74,9 +74,11 @@ to_ns    = "load_to_ns"
 # ------------------------------------------------------------------------------
 # Sleep and wake bench
 # ------------------------------------------------------------------------------
-# Core sleep and wake at the ports, with vectors in tests/cases/sleep_wake
+# Core sleep and wake at the ports, with vectors in tests/cases/sleep_wake, then
+# short core resets and the update and rounding rules (tests/cases/refine_rules)
 [[extra_bench]]
 top      = "ame_sleep_tb"
 files    = ["tests/sleep/ame_sleep_tb.sv"]
 plusargs = ["+test=idle_count", "+test=wake_ports", "+test=wake_edge", "+test=backpressure",
-            "+test=core_reset", "+test=apb_reset", "+test=apb_sleep"]
+            "+test=core_reset", "+test=apb_reset", "+test=apb_sleep", "+test=short_core_reset",
+            "+test=bi_refine", "+test=half_way_vectors"]

@@ -10,7 +10,7 @@ module ame_sleep_tb;
   localparam int MAX_CUS    = 8;
   localparam int MAX_REF    = 8192;
   localparam int MAX_ORG    = 1024;
-  localparam int MAX_INST   = 24;
+  localparam int MAX_INST   = 128;
   localparam int MAX_WORDS  = 1024;
   localparam int MAX_CYCLES = 327680;
 
@@ -40,6 +40,10 @@ module ame_sleep_tb;
 
   // CU whose one-word streams end it at once in error
   localparam int PROBE_CU = 6;
+
+  // CUs of the update and rounding rules, in tests/cases/refine_rules
+  localparam int REFINE_CU   = 0;
+  localparam int HALF_WAY_CU = 1;
 
   // ------------------------------------------------------------------ ports
   logic         clk;
@@ -160,6 +164,7 @@ module ame_sleep_tb;
   logic [43:0]  org_mem   [0:MAX_ORG-1];
   logic [63:0]  offs_mem  [0:MAX_CUS-1];
   logic [127:0] res_mem   [0:MAX_CUS-1];
+  logic [127:0] first_mem [0:MAX_CUS-1];
 
   int cu_total;
   int ref_start [0:MAX_CUS];
@@ -174,9 +179,21 @@ module ame_sleep_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit rules_test();
+    return test_name == "bi_refine" || test_name == "half_way_vectors";
+  endfunction
+
+  // The sleep runs need the probe CU. The rules runs need their two CUs and
+  // first.hex, the result of each CU's first iteration alone.
   task automatic load_vectors();
-    string names [7];
+    string names [$];
+    int    cus_needed;
     names = '{"count", "desc", "cfg", "ref", "org", "offs", "res"};
+    cus_needed = PROBE_CU + 1;
+    if (rules_test()) begin
+      names.push_back("first");
+      cus_needed = HALF_WAY_CU + 1;
+    end
     foreach (names[n])
       if (!file_readable({case_dir, "/", names[n], ".hex"})) begin
         fail_now($sformatf("cannot read %s/%s.hex", case_dir, names[n]));
@@ -190,9 +207,11 @@ module ame_sleep_tb;
     $readmemh({case_dir, "/org.hex"}, org_mem);
     $readmemh({case_dir, "/offs.hex"}, offs_mem);
     $readmemh({case_dir, "/res.hex"}, res_mem);
+    if (rules_test())
+      $readmemh({case_dir, "/first.hex"}, first_mem);
 
     cu_total = int'(count_mem[0]);
-    if (cu_total <= PROBE_CU || cu_total > MAX_CUS || count_mem[1] > MAX_REF || count_mem[2] > MAX_ORG) begin
+    if (cu_total < cus_needed || cu_total > MAX_CUS || count_mem[1] > MAX_REF || count_mem[2] > MAX_ORG) begin
       fail_now($sformatf("%s/count.hex out of range: %0d CUs, %0d reference and %0d original words",
                          case_dir, cu_total, count_mem[1], count_mem[2]));
       return;
@@ -240,6 +259,11 @@ module ame_sleep_tb;
     end
   end
 
+  real clk_rise_ns;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
   initial begin : apb_clock
     pclk = 1'b0;
     #(PCLK_PHASE_NS);
@@ -268,6 +292,8 @@ module ame_sleep_tb;
   longint inst_res_cycle  [0:MAX_INST-1];
   longint ref_at          [0:MAX_INST-1][0:MAX_WORDS-1];
   longint org_at          [0:MAX_INST-1][0:MAX_WORDS-1];
+
+  logic [127:0] inst_result [0:MAX_INST-1];
 
   function automatic int ref_words(input int inst);
     return ref_start[inst_cu[inst] + 1] - ref_start[inst_cu[inst]];
@@ -389,6 +415,7 @@ module ame_sleep_tb;
     end
     inst = expect_q.pop_front();
     inst_res_cycle[inst] = cycle;
+    inst_result[inst]    = value;
     results++;
     count_cus++;
     if (value[124] === 1'b1)
@@ -593,11 +620,13 @@ module ame_sleep_tb;
   // ------------------------------------------------------------------ APB access
   logic [31:0] cfg_now;
   longint      apb_cycle;
+  real         apb_setup_ns;
   int          apb_probe_delay;
   int          apb_probe_inst;
 
   // Drives on falling pclk edges and samples just before the rising edge
-  // that ends the access phase, waiting while apb_pready is low. With
+  // that ends the access phase, waiting while apb_pready is low. The rising
+  // edge that ends the setup phase is kept in apb_setup_ns. With
   // apb_probe_delay set, a probe CU is offered that many cycles after the
   // access phase.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -609,7 +638,8 @@ module ame_sleep_tb;
     apb_paddr   = address;
     apb_pwdata  = wdata;
     @(negedge pclk);
-    apb_penable = 1'b1;
+    apb_penable  = 1'b1;
+    apb_setup_ns = $realtime - PCLK_HALF_NS;
     waits = 0;
     forever begin
       #(PCLK_HALF_NS - 1.0);
@@ -1181,6 +1211,149 @@ module ame_sleep_tb;
     expect_counts();
   endtask
 
+  // ------------------------------------------------------------------ short core resets
+  // Core resets of 2 to 8 rising clk edges, each length at RESET_PHASES
+  // positions of its end in the pclk period. A reset ends on the second
+  // rising edge of clk after rst_n rises, and from COUNT_LAG_NS after that
+  // both counts must read 0 until the next result. Each reset follows two
+  // results with a count transfer each, so the counts read 2 and an even
+  // number of transfers has passed since the last reset.
+  localparam int  RESET_EDGES_MIN = 2;
+  localparam int  RESET_EDGES_MAX = 8;
+  localparam int  RESET_PHASES    = 8;
+  localparam real COUNT_LAG_NS    = 100.0;
+  localparam real COUNT_WATCH_NS  = 300.0;
+  localparam int  COUNT_SPACING   = 300;
+
+  // Time from the last rising edge of pclk to 'at_ns'
+  function automatic real pclk_offset(input real at_ns);
+    real since;
+    since = at_ns - PCLK_PHASE_NS;
+    return since - 2.0 * PCLK_HALF_NS * $floor(since / (2.0 * PCLK_HALF_NS));
+  endfunction
+
+  // A probe whose count change gets a status transfer of its own
+  task automatic counted_probe();
+    int inst;
+    run_cu(PROBE_CU, cycle + 1, inst);
+    wait_cycles(COUNT_SPACING);
+  endtask
+
+  // rst_n low for 'edges' rising edges, started so that the reset ends in
+  // slot 'phase' of the pclk period. rst_n falls on the next falling edge,
+  // so the end comes edges + 3 rising edges after the last one seen.
+  task automatic phased_core_reset(input int edges, input int phase, output real reset_end);
+    real slot;
+    slot = 2.0 * PCLK_HALF_NS / RESET_PHASES;
+    while (int'($floor(pclk_offset(clk_rise_ns + (edges + 3) * period_ns) / slot)) != phase && !run_over)
+      tick();
+    core_reset_pulse(edges - 1);
+    @(posedge clk);
+    @(posedge clk);
+    reset_end = $realtime;
+    note($sformatf("core reset of %0d edges ended %0.3f ns after a rising pclk edge", edges,
+                   pclk_offset(reset_end)));
+  endtask
+
+  // Reads CU_COUNT or ERROR_COUNT after a reset that ended at 'reset_end'.
+  // A read may return the count before the reset or 0 until COUNT_LAG_NS
+  // after the end, judged at its setup edge, and only 0 from then on.
+  task automatic read_reset_count(input logic [11:0] address, input int old_count, input real reset_end,
+                                  inout int stale, inout string stale_text);
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+    real         after;
+    string       name;
+    if (address == ADDR_CU_COUNT)
+      name = "CU_COUNT";
+    else
+      name = "ERROR_COUNT";
+    apb_access(1'b0, address, 32'h0, rdata, error, waits);
+    after = apb_setup_ns - reset_end;
+    if (error !== 1'b0 || waits != 0)
+      fail($sformatf("%s read after a core reset: pslverr %b, %0d wait states", name, error, waits));
+    if (rdata !== 32'h0 && rdata !== 32'(old_count))
+      fail($sformatf("%s read %0.1f ns after a core reset returned 0x%08h, neither 0 nor the %0d before it",
+                     name, after, rdata, old_count));
+    else if (rdata !== 32'h0 && after >= COUNT_LAG_NS) begin
+      if (stale == 0)
+        stale_text = $sformatf("%s read 0x%08h %0.1f ns after the end", name, rdata, after);
+      stale++;
+    end
+  endtask
+
+  task automatic run_short_core_reset();
+    real   reset_end;
+    real   offset;
+    int    stale;
+    int    failed;
+    string stale_text;
+    string missed;
+    run_cycles = (RESET_EDGES_MAX - RESET_EDGES_MIN + 1) * RESET_PHASES * 2000 + 4000;
+    power_on(-1);
+    settle();
+
+    for (int edges = RESET_EDGES_MIN; edges <= RESET_EDGES_MAX && !run_over; edges++) begin
+      failed = 0;
+      missed = "";
+      for (int phase = 0; phase < RESET_PHASES && !run_over; phase++) begin
+        counted_probe();
+        counted_probe();
+        expect_counts();
+
+        phased_core_reset(edges, phase, reset_end);
+        offset     = pclk_offset(reset_end);
+        stale      = 0;
+        stale_text = "";
+        do begin
+          read_reset_count(ADDR_CU_COUNT, 2, reset_end, stale, stale_text);
+          read_reset_count(ADDR_ERROR_COUNT, 2, reset_end, stale, stale_text);
+        end while ($realtime - reset_end < COUNT_WATCH_NS && !run_over);
+
+        // still 0 once the core sleeps
+        wait_cycles(COUNT_SPACING);
+        read_reset_count(ADDR_CU_COUNT, 2, reset_end, stale, stale_text);
+        read_reset_count(ADDR_ERROR_COUNT, 2, reset_end, stale, stale_text);
+
+        if (stale > 0) begin
+          failed++;
+          missed = {missed, $sformatf("\n  end %0.3f ns after a rising pclk edge: %0d reads not 0, first %s",
+                                      offset, stale, stale_text)};
+        end
+      end
+      if (failed > 0)
+        fail($sformatf("core reset of %0d edges: counts not 0 from %0.0f ns after its end at %0d of %0d phases%s",
+                       edges, COUNT_LAG_NS, failed, RESET_PHASES, missed));
+    end
+  endtask
+
+  // ------------------------------------------------------------------ update and rounding rules
+  // A 32x32 bi CU that the update must refine: the SATD returned must be
+  // below that of its own control points (first.hex). A bi-mode step twice
+  // too large overshoots on this CU and leaves iteration 0 the best.
+  task automatic run_bi_refine();
+    int          inst;
+    logic [23:0] first_satd;
+    logic [23:0] satd;
+    power_on(-1);
+    run_cu(REFINE_CU, cycle + 1, inst);
+    first_satd = first_mem[REFINE_CU][119:96];
+    satd       = inst_result[inst][119:96];
+    if (!run_over && !(satd < first_satd))
+      fail($sformatf("bi CU returned SATD %0d from iteration %0d, not below the %0d of its own control points",
+                     satd, inst_result[inst][123:122], first_satd));
+  endtask
+
+  // A 16x16 uni CU with every subblock vector half-way in both components.
+  // Its original is predicted exactly when half-way values round toward
+  // zero, and the whole result is compared with the model's.
+  task automatic run_half_way_vectors();
+    int inst;
+    power_on(-1);
+    run_cu(HALF_WAY_CU, cycle + 1, inst);
+  endtask
+
   // ------------------------------------------------------------------ end of run
   task automatic close_run();
     if (expect_q.size() != 0)
@@ -1248,18 +1421,21 @@ module ame_sleep_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "idle_count";
     if (!$value$plusargs("cases=%s", case_dir))
-      case_dir = "tests/cases/sleep_wake";
+      case_dir = rules_test() ? "tests/cases/refine_rules" : "tests/cases/sleep_wake";
     load_vectors();
     if (!run_over) begin
       case (test_name)
-        "idle_count":   run_idle_count();
-        "wake_ports":   run_wake_ports();
-        "wake_edge":    run_wake_edge();
-        "backpressure": run_backpressure();
-        "core_reset":   run_core_reset();
-        "apb_reset":    run_apb_reset();
-        "apb_sleep":    run_apb_sleep();
-        default:        fail_now($sformatf("unknown test %s", test_name));
+        "idle_count":       run_idle_count();
+        "wake_ports":       run_wake_ports();
+        "wake_edge":        run_wake_edge();
+        "backpressure":     run_backpressure();
+        "core_reset":       run_core_reset();
+        "apb_reset":        run_apb_reset();
+        "apb_sleep":        run_apb_sleep();
+        "short_core_reset": run_short_core_reset();
+        "bi_refine":        run_bi_refine();
+        "half_way_vectors": run_half_way_vectors();
+        default:            fail_now($sformatf("unknown test %s", test_name));
       endcase
       close_run();
     end
