@@ -151,8 +151,10 @@ signoff:
 	$(MAKE) --no-print-directory check-derivative || status=1; \
 	exit $$status
 
+# Each layout's own steps run in order, since the place stage writes the
+# scan chains that the scan check needs.
 signoff-layout-%:
-	$(MAKE) --no-print-directory signoff-layout LAYOUT=$*
+	$(MAKE) --no-print-directory -j 1 signoff-layout LAYOUT=$*
 
 signoff-layout: $(BUILD)/final.def $(BUILD)/final.gds scan-check views
 	status=0; \
