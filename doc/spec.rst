@@ -378,14 +378,16 @@ cycles after its reset ends, over 50 ns at either grade. The APB side
 answers the cleared request within three ``pclk`` periods (30 ns) and its
 acknowledge takes two core cycles more to come back, so the first transfer
 after the reset is a real one and carries the current counts, and a copy
-that the reset disturbed is overwritten by it. The configuration crossing needs no such
-wait. An APB reset lasts at least two ``pclk`` periods, so the core always
-sees the cleared request and answers it before the APB side sends again.
+that the reset disturbed is overwritten by it. The six-bit count of that
+wait runs on the core clock behind ``u_cg_core``, which the unsent status
+keeps awake. The configuration crossing needs no such wait. An APB reset
+lasts at least two ``pclk`` periods, so the core always sees the cleared
+request and answers it before the APB side sends again.
 
 Every crossing path and both asynchronous resets carry a ``set_max_delay``
 of one core period without clock latency, with their hold checks removed.
 
-Full scan uses 16 chains built from the kit's scan flop: 15 of 437 or 438
+Full scan uses 16 chains built from the kit's scan flop: 15 of 438 or 439
 ``clk`` flops and one of the 70 ``pclk`` flops, in order of clock arrival
 within each chain (section 11.2). Clock gates are the kit's
 ICG behind ``ame_clock_gate``, with the test enable driven by ``scan_en``.

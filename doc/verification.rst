@@ -623,8 +623,8 @@ and both resets held at 1. Every chain flop is reached through ``u_cg_core``
 and most also through a stage gate, and ``scan_en`` opens each gate during
 shift, so the check needed no change for the sleep gate. Its tests shift
 through two gates in series and fail when the first gate's test enable is
-tied low. On the routed netlists of both layouts every one of the 16
-chains shifts (15 chains of 437 or 438 ``clk`` flops and one of 70 ``pclk``
+tied low. On the routed netlists of all three layouts every one of the 16
+chains shifts (15 chains of 438 or 439 ``clk`` flops and one of 70 ``pclk``
 flops).
 
 5. Planted faults

@@ -7,6 +7,7 @@ module ame_apb (
     input  logic        prst,
     input  logic        port_prst,
     input  logic        clk,
+    input  logic        core_clk,
     input  logic        rst,
     input  logic        scan_en,
 
@@ -262,8 +263,9 @@ module ame_apb (
     // still be on its way. Nothing is sent for 63 cycles after the reset,
     // over five pclk periods, by which time the APB side has answered the
     // cleared request and its acknowledge has come back, so the first
-    // transfer is a real one.
-    always_ff @(posedge clk) begin
+    // transfer is a real one. The count runs on the core clock, which the
+    // unsent status keeps awake.
+    always_ff @(posedge core_clk) begin
         if (rst) begin
             status_quiet_count <= 6'd0;
         end else if (!status_quiet) begin

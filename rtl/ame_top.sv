@@ -260,6 +260,7 @@ module ame_top #(
         .prst             (prst),
         .port_prst        (port_prst),
         .clk              (clk),
+        .core_clk         (core_clk),
         .rst              (rst),
         .scan_en          (scan_en),
         .apb_psel         (apb_psel),
