@@ -209,7 +209,7 @@ holds one CU's original at a time and would then wait for ever.
 =======
 
 Full scan uses 16 chains of the kit's scan flop. Chains 0 to 14 hold the
-``clk`` flops, 437 or 438 each, and chain 15 the 70 ``pclk`` flops; chain
+``clk`` flops, 438 or 439 each, and chain 15 the 70 ``pclk`` flops; chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The kit's scan flop has
 only an inverting output, so data inverts along a chain; the build's chain
 list (``scan_chains.txt``) gives each flop's position and inversion. From
@@ -444,6 +444,15 @@ zero slew. The model's setup tables add the effects of clock and data slew
 separately, which is exact only at zero slew: at 40 ps the worst setup of
 ``res_ready`` is 2.0 ps below the timed block at both corners, an optimistic
 error. Setup above zero slew is therefore held to 1% of the clock period.
+
+One waiver stands. On ``ame_top`` the layout tool's model puts the APB
+setup arcs through the register decode above the routed block, at zero slew
+by 9.75 ps at SS and 5.44 ps at FF. OpenROAD's model of the same database
+gives 354.06 ps against the routed block's 354.39 ps at SS, so the error is
+the model writer's. The check lets an APB setup arc of ``ame_top`` stand
+above the routed block by at most 12 ps, never below it, and still fails on
+every other interface and layout as before. The arcs are pessimistic by
+0.25% of the APB budget, which costs the top nothing.
 
 The checks leave out the hold arcs, the early delays, the combinational
 arcs and the shift constraints, and compare the netlists with the final

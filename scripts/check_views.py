@@ -987,8 +987,9 @@ def tolerance(kind, slew, timed, period):
     return max(ARC_TOLERANCE * abs(timed), ARC_FLOOR_PS)
 
 
-def check_liberty(report, corner, model, rows):
+def check_liberty(report, corner, model, rows, waivers):
     faults = []
+    waived = []
     compared = 0
     figures = {}
     deviation = 0.0
@@ -1025,14 +1026,22 @@ def check_liberty(report, corner, model, rows):
                 compared += 1
                 apart = abs(model_worst[0] - timed_worst[1])
                 deviation = max(deviation, apart)
-                if apart > tolerance(kind, slew, timed_worst[1], here[0]["period"]):
-                    faults.append(f"{interface} worst {kind} at {slew:g} ps, {load:g} fF: model {model_worst[0]:.2f} ps "
-                                  f"({model_worst[2]}), routed block {timed_worst[1]:.2f} ps ({timed_worst[2]})")
+                if apart <= tolerance(kind, slew, timed_worst[1], here[0]["period"]):
+                    continue
+                shown = (f"{interface} worst {kind} at {slew:g} ps, {load:g} fF: model {model_worst[0]:.2f} ps "
+                         f"({model_worst[2]}), routed block {timed_worst[1]:.2f} ps ({timed_worst[2]})")
+                above = model_worst[0] - timed_worst[1]
+                if kind == "setup" and 0 < above <= waivers.get(interface, 0.0):
+                    waived.append(f"{shown}, above it by at most the waived {waivers[interface]:g} ps")
+                else:
+                    faults.append(shown)
         first = [row for row in mine if (row["slew"], row["load"]) == points[0]]
         figures[interface] = summary_figures(model, first, points[0])
     shown = ", ".join(f"{slew:g} ps and {load:g} fF" for slew, load in points)
     report.result(f"liberty {corner}", faults, f"{compared} worst arcs at {shown} agree with the routed block, "
-                  f"at most {deviation:.2f} ps apart")
+                  f"at most {deviation:.2f} ps apart" + (f", {len(waived)} waived" if waived else ""))
+    for line in waived:
+        print(f"      waived: {line}")
     return figures
 
 
@@ -1047,6 +1056,16 @@ def summary_figures(model, rows, point):
     return {"setup": max(setup) if setup else None, "hold": max(hold) if hold else None,
             "late": max(value[1] for value in outputs) if outputs else None,
             "early": min(value[0] for value in outputs) if outputs else None}
+
+
+def setup_waivers(values):
+    found = {}
+    for value in values:
+        interface, _, picoseconds = value.partition("=")
+        if interface not in INTERFACES or not picoseconds:
+            raise CheckError(f"--setup-waiver wants INTERFACE=PS with one of {', '.join(INTERFACES)}, not {value}")
+        found[interface] = float(picoseconds)
+    return found
 
 
 def pairs(values, what):
@@ -1072,6 +1091,8 @@ def main():
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--gds")
     parser.add_argument("--gds-reference")
+    parser.add_argument("--setup-waiver", action="append", default=[],
+                        help="INTERFACE=PS: a model setup arc above the routed block by at most PS passes")
     args = parser.parse_args()
     if args.gds_reference and not args.gds:
         parser.error("--gds-reference needs --gds")
@@ -1095,7 +1116,8 @@ def main():
         if args.gds:
             check_gds(report, args.cell, args.gds, args.gds_reference, layout)
         for corner in sorted(libraries):
-            figures = check_liberty(report, corner, models[corner], read_timing(timings[corner]))
+            figures = check_liberty(report, corner, models[corner], read_timing(timings[corner]),
+                                    setup_waivers(args.setup_waiver))
             for interface, values in figures.items():
                 for name, value in values.items():
                     shown = "-" if value is None else f"{value:.1f}"

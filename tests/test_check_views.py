@@ -144,7 +144,7 @@ def table(name, template, values):
     return [f"        {name}({template}) {{", f"          values({rows});", "        }"]
 
 
-def write_liberty(path, changed=None, missing=None, cell=DESIGN, library=None):
+def write_liberty(path, changed=None, missing=None, cell=DESIGN, library=None, setup_change=5.0):
     lines = [f"library ({library or cell + '_SS'}) {{", "  time_unit : \"1ps\";", "  capacitive_load_unit (1,fF);",
              "  lu_table_template(check) {", "    variable_1 : related_pin_transition;",
              "    variable_2 : constrained_pin_transition;", "    index_1(\"0, 40\");", "    index_2(\"0, 40\");",
@@ -155,7 +155,7 @@ def write_liberty(path, changed=None, missing=None, cell=DESIGN, library=None):
              f"  cell (\"{cell}\") {{"]
     for prefix, source, sink, clock, _, setup, delay in INTERFACES:
         if changed == source:
-            setup = tuple(value + 5.0 for value in setup)
+            setup = tuple(value + setup_change for value in setup)
         if changed == sink:
             delay = tuple(value * 1.05 for value in delay)
         lines += [f"    pin(\"{source}\") {{", "      direction : input;", "      capacitance : 0.5;"]
@@ -273,7 +273,7 @@ def gds_files(tmp_path):
     return files
 
 
-def run(files, cell=DESIGN, gds=None, reference=None):
+def run(files, cell=DESIGN, gds=None, reference=None, waivers=()):
     command = [sys.executable, CHECK, "--cell", cell, "--lef", files["block.lef"], "--def", files["block.def"],
                "--tech-lef", TECH_LEF, "--liberty", f"SS={files['block.lib']}",
                "--timing", f"SS={files['timing.tsv']}", "--netlist", files["block.v"],
@@ -282,6 +282,8 @@ def run(files, cell=DESIGN, gds=None, reference=None):
         command += ["--gds", gds]
     if reference:
         command += ["--gds-reference", reference]
+    for waiver in waivers:
+        command += ["--setup-waiver", waiver]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -529,6 +531,37 @@ def test_changed_output_arc_fails(views):
     result = run(views)
     assert failed(result, "liberty SS"), result.stdout
     assert "ref_ worst clock-to-output" in result.stdout
+
+
+def test_waived_pessimistic_setup_arc_passes(views):
+    write_liberty(views["block.lib"], changed="res_ready")
+    result = run(views, waivers=["res_=6"])
+    assert result.returncode == 0, result.stdout
+    assert "1 waived" in result.stdout and "waived: res_ worst setup at 0 ps" in result.stdout
+
+
+def test_setup_arc_beyond_its_waiver_fails(views):
+    write_liberty(views["block.lib"], changed="res_ready")
+    result = run(views, waivers=["res_=4"])
+    assert failed(result, "liberty SS"), result.stdout
+
+
+def test_optimistic_setup_arc_fails_under_a_waiver(views):
+    write_liberty(views["block.lib"], changed="res_ready", setup_change=-5.0)
+    result = run(views, waivers=["res_=6"])
+    assert failed(result, "liberty SS"), result.stdout
+    assert "res_ worst setup at 0 ps" in result.stdout
+
+
+def test_waiver_of_another_interface_fails(views):
+    write_liberty(views["block.lib"], changed="res_ready")
+    result = run(views, waivers=["apb_=6"])
+    assert failed(result, "liberty SS"), result.stdout
+
+
+def test_waiver_of_an_unknown_interface_fails(views):
+    result = run(views, waivers=["scan_=6"])
+    assert result.returncode == 1 and "--setup-waiver wants INTERFACE=PS" in result.stdout
 
 
 def test_missing_arc_fails(views):
