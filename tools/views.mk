@@ -160,7 +160,8 @@ check-views: $(VIEWS_FILES) $(VIEWS_PARASITICS) $(VIEWS_TIMING) $(VIEWS_DEF) $(B
 	    $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/$(VIEWS_CELL)_$(corner).lib \
 	    --timing $(corner)=$(VIEWS_DIR)/timing_$(corner).tsv --spef $(VIEWS_DIR)/$(VIEWS_CELL)_$(corner).spef) \
 	    --netlist $(VIEWS_DIR)/$(VIEWS_CELL).v --netlist $(VIEWS_DIR)/$(VIEWS_CELL)_physical.v \
-	    $(addprefix --sdc ,$(VIEWS_SDC)) --gds $(VIEWS_DIR)/$(VIEWS_CELL).gds --gds-reference $(BUILD)/final.gds
+	    $(addprefix --sdc ,$(VIEWS_SDC)) --gds $(VIEWS_DIR)/$(VIEWS_CELL).gds --gds-reference $(BUILD)/final.gds \
+	    $(addprefix --setup-waiver ,$(VIEWS_SETUP_WAIVERS))
 	@cd $(VIEWS_DIR) && sha256sum $(VIEWS_CELL).gds $(VIEWS_CELL).v $(VIEWS_CELL)_physical.v \
 	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CELL)_$(corner).spef)
 
