@@ -87,3 +87,12 @@ without the hints of the release's synthesis. Those hints hold the release's
 revision byte, and with them the proof ended INCONCLUSIVE even for the
 revision change alone. Without them it is EQUIVALENT, with the flag stored
 at either polarity.
+
+4. Release
+==========
+
+The change list names cells, nets and spare sites of the ``ame_top`` layout
+of releases 1.6 and 1.7, and the patches are written against their RTL.
+Release 1.8 laid the block out again, so the rehearsal builds at commit
+1ae1313 (release 1.7), whose ``ame_top`` layout is the one that run 041
+changed. It is not part of ``make signoff`` or CI.
