@@ -66,8 +66,8 @@ FLOW_SCRIPTS   = $(LAYOUT_FILES) $(filter-out $(PLACE_SCRIPTS) $(CTS_SCRIPTS) $(
 # rewritten only when that hash changes, so make's dates follow content.
 define update_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
 .PHONY: FORCE
