@@ -83,12 +83,13 @@ SAME_SLOT_LAYOUTS = ame_top_wide
 check-lef-pins: $(VIEWS_DIR)/$(VIEWS_CELL).lef
 	python3 scripts/check_lef_pins.py --reference views/ame_top.lef --lef $(VIEWS_DIR)/$(VIEWS_CELL).lef
 
-# The layout tool's timing model of ame_top puts the APB setup arcs through
-# the register decode up to 10.4 ps (SS) and 6.1 ps (FF) above the routed
-# block, where OpenROAD's model of the same database agrees with it to
-# 0.4 ps (run 048). The view check lets a setup arc of that interface stand
-# above the routed block by at most 12 ps, and never below it.
-VIEWS_SETUP_WAIVERS = $(if $(filter ame_top,$(LAYOUT)),apb_=12)
+# The layout tool's timing models of the block's netlist, in ame_top and
+# ame_top_compact, put the APB setup arcs through the register decode up to
+# 10.6 ps (SS) and 6.1 ps (FF) above the routed block, where OpenROAD's model
+# of the same database agrees with it to 0.4 ps (run 048). The view check
+# lets a setup arc of that interface stand above the routed block by at most
+# 12 ps, and never below it.
+VIEWS_SETUP_WAIVERS = $(if $(filter ame_top ame_top_compact,$(LAYOUT)),apb_=12)
 
 # Shift through every scan chain of the final netlist.
 SCAN_NETLIST ?= $(BUILD)/final.v

@@ -445,14 +445,16 @@ separately, which is exact only at zero slew: at 40 ps the worst setup of
 ``res_ready`` is 2.0 ps below the timed block at both corners, an optimistic
 error. Setup above zero slew is therefore held to 1% of the clock period.
 
-One waiver stands. On ``ame_top`` the layout tool's model puts the APB
-setup arcs through the register decode above the routed block, at zero slew
-by 9.75 ps at SS and 5.44 ps at FF. OpenROAD's model of the same database
-gives 354.06 ps against the routed block's 354.39 ps at SS, so the error is
-the model writer's. The check lets an APB setup arc of ``ame_top`` stand
-above the routed block by at most 12 ps, never below it, and still fails on
-every other interface and layout as before. The arcs are pessimistic by
-0.25% of the APB budget, which costs the top nothing.
+One waiver stands. In the two layouts of the block's netlist, ``ame_top``
+and ``ame_top_compact``, the layout tool's model puts the APB setup arcs
+through the register decode above the routed block, at zero slew by 9.75
+and 10.59 ps at SS and 5.44 and 6.14 ps at FF. OpenROAD's model of the
+``ame_top`` database gives 354.06 ps against the routed block's 354.39 ps at
+SS, so the error is the model writer's. The check lets an APB setup arc of
+these two layouts stand above the routed block by at most 12 ps, never
+below it, and still fails on every other interface and on
+``ame_top_wide`` as before. The arcs are pessimistic by about 0.3% of the
+APB budget, which costs the top nothing.
 
 The checks leave out the hold arcs, the early delays, the combinational
 arcs and the shift constraints, and compare the netlists with the final
