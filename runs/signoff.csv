@@ -46,19 +46,19 @@ ame_top_g125,bench_load_from_ns,3715
 ame_top_g125,bench_load_to_ns,36727
 ame_top_g125,bench_partial_from_ns,7393
 ame_top_g125,bench_partial_to_ns,36833
-ame_top_g125,cell_area_um2,6919.87
+ame_top_g125,cell_area_um2,6880.39
 ame_top_g125,core_area_um2,34050.3
 ame_top_g125,die_area_um2,35661.5
-ame_top_g125,excepted_endpoints,1494
+ame_top_g125,excepted_endpoints,1506
 ame_top_g125,exceptions,11
-ame_top_g125,hold_slack_ns,0.013671
+ame_top_g125,hold_slack_ns,0.013655
 ame_top_g125,max_delays_ns,0.8
 ame_top_g125,period_ns,0.8
-ame_top_g125,power_mw,42.4237
-ame_top_g125,setup_slack_ns,0.031701
-ame_top_g125,synth_cells,40836
-ame_top_g125,timed_endpoints,29210
-ame_top_g125,wire_length_um,346881
+ame_top_g125,power_mw,42.3564
+ame_top_g125,setup_slack_ns,0.032126
+ame_top_g125,synth_cells,40373
+ame_top_g125,timed_endpoints,29250
+ame_top_g125,wire_length_um,340242
 ame_top_g125_rehearsal,bench_cu_cycles,4586
 ame_top_g125_rehearsal,bench_idle_from_ns,3876
 ame_top_g125_rehearsal,bench_idle_to_ns,8676
