@@ -235,10 +235,11 @@ check-other-settings: $(foreach layout,$(LAYOUTS),build/$(layout)/final.def)
 	done
 	@echo "check-other-settings: PASS, each layout fails every other layout's floorplan and spare figures"
 
-# The seven-macro layout against ame_top in the same run: SRAM input
-# hold-repair cells, final standard-cell area, full-load standard-cell power
-# and the block power saving, from the sign-off reports, the power checks and
-# each layout's cell growth.
+# The seven-macro layout's targets of the specification, section 13.8: SRAM
+# input hold-repair cells at most 348, with ame_top's of the same run beside
+# them, and against ame_top in the same run final standard-cell area,
+# full-load standard-cell power and the block power saving, from the sign-off
+# reports, the power checks and each layout's cell growth.
 check-derivative: build/ame_top/final.v build/ame_top_wide/final.v
 	$(MAKE) --no-print-directory cell-growth LAYOUT=ame_top > build/ame_top/cell_growth.txt
 	$(MAKE) --no-print-directory cell-growth LAYOUT=ame_top_wide > build/ame_top_wide/cell_growth.txt
@@ -247,7 +248,7 @@ check-derivative: build/ame_top/final.v build/ame_top_wide/final.v
 	    --base-power-summary build/ame_top/power_summary_ame_top.txt \
 	    --power-summary build/ame_top_wide/power_summary_ame_top_wide.txt \
 	    --base-power-dir build/ame_top/power/ame_top \
-	    --base-growth build/ame_top/cell_growth.txt --growth build/ame_top_wide/cell_growth.txt
+	    --base-growth build/ame_top/cell_growth.txt --growth build/ame_top_wide/cell_growth.txt --max-sram-hold 348
 
 # The three power reports of each configuration of the last make signoff,
 # for the hand-off, named after the run that made them, for example

@@ -201,10 +201,10 @@ def sram_hold(args):
     print(f"  series of the derivative, from {args.growth}:")
     for row in read_series(args.growth):
         print(f"  | {row}")
-    met = wide["count"] <= base["count"]
-    return met, (f"{wide['count']} cells ({wide['area_um2']:.2f} um2, {wide['leakage_nw']:.2f} nW) "
-                 f"against ame_top's {base['count']} ({base['area_um2']:.2f} um2, "
-                 f"{base['leakage_nw']:.2f} nW), at most {base['count']}")
+    met = wide["count"] <= args.max_sram_hold
+    return met, (f"{wide['count']} cells ({wide['area_um2']:.2f} um2, {wide['leakage_nw']:.2f} nW), "
+                 f"at most {args.max_sram_hold}; ame_top's in the same run {base['count']} "
+                 f"({base['area_um2']:.2f} um2, {base['leakage_nw']:.2f} nW)")
 
 
 def at_most_above(base, wide, tolerance_pct, unit, digits):
@@ -274,6 +274,8 @@ def main(argv=None):
                         help="saved output of make cell-growth for ame_top_wide")
     parser.add_argument("--record-macros", nargs="+", default=RECORD_MACROS,
                         help="ame_top's record macro instances")
+    parser.add_argument("--max-sram-hold", type=int, required=True,
+                        help="the specification's limit on the derivative's SRAM input hold-repair cells")
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     parser.add_argument("--saving-share", type=float, default=0.75)
     args = parser.parse_args(argv)

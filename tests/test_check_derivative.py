@@ -97,7 +97,7 @@ def write_inputs(folder, wide=None, base_macros=RECORD + OTHER, base_report_area
         "base-growth": growth_text(BASE["sram"], RECORD + OTHER),
         "growth": growth_text(wide["sram"], ["u_rec_a", "u_rec_b"] + OTHER),
     }
-    argv = ["--base-power-dir", str(power)]
+    argv = ["--base-power-dir", str(power), "--max-sram-hold", "348"]
     for option, text in files.items():
         path = folder / option
         path.write_text(text)
@@ -139,6 +139,14 @@ def test_more_sram_hold_cells_fail(tmp_path, capsys):
     code, out = run(write_inputs(tmp_path, {"sram": 349}), capsys)
     assert code == 1
     only_failing(out, "SRAM input hold-repair cells")
+
+
+def test_sram_hold_cells_against_the_limit_not_ame_top(tmp_path, capsys):
+    argv = write_inputs(tmp_path, {"sram": 219})
+    (tmp_path / "base-growth").write_text(growth_text(113, RECORD + OTHER))
+    code, out = run(argv, capsys)
+    assert code == 0, out
+    assert "219 cells" in out and "at most 348; ame_top's in the same run 113" in out
 
 
 def test_cell_area_above_tolerance_fails(tmp_path, capsys):
