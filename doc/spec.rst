@@ -1041,10 +1041,10 @@ of the areas, about 0.8% is expected. The sign-off measures it.
 -----------------------------
 
 Synthesis runs once, at the synthesis period of the settings of
-``ame_top`` (800 ps), and both layouts take its netlist. That netlist is
-the one of release 1.3 (SHA-256 beginning ``4ba0df570fed``). The
-derivative's placement, clock tree, routing, ECO stage and SLVT recovery
-run at 889 ps with the margins of ``ame_top``, which are listed below.
+``ame_top`` (800 ps), and both layouts take its netlist, whose SHA-256
+each layout's build record states. The derivative's placement, clock tree,
+routing, ECO stage and SLVT recovery run at 889 ps with the margins of
+``ame_top``, which are listed below.
 
 =====================================  ======
 Step                                   Margin
@@ -1379,10 +1379,8 @@ its record store is one 256x256 single-port macro of the kit
 cycle. The block then holds seven macros instead of nine, with two fewer
 macro clock gates, clock pins and sets of address and control inputs, two
 fewer memory test collars in the encoder, and one macro access instead of
-two for each record read or write. ``ame_top``, its 1.25 GHz grade
-``ame_top_g125`` and ``ame_top_compact`` are unchanged, and the synthesized
-netlist of ``ame_top`` (SHA-256 beginning ``4ba0df570fed``), its final DEFs
-and its views remain those of release 1.6.
+two for each record read or write. The derivative leaves ``ame_top``, its
+1.25 GHz grade ``ame_top_g125`` and ``ame_top_compact`` as they are.
 
 At 889 ps the derivative keeps everything of ``ame_top``, from the function,
 model, testbench and port timing through the clocks, modes, corners,
@@ -1576,9 +1574,9 @@ them.
 -------------------
 
 The derivative has its own synthesis at its 889 ps (``ame_top`` is
-synthesized at 800 ps), its own scan insertion and its own netlist of 40,840
-cells. Placement, the clock tree, routing, the ECO
-stage and the SLVT recovery run at 889 ps with the margins of ``ame_top``.
+synthesized at 800 ps), its own scan insertion and its own netlist.
+Placement, the clock tree, routing, the ECO stage and the SLVT recovery run
+at 889 ps with the margins of ``ame_top``.
 The derivative is signed off as module ``ame_top``, as in section 10.6, and
 delivered as cell ``ame_top_wide`` with its LEF, Liberty at SS and FF, GDS,
 netlist, SPEF, SDC by mode and three power reports, and no 800 ps SDC is

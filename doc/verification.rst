@@ -157,7 +157,10 @@ the bi-mode step changes its result, and that half-way vectors rounded up
 change the uni CU's result. The uni CU's original is the model's own
 prediction at its control points, so its result has SATD 0. On the release
 1.7 RTL bi_refine returns iteration 0 with SATD 9,526, and half_way_vectors
-returns SATD 376.
+returns SATD 376. On the release 1.8 RTL all three pass at 889 and 800 ps,
+also on the seven-macro RTL, and over the 56 resets of short_core_reset the
+last acknowledge of the status crossing came at most 86.8 ns (889 ps) and
+80.8 ns (800 ps) after the reset's end.
 
 The sign-off configuration lists the testbench as an extra bench. The
 coverage and mutant checks run its ten runs beside the release
@@ -347,6 +350,20 @@ check would without elaborating the wide wrapper, so each run names the
 macro cell of every macro instance in its log. ``scripts/macro_cells.py``
 then compares the cells found with the macros of the design description,
 and its tests fail on a netlist or a log of the pair store.
+
+3.4 Release 1.8
+---------------
+
+Release 1.8 changes the RTL in three places: the status crossing after a
+core reset, the update step in bi mode and the rounding of subblock vectors
+(block specification, sections 5, 3.7 and 3.2). The locked testbench's
+twelve runs pass with the recomputed cases and ``cu_cycles`` at 4,586, and
+the sleep and wake testbench's three new runs pass. In the whole sign-off
+(run 048) coverage, mutants, the netlist simulations and equivalence passed
+in every configuration. The mutant draw of the repaired RTL numbers its
+mutants afresh, and its survivors 25 and 94 are the survivors 25 and 95 of
+release 1.7, the same mutations in ``rtl/ame_corr.sv`` and
+``rtl/ame_fetch.sv`` (26 and 94 on the derivative).
 
 4. Own checks
 =============

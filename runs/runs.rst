@@ -489,3 +489,23 @@ timed at their only period, 889 ps.
      - 0
      - 48,058; 47,206 (compact); 47,439 (wide)
      - 6,920; 6,858 (compact); 6,840 (wide)
+   * - :doc:`047_repairs`
+     - 8873dd8
+     - repaired RTL, first layouts of all three, working tree, slack and clock checks at sign-off quality
+     - +28.8 (800 ps); +117.8 (889 ps); +34.9 (compact); +34.8 (wide)
+     - 0
+     - +14.3; +13.8 (compact); +14.0 (wide)
+     - 0 edges
+     - -
+     - -
+     - -
+   * - :doc:`048_signoff`
+     - 16e3e9e
+     - whole sign-off of release 1.8, four configurations (PASS), own checks, power checks; derivative check passed after 4719254
+     - +32.1 (800 ps); +121.1 (889 ps); +33.6 (compact); +34.6 (wide)
+     - 0
+     - +13.7; +14.1 (compact); +13.7 (wide)
+     - 0 edges
+     - 0
+     - 47,814; 46,639 (compact); 47,780 (wide)
+     - 6,880; 6,783 (compact); 6,871 (wide)
