@@ -19,11 +19,11 @@ of the same layout, signed off beside the mission's 1.125 GHz. Release 1.2
 added spare cells, a metal-programmable revision byte and the metal-only
 change stage, and took the SRAM clocks from earlier in the tree. Release
 1.1 added the core sleep gate and the macro clock gates for idle and
-full-load power. Release 1.7 still builds from commit 1ae1313, release 1.6
-from commit 61d9bfc, release 1.5 from commit 1d00a38, release 1.4 from
-commit 5d3e83d and release 1.3 from commit 9835589. Release 1.2 still
-builds from commit bb43a10, release 1.1 from commit 385aed6 and release 1.0
-from commit 02bd02a.
+full-load power. Release 1.8 builds from commit e604135. Release 1.7 still
+builds from commit 1ae1313, release 1.6 from commit 61d9bfc, release 1.5
+from commit 1d00a38, release 1.4 from commit 5d3e83d and release 1.3 from
+commit 9835589. Release 1.2 still builds from commit bb43a10, release 1.1
+from commit 385aed6 and release 1.0 from commit 02bd02a.
 
 1. Release 1.8
 ==============
@@ -86,8 +86,8 @@ and ``ame_top_wide`` (30). The own checks, the power checks and
 check failed on its rule of the time, 219 SRAM input cells against
 ``ame_top``'s 113, and passed on the same build under the specification's
 limit after commit 4719254. ``signoff run --release`` then passed all four
-configurations on the same build with nothing open (run 049). The figures
-of run 048:
+configurations on the same build at commit e604135 with nothing open (run
+049), and CI passed 23 checks on that commit. The figures of run 048:
 
 ================================  ==========  ============  ==========  ==========
 Figure                            ame_top     ame_top_g125  compact     wide

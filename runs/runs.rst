@@ -509,3 +509,13 @@ timed at their only period, 889 ps.
      - 0
      - 47,814; 46,639 (compact); 47,780 (wide)
      - 6,880; 6,783 (compact); 6,871 (wide)
+   * - :doc:`049_release`
+     - e604135
+     - sign-off, release bars, four configurations on run 048's build (PASS)
+     - +32.1 (800 ps); +121.1 (889 ps); +33.6 (compact); +34.6 (wide)
+     - 0
+     - +13.7; +14.1 (compact); +13.7 (wide)
+     - 0 edges
+     - 0
+     - 47,814; 46,639 (compact); 47,780 (wide)
+     - 6,880; 6,783 (compact); 6,871 (wide)
