@@ -22,15 +22,16 @@ APB, clocks and test on the north edge.
 
 ## Targets and results
 
-Release 1.8 is the design at commit e604135. It repairs three faults
-of the RTL (the counts after a short core reset, the bi-mode update and the
+Release 1.8 is the design at commit e604135. It repairs three faults of
+the RTL (the counts after a short core reset, the bi-mode update and the
 rounding of subblock vectors) and lays out and signs off all four
 configurations again. The figures come from run 048, `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit 16e3e9e with an empty
 build folder, with the own checks and the power checks on the same build.
 Run 049 passed all four configurations with the release bars on that build
-(`runs/`). Later commits change the run records, README and release notes
-only. Release 1.7 stays buildable from commit 1ae1313.
+at commit e604135, and CI passed on that commit (`runs/`). Later commits
+change the run records, README and release notes only. Release 1.7 stays
+buildable from commit 1ae1313.
 
 | Target | Limit | ame_top | ame_top_g125 | ame_top_compact | ame_top_wide |
 |---|---|---|---|---|---|
